@@ -8,6 +8,7 @@ set start [clock seconds]
 
 load_stage 3_place {ss ff}
 set_layers
+set_placement_padding -global -left $hub_cell_padding -right $hub_cell_padding
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

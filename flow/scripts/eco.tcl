@@ -42,8 +42,10 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# A clean layout passes through unchanged
-if {[llength $violators] == 0} {
+# A clean layout passes through unchanged. So does the top for now: this
+# ECO rebuilds every signal wire, which at the top costs as long as its
+# detailed route, so its electrical misses are only reported here.
+if {[llength $violators] == 0 || $level eq "hub"} {
   save_stage 5_eco
   puts "runtime [expr {[clock seconds] - $start}] s"
   exit

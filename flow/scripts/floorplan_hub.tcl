@@ -74,11 +74,13 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Partitions along the bottom, lifted so that the top's port buffers fit
-# in the rows below them
+# in the rows below them. Their M5 pins meet the top's M5 tracks only when
+# the origin is on both the 54 nm site grid and the 48 nm M5 grid, so x
+# snaps to 432 nm (u_lane1 and u_lane2 were off track in R12).
 set x [expr {$margin + $end_channel}]
 foreach inst [partitions] {
   $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu [snap $x 0.054]] [ord::microns_to_dbu [snap $partition_lift 0.27]]
+  $inst setLocation [ord::microns_to_dbu [snap $x 0.432]] [ord::microns_to_dbu [snap $partition_lift 0.27]]
   $inst setPlacementStatus FIRM
   set x [expr {$x + $lane_width + $partition_channel}]
 }

@@ -13,6 +13,10 @@ if {$level eq "hub"} {
 }
 set scan_chains [set ${level}_scan_chains]
 set_layers
+set padding [set ${level}_cell_padding]
+if {$padding > 0} {
+  set_placement_padding -global -left $padding -right $padding
+}
 
 # Pins follow the first placement
 global_placement -skip_io -density $density

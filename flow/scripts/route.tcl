@@ -62,9 +62,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Detailed routing is most of the flow's time and gets eight threads; the
-# count is pinned because the router's result depends on it.
-set_thread_count 8
+# Detailed routing is most of the flow's time and gets its own thread
+# count per level, pinned because the router's result depends on it.
+set_thread_count [set ${level}_route_threads]
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 puts "runtime [expr {[clock seconds] - $start}] s"
 

@@ -13,6 +13,8 @@ set bank_channel 10.0
 set lane_utilization 0.58
 set lane_core_margin 1.08
 set lane_place_density 0.70
+set lane_cell_padding 0
+set lane_route_threads 8
 set lane_min_layer M2
 set lane_max_layer M5
 set lane_clock_min_layer M4
@@ -37,7 +39,14 @@ set hub_min_layer M2
 set hub_max_layer M7
 set hub_clock_min_layer M4
 set hub_supply_layer M7
-set hub_place_density 0.60
+# At 0.60 the placer packed the top's logic into the middle third of the
+# band and left both ends empty. Detailed routing of that centre took 57
+# minutes for its first pass and left 23,871 markers, most of them M2
+# end-of-line at pin access (R12). A lower density spreads the logic along
+# the band, and one site of padding each side frees M1 and M2 pin access.
+set hub_place_density 0.45
+set hub_cell_padding 1
+set hub_route_threads 12
 
 # The band between the partitions and the macro row carries every bus that
 # runs along the strip. The plan's 18 um (logic_band above, which still
