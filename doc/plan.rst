@@ -381,7 +381,9 @@ The late tail is the gated groups with the deepest subtrees. On the
 global-routing estimate the same tree puts the top's registers and SRAMs
 between 386.0 and 578.5 ps, because the flow estimates clock wires as M5
 and the routed trunk is slower and uneven, so the balancing still has to
-move onto routed clock nets.
+move onto routed clock nets. With the top's logic spread along the band
+(R13) the tree reads 130.9 ps of skew on the placement estimate, and on
+the routed and extracted top 222.3 ps of skew and 537.2 ps of insertion.
 
 The eight Gray pointer buses (two in each partition) are bounded by
 ``set_max_delay`` of 600 ps with the hold check cut, and the project's clock

@@ -136,3 +136,12 @@ is the standard-cell area (taps included, fill left out).
      - none left (no GRT-0116)
      - 23,871 after the router's first pass
      - not recorded
+   * - R13
+     - ``afa626d``
+     - top
+     - placed along the band, tree, routed to one marker, GDS, sign-off run stopped in its DRC
+     - -3.3 ps after placement; -295.2 / -68,960.2 ps at global route; -344.3 / -62,034.1 ps extracted (sign-off, SS)
+     - -90.1 ps (FF, sign-off)
+     - none left (no GRT-0116)
+     - 1 (router, M4 spacing between the index macros)
+     - 34,901.7 um2 placed, macros and partitions included

@@ -1,0 +1,221 @@
+=====================================================
+R13: the top spread along its band, and routed
+=====================================================
+
+Run: ``make route-hub`` from the top's floorplan with the flow of commit
+``afa626d``, against the partition of R12 (unchanged, its stamps carried
+over). Our own lines and the tool's are in ``excerpts/R13_hub_route.txt``.
+
+Cause and fix
+=============
+
+In R12 the placer, at a target density of 0.60, packed the top's logic
+into the middle third of the band and left both ends empty. The detailed
+router then needed 57 minutes for its first pass and left 23,871
+markers, most of them M2 end-of-line keep-out at pin access. The router
+also warned about 199 pins of ``u_lane1`` and 200 of ``u_lane2`` that were
+off its M5 grid, because the partitions were snapped to the 54 nm site
+grid only.
+
+Three changes went into this run:
+
+* The top is placed at a density of 0.45 with one site of padding either
+  side of each cell. The logic now covers most of the band (picture
+  ``pictures/roi_hub_place_R13.png``).
+* Partition origins snap to 432 nm, a multiple of both the site and the
+  M5 pitch. No pin of a partition is off the grid now (no DRT-0418 or
+  DRT-0419).
+* The top's detailed route runs on twelve threads (the partition keeps
+  eight).
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top, SS)
+     - R12
+     - R13
+   * - setup after placement (estimate)
+     - -3.7 ps
+     - -3.3 ps (3 endpoints)
+   * - top registers after balancing (placement estimate)
+     - 364.6 to 469.8 ps
+     - 365.1 to 428.8 ps
+   * - core_clk skew, both levels (project clock report, estimate)
+     - 157.4 ps
+     - 130.9 ps
+   * - hold buffers after the tree
+     - 8,256
+     - 7,535
+   * - setup after the tree (estimate)
+     - -4.0 ps (7 endpoints)
+     - -2.3 ps (6 endpoints)
+   * - global routing
+     - 19 min, converged
+     - 44 min, converged
+   * - setup at global route (its estimate)
+     - -186.7 / -38,172.6 ps, 1,126 endpoints
+     - -295.2 / -68,960.2 ps, 860 endpoints
+   * - detailed route, first pass
+     - 57 min, 23,871 markers
+     - 35 min, 20,596 markers
+
+Detailed routing
+================
+
+The router's first pass took 35 minutes instead of 57 and left 20,596
+markers instead of 23,871, still mostly M2 end-of-line keep-out (5,274).
+The next passes cleared them quickly, and the last few took most of an
+hour of nearly single-threaded repair, because the router's late passes
+work on one region at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - elapsed
+     - peak memory
+   * - 0
+     - 20,596
+     - 34:51
+     - 32.8 GB
+   * - 1
+     - 2,656
+     - 54:49
+     - 36.9 GB
+   * - 2
+     - 1,607
+     - 36:27
+     - 36.9 GB
+   * - 3
+     - 64
+     - 19:51
+     -
+   * - 4 to 7 (guide tiles)
+     - 6, 5, 3, 3
+     - 29:52
+     -
+   * - 8 to the last
+     - 9 once, then 1
+     - 39:09
+     -
+
+The whole route took 3 h 36 min (31 h 49 min of CPU). One marker stayed
+to the end: an M4 spacing violation where the lowest read-data pin of
+``u_index.g_macro[0]`` meets the edge of ``g_macro[1]`` stacked right
+under it. The two index macros need a gap between them. Most of the time
+went into the first three passes and into the last marker. The top's
+route stage has no limit on the router's passes yet.
+
+Finishing
+=========
+
+The ECO stage passes the top through with a report only. On our own
+extraction at SS the routed top misses badly:
+
+::
+
+   before ECO: 500 pins over their slew or capacitance limit
+   worst slack max -344.3
+   worst slack min -90.1
+
+The top's route stage has no repair at global routing (R12 dropped it
+after GRT-0228), so long nets were never buffered after placement, and
+the spread placement made them longer. The worst setup path at sign-off
+runs from bank 4's ``read_allowed`` to the index's ``readable_bx``: the
+flop drives 40.5 fF at 526 ps of slew, and three more nets on the path
+carry 34 to 42 fF. Its launching clock is only 70 ps later than the
+capturing one, so this path is a repair miss more than a clock one. At global routing
+the worst one ran between two registers of lane 1's release FIFO, where
+the launching register was clocked 151 ps after the capturing one: its
+leaf hangs under a long trunk wire and three balancing buffers that were
+sized on the placement estimate. The project's clock report on the
+sign-off parasitics puts core_clk at 537.2 ps of insertion and 222.3 ps
+of skew across both levels (130.9 ps on the placement estimate).
+
+Sign-off run
+============
+
+``signoff run signoff/roi_hub.toml -j 13 --record`` started on the
+finished top and was stopped after about 45 minutes, at landing, in its DRC,
+which checks 144 windows of the die and had written reports for 67 of them (the last few possibly cut short). The rtl,
+routing and levels checks had not reported by then either, and without
+an end the run wrote neither its report nor ``signoff.csv``. Every other
+check ran in both modes, and their lines are in
+``excerpts/R13_hub_signoff.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, bench, coverage, mutants, exceptions, constrained
+     - pass
+   * - placement, grid, structure, equiv, parasitics, macros, corners, power
+     - pass on their items; they failed only on their pending rows, which
+       are now removed
+   * - slack
+     - setup -344.3 ps at SS (960 endpoints), hold -74.9 ps at SS, -90.1 ps
+       at FF, shift-mode output hold -43.6 ps at ``scan_out[4]``
+   * - electrical
+     - 417 pins over the slew limit at SS (worst 1,117 ps), 9 over
+       capacitance
+   * - clocks
+     - clock slew up to 267.3 ps at TT on 189 clock pins
+   * - ir
+     - VDD drop 3.59% against 1.5%
+   * - lvs
+     - 10 M2 shapes of the database missing from the GDS
+   * - sdc
+     - the partitions' core_clk scan inputs read -391.9 ps of minimum
+       input budget against the mean clock arrival
+   * - crossings
+     - 433 crossings without an entry on the final netlist
+   * - gatesim
+     - the ``core_reset`` test fails on the final netlist (6 refused
+       requests reported where the bench counted 5)
+
+The gate-level failure is the one that can hide a functional fault.
+Equivalence with the RTL passes with ``scan_en`` at 0, so the netlist's
+logic is the RTL's. One candidate that fits is a race in the simulation
+without delays between register groups whose clock branches are of very
+different depth (the balancing buffers add up to three levels to some of
+them). It has not been traced yet.
+
+Project checks
+==============
+
+On the same final database, with the sign-off parasitics:
+
+* Clock report: core_clk across both levels 537.2 ps of insertion and
+  222.3 ps of skew (FAIL against 100 ps), the top's registers 537.2 ps at
+  the latest, the SRAMs spread over 146.7 ps. The partition's figures are
+  unchanged.
+* Flat timing, func: FAIL, with the same core_clk figures as sign-off;
+  lane clocks and ring_clk met, hold inside the partitions +9.7 ps at FF.
+* Flat timing, shift: FAIL, test_clk hold -133.0 ps at SS at the first
+  stage of the core reset synchronizer and -90.2 ps at FF at
+  ``scan_out[4]``; setup met.
+* Scan shift on the final netlist with the routed partitions: all 13
+  chains pass.
+* Vt mix: 8.6% SLVT at the top (5,413 of 63,288 cells), 23.8% in the
+  partition. Channels between partitions 8.10, 8.10 and 7.67 um.
+
+Next
+====
+
+* Repair at global routing again, without the incremental route that
+  stopped with GRT-0228, or by an ECO on the routed database that buffers
+  the long nets and fixes hold.
+* Balance the register groups on global-routing parasitics: take out the
+  balancing buffers on groups that routed wire already makes late.
+* A gap between the two stacked index macros, and a limit on the
+  router's passes so that a last marker cannot hold the run.
+* Trace the gate-level ``core_reset`` failure, mend the crossing entries
+  for the names in the final netlist, and give the partitions' core_clk
+  scan inputs the clock offset in the SDC.
+* Start the top's whole sign-off run early, since its DRC alone takes
+  about an hour.

@@ -8,20 +8,21 @@ bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 four request slots, and frames them in 64b/66b. Configuration is a
 bit-serial register ring. The partition is signed off; the top is not yet.
 
-![top after its clock tree](runs/pictures/roi_hub_cts_R12.png)
+![top, routed](runs/pictures/roi_hub_route_R13.png)
 
 ## Status
 
 The partition `roi_lane` is **signed off**: its whole sign-off run gave
 SIGNOFF PASS after an ECO on the routed database (R09), and again when it
 was built anew from an empty build folder (R12). The top `roi_hub` is
-**not signed off**: it has a balanced clock tree and has been through
-global routing, but its detailed routing left 23,871 violations after the
-router's first pass and was stopped in its second (R12), so it has no
-routed database, GDS or sign-off run yet. The
-figures below come from the runs named beside them, each of which names
-its commit; the run records are in `runs/`. The RTL, the testbench and the
-constraints are unchanged since commit `e02dac3`.
+**not signed off**. It has been through detailed routing, finishing and
+GDS (R13, commit `afa626d`), but it misses core_clk timing by 344.3 ps on
+our own extraction, has 500 pins over their slew or capacitance limit and
+one M4 spacing marker left by the router, and its clock tree spreads
+core_clk well beyond the skew limit. The figures below come from the runs
+named beside them, each of which names its commit; the run records are in
+`runs/`. The RTL, the testbench and the constraints are unchanged since
+commit `e02dac3`.
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -40,39 +41,32 @@ Closed:
 * The partition from synthesis to GDS and its views, with the slew ECO
   (R09, built again in R12): SIGNOFF PASS, setup +10.9 ps and hold +3.2 ps
   over both modes and corners.
-* The top's clock tree (R12): gates sized to ICGx4, register groups
-  balanced to the median of the gated registers, partitions tapped for it.
-  After repair on placement estimates, setup -4.0 ps on 7 endpoints and
-  hold -0.9 ps.
+* The top from its floorplan to GDS (R13): logic spread along the band
+  (placement density 0.45, one site of padding), partitions on the M5 grid,
+  the balanced clock tree of R12, detailed routing on twelve threads in
+  3 h 36 min down to one marker.
 * The project's checks that can run today pass and fail on their bad
-  inputs: scan shift (both levels, 13 chains at the top after its tree),
-  the shift-enable trace that proves the shift-mode hold cuts, the
-  four-state reset check of both ASAP7 netlists (with proof-backed
-  resolution of two request-slot flops at the top), the partition's clock
-  report, Vt mix, utilization.
+  inputs: scan shift (both levels), the shift-enable trace that proves the
+  shift-mode hold cuts, the four-state reset check of both ASAP7 netlists
+  (with proof-backed resolution of two request-slot flops at the top), the
+  partition's clock report, Vt mix, utilization.
 
 Open (each is a row of `signoff/pending` with its figure):
 
-* The top's routing, GDS and sign-off. Global routing converges with the
-  30 um band, but detailed routing needed 57 minutes for its first pass and
-  left 23,871 violations, most of them end-of-line markers on M2, and its
-  second pass would have taken hours (R12).
-* Timing of the routed top. On global-routing estimates core_clk misses by
-  186.7 ps on 1,126 endpoints (R12), mostly the release FIFOs and the bank
-  write queues: their nets are far longer than the placement estimate put
-  them, and the trunk to the left half of the strip is 40 ps slower than
-  the balancing assumed. Repair on incremental global routing took an hour
-  and then stopped with GRT-0228, so the top's route stage now skips it.
-  Next: balance the leaves on routed clock nets, and repair by an ECO on
-  the routed database.
-* The top's clock tree spreads core_clk over 157.4 ps across both levels
-  against 100 ps (R12, placement estimate). The late tail is the gated
-  groups with the deepest subtrees; moving their gates up the tree breaks
-  the gates' enable timing where that path is long.
-* Flat timing across the levels needs the top's sign-off netlist.
-* The top's whole sign-off run has never been made. It is expected to take
-  hours, since the partition's DRC alone took 21 minutes at about a
-  fourteenth of the top's area, so it must start early in a session.
+* Timing of the routed top (R13, our extraction at SS): core_clk setup
+  -344.3 ps on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF. The
+  register groups were balanced on the placement estimate, and on routed
+  wires some of them land 150 ps later than others in the same release
+  FIFO. The top's route stage has no repair, so 500 pins are over their
+  slew or capacitance limit (worst 1,116.6 ps against 320 ps). Next:
+  balance the tree on global-routing parasitics, repair slew and setup at
+  global routing, and close the rest by an ECO on the routed database.
+* The top's clock tree spreads core_clk over 130.9 ps across both levels
+  on the placement estimate (R13) against 100 ps, and more on routed wires.
+* One M4 spacing marker between the two stacked index macros, where the
+  lower pin of one meets the other's edge: the pair needs a gap.
+* The top's sign-off run (R13) and the flat timing across the levels: see
+  the run record for what ran and what was left open.
 * The mutant bar at the top is met with no margin; the four survivors are
   explained in the test plan.
 
@@ -80,25 +74,25 @@ Open (each is a row of `signoff/pending` with its figure):
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +10.9 ps setup, +3.2 ps hold over every mode and corner; top after its tree: -4.0 ps (7 endpoints), hold -0.9 ps (placement estimates); at global routing, before repair: -186.7 ps on 1,126 endpoints | R09, R12 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top after its tree: +907.4 ps | R09, R12 |
-| ring_clk | 10 ns | top after its tree: +5,334.7 ps | R12 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: not run | R09 |
+| core_clk | 998 ps at SS with OCV | partition: +10.9 ps setup, +3.2 ps hold over every mode and corner; top routed: setup -344.3 ps on 960 endpoints at SS, hold -74.9 ps at SS and -90.1 ps at FF (sign-off) | R09, R13 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top routed: +907.1 ps (our extraction) | R09, R13 |
+| ring_clk | 10 ns | top routed: +5,137.2 ps (our extraction) | R13 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (hold in both, setup in func) | R09, R13 |
 | port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: early sign-off PARTIAL in CI | R09, CI |
-| core_clk skew | 100 ps across levels | 157.4 ps (top after its tree, placement estimate); 38.1 ps inside the partition, derates included | R12, project clock report |
+| core_clk skew | 100 ps across levels | 222.3 ps (top routed, sign-off parasitics); 38.1 ps inside the partition, derates included | R13, project clock report |
 | lane clock skew | 80 ps | 45.3 ps | project clock report on R09 |
-| core_clk insertion | 600 ps from the top pin | 469.9 ps (placement estimate) | R12, project clock report |
+| core_clk insertion | 600 ps from the top pin | 537.2 ps (top routed, sign-off parasitics) | R13, project clock report |
 | lane clock insertion | 350 ps | 145.6 ps | project clock report on R09 |
 | Gray-bus spread / delay | 200 ps / 600 ps | 45.2 ps / 103.4 ps | project clock report on R09 |
-| SLVT share | at most 35% of cells | 23.8% (partition routed), 8.4% (top after its tree) | project Vt check on R12 |
+| SLVT share | at most 35% of cells | 23.8% (partition routed), 8.6% (top routed) | project Vt check on R13 |
 | partition utilization | 58% | 58.0% at the floorplan, 60.2% routed with repair and tree buffers | project utilization check on R09 |
-| channels between partitions | at most 10 um | 7.99 to 8.05 um | project utilization check on R12 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top not routed | R09 |
-| static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top not run | R09 |
+| channels between partitions | at most 10 um | 7.67 to 8.10 um | project utilization check on R13 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top routed on M2 to M7, its routing check not reached | R09, R13 |
+| static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 3.59% on VDD | R09, R13 |
 | records stored | at least 3,300 per 1,000 cycles | 3,358 | bench `workload` |
 | trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned | partition 19,899; top 50,971 in the synthesized netlist | R01, R12 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: not run | R09 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: whole run stopped in its DRC, misses listed in `signoff/pending` | R09, R13 |
 
 ## Using the repository
 
