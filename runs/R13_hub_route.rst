@@ -140,8 +140,9 @@ Sign-off run
 ============
 
 ``signoff run signoff/roi_hub.toml -j 13 --record`` started on the
-finished top and was stopped after about 45 minutes, at landing, in its DRC,
-which checks 144 windows of the die and had written reports for 67 of them (the last few possibly cut short). The rtl,
+finished top and was stopped after about 45 minutes in its DRC, which
+checks 144 windows of the die and had written reports for 67 of them
+(the last few possibly cut short). The rtl,
 routing and levels checks had not reported by then either, and without
 an end the run wrote neither its report nor ``signoff.csv``. Every other
 check ran in both modes, and their lines are in
