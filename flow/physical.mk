@@ -134,8 +134,15 @@ $(HUB_DIR)/4_cts.odb: $(HUB_DIR)/cts.stamp
 $(HUB_DIR)/route.stamp: $(HUB_DIR)/4_cts.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/route.tcl FORCE
 	@$(call content_stamp)
 
-$(HUB_DIR)/5_route.odb: $(HUB_DIR)/route.stamp
-	$(call physical_run,roi_hub,route,5_route)
+$(HUB_DIR)/5_1_global_route.odb: $(HUB_DIR)/route.stamp
+	$(call physical_run,roi_hub,route,5_1_global_route)
+
+$(HUB_DIR)/repair.stamp: $(HUB_DIR)/5_1_global_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) \
+    $(PHYSICAL_SCRIPTS)/route_hub.tcl FORCE
+	@$(call content_stamp)
+
+$(HUB_DIR)/5_route.odb: $(HUB_DIR)/repair.stamp
+	$(call physical_run,roi_hub,route_hub,5_route)
 
 $(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco.tcl FORCE
 	@$(call content_stamp)

@@ -22,10 +22,16 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 report_group_slack ss $build_dir/reports/5_1_global_route_unrepaired_slack.txt
 
-# Repair at SS for setup, at both corners for hold. The top skips it: its
-# repair on incremental global routing took an hour, and closing the
-# incremental route then stopped with GRT-0228 (R12), so its timing is
-# repaired after the tree and left to an ECO on the routed database.
+# The top repairs, fills and routes in a stage of its own, so that a
+# change there starts from this global route
+if {$level eq "hub"} {
+  check_placement -verbose
+  save_stage 5_1_global_route
+  puts "runtime [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# Repair at SS for setup, at both corners for hold
 if {$level eq "lane"} {
   global_route -start_incremental
   # Extraction after detailed routing read up to 1.2 ps over the 320 ps slew

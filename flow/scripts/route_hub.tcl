@@ -1,0 +1,84 @@
+# Top: repair on the global routes, fill, detailed route
+
+set design $::env(DESIGN)
+source flow/scripts/settings.tcl
+source flow/scripts/common.tcl
+set start [clock seconds]
+
+load_stage 5_1_global_route {ss ff} 1
+set_layers
+set_placement_padding -global -left $hub_cell_padding -right $hub_cell_padding
+set block [ord::get_db_block]
+
+# Same layer adjustments as the global route
+set_global_routing_layer_adjustment $hub_min_layer-$hub_max_layer 0.15
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
+
+# The clock nets' non-default rules come off while the routes are repaired
+# and go back before detailed routing. With them, the incremental global
+# route's rip-up refunds more usage than it charged on an NDR net, the
+# 16-bit edge usage wraps, and closing the incremental route stops with
+# GRT-0228 at usage 65535 (R12). Repair never touches a clock net, so their
+# guides stay those of the NDR-aware first global route.
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "non-default rules off on [llength $ndr_nets] clock nets"
+
+# Repair at SS for setup, at both corners for hold. The 10% slew margin
+# covers the global router's estimate, which reads under the extraction
+# on long loaded nets.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Kept before the incremental route closes, so that a router stop there
+# costs no repair
+save_stage 5_2_repair
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
+foreach entry $ndr_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+estimate_parasitics -global_routing
+report_group_slack ss $build_dir/reports/5_1_global_route_slack.txt
+foreach corner {ss ff} {
+  set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
+  puts [format "worst hold slack at %s %.1f ps" $corner [get_property [lindex $paths 0] slack]]
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1
+save_stage 5_3_global_route_repaired
+
+# Decaps and fillers of each flavour, before the wires
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# In R13 the router's passes from the ninth on spent 39 minutes on one M4
+# spacing marker between the two stacked index macros, where a read-data
+# pin of one lies against the other's edge, and left it there. The first
+# eight had cleared everything else.
+set_thread_count $hub_route_threads
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 10 -verbose 1
+puts "runtime [expr {[clock seconds] - $start}] s"
+
+save_stage 5_route
