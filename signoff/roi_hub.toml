@@ -65,29 +65,76 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, synchronized by u_core_reset and u_ring_reset_sync"
 
+# Into the partitions. The check cannot trace into a macro, so these
+# entries rest on their reasons. The partition's own crossings check
+# verifies the synchronizers and the qualified copy behind each pin.
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+to = ["u_lane*.lane_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized inside its partition by u_lane_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst", "u_ring_registers.g_lane_cfg[*].toggle", "u_ring_registers.g_lane_sts[*].u_lane_sts.ack"]
+to = ["u_lane*.cfg_ring_rst", "u_lane*.cfg_toggle", "u_lane*.cfg_sts_ack"]
+modes = ["func"]
+reason = "ring reset level, configuration toggle and status acknowledge, each read through roi_sync in the partition's u_lane_cfg or u_lane_sts"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_registers.g_lane_cfg[*].value"]
+to = ["u_lane*.cfg_data"]
+modes = ["func"]
+reason = "held data, loaded by the partition's u_lane_cfg only after the synchronized toggle or a reset"
+
+# Partition scan inputs. In this mode scan_en is held at 0, so the first
+# flop of each chain takes its functional input. The partitions' views do
+# not show that mux, so the pins look like asynchronous data inputs.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "chain inputs of the partitions, read only while scan_en is high"
 
 # Configuration held in the ring domain for the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_registers?core_ctrl_toggle*", "ring_rst"]
+from = ["u_ring_registers.core_ctrl_toggle", "ring_rst"]
+to = ["u_core_ctrl.*"]
 modes = ["func"]
 reason = "toggle and ring reset level, read through roi_sync in u_core_ctrl"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_registers?core_ctrl*"]
+from = ["u_ring_registers.core_ctrl"]
 modes = ["func"]
 reason = "held data, loaded only after the synchronized toggle or a reset"
 
 # Core status for the ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_sts?toggle*", "u_ring_registers?core_sts_ack*", "u_core_reset?rst_level*"]
+from = ["u_core_sts.toggle", "u_ring_registers.u_core_sts.ack", "u_core_reset.rst_level"]
 modes = ["func"]
 reason = "status toggle, its acknowledge and the core reset level, each a level held until seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_sts?held*"]
+from = ["u_core_sts.held"]
+modes = ["func"]
+reason = "held status, read only after the synchronized toggle"
+
+# Lane status for the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.sts_toggle", "u_lane*.sts_lane_rst"]
+modes = ["func"]
+reason = "status toggle and lane reset level, each from a flop at the partition's pins and held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.sts_data"]
 modes = ["func"]
 reason = "held status, read only after the synchronized toggle"
