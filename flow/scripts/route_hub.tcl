@@ -10,49 +10,39 @@ set_layers
 set_placement_padding -global -left $hub_cell_padding -right $hub_cell_padding
 set block [ord::get_db_block]
 
-# Same layer adjustments as the global route
-set_global_routing_layer_adjustment $hub_min_layer-$hub_max_layer 0.15
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.4
-
-# The clock nets' non-default rules come off while the routes are repaired
-# and go back before detailed routing. With them, the incremental global
-# route's rip-up refunds more usage than it charged on an NDR net, the
-# 16-bit edge usage wraps, and closing the incremental route stops with
-# GRT-0228 at usage 65535 (R12). Repair never touches a clock net, so their
-# guides stay those of the NDR-aware first global route.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ndr_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
+# The repair works on the global routes' parasitics, written out and read
+# back, so that the resizer keeps its hands off the global router. Its own
+# incremental routing stopped the stage twice: with GRT-0228, an edge usage
+# wrapped to 65535 by the rip-up of a clock net with a non-default rule
+# (R12), and, with those rules taken off, with GRT-0183, a heap underflow
+# in the 3D maze router ten minutes into setup repair (R14). A fresh global
+# route follows the repair instead. The placement estimate goes in last
+# only to make it the resizer's source for the nets it changes.
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_global_route.spef
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_1_global_route.spef
 }
-puts "non-default rules off on [llength $ndr_nets] clock nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Repair at SS for setup, at both corners for hold. The 10% slew margin
 # covers the global router's estimate, which reads under the extraction
 # on long loaded nets.
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-
-# Kept before the incremental route closes, so that a router stop there
-# costs no repair
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 save_stage 5_2_repair
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
-foreach entry $ndr_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
+# Same layer adjustments as the first global route
+set_global_routing_layer_adjustment $hub_min_layer-$hub_max_layer 0.15
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_group_slack ss $build_dir/reports/5_1_global_route_slack.txt
 foreach corner {ss ff} {
