@@ -17,11 +17,12 @@ set block [ord::get_db_block]
 # (R12), and, with those rules taken off, with GRT-0183, a heap underflow
 # in the 3D maze router ten minutes into setup repair (R14). A fresh global
 # route follows the repair instead. The placement estimate goes in last
-# only to make it the resizer's source for the nets it changes.
+# only to make it the resizer's source for the nets it changes. The
+# estimate writes one file a corner, with the corner's name appended.
 estimate_parasitics -global_routing -spef_file $build_dir/5_1_global_route.spef
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_1_global_route.spef
+  read_spef -corner $corner $build_dir/5_1_global_route_$corner.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
