@@ -129,10 +129,13 @@ foreach bank {3 2 1 0} {
   place_macro_at [dict get $macros bank$bank] $x [expr {$top - $bank_height}] MY
 }
 
-# Right of the gap: the index pair stacked, then banks 4 to 7 as drawn
+# Right of the gap: the index pair stacked, then banks 4 to 7 as drawn.
+# The pair stands two halos apart. Stacked edge to edge, the lowest
+# read-data pin of the upper macro lay against the lower one's edge, and
+# the router left an M4 spacing marker there after an hour on it (R13).
 set x [expr {$centre + $gap / 2}]
 place_macro_at [dict get $macros index0] $x [expr {$top - $index_height}] R0
-place_macro_at [dict get $macros index1] $x [expr {$top - 2 * $index_height}] R0
+place_macro_at [dict get $macros index1] $x [expr {$top - 2 * $index_height - 2 * $halo}] R0
 foreach bank {4 5 6 7} {
   set x [expr {$x + $bank_width + $bank_channel}]
   place_macro_at [dict get $macros bank$bank] $x [expr {$top - $bank_height}] R0

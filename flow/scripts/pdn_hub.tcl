@@ -32,8 +32,12 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# Partitions: their M5 straps are their supply pins
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells roi_lane -halo {1.08 1.08 1.08 1.08}
+# Partitions: their M5 straps are their supply pins. The top's straps
+# stop half a placement halo from a partition. With a full halo they
+# stopped on the rail of the first row above it, which then drew its
+# current along M1 and M2 from the channels, and that row dropped 25 mV
+# (R13).
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells roi_lane -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 pdngen
