@@ -9,6 +9,12 @@ load_stage 5_route {ss ff} 1
 set_layers
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches, so a layout that passes through
+# is saved ahead of it. Without its patches the top read 23,278 M2
+# min-area misses in sign-off's routing check, and thousands more on M3 to
+# M6 (R13).
+save_stage 5_eco
+
 # The global router's estimates read a few ps under the extracted slew on
 # long, heavily loaded nets, so the repair works on the extracted layout.
 proc extract_layout {spef} {
@@ -46,7 +52,6 @@ report_worst_slack -min -digits 1
 # ECO rebuilds every signal wire, which at the top costs as long as its
 # detailed route, so its electrical misses are only reported here.
 if {[llength $violators] == 0 || $level eq "hub"} {
-  save_stage 5_eco
   puts "runtime [expr {[clock seconds] - $start}] s"
   exit
 }
