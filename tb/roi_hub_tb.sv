@@ -10,6 +10,11 @@ module roi_hub_tb;
   real lane_phase_ns[4];
   bit  lane_clock_run[4];
 
+  // Inputs that the tasks drive change just after the clock edge. Verilator
+  // makes a nonblocking write inside a task of an initial block blocking,
+  // and the netlist then saw some of them before the edge and some after.
+  localparam real input_skew_ns = 0.1;
+
   logic       core_clk;
   logic [3:0] lane_clk;
   logic       ring_clk;
@@ -645,11 +650,11 @@ module roi_hub_tb;
     ro_judge = 1'b0;
     triggers_enabled = 1'b0;
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(input_skew_ns) 1'b0;
     board.new_epoch();
     #(hold_ns);
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(input_skew_ns) 1'b1;
     awaiting.delete();
     refused_cycles.delete();
     outstanding = 0;
@@ -669,18 +674,18 @@ module roi_hub_tb;
 
   task automatic lane_reset(int lane, real hold_ns);
     @(posedge lane_clk[lane]);
-    lane_rst_n[lane] <= 1'b0;
+    lane_rst_n[lane] <= #(input_skew_ns) 1'b0;
     #(hold_ns);
     @(posedge lane_clk[lane]);
-    lane_rst_n[lane] <= 1'b1;
+    lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
   endtask
 
   task automatic ring_reset(real hold_ns);
     @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
+    ring_rst_n <= #(input_skew_ns) 1'b0;
     #(hold_ns);
     @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #(input_skew_ns) 1'b1;
   endtask
 
   // Ring accesses
@@ -713,12 +718,12 @@ module roi_hub_tb;
   task automatic bring_up();
     #100.0;
     @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #(input_skew_ns) 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_rst_n[lane] <= 1'b1;
+      lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
     end
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(input_skew_ns) 1'b1;
     core_release_cycle = core_cycle + 1;
     ro_blocks_skip = 1;
     ro_judge = 1'b1;
@@ -1307,7 +1312,7 @@ module roi_hub_tb;
         triggers_enabled = 1'b0;
         ro_judge = 1'b0;
         @(posedge core_clk);
-        core_rst_n <= 1'b0;
+        core_rst_n <= #(input_skew_ns) 1'b0;
         asserted_ns = $realtime;
         board.new_epoch();
         #60.0;
@@ -1320,7 +1325,7 @@ module roi_hub_tb;
         for (int i = 0; i < 16; i++) begin
           @(posedge core_clk);
           if (i == 3) begin
-            core_rst_n <= 1'b1;
+            core_rst_n <= #(input_skew_ns) 1'b1;
             release_cycle = core_cycle + 1;
             awaiting.delete();
             refused_cycles.delete();
@@ -1333,15 +1338,15 @@ module roi_hub_tb;
             core_release_cycle = release_cycle;
             ro_judge = 1'b1;
           end
-          trg_valid <= 1'b1;
-          trg_bx <= probe_bx[i][11:0];
+          trg_valid <= #(input_skew_ns) 1'b1;
+          trg_bx <= #(input_skew_ns) probe_bx[i][11:0];
           probe_mask[i] = sparse_mask();
-          trg_mask <= probe_mask[i];
+          trg_mask <= #(input_skew_ns) probe_mask[i];
           probe_cycle[i] = core_cycle + 1;
           probe_ns[i] = $realtime;
         end
         @(posedge core_clk);
-        trg_valid <= 1'b0;
+        trg_valid <= #(input_skew_ns) 1'b0;
 
         // The first answer tells which trigger met the first cycle out of reset
         while (probe_frames.size() == 0) @(posedge core_clk);
