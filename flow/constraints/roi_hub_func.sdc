@@ -81,21 +81,23 @@ foreach lane {0 1 2 3} {
 # each keeps the scan budget of 3 ns on its chain's clock, so that the
 # timer counts it as constrained, and is then cut below. Bits 7:0 belong
 # to the partitions, two a lane (lane_clk chain first), and bits 12:8 to
-# the top's own chains.
+# the top's own chains. The core and ring budgets count from the mean
+# clock arrival like the other ports of those clocks. The lane clocks'
+# registers lie inside the partitions, so their chains keep the edge.
 proc scan_port_delays {clock bits} {
   foreach bit $bits {
-    set_input_delay -clock $clock -max 3000 [get_ports "scan_in\[$bit\]"]
-    set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay -clock $clock -max 3000 [get_ports "scan_out\[$bit\]"]
-    set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$bit\]"]
+    set_input_delay {*}$clock -max 3000 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$clock -max 3000 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$bit\]"]
   }
 }
 foreach lane {0 1 2 3} {
-  scan_port_delays lane${lane}_clk [expr {2 * $lane}]
-  scan_port_delays core_clk [expr {2 * $lane + 1}]
+  scan_port_delays [list -clock lane${lane}_clk] [expr {2 * $lane}]
+  scan_port_delays $core_outside [expr {2 * $lane + 1}]
 }
-scan_port_delays core_clk {8 9 10 11}
-scan_port_delays ring_clk 12
+scan_port_delays $core_outside {8 9 10 11}
+scan_port_delays $ring_outside 12
 
 # Setup of the scan paths is cut in this mode. Their hold stays timed, so
 # that the flow repairs the first flop of each chain, which shift mode
