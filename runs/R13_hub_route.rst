@@ -139,25 +139,27 @@ of skew across both levels (130.9 ps on the placement estimate).
 Sign-off run
 ============
 
-``signoff run signoff/roi_hub.toml -j 13 --record`` started on the
-finished top and was stopped after about 45 minutes in its DRC, which
-checks 144 windows of the die and had written reports for 67 of them
-(the last few possibly cut short). The rtl,
-routing and levels checks had not reported by then either, and without
-an end the run wrote neither its report nor ``signoff.csv``. Every other
-check ran in both modes, and their lines are in
-``excerpts/R13_hub_signoff.txt``:
+A first ``signoff run signoff/roi_hub.toml -j 13 --record`` on the
+finished top was stopped in its DRC. The whole run was then made again on
+the same database, from commit ``1854e0d``, and took 59 minutes. Its lines are in ``excerpts/R13_hub_signoff.txt`` and its figures in
+``signoff.csv``. It ended
+
+::
+
+   SIGNOFF FAIL roi_hub (not signed off): 16 passed; failed: exceptions, levels, record;
+   open: gatesim, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical, sdc
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, size, design, bench, coverage, mutants, exceptions, constrained
+   * - lock, size, design, placement, grid, bench, structure, coverage,
+       equiv, macros, parasitics, corners, power, mutants, constrained,
+       goals
      - pass
-   * - placement, grid, structure, equiv, parasitics, macros, corners, power
-     - pass on their items; they failed only on their pending rows, which
-       are now removed
+   * - levels, record
+     - failed only on their pending rows, now removed
    * - slack
      - setup -344.3 ps at SS (960 endpoints), hold -74.9 ps at SS, -90.1 ps
        at FF, shift-mode output hold -43.6 ps at ``scan_out[4]``
@@ -165,26 +167,70 @@ check ran in both modes, and their lines are in
      - 417 pins over the slew limit at SS (worst 1,117 ps), 9 over
        capacitance
    * - clocks
-     - clock slew up to 267.3 ps at TT on 189 clock pins
+     - clock slew up to 267.3 ps at TT on 189 clock pins: 183 bank entry
+       registers and six ring status registers
    * - ir
-     - VDD drop 3.59% against 1.5%
+     - VDD drop 3.59% against 1.5%, all of it on the row just above each
+       partition
+   * - routing
+     - 16 of 21 items fail on the router's own rules read back from the
+       database: 23,278 M2 min-area misses, 6,711 corner-spacing misses on
+       M2 to M6, 3,995 min-area misses on M3 to M6, 44 end-of-line and 6
+       spacing misses (one of them the marker between the index macros)
+   * - drc
+     - on 144 of the die's 720 windows: V1.M2.EN.2 29,918, M3.S.6 1,974,
+       M2.S.6 280, M4.S.2 16, V1.S.3 6, and the 10 M2 shapes missing from
+       the GDS
    * - lvs
-     - 10 M2 shapes of the database missing from the GDS
-   * - sdc
-     - the partitions' core_clk scan inputs read -391.9 ps of minimum
-       input budget against the mean clock arrival
-   * - crossings
-     - 433 crossings without an entry on the final netlist
+     - the same 10 M2 shapes missing from the GDS
+   * - rtl
+     - 1,626 of 9,041 registers' next states differ from the RTL, the
+       framer's CRC first, and 35 registers of the final netlist have no
+       partner in the RTL (``u_store.u_crossbar.granted_record[0][32]``
+       and on)
    * - gatesim
      - the ``core_reset`` test fails on the final netlist (6 refused
        requests reported where the bench counted 5)
+   * - crossings
+     - 433 crossings without an entry, and the top's entries match none
+   * - sdc
+     - the partitions' core_clk scan inputs read -391.9 ps of minimum
+       input budget against the mean clock arrival
+   * - exceptions
+     - the setup false paths from ``scan_in*`` and to ``scan_out*`` match
+       no path in either mode
 
-The gate-level failure is the one that can hide a functional fault.
-Equivalence with the RTL passes with ``scan_en`` at 0, so the netlist's
-logic is the RTL's. One candidate that fits is a race in the simulation
-without delays between register groups whose clock branches are of very
-different depth (the balancing buffers add up to three levels to some of
-them). It has not been traced yet.
+Most of the routing and DRC misses have one cause. The ECO stage passes
+the top through, but it saved the database after its extraction, which
+drops the router's patches. The routed database's DEF has 110,994 patch
+rectangles and the final one 447, which are only the via definitions.
+The ECO stage now saves a layout that passes through before extracting
+it.
+
+The gate-level failure is a race in the bench. Verilator runs a
+nonblocking write in a task called from an initial block as a blocking
+one, so in the final netlist the trigger-valid register took
+``trg_valid`` from before the clock edge while the other registers took it
+from after, and one more trigger was refused. The bench now drives those
+inputs 0.1 ns after the edge. With that, the final netlist passes
+``core_reset`` from all four starts and the RTL passes every test, in a
+run of the bench outside sign-off.
+
+The crossing entries used ``?`` where only ``*`` is a wildcard. With the
+entries rewritten (commit ``4cac5da``), ``signoff run --only crossings``
+on this database passes every item but its pending row: 368 crossings are
+verified by their structure and 72, into the partitions, rest on their
+written reasons. The SDC change for the scan inputs (commit ``32d7d1d``)
+passes ``--only sdc`` on this database the same way.
+
+Two things in this run are not clean. The ``exceptions`` and ``sdc``
+items read a working copy of the func SDC that had the scan-port change
+in it, because the file was edited while the run went on, while the
+timing reports read the committed one. Whether the two scan false paths
+match no path with the committed SDC as well is not known yet. The
+``rtl`` miss has not been traced: ``equiv`` proves the final netlist equal
+to the synthesized one, and the bench passes on both, so the difference
+lies between the RTL as sign-off reads it and synthesis.
 
 Project checks
 ==============
@@ -208,15 +254,7 @@ On the same final database, with the sign-off parasitics:
 Next
 ====
 
-* Repair at global routing again, without the incremental route that
-  stopped with GRT-0228, or by an ECO on the routed database that buffers
-  the long nets and fixes hold.
-* Balance the register groups on global-routing parasitics: take out the
-  balancing buffers on groups that routed wire already makes late.
-* A gap between the two stacked index macros, and a limit on the
-  router's passes so that a last marker cannot hold the run.
-* Trace the gate-level ``core_reset`` failure, mend the crossing entries
-  for the names in the final netlist, and give the partitions' core_clk
-  scan inputs the clock offset in the SDC.
-* Start the top's whole sign-off run early, since its DRC alone takes
-  about an hour.
+R14 repairs the top on its global routes. The patch loss, the bench race,
+the crossing entries and the scan-input budgets are fixed in the commits
+named above. The clock slew, the drop above the partitions and the index
+macros' gap are changed for the top's next run from its floorplan.

@@ -15,14 +15,16 @@ bit-serial register ring. The partition is signed off; the top is not yet.
 The partition `roi_lane` is **signed off**: its whole sign-off run gave
 SIGNOFF PASS after an ECO on the routed database (R09), and again when it
 was built anew from an empty build folder (R12). The top `roi_hub` is
-**not signed off**. It has been through detailed routing, finishing and
-GDS (R13, commit `afa626d`), but it misses core_clk timing by 344.3 ps on
-our own extraction, has 500 pins over their slew or capacitance limit and
-one M4 spacing marker left by the router, and its clock tree spreads
-core_clk well beyond the skew limit. The figures below come from the runs
-named beside them, each of which names its commit; the run records are in
-`runs/`. The RTL, the testbench and the constraints are unchanged since
-commit `e02dac3`.
+**not signed off**. It has been through detailed routing, finishing, GDS
+and a whole sign-off run in both modes (R13, layout of commit `afa626d`,
+sign-off from commit `1854e0d`): 16 checks pass, and every miss stands in
+`signoff/pending` with its figure. It misses core_clk timing by 344.3 ps,
+has 417 pins over the slew limit, its clock tree spreads core_clk well
+beyond the skew limit, and most of its routing and DRC misses come from
+router patches that the ECO stage dropped (fixed since). The figures below
+come from the runs named beside them, each of which names its commit; the
+run records are in `runs/`. The RTL is unchanged since commit `e02dac3`;
+the bench and the top's SDC changed after R13 (see Open).
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
