@@ -232,6 +232,53 @@ match no path with the committed SDC as well is not known yet. The
 to the synthesized one, and the bench passes on both, so the difference
 lies between the RTL as sign-off reads it and synthesis.
 
+Re-finished
+===========
+
+The R13 routed database was taken through the ECO pass-through, finishing
+and GDS again with the fixed ECO stage (commit ``b04685e``), and these
+checks were run on it alone from commit ``32d7d1d`` plus the ``[[retimed]]``
+entry for the two widened arrays. The lines are in
+``excerpts/R13_hub_refinished.txt``, and the bench, coverage and mutants with
+the corrected bench in ``excerpts/R13_hub_bench_after_fix.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - whole run
+     - re-finished
+   * - routing
+     - 16 of 21 rule items fail
+     - one M4 spacing marker, between the index macros
+   * - lvs
+     - 10 M2 shapes missing from the GDS
+     - passes
+   * - gatesim
+     - ``core_reset`` fails on the final netlist
+     - passes (corrected bench)
+   * - exceptions, sdc, constrained, crossings
+     - exceptions, sdc and crossings fail
+     - pass (committed SDC and entries)
+   * - rtl
+     - 1,626 registers differ, 35 without a partner
+     - 105 registers differ, all in the framer
+   * - bench, coverage, mutants
+     - pass
+     - pass (corrected bench), 3,357 records per 1,000 cycles
+
+The 10 shapes that the GDS lacked were patches too. The rtl check pairs
+registers by name first, and synthesis had stored two eight-word register
+arrays (the crossbar's granted records, the index's track counters) as two
+words of four, so their names shifted. They are listed as retimed now.
+The remaining 105 registers read the framer's block-kind register, which
+synthesis recoded one-hot. It has no reset, and in the proof both one-hot
+bits may start at 1, a code that the RTL decodes as neither data nor end
+and the netlist as both. After reset the register is always written before
+it is read, so no run can show the difference. The top's synthesis now
+keeps state encodings (``-nofsm``), which takes effect with its next
+synthesis. DRC was not run on the re-finished layout.
+
 Project checks
 ==============
 

@@ -58,6 +58,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every register and the chains are stitched after global placement"
 
+# Synthesis stores these eight-word arrays as two words of four, so a
+# word's registers carry another word's names
+[[retimed]]
+registers = ["u_store.u_crossbar.granted_record*", "u_store.u_index.track_left*"]
+reason = "synthesis widens the two register arrays, which renames their registers"
+
 # Asynchronous resets into their synchronizers
 [[crossing]]
 scheme = "reset"

@@ -18,8 +18,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 998
 
 # The stock adder map and Yosys's own ABC pass give slow logic at this
 # clock, so both are left out and the flow's ABC pass maps the whole design.
+# State machines keep their RTL encoding. Recoded one-hot, the framer's
+# unreset block kind decoded its unused code differently from the RTL, and
+# sign-off's rtl check could not prove the 105 registers behind it (R13).
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 # SRAM macros, plus the RVT views for the clock gate wrapper's cell and the
 # SDC's port driver. The Makefile bars RVT cells.
