@@ -237,8 +237,9 @@ Re-finished
 
 The R13 routed database was taken through the ECO pass-through, finishing
 and GDS again with the fixed ECO stage (commit ``b04685e``), and these
-checks were run on it alone from commit ``32d7d1d`` plus the ``[[retimed]]``
-entry for the two widened arrays. The lines are in
+checks were run on it alone from commit ``32d7d1d`` plus a ``[[retimed]]``
+entry for the two widened arrays and the framer's block kind. The block
+kind left that entry again, since listing it did not clear the framer. The lines are in
 ``excerpts/R13_hub_refinished.txt``, and the bench, coverage and mutants with
 the corrected bench in ``excerpts/R13_hub_bench_after_fix.txt``.
 
