@@ -37,7 +37,11 @@ set lane_scan_chains {
 # Top
 set hub_min_layer M2
 set hub_max_layer M7
-set hub_clock_min_layer M4
+# The SRAMs block M1 to M4, and the global router took clock nets round
+# them on M4 rather than over them on M6: one trunk net ran 40 um down
+# into the band and back, 83 ps later than its placement estimate (R13).
+# From M5 up, every horizontal clock run is on M6, over the macros too.
+set hub_clock_min_layer M5
 set hub_supply_layer M7
 # At 0.60 the placer packed the top's logic into the middle third of the
 # band and left both ends empty. Detailed routing of that centre took 57
