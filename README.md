@@ -36,8 +36,8 @@ Closed:
   two Murphi models, which both pass and changed the specification.
 * RTL at full size: four partitions with 48 deskew entries, eight banks, two
   index macros and the output queue at the top.
-* Testbench: twelve runs pass; the workload stores 3,358 records per 1,000
-  cycles; mutants 26 of 30 and 18 of 20 at the top (bar 26 and 14), 29 of 30
+* Testbench: twelve runs pass; the workload stores 3,357 records per 1,000
+  cycles (3,358 before the bench drove its task inputs after the edge); mutants 26 of 30 and 18 of 20 at the top (bar 26 and 14), 29 of 30
   and 17 of 20 in the partition; coverage 99.4% of lines and 99.0% of
   branches at the top, 100% in the partition. Coverage runs in CI.
 * The partition from synthesis to GDS and its views, with the slew ECO
@@ -47,6 +47,14 @@ Closed:
   (placement density 0.45, one site of padding), partitions on the M5 grid,
   the balanced clock tree of R12, detailed routing on twelve threads in
   3 h 36 min down to one marker.
+* The top's whole sign-off run in both modes (R13): 16 checks pass, and
+  after the fixes below the re-finished layout passes lvs, gatesim,
+  exceptions, sdc, constrained and crossings, with one routing marker left.
+* Fixes from that run: the ECO stage keeps the router's patches, the bench
+  drives task inputs 0.1 ns after the clock edge (a race under Verilator),
+  the top's crossing entries name what the layout names, the scan ports'
+  budgets count from the mean clock arrival, and two widened register
+  arrays are listed as retimed.
 * The project's checks that can run today pass and fail on their bad
   inputs: scan shift (both levels), the shift-enable trace that proves the
   shift-mode hold cuts, the four-state reset check of both ASAP7 netlists
@@ -55,20 +63,34 @@ Closed:
 
 Open (each is a row of `signoff/pending` with its figure):
 
-* Timing of the routed top (R13, our extraction at SS): core_clk setup
-  -344.3 ps on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF. The
-  register groups were balanced on the placement estimate, and on routed
-  wires some of them land 150 ps later than others in the same release
-  FIFO. The top's route stage has no repair, so 500 pins are over their
-  slew or capacitance limit (worst 1,116.6 ps against 320 ps). Next:
-  balance the tree on global-routing parasitics, repair slew and setup at
-  global routing, and close the rest by an ECO on the routed database.
-* The top's clock tree spreads core_clk over 130.9 ps across both levels
-  on the placement estimate (R13) against 100 ps, and more on routed wires.
-* One M4 spacing marker between the two stacked index macros, where the
-  lower pin of one meets the other's edge: the pair needs a gap.
-* The top's sign-off run (R13) and the flat timing across the levels: see
-  the run record for what ran and what was left open.
+* Timing of the routed top (R13, sign-off at SS): core_clk setup -344.3 ps
+  on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF, 417 pins over
+  the slew limit. R14 repairs on the global routes' parasitics and routes
+  again (see its record for how far that got).
+* The top's clock tree: 222.3 ps of core_clk skew across both levels on
+  sign-off parasitics against 100 ps, and up to 267.3 ps of clock slew at
+  TT against 60 ps on bank entry and ring status registers. On the global
+  routes one trunk net detoured round the output queue on M4, and 54 leaf
+  nets read over 60 ps of slew. The next top run routes clock nets from M5
+  up and splits the slow leaf nets on the global routes.
+* Static drop 3.59% on VDD against 1.5%, all on the row above each
+  partition, whose rail the top's straps missed at the lane grid's halo.
+  The next run stops the straps half a halo from the partitions.
+* The router's last marker between the stacked index macros. The next run
+  sets them two halos apart.
+* The rtl check fails on 105 registers behind the framer's block-kind
+  register, which synthesis recoded one-hot without a reset; the top's
+  next synthesis keeps state encodings.
+* DRC of the top (R13, 144 of 720 windows): most misses sat where the ECO
+  stage had dropped the router's patches; the re-finished layout has not
+  been through DRC.
+* The flat timing across the levels and the top's clock report fail with
+  the R13 figures.
+* A weakness found by reasoning and not tested: the status senders clear
+  their held word on their own reset at any moment, so a ring-side capture
+  in flight then can sample a changing word for two or three ring cycles.
+  The crossings check does not judge this reset-domain crossing, and the
+  bench does not provoke it.
 * The mutant bar at the top is met with no margin; the four survivors are
   explained in the test plan.
 
@@ -80,7 +102,7 @@ Open (each is a row of `signoff/pending` with its figure):
 | lane clocks | 1,996 ps | partition: met in every mode and corner; top routed: +907.1 ps (our extraction) | R09, R13 |
 | ring_clk | 10 ns | top routed: +5,137.2 ps (our extraction) | R13 |
 | modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (hold in both, setup in func) | R09, R13 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: early sign-off PARTIAL in CI | R09, CI |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass with the current SDC | R09, R13 re-finished |
 | core_clk skew | 100 ps across levels | 222.3 ps (top routed, sign-off parasitics); 38.1 ps inside the partition, derates included | R13, project clock report |
 | lane clock skew | 80 ps | 45.3 ps | project clock report on R09 |
 | core_clk insertion | 600 ps from the top pin | 537.2 ps (top routed, sign-off parasitics) | R13, project clock report |
@@ -89,12 +111,12 @@ Open (each is a row of `signoff/pending` with its figure):
 | SLVT share | at most 35% of cells | 23.8% (partition routed), 8.6% (top routed) | project Vt check on R13 |
 | partition utilization | 58% | 58.0% at the floorplan, 60.2% routed with repair and tree buffers | project utilization check on R09 |
 | channels between partitions | at most 10 um | 7.67 to 8.10 um | project utilization check on R13 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top routed on M2 to M7, its routing check not reached | R09, R13 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check down to one marker | R09, R13 re-finished |
 | static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 3.59% on VDD | R09, R13 |
-| records stored | at least 3,300 per 1,000 cycles | 3,358 | bench `workload` |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload`, commit `07b880e` |
 | trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned | partition 19,899; top 50,971 in the synthesized netlist | R01, R12 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: whole run stopped in its DRC, misses listed in `signoff/pending` | R09, R13 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass, every miss in `signoff/pending` | R09, R13 |
 
 ## Using the repository
 
