@@ -289,8 +289,9 @@ level's ASAP7 netlist in Icarus through reset and fails if a control output
 is unknown afterwards. Synthesis folds some synchronous resets into the
 next-state logic, and where a flop's output and its inverse meet again at
 one gate, Icarus keeps the flop unknown through reset although every real
-power-up value gives the same next state. This happens to two request-slot
-state flops of the top. When the check fails on a cell netlist, it takes
+power-up value gives the same next state. This happened to two request-slot
+state flops of the top until its synthesis kept state encodings; the
+current netlist passes without help. When the check fails on a cell netlist, it takes
 every flop that is unknown at a clock edge 60 ns into reset with an unknown
 next state, ties the known nets around its combinational cone to their
 simulated values, leaves the unknown ones free (the flop's own output among
@@ -298,8 +299,13 @@ them), and asks Yosys's SAT solver to prove the next state constant. Only
 flops with such a proof are forced to that state for one cycle, and the
 check runs again. A register whose reset is really missing has a next state
 that follows its own unknown output, so no proof exists and it stays
-unknown. The bad case of the top holds the framer's ``frame_open`` through
-reset and is still caught. A random screen ahead of the proofs can only
+unknown. The bad case of the top holds the framer's phase flop, which
+drives ``ro_valid``, through reset and is still caught. It used to hold
+``frame_open``. With state encodings kept, an unknown ``frame_open`` no
+longer reaches a control output in the check's 1,000 cycles, because the
+framer's block kind then settles to idle whatever ``frame_open`` is and no
+trigger ever opens a frame. The check sends no trigger, so framer state that
+matters only inside a frame is outside it. A random screen ahead of the proofs can only
 leave a flop unresolved, and flops whose clock is stopped in reset keep
 their unknown value.
 

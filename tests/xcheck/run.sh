@@ -9,7 +9,7 @@
 # seen and 2 means the check could not run. With --bad the check runs on a
 # lane copy that lost one reset, and the status is 0 only if that is caught.
 # With --bad-hub it runs on a copy of the top's netlist in which the framer's
-# frame_open holds through reset, and the status is 0 only if that is still
+# phase holds through reset, and the status is 0 only if that is still
 # caught after the reset resolution.
 #
 # A cell netlist that fails is given a reset resolution (tests/xcheck/resolve.py).
@@ -30,7 +30,7 @@ error() {
 usage="tests/xcheck/run.sh roi_lane|roi_hub [NETLIST...], --bad or --bad-hub [HUB_NETLIST LANE_NETLIST]"
 [ $# -ge 1 ] || error "usage: $usage"
 bad_case=tests/cases/xcheck_lane_lost_reset.patch
-bad_hub_case=tests/cases/xcheck_hub_frame_open_hold.py
+bad_hub_case=tests/cases/xcheck_hub_phase_hold.py
 rtl_dir=rtl
 bad=false
 bad_hub=false
@@ -142,7 +142,7 @@ for netlist in "${netlists[@]}"; do
   index=$((index + 1))
 done
 
-# Top copy with frame_open held through reset
+# Top copy with the framer's phase held through reset
 if $bad_hub; then
   [ -r "$bad_hub_case" ] || error "missing $bad_hub_case"
   python3 "$bad_hub_case" "${sim_netlists[0]}" || error "$bad_hub_case does not apply to ${netlists[0]}"
@@ -237,10 +237,10 @@ if $bad; then
 fi
 if $bad_hub; then
   if [ $result -eq 1 ]; then
-    echo "bad case: the held frame_open was caught"
+    echo "bad case: the held phase was caught"
     exit 0
   fi
-  echo "bad case: the held frame_open was not caught"
+  echo "bad case: the held phase was not caught"
   exit 1
 fi
 exit $result

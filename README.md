@@ -58,7 +58,7 @@ Closed:
 * The project's checks that can run today pass and fail on their bad
   inputs: scan shift (both levels), the shift-enable trace that proves the
   shift-mode hold cuts, the four-state reset check of both ASAP7 netlists
-  (with proof-backed resolution of two request-slot flops at the top), the
+  (its proof-backed reset resolution is no longer needed at the top), the
   partition's clock report, Vt mix, utilization.
 
 Open (each is a row of `signoff/pending` with its figure):
