@@ -24,11 +24,13 @@ finish-lane: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 abstract-lane: $(LANE_DIR)/roi_lane.lef
 image-lane: $(LANE_DIR)/reports/3_place.png
 
-.PHONY: floorplan-hub pdn-hub place-hub cts-hub route-hub eco-hub finish-hub image-hub
+.PHONY: floorplan-hub pdn-hub place-hub cts-hub global-route-hub repair-hub route-hub eco-hub finish-hub image-hub
 floorplan-hub: $(HUB_DIR)/2_1_floorplan.odb
 pdn-hub: $(HUB_DIR)/2_2_pdn.odb
 place-hub: $(HUB_DIR)/3_place.odb
 cts-hub: $(HUB_DIR)/4_cts.odb
+global-route-hub: $(HUB_DIR)/5_1_global_route.odb
+repair-hub: $(HUB_DIR)/5_2_repair.odb
 route-hub: $(HUB_DIR)/5_route.odb
 eco-hub: $(HUB_DIR)/5_eco.odb
 finish-hub: $(HUB_DIR)/6_final.odb $(HUB_DIR)/6_final.gds
@@ -138,11 +140,17 @@ $(HUB_DIR)/5_1_global_route.odb: $(HUB_DIR)/route.stamp
 	$(call physical_run,roi_hub,route,5_1_global_route)
 
 $(HUB_DIR)/repair.stamp: $(HUB_DIR)/5_1_global_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) \
-    $(PHYSICAL_SCRIPTS)/route_hub.tcl FORCE
+    $(PHYSICAL_SCRIPTS)/repair_hub.tcl FORCE
 	@$(call content_stamp)
 
-$(HUB_DIR)/5_route.odb: $(HUB_DIR)/repair.stamp
-	$(call physical_run,roi_hub,route_hub,5_route)
+$(HUB_DIR)/5_2_repair.odb: $(HUB_DIR)/repair.stamp
+	$(call physical_run,roi_hub,repair_hub,5_2_repair)
+
+$(HUB_DIR)/detail_route.stamp: $(HUB_DIR)/5_2_repair.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/detail_route_hub.tcl FORCE
+	@$(call content_stamp)
+
+$(HUB_DIR)/5_route.odb: $(HUB_DIR)/detail_route.stamp
+	$(call physical_run,roi_hub,detail_route_hub,5_route)
 
 $(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco.tcl FORCE
 	@$(call content_stamp)

@@ -1,4 +1,4 @@
-# Top: repair on the global routes, fill, detailed route
+# Top: repair on the global routes, then a fresh global route
 
 set design $::env(DESIGN)
 source flow/scripts/settings.tcl
@@ -118,7 +118,6 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-save_stage 5_2_repair
 
 # Same layer adjustments as the first global route
 set_global_routing_layer_adjustment $hub_min_layer-$hub_max_layer 0.15
@@ -132,25 +131,5 @@ foreach corner {ss ff} {
   puts [format "worst hold slack at %s %.1f ps" $corner [get_property [lindex $paths 0] slack]]
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
-save_stage 5_3_global_route_repaired
-
-# Decaps and fillers of each flavour, before the wires
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# In R13 the router's passes from the ninth on spent 39 minutes on one M4
-# spacing marker between the two stacked index macros, where a read-data
-# pin of one lies against the other's edge, and left it there. The first
-# eight had cleared everything else.
-set_thread_count $hub_route_threads
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 10 -verbose 1
 puts "runtime [expr {[clock seconds] - $start}] s"
-
-save_stage 5_route
+save_stage 5_2_repair
