@@ -139,9 +139,18 @@ is the standard-cell area (taps included, fill left out).
    * - R13
      - ``afa626d``
      - top
-     - placed along the band, tree, routed to one marker, GDS, sign-off run stopped in its DRC
+     - placed along the band, tree, routed to one marker, GDS, whole sign-off run (SIGNOFF FAIL, 16 checks pass); re-finished with the router's patches kept
      - -3.3 ps after placement; -295.2 / -68,960.2 ps at global route; -344.3 / -62,034.1 ps extracted (sign-off, SS)
      - -90.1 ps (FF, sign-off)
      - none left (no GRT-0116)
      - 1 (router, M4 spacing between the index macros)
      - 34,901.7 um2 placed, macros and partitions included
+   * - R14
+     - ``8a514c1``
+     - top
+     - repaired on the global route's parasitics, global route again, detailed route stopped in its first pass
+     - -283.7 to -41.5 ps in repair (estimate); -196.8 / -31,644.9 ps at the fresh global route
+     - -30.5 ps (FF, global route)
+     - none reported
+     - not reached
+     - not recorded
