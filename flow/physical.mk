@@ -152,11 +152,11 @@ $(HUB_DIR)/detail_route.stamp: $(HUB_DIR)/5_2_repair.odb $(PHYSICAL_COMMON) $(PH
 $(HUB_DIR)/5_route.odb: $(HUB_DIR)/detail_route.stamp
 	$(call physical_run,roi_hub,detail_route_hub,5_route)
 
-$(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco.tcl FORCE
+$(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco_hub.tcl FORCE
 	@$(call content_stamp)
 
 $(HUB_DIR)/5_eco.odb: $(HUB_DIR)/eco.stamp
-	$(call physical_run,roi_hub,eco,5_eco)
+	$(call physical_run,roi_hub,eco_hub,5_eco)
 	@grep -E '^(before|after) ECO|^ECO:' $(HUB_DIR)/logs/5_eco.log
 
 $(HUB_DIR)/finish.stamp: $(HUB_DIR)/5_eco.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/finish.tcl FORCE

@@ -154,3 +154,12 @@ is the standard-cell area (taps included, fill left out).
      - none reported
      - not reached
      - not recorded
+   * - R16
+     - ``eco_hub.tcl`` on the R13 database
+     - top
+     - ECO on the routed database: extraction, repair, legalization and incremental global route done; detailed route stopped twice in its first pass
+     - -344.3 to -33.4 ps in repair (extracted, 4 endpoints)
+     - -90.1 to +10.0 ps in repair
+     - none (incremental global route)
+     - not reached
+     - not recorded

@@ -1,4 +1,4 @@
-# Electrical ECO on the routed database, with extracted parasitics
+# Partition: electrical ECO on the routed database, with extracted parasitics
 
 set design $::env(DESIGN)
 source flow/scripts/settings.tcl
@@ -48,10 +48,9 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# A clean layout passes through unchanged. So does the top for now: this
-# ECO rebuilds every signal wire, which at the top costs as long as its
-# detailed route, so its electrical misses are only reported here.
-if {[llength $violators] == 0 || $level eq "hub"} {
+# A clean layout passes through unchanged. The top has an ECO stage of
+# its own.
+if {[llength $violators] == 0} {
   puts "runtime [expr {[clock seconds] - $start}] s"
   exit
 }
