@@ -154,6 +154,15 @@ is the standard-cell area (taps included, fill left out).
      - none reported
      - not reached
      - not recorded
+   * - R15
+     - ``c9e5af7``
+     - top
+     - synthesis with -nofsm, floorplan, placement and tree with R13's fixes; still running at the end of the session
+     - -56.8 ps after placement (estimate)
+     - not timed yet
+     -
+     -
+     - 34,881.8 um2 placed, macros and partitions included
    * - R16
      - ``eco_hub.tcl`` on the R13 database
      - top
