@@ -23,8 +23,21 @@ has 417 pins over the slew limit, its clock tree spreads core_clk well
 beyond the skew limit, and most of its routing and DRC misses come from
 router patches that the ECO stage dropped (fixed since). The figures below
 come from the runs named beside them, each of which names its commit; the
-run records are in `runs/`. The RTL is unchanged since commit `e02dac3`;
-the bench and the top's SDC changed after R13 (see Open).
+run records are in `runs/`. R14 repaired the top on its global routes and
+was stopped in detailed routing, R16 tried the ECO on R13's routed database
+(its repair reached -33.4 ps of setup on extracted parasitics, its detailed
+route was not finished), and R15 rebuilds the top from synthesis with the
+fixes below and was still running at the end of the session. R13 is still
+the top's latest finished layout. The RTL is unchanged since commit `e02dac3`; the bench, the top's
+SDC and its synthesis settings changed after R13 (see Open).
+
+The top's flow after the tree is global route, repair on the global
+routes' parasitics with a fresh global route, fillers and detailed route,
+and an ECO on the routed database with extracted parasitics. The next top
+run, from synthesis, also carries the changes that R13's sign-off called
+for: state encodings kept in synthesis, the index macros two halos apart,
+the top's straps half a halo from the partitions, clock nets from M5 up,
+and slow clock nets split on the global routes.
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -65,8 +78,14 @@ Open (each is a row of `signoff/pending` with its figure):
 
 * Timing of the routed top (R13, sign-off at SS): core_clk setup -344.3 ps
   on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF, 417 pins over
-  the slew limit. R14 repairs on the global routes' parasitics and routes
-  again (see its record for how far that got).
+  the slew limit. The repair on the global routes (R14) took the global
+  route to -196.8 ps; the ECO on extracted parasitics (R16) took the
+  extraction to -33.4 ps on 4 endpoints with hold met, but its detailed
+  route, which costs as much as a full one, was not finished. The 4
+  endpoints are launched late by the clock tree.
+* The balanced tree of R15 spreads the top's registers over 372.6 to
+  522.8 ps on the placement estimate (R13: 365.1 to 428.8 ps): balancing
+  only delays early groups, and late gated groups set the skew.
 * The top's clock tree: 222.3 ps of core_clk skew across both levels on
   sign-off parasitics against 100 ps, and up to 267.3 ps of clock slew at
   TT against 60 ps on bank entry and ring status registers. On the global
