@@ -144,7 +144,7 @@ Open (each is a row of `signoff/pending` with its figure):
 | `.ci/run` | the test command, which CI runs on every landing: bench, coverage and mutants of both levels, the partition through placement with its checks, the top's synthesis with its early sign-off and four-state check, each check with its bad case |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth-lane`, `make synth-hub` | ORFS synthesis of each level |
-| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
+| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and `make checks` |
 | `make model` | the two Murphi models (needs `rumur`; outside CI) |
