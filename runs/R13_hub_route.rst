@@ -267,6 +267,9 @@ the corrected bench in ``excerpts/R13_hub_bench_after_fix.txt``.
    * - bench, coverage, mutants
      - pass
      - pass (corrected bench), 3,357 records per 1,000 cycles
+   * - drc (144 of 720 windows)
+     - V1.M2.EN.2 29,918, M3.S.6 1,974, M2.S.6 280, M4.S.2 16, V1.S.3 6
+     - passes
 
 The 10 shapes that the GDS lacked were patches too. The rtl check pairs
 registers by name first, and synthesis had stored two eight-word register
@@ -278,7 +281,9 @@ bits may start at 1, a code that the RTL decodes as neither data nor end
 and the netlist as both. After reset the register is always written before
 it is read, so no run can show the difference. The top's synthesis now
 keeps state encodings (``-nofsm``), which takes effect with its next
-synthesis. DRC was not run on the re-finished layout.
+synthesis. DRC on the re-finished layout (``--only drc``, 36 minutes on
+eleven jobs, ``excerpts/R13_hub_refinished_drc.txt``) passes on the same
+144 windows: every judged DRC miss of the whole run was a lost patch.
 
 Project checks
 ==============

@@ -61,8 +61,9 @@ Closed:
   the balanced clock tree of R12, detailed routing on twelve threads in
   3 h 36 min down to one marker.
 * The top's whole sign-off run in both modes (R13): 16 checks pass, and
-  after the fixes below the re-finished layout passes lvs, gatesim,
-  exceptions, sdc, constrained and crossings, with one routing marker left.
+  after the fixes below the re-finished layout passes drc (on sign-off's
+  144 windows), lvs, gatesim, exceptions, sdc, constrained and crossings,
+  with one routing marker left.
 * Fixes from that run: the ECO stage keeps the router's patches, the bench
   drives task inputs 0.1 ns after the clock edge (a race under Verilator),
   the top's crossing entries name what the layout names, the scan ports'
@@ -100,9 +101,6 @@ Open (each is a row of `signoff/pending` with its figure):
 * The rtl check fails on 105 registers behind the framer's block-kind
   register, which synthesis recoded one-hot without a reset; the top's
   next synthesis keeps state encodings.
-* DRC of the top (R13, 144 of 720 windows): most misses sat where the ECO
-  stage had dropped the router's patches; the re-finished layout has not
-  been through DRC.
 * The flat timing across the levels and the top's clock report fail with
   the R13 figures.
 * A weakness found by reasoning and not tested: the status senders clear
