@@ -3,8 +3,9 @@ R15: the top from synthesis with R13's fixes
 =====================================================
 
 Run: ``make repair-hub`` from an empty top build, with the flow of commit
-``c9e5af7``, against the partition of R12 (unchanged). It was still
-running when the session ended, so this record gives the stages that it
+``c9e5af7``, against the partition of R12 (unchanged). It was stopped in
+the tree stage's setup repair, 2 h 20 min after it started, so that the
+session could end between runs; this record gives the stages that it
 finished. Our own lines and the tool's are in
 ``excerpts/R15_hub_rebuild.txt``.
 
@@ -55,3 +56,9 @@ register group lands 134 ps after the target, against 47 ps in R13. The
 balancing only delays early groups, so the late gated groups set the skew.
 The ring clock is still built without leaf buffers, and its split on the
 global routes is what has to fix its slew.
+
+The tree stage's setup repair started from -131.0 ps on 421 endpoints
+(R13's tree stage ended at -2.3 ps) and had reached -74.5 ps, with 247
+endpoints left, when the run was stopped. The tree and the repair are the
+next work: the late gated groups have to come in before the repair, or
+the setup it fixes is skew.

@@ -157,9 +157,9 @@ is the standard-cell area (taps included, fill left out).
    * - R15
      - ``c9e5af7``
      - top
-     - synthesis with -nofsm, floorplan, placement and tree with R13's fixes; still running at the end of the session
-     - -56.8 ps after placement (estimate)
-     - not timed yet
+     - synthesis with -nofsm, floorplan, placement with R13's fixes; tree stage stopped in its setup repair
+     - -56.8 ps after placement (estimate); -131.0 ps after the tree, -74.5 ps when stopped
+     - not timed
      -
      -
      - 34,881.8 um2 placed, macros and partitions included

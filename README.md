@@ -26,8 +26,9 @@ come from the runs named beside them, each of which names its commit; the
 run records are in `runs/`. R14 repaired the top on its global routes and
 was stopped in detailed routing, R16 tried the ECO on R13's routed database
 (its repair reached -33.4 ps of setup on extracted parasitics, its detailed
-route was not finished), and R15 rebuilds the top from synthesis with the
-fixes below and was still running at the end of the session. R13 is still
+route was not finished), and R15 rebuilt the top from synthesis with the
+fixes below up to its tree, whose setup repair was stopped at the end of
+the session. R13 is still
 the top's latest finished layout. The RTL is unchanged since commit `e02dac3`; the bench, the top's
 SDC and its synthesis settings changed after R13 (see Open).
 
