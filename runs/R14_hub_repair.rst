@@ -81,7 +81,7 @@ Detailed routing
 Detailed routing started from the repaired global route and was stopped
 50 minutes into its first pass, at 90% of the die with 13,014 markers
 counted (R13's whole first pass took 35 minutes). Its pace showed that the
-route would end after the session, and the top's next run changes the
+route would take another three hours, and the top's next run changes the
 synthesis, the floorplan, the grid and the clock layers, so that a routed
 R14 would have been replaced before its sign-off. The machine went to that
 run instead. Nothing of R14 was finished or signed off.

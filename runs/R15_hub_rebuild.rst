@@ -4,8 +4,8 @@ R15: the top from synthesis with R13's fixes
 
 Run: ``make repair-hub`` from an empty top build, with the flow of commit
 ``c9e5af7``, against the partition of R12 (unchanged). It was stopped in
-the tree stage's setup repair, 2 h 20 min after it started, so that the
-session could end between runs; this record gives the stages that it
+the tree stage's setup repair, 2 h 20 min after it started, so that no run
+was left open; this record gives the stages that it
 finished. Our own lines and the tool's are in
 ``excerpts/R15_hub_rebuild.txt``.
 

@@ -70,7 +70,7 @@ after 18 minutes on eight threads. A second try kept the repaired database
 nets that still had their wires, so that only the 7,205 nets without wires
 had guides. That pass was no quicker (six minutes for each tenth of the
 die) and had 13,703 markers half way. Both were stopped, the second after
-36 minutes, because neither could end before the session did.
+36 minutes, because neither could end in the time that was left.
 
 What was learned
 ================

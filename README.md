@@ -14,10 +14,10 @@ bit-serial register ring. The partition is signed off; the top is not yet.
 
 The partition `roi_lane` is **signed off**: its whole sign-off run gave
 SIGNOFF PASS after an ECO on the routed database (R09), and again when it
-was built anew from an empty build folder (R12). The top `roi_hub` is
-**not signed off**. It has been through detailed routing, finishing, GDS
-and a whole sign-off run in both modes (R13, layout of commit `afa626d`,
-sign-off from commit `1854e0d`): 16 checks pass, and every miss stands in
+was built anew from an empty build folder (R12). The top `roi_hub` is **not
+signed off**. It has been through detailed routing, finishing, GDS and a
+whole sign-off run in both modes (R13, layout of commit `afa626d`, sign-off
+from commit `1854e0d`): 16 checks pass, and every miss stands in
 `signoff/pending` with its figure. It misses core_clk timing by 344.3 ps,
 has 417 pins over the slew limit, its clock tree spreads core_clk well
 beyond the skew limit, and most of its routing and DRC misses come from
@@ -27,10 +27,10 @@ run records are in `runs/`. R14 repaired the top on its global routes and
 was stopped in detailed routing, R16 tried the ECO on R13's routed database
 (its repair reached -33.4 ps of setup on extracted parasitics, its detailed
 route was not finished), and R15 rebuilt the top from synthesis with the
-fixes below up to its tree, whose setup repair was stopped at the end of
-the session. R13 is still
-the top's latest finished layout. The RTL is unchanged since commit `e02dac3`; the bench, the top's
-SDC and its synthesis settings changed after R13 (see Open).
+fixes below up to its tree, whose setup repair was stopped before the
+global route. R13 is still the top's latest finished layout. The RTL is
+unchanged since commit `e02dac3`; the bench, the top's SDC and its
+synthesis settings changed after R13 (see Open).
 
 The top's flow after the tree is global route, repair on the global
 routes' parasitics with a fresh global route, fillers and detailed route,
