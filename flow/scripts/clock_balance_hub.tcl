@@ -65,13 +65,17 @@ proc balance_to_target {clock target window {rounds 8} {lift 0}} {
     set groups [register_groups $clock]
     set late_gates {}
     set early {}
+    set gate_groups {}
+    dict for {key sinks} $groups {
+      dict incr gate_groups [lindex $key 0]
+    }
     dict for {key sinks} $groups {
       lassign $key gate net
       set mean [mean_arrival $sinks]
       if {$lift && $mean > $target + $window && $gate ne ""} {
         dict set late_gates $gate 1
       } elseif {$mean < $target - $window} {
-        lappend early [list $net $sinks]
+        lappend early [list $net $sinks $gate]
       }
     }
     set lifted 0
@@ -83,13 +87,19 @@ proc balance_to_target {clock target window {rounds 8} {lift 0}} {
     estimate_parasitics -placement
     set inserted 0
     foreach entry $early {
-      lassign $entry net sinks
-      set pins {}
+      lassign $entry net sinks gate
+      set pins [lmap sink $sinks {lindex $sink 0}]
+
+      # A gate that drives its registers directly is delayed as a whole,
+      # on its clock pin, which also leaves its enable more time
+      if {$gate ne "" && [dict get $gate_groups $gate] == 1
+          && [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] eq $net} {
+        set pins [get_pins [get_full_name $gate]/CLK]
+        set net [get_full_name [get_nets -of_objects $pins]]
+      }
       set x 0
       set y 0
-      foreach sink $sinks {
-        set pin [lindex $sink 0]
-        lappend pins $pin
+      foreach pin $pins {
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
@@ -107,4 +117,93 @@ proc balance_to_target {clock target window {rounds 8} {lift 0}} {
       break
     }
   }
+}
+
+# Clock gate splitting. Below a gate the tree builder put two or three
+# buffer levels, so that a gate of 34 to 213 registers clocked them 80 to
+# 130 ps after its own clock pin and well after the ungated registers
+# (R15). Each gate's loads are split by location, halving the longer side
+# until a cluster has at most max_loads loads within max_span of half
+# perimeter, and a copy of the gate at each cluster's centre drives it
+# directly. Split by count alone, a bank entry's 15 registers still spread
+# over 34 fF and read 153 ps of clock slew at SS.
+proc load_clusters {loads max_loads max_span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $max_loads && $x_span + $y_span <= $max_span} {
+    return [list $loads]
+  }
+  set axis [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [load_clusters [lrange $sorted 0 [expr {$cut - 1}]] $max_loads $max_span] \
+            [load_clusters [lrange $sorted $cut end] $max_loads $max_span]]
+}
+
+proc split_clock_gates {max_loads max_span} {
+  set block [ord::get_db_block]
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set clusters [load_clusters $loads $max_loads [ord::microns_to_dbu $max_span]]
+    if {[llength $clusters] <= 1} {
+      continue
+    }
+    set index 0
+    foreach cluster $clusters {
+      set x 0
+      set y 0
+      foreach load $cluster {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {$x / [llength $cluster] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $cluster] - [$master getHeight] / 2}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block $master [$inst getName]_split$index]
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && [$iterm getIoType] eq "INPUT"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        }
+      }
+      set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr copies
+    }
+    incr gates
+  }
+  puts "clock gates split: $gates gates, $copies copies added"
 }

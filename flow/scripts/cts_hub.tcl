@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 foreach cell [get_cells -hier -filter "ref_name == ICGx1_ASAP7_75t_R"] {
   replace_cell $cell ICGx4_ASAP7_75t_L
 }
+source flow/scripts/clock_balance_hub.tcl
+split_clock_gates 16 20.0
 
 # The tree builder would put the SRAMs on the partitions' macro tree and
 # clock them well before the top's registers. Their clock pins leave the
@@ -33,12 +35,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+detailed_placement
+
 # The tree builder treats the clock gates as macros and, balancing them
 # against the registers by their insertion delay, strung 72 delay buffers
 # into core_clk and clocked gated registers at 504 ps. Without insertion
 # delay it builds a plain tree, and the partitions get their own taps below.
+# Only the root nets get a tree: each split gate drives its cluster itself.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -clk_nets [lmap port {core_clk ring_clk} {[[$block findBTerm $port] getNet] getName}]
 
 # A clock buffer is on the ungated core_clk tree when the walk back to
 # the port meets only buffers
@@ -143,7 +149,6 @@ set_propagated_clock [all_clocks]
 # The gates themselves stay where the tree builder put them: lifting the
 # late ones up the tree clocked the bank entry gates 240 ps ahead of the
 # crossbar registers that drive their enables.
-source flow/scripts/clock_balance_hub.tcl
 estimate_parasitics -placement
 set gated_arrivals {}
 dict for {key sinks} [register_groups core_clk] {
@@ -242,9 +247,11 @@ save_stage 4_1_tree
 
 report_clock_skew -digits 1
 
+# The setup repair here is bounded: it ran for an hour and a half without
+# ending (R15), and the route stages repair again on the global routes
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 800
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
