@@ -354,19 +354,26 @@ partition, within 350 ps of the pin and 80 ps of skew.
 
 The flow builds it as follows. The top's clock gates are first sized from
 the wrapper's ``ICGx1`` (RVT) to ``ICGx4`` (LVT), which takes about 20 ps
-off each gated branch. The tree builder then makes a plain balanced tree
-from the pin, without insertion delay, because with it the tool counts the
-183 clock gates as macros and strings delay buffers into the trunk. The
-SRAM clock pins are off the net while the tree is built, and each then gets
-a ``BUFx12f`` leaf of its own beside its pin, fed from the input net of the
-nearest ungated leaf.
+off each gated branch. Each gate is then split by location: its registers
+are halved along the longer side until a cluster holds at most 16 of them
+within 20 um of half perimeter, and a copy of the gate placed at the
+cluster's centre drives it directly. Without the split the tree builder put
+two or three buffer levels under each gate, and a gate of 34 to 213
+registers clocked them 80 to 130 ps after its own clock pin (R15). The
+tree builder then makes a plain balanced tree from the ``core_clk`` and
+``ring_clk`` pins to the registers and gates, without insertion delay,
+because with it the tool counts the gates as macros and strings delay
+buffers into the trunk. The SRAM clock pins are off the net while the tree
+is built, and each then gets a ``BUFx12f`` leaf of its own beside its pin,
+fed from the input net of the nearest ungated leaf.
 
-The gated registers come out 60 to 150 ps after the ungated ones, because
-the gate and the buffer level below it add to the path. Every group of
+A gated register still comes out about 40 to 60 ps after an ungated one,
+because the gate itself and its wire add to the path. Every group of
 registers on one leaf net that arrives before the median of the gated
 registers therefore gets a ``BUFx4`` in front of it, round by round, until
-it lies within 15 ps of that median (380.2 ps in R12, with about 940
-buffers). Gated groups that come out later stay as they are. Lifting their
+it lies within 15 ps of that median. A gate that drives its registers
+directly is delayed on its own clock pin, which also leaves its enable more
+time. Gated groups that come out later stay as they are. Lifting their
 gates up the tree would bring them in, but it clocked the bank entry gates
 240 ps ahead of the crossbar registers that drive their enables, and that
 enable path is the longest in the top. Each partition's ``core_clk`` pin
@@ -374,16 +381,14 @@ then gets a tap, a ``BUFx12f`` beside the pin fed from the trunk net that
 arrives about the partition's own insertion delay (115.5 ps, carried in
 its Liberty views as clock tree path arcs) and 30 ps ahead of the median.
 
-After the tree the top's registers lie between 364.6 and 469.8 ps, and the
-project's clock report gives 157.4 ps of skew across both levels with
-469.9 ps of insertion (R12, placement estimate), against 100 ps and 600 ps.
-The late tail is the gated groups with the deepest subtrees. On the
-global-routing estimate the same tree puts the top's registers and SRAMs
-between 386.0 and 578.5 ps, because the flow estimates clock wires as M5
-and the routed trunk is slower and uneven, so the balancing still has to
-move onto routed clock nets. With the top's logic spread along the band
-(R13) the tree reads 130.9 ps of skew on the placement estimate, and on
-the routed and extracted top 222.3 ps of skew and 537.2 ps of insertion.
+On the R15 placement the split gives 1,042 gate copies, the balancing
+target is 356.1 ps, and the top's registers lie between 340.7 and 407.1 ps
+(R15 without the split: 372.6 to 522.8 ps). The project's clock report
+reads 114.8 ps of skew across both levels with 407.1 ps of insertion on the
+placement estimate (R17), against 100 ps and 600 ps. Earlier trees read
+157.4 ps (R12) on the placement estimate, and 222.3 ps of skew with
+537.2 ps of insertion on the routed and extracted top (R13), where the
+global routes made the trunk slower and uneven.
 
 The eight Gray pointer buses (two in each partition) are bounded by
 ``set_max_delay`` of 600 ps with the hold check cut, and the project's clock

@@ -24,7 +24,7 @@ finish-lane: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 abstract-lane: $(LANE_DIR)/roi_lane.lef
 image-lane: $(LANE_DIR)/reports/3_place.png
 
-.PHONY: floorplan-hub pdn-hub place-hub cts-hub global-route-hub repair-hub route-hub eco-hub finish-hub image-hub
+.PHONY: floorplan-hub pdn-hub place-hub cts-hub global-route-hub repair-hub route-hub eco-repair-hub eco-hub finish-hub image-hub
 floorplan-hub: $(HUB_DIR)/2_1_floorplan.odb
 pdn-hub: $(HUB_DIR)/2_2_pdn.odb
 place-hub: $(HUB_DIR)/3_place.odb
@@ -32,6 +32,7 @@ cts-hub: $(HUB_DIR)/4_cts.odb
 global-route-hub: $(HUB_DIR)/5_1_global_route.odb
 repair-hub: $(HUB_DIR)/5_2_repair.odb
 route-hub: $(HUB_DIR)/5_route.odb
+eco-repair-hub: $(HUB_DIR)/5_eco_placed.odb
 eco-hub: $(HUB_DIR)/5_eco.odb
 finish-hub: $(HUB_DIR)/6_final.odb $(HUB_DIR)/6_final.gds
 image-hub: $(HUB_DIR)/reports/3_place.png
@@ -155,9 +156,15 @@ $(HUB_DIR)/5_route.odb: $(HUB_DIR)/detail_route.stamp
 $(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco_hub.tcl FORCE
 	@$(call content_stamp)
 
-$(HUB_DIR)/5_eco.odb: $(HUB_DIR)/eco.stamp
-	$(call physical_run,roi_hub,eco_hub,5_eco)
-	@grep -E '^(before|after) ECO|^ECO:' $(HUB_DIR)/logs/5_eco.log
+$(HUB_DIR)/5_eco_placed.odb: $(HUB_DIR)/eco.stamp
+	$(call physical_run,roi_hub,eco_hub,5_eco_placed)
+	@grep -E '^ECO:' $(HUB_DIR)/logs/5_eco_placed.log
+
+$(HUB_DIR)/eco_route.stamp: $(HUB_DIR)/5_eco_placed.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco_route_hub.tcl FORCE
+	@$(call content_stamp)
+
+$(HUB_DIR)/5_eco.odb: $(HUB_DIR)/eco_route.stamp
+	$(call physical_run,roi_hub,eco_route_hub,5_eco)
 
 $(HUB_DIR)/finish.stamp: $(HUB_DIR)/5_eco.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/finish.tcl FORCE
 	@$(call content_stamp)

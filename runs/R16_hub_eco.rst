@@ -72,6 +72,24 @@ had guides. That pass was no quicker (six minutes for each tenth of the
 die) and had 13,703 markers half way. Both were stopped, the second after
 36 minutes, because neither could end in the time that was left.
 
+A third try
+===========
+
+The same repaired database went through the detailed router once more,
+with every guide kept, on eight threads and the machine to itself for its
+first pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 17954.
+   [INFO DRT-0267] cpu time = 08:34:23, elapsed time = 01:07:20, memory = 29702.22 (MB), peak = 31536.07 (MB)
+
+Its second pass ran at about a tenth of the die every ten minutes, so the
+route would have needed three hours or more. It was stopped ten minutes
+into that pass, so that the machine could route R17, whose tree and
+repair replace R13's. The ECO's detailed route therefore has still not
+been finished on the top, and its extracted slack is not known.
+
 What was learned
 ================
 

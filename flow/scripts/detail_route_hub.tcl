@@ -19,12 +19,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# In R13 the router's passes from the ninth on spent 39 minutes on one M4
-# spacing marker between the two stacked index macros, where a read-data
-# pin of one lies against the other's edge, and left it there. The first
-# eight had cleared everything else.
+# The ECO stage routes the whole die again in detail (R16), so this route
+# only has to give the extraction its wires. Two passes took R13 from
+# 20,596 markers to 2,656 in 90 minutes, and its whole route took 3 h 36.
 set_thread_count $hub_route_threads
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 2 -verbose 1
 puts "runtime [expr {[clock seconds] - $start}] s"
 
 save_stage 5_route

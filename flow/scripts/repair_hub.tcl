@@ -111,8 +111,10 @@ puts "$split clock nets split"
 # Repair at SS for setup, at both corners for hold. The 10% slew margin
 # covers the global router's estimate, which reads under the extraction
 # on long loaded nets.
+# The setup repair is bounded, like the tree stage's: the ECO on the
+# routed database repairs what is left on extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,30 @@
+# Top: the ECO's detailed route and its extraction
+
+set design $::env(DESIGN)
+source flow/scripts/settings.tcl
+source flow/scripts/common.tcl
+set start [clock seconds]
+
+load_stage 5_eco_placed {ss ff} 1
+set_layers
+
+# The detailed router routes every net that has guides again, so this
+# route costs about as much as the route stage's (R16). Dropping the guides
+# of the nets that kept their wires made it no quicker and left more
+# markers.
+set_thread_count $hub_route_threads
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
+global_connect
+save_stage 5_eco
+
+# The repaired layout extracted again, after the save
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_after.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_eco_after.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+puts "runtime [expr {[clock seconds] - $start}] s"
