@@ -90,6 +90,29 @@ into that pass, so that the machine could route R17, whose tree and
 repair replace R13's. The ECO's detailed route therefore has still not
 been finished on the top, and its extracted slack is not known.
 
+Clock groups balanced again
+===========================
+
+The ECO stage of commit ``61d216b`` first balances the top's clock groups
+again on the extracted clock nets. It was run on the same R13 database,
+outside ``make``, with R13's extraction read back instead of a new one and
+R13's clock layers, up to the saved repaired database:
+
+::
+
+   worst slack max -344.3
+   worst slack min -90.1
+   ECO: clock round 1, target 412.7 ps, top registers 364.4 to 537.2 ps, 85 groups delayed, 0 gates lifted
+   ECO: clock round 2, target 414.5 ps, top registers 390.8 to 537.2 ps, 15 groups delayed, 0 gates lifted
+       final |       0 |     633 |      109 |      0 |     0 |    +0.0% |  -15.483 |      -88.1 |      -15.5 |      4 | u_store.g_lane\[0\].u_fifo.read_pointer\[1\]$_SDFF_PP0_/D
+       final |       0 |     966 |            0 |    +0.6% |  10.005 |   0.000 | u_store.g_bank[0].u_bank.space[2]$_SDFF_PP1_/SI
+   ECO: 4087 cells moved or added, 164419 of 168177 fillers restored, 17970 plain fillers in the gaps
+   ECO: 3905 nets to route again
+
+The setup repair ended at -15.5 ps on 4 endpoints instead of -33.4 ps, and
+hold was met with 966 buffers. R13's gates drive subtrees, so none was
+moved up the tree. This database was not routed.
+
 What was learned
 ================
 

@@ -20,8 +20,9 @@ global_connect
 check_placement -verbose
 
 # The ECO stage routes the whole die again in detail (R16), so this route
-# only has to give the extraction its wires. Two passes took R13 from
-# 20,596 markers to 2,656 in 90 minutes, and its whole route took 3 h 36.
+# only has to give the extraction its wires. The router stops after its
+# pass numbered 2, the third, which left 1,303 markers after 75 minutes
+# (R17). R13's whole route took 3 h 36.
 set_thread_count $hub_route_threads
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 2 -verbose 1
 puts "runtime [expr {[clock seconds] - $start}] s"

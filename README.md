@@ -24,21 +24,25 @@ beyond the skew limit, and most of its routing and DRC misses come from
 router patches that the ECO stage dropped (fixed since). The figures below
 come from the runs named beside them, each of which names its commit; the
 run records are in `runs/`. R14 repaired the top on its global routes and
-was stopped in detailed routing, R16 tried the ECO on R13's routed database
-(its repair reached -33.4 ps of setup on extracted parasitics, its detailed
-route was not finished), and R15 rebuilt the top from synthesis with the
-fixes below up to its tree, whose setup repair was stopped before the
-global route. R13 is still the top's latest finished layout. The RTL is
-unchanged since commit `e02dac3`; the bench, the top's SDC and its
-synthesis settings changed after R13 (see Open).
+was stopped in detailed routing, R15 rebuilt the top from synthesis with
+the fixes that R13's sign-off called for (state encodings kept in
+synthesis, the index macros two halos apart, the top's straps half a halo
+from the partitions, clock nets from M5 up, slow clock nets split on the
+global routes), and R16 tried the ECO on R13's routed database. R17 built
+the tree anew on R15's placement with the clock gates split by location
+and took it through repair on the global routes and two detailed-routing
+passes to the ECO's repair; it is not finished (see Open). R13 is still
+the top's latest finished layout. The RTL is unchanged since commit
+`e02dac3`; the bench, the top's SDC, its synthesis settings and its
+physical stages changed after R13.
 
-The top's flow after the tree is global route, repair on the global
-routes' parasitics with a fresh global route, fillers and detailed route,
-and an ECO on the routed database with extracted parasitics. The next top
-run, from synthesis, also carries the changes that R13's sign-off called
-for: state encodings kept in synthesis, the index macros two halos apart,
-the top's straps half a halo from the partitions, clock nets from M5 up,
-and slow clock nets split on the global routes.
+The top's flow after placement is the clock tree (gates split by location,
+groups balanced on the placement estimate), global route, repair on the
+global routes' parasitics with a fresh global route, fillers and two
+detailed-routing passes, then an ECO on the routed database with extracted
+parasitics: clock groups balanced again on the extracted clock nets,
+repair, legalization and an incremental global route (`make
+eco-repair-hub`), and a full detailed route (`make eco-hub`).
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
