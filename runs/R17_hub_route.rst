@@ -143,3 +143,58 @@ The whole stage took 75 minutes (R13's full route: 3 h 36 min) with a
 peak of 32.2 GB. Of the 1,303 markers, 613 are M2 and M4 end-of-line
 keep-out, 231 metal spacing and 81 shorts, all of them left for the ECO's
 route. The picture is ``pictures/roi_hub_route_R17.png``.
+
+The routed layout, before the ECO
+=================================
+
+The route stage's database was finished in a scratch folder (the finish
+stage run on it directly, without the ECO) and given to the sign-off
+command with ``--only ir,power,clocks,slack,electrical,parasitics,corners,placement,grid``,
+outside a whole run. Our own extraction and the command agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13 (whole sign-off run)
+     - R17 route stage (``--only``)
+   * - core_clk setup at SS
+     - -344.3 ps, 960 endpoints
+     - -236.8 ps, 848 endpoints
+   * - core_clk hold at FF
+     - -90.1 ps
+     - -24.1 ps, 140 endpoints
+   * - shift-mode hold
+     - -43.6 ps at ``scan_out[4]``
+     - -43.2 ps at the core reset synchronizer's input, -10.3 ps at ``scan_out[4]`` (FF)
+   * - pins over the 320 ps slew limit at SS
+     - 417 (worst 1,117 ps)
+     - 266 (worst 604 ps)
+   * - static drop, VDD / VSS (limit 1.5%)
+     - 3.59% / not reported
+     - 0.73% / 0.76%
+
+The drop now passes, so the straps that stop half a halo from each
+partition reach the row above it, and the pending row for ir is removed.
+The placement, grid, power, parasitics and corners checks pass. The slew
+misses include the scan enable at the split gates' test inputs (up to
+582 ps at the index's response gate copies), because the enable net now
+reaches 1,229 gates; the ECO's repair_design buffers it.
+
+ECO on the routed database
+==========================
+
+``make eco-repair-hub`` extracted the route stage's layout in a child
+process and balanced the clock groups on the extracted clock nets before
+the repair:
+
+::
+
+   worst slack max -236.8
+   worst slack min -24.1
+   ECO: clock round 1, target 374.9 ps, top registers 339.9 to 463.2 ps, 138 groups delayed, 120 gates lifted
+   ECO: clock round 2, target 376.1 ps, top registers 350.2 to 446.9 ps, 29 groups delayed, 79 gates lifted
+
+The first round took the top's registers from 339.9 to 463.2 ps (123 ps
+apart) to 350.2 to 446.9 ps (97 ps). The setup repair then started from
+-236.8 ps on 971 endpoints.

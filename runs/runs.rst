@@ -172,3 +172,12 @@ is the standard-cell area (taps included, fill left out).
      - none (incremental global route)
      - not reached
      - not recorded
+   * - R17
+     - ``0ed31b4``, ``cb35bc9``, ``61d216b``
+     - top
+     - tree with split clock gates on R15's placement, repair on the global routes, three router passes; ECO repair started
+     - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 / -45,941.9 ps extracted (sign-off, SS, before the ECO)
+     - -24.1 ps (FF, sign-off, before the ECO)
+     - none reported
+     - 1,303 (router, after three passes)
+     - not recorded

@@ -74,6 +74,17 @@ Closed:
   the top's crossing entries name what the layout names, the scan ports'
   budgets count from the mean clock arrival, and two widened register
   arrays are listed as retimed.
+* The top's clock tree with split clock gates (R17): 187 gates split by
+  location into 1,229 copies that drive their registers directly, the
+  top's registers between 340.7 and 407.1 ps on the placement estimate
+  (R15: 372.6 to 522.8 ps) and 114.8 ps of skew across both levels in the
+  project's clock report (R12: 157.4 ps). The ECO stage balances the
+  groups again on the extracted clock nets.
+* The rtl and equiv checks pass on R17's tree database, with state
+  encodings kept in synthesis and the split gates proved as enables, and
+  the ir check passes on R17's routed layout (VDD 0.73%, VSS 0.76%), with
+  the top's straps half a halo from the partitions. Both ran with
+  `--only`, outside a whole run.
 * The project's checks that can run today pass and fail on their bad
   inputs: scan shift (both levels), the shift-enable trace that proves the
   shift-mode hold cuts, the four-state reset check of both ASAP7 netlists
@@ -82,30 +93,28 @@ Closed:
 
 Open (each is a row of `signoff/pending` with its figure):
 
-* Timing of the routed top (R13, sign-off at SS): core_clk setup -344.3 ps
-  on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF, 417 pins over
-  the slew limit. The repair on the global routes (R14) took the global
-  route to -196.8 ps; the ECO on extracted parasitics (R16) took the
-  extraction to -33.4 ps on 4 endpoints with hold met, but its detailed
-  route, which costs as much as a full one, was not finished. The 4
-  endpoints are launched late by the clock tree.
-* The balanced tree of R15 spreads the top's registers over 372.6 to
-  522.8 ps on the placement estimate (R13: 365.1 to 428.8 ps): balancing
-  only delays early groups, and late gated groups set the skew.
-* The top's clock tree: 222.3 ps of core_clk skew across both levels on
-  sign-off parasitics against 100 ps, and up to 267.3 ps of clock slew at
-  TT against 60 ps on bank entry and ring status registers. On the global
-  routes one trunk net detoured round the output queue on M4, and 54 leaf
-  nets read over 60 ps of slew. The next top run routes clock nets from M5
-  up and splits the slow leaf nets on the global routes.
-* Static drop 3.59% on VDD against 1.5%, all on the row above each
-  partition, whose rail the top's straps missed at the lane grid's halo.
-  The next run stops the straps half a halo from the partitions.
-* The router's last marker between the stacked index macros. The next run
-  sets them two halos apart.
-* The rtl check fails on 105 registers behind the framer's block-kind
-  register, which synthesis recoded one-hot without a reset; the top's
-  next synthesis keeps state encodings.
+* Timing of the routed top. R13 (whole sign-off run, SS): core_clk setup
+  -344.3 ps on 960 endpoints, hold -74.9 ps at SS and -90.1 ps at FF, 417
+  pins over the slew limit. R17 after its route stage (sign-off command
+  with `--only`): setup -236.8 ps on 848 endpoints, hold -24.1 ps at FF,
+  shift-mode hold -43.2 ps at the core reset synchronizer, 266 pins over
+  the slew limit. The repair on the global routes does not survive the
+  fresh global route (R17: -99.9 to -225.2 ps), so closure rests on the
+  ECO, whose repair on R13 reached -15.5 ps on 4 endpoints with hold met.
+  The ECO's detailed route, which costs as much as a full route (about
+  three hours), has never been finished on the top.
+* The top's clock tree across both levels: 222.3 ps of core_clk skew on
+  R13's sign-off parasitics against 100 ps, and up to 267.3 ps of clock
+  slew at TT against 60 ps. R17's tree reads 114.8 ps on the placement
+  estimate, but its registers spread over 360.4 to 504.1 ps on the global
+  routes and 339.9 to 463.2 ps on the extracted route stage, because the
+  routed trunk and leaves are slower in some regions than estimated. The
+  ECO's balancing took the extracted spread to 350.2 to 446.9 ps in its
+  first round; the late groups are left for a tree balanced on routed
+  clock nets from the start.
+* The router's last marker between the stacked index macros (R13). R17
+  sets them two halos apart; its route stage stops with 1,303 markers of
+  every kind for the ECO's route to clear, so this is not judged yet.
 * The flat timing across the levels and the top's clock report fail with
   the R13 figures.
 * A weakness found by reasoning and not tested: the status senders clear
@@ -120,12 +129,12 @@ Open (each is a row of `signoff/pending` with its figure):
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +10.9 ps setup, +3.2 ps hold over every mode and corner; top routed: setup -344.3 ps on 960 endpoints at SS, hold -74.9 ps at SS and -90.1 ps at FF (sign-off) | R09, R13 |
+| core_clk | 998 ps at SS with OCV | partition: +10.9 ps setup, +3.2 ps hold over every mode and corner; top routed: setup -344.3 ps on 960 endpoints at SS, hold -74.9 ps at SS and -90.1 ps at FF (sign-off); top after its route stage, before the ECO: setup -236.8 ps, hold -24.1 ps at FF (sign-off, `--only`) | R09, R13, R17 |
 | lane clocks | 1,996 ps | partition: met in every mode and corner; top routed: +907.1 ps (our extraction) | R09, R13 |
 | ring_clk | 10 ns | top routed: +5,137.2 ps (our extraction) | R13 |
 | modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (hold in both, setup in func) | R09, R13 |
 | port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass with the current SDC | R09, R13 re-finished |
-| core_clk skew | 100 ps across levels | 222.3 ps (top routed, sign-off parasitics); 38.1 ps inside the partition, derates included | R13, project clock report |
+| core_clk skew | 100 ps across levels | 222.3 ps (top routed, sign-off parasitics); 114.8 ps (top's new tree, placement estimate); 38.1 ps inside the partition, derates included | R13, R17, project clock report |
 | lane clock skew | 80 ps | 45.3 ps | project clock report on R09 |
 | core_clk insertion | 600 ps from the top pin | 537.2 ps (top routed, sign-off parasitics) | R13, project clock report |
 | lane clock insertion | 350 ps | 145.6 ps | project clock report on R09 |
@@ -134,7 +143,7 @@ Open (each is a row of `signoff/pending` with its figure):
 | partition utilization | 58% | 58.0% at the floorplan, 60.2% routed with repair and tree buffers | project utilization check on R09 |
 | channels between partitions | at most 10 um | 7.67 to 8.10 um | project utilization check on R13 |
 | routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check down to one marker | R09, R13 re-finished |
-| static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 3.59% on VDD | R09, R13 |
+| static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 3.59% on VDD (R13), 0.73% on VDD and 0.76% on VSS (R17 route stage, sign-off `--only`) | R09, R13, R17 |
 | records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload`, commit `07b880e` |
 | trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned | partition 19,899; top 50,971 in the synthesized netlist | R01, R12 |
@@ -147,7 +156,7 @@ Open (each is a row of `signoff/pending` with its figure):
 | `.ci/run` | the test command, which CI runs on every landing: bench, coverage and mutants of both levels, the partition through placement with its checks, the top's synthesis with its early sign-off and four-state check, each check with its bad case |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth-lane`, `make synth-hub` | ORFS synthesis of each level |
-| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
+| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make eco-repair-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and `make checks` |
 | `make model` | the two Murphi models (needs `rumur`; outside CI) |
