@@ -173,8 +173,18 @@ outside a whole run. Our own extraction and the command agree:
    * - static drop, VDD / VSS (limit 1.5%)
      - 3.59% / not reported
      - 0.73% / 0.76%
+   * - clock pins over 60 ps of slew at TT
+     - 189 of 8,989 (worst 267.3 ps)
+     - 16 of 8,989 (worst 197.3 ps, a ring status synchronizer)
+   * - project clock report, core_clk across both levels (sign-off parasitics)
+     - 222.3 ps skew, 537.2 ps insertion
+     - 170.1 ps skew, 463.2 ps insertion
+   * - port registers off the mean clock arrival by more than 49.9 ps
+     - none
+     - 1 of 112 (``trigger_mask[0]``, 56.4 ps)
 
-The drop now passes, so the straps that stop half a halo from each
+The bank entry registers no longer show up in the clock slew check: the
+split gates drive them directly. The drop now passes, so the straps that stop half a halo from each
 partition reach the row above it, and the pending row for ir is removed.
 The placement, grid, power, parasitics and corners checks pass. The slew
 misses include the scan enable at the split gates' test inputs (up to

@@ -107,7 +107,8 @@ Open (each is a row of `signoff/pending` with its figure):
   R13's sign-off parasitics against 100 ps, and up to 267.3 ps of clock
   slew at TT against 60 ps. R17's tree reads 114.8 ps on the placement
   estimate, but its registers spread over 360.4 to 504.1 ps on the global
-  routes and 339.9 to 463.2 ps on the extracted route stage, because the
+  routes and 339.9 to 463.2 ps on the extracted route stage (170.1 ps of
+  skew across both levels in the clock report), because the
   routed trunk and leaves are slower in some regions than estimated. The
   ECO's balancing took the extracted spread to 350.2 to 446.9 ps in its
   first round; the late groups are left for a tree balanced on routed
