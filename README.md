@@ -105,7 +105,8 @@ Open (each is a row of `signoff/pending` with its figure):
   three hours), has never been finished on the top.
 * The top's clock tree across both levels: 222.3 ps of core_clk skew on
   R13's sign-off parasitics against 100 ps, and up to 267.3 ps of clock
-  slew at TT against 60 ps. R17's tree reads 114.8 ps on the placement
+  slew at TT against 60 ps (R17's route stage: 16 pins, worst 197.3 ps, at
+  ring status synchronizers). R17's tree reads 114.8 ps on the placement
   estimate, but its registers spread over 360.4 to 504.1 ps on the global
   routes and 339.9 to 463.2 ps on the extracted route stage (170.1 ps of
   skew across both levels in the clock report), because the
