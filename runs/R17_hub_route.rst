@@ -206,5 +206,40 @@ the repair:
    ECO: clock round 2, target 376.1 ps, top registers 350.2 to 446.9 ps, 29 groups delayed, 79 gates lifted
 
 The first round took the top's registers from 339.9 to 463.2 ps (123 ps
-apart) to 350.2 to 446.9 ps (97 ps). The setup repair then started from
--236.8 ps on 971 endpoints.
+apart) to 350.2 to 446.9 ps (97 ps), with 167 delay buffers and 199 gate
+moves over both rounds. The repair followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - repair_design
+     - 92 buffers in 128 nets, 5 cells resized
+   * - repair_timing -setup
+     - -236.8 to -78.8 ps, 971 to 338 endpoints; 154 buffers, 858 cells resized
+   * - repair_timing -hold
+     - -43.3 to +10.0 ps with 1,185 hold buffers
+   * - legalization and fillers
+     - 2,109 cells new or resized, 164,491 of 166,568 fillers back, 10,244 plain fillers in the gaps
+   * - incremental global route
+     - 2,544 nets without wires, closed without GRT-0228 or GRT-0183
+
+The stage took 40 minutes and saved ``5_eco_placed``. These figures rest on
+the extraction with the changed nets estimated from placement. The worst
+endpoint is still lane 0's release FIFO head, whose launching register is
+clocked about 95 ps after the capturing one. The ECO's detailed route
+(``make eco-hub``, about three hours) was not started, so R17 has no
+finished layout and no whole sign-off run.
+
+What is next
+============
+
+* Route the ECO (``make eco-hub``), finish and run the whole sign-off.
+* Balance the tree on routed clock nets before the timing repair, not only
+  in the ECO: the global routes shift whole regions by 50 ps and more
+  against the placement estimate, and the repair on the global routes is
+  then spent on skew.
+* The release FIFO heads of lane 0 and lane 1 carry a long net from the
+  read multiplexer to the head register; their launch and capture clocks
+  come from opposite halves of the trunk.

@@ -175,9 +175,9 @@ is the standard-cell area (taps included, fill left out).
    * - R17
      - ``0ed31b4``, ``cb35bc9``, ``61d216b``
      - top
-     - tree with split clock gates on R15's placement, repair on the global routes, three router passes; ECO repair started
-     - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 / -45,941.9 ps extracted (sign-off, SS, before the ECO)
-     - -24.1 ps (FF, sign-off, before the ECO)
+     - tree with split clock gates on R15's placement, repair on the global routes, three router passes, ECO repair on extracted parasitics (its detailed route not started)
+     - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 / -45,941.9 ps extracted (sign-off, SS, before the ECO); -78.8 ps after the ECO's repair (338 endpoints)
+     - -24.1 ps (FF, sign-off, before the ECO); +10.0 ps after the ECO's repair
      - none reported
      - 1,303 (router, after three passes)
      - not recorded

@@ -30,15 +30,17 @@ synthesis, the index macros two halos apart, the top's straps half a halo
 from the partitions, clock nets from M5 up, slow clock nets split on the
 global routes), and R16 tried the ECO on R13's routed database. R17 built
 the tree anew on R15's placement with the clock gates split by location
-and took it through repair on the global routes and two detailed-routing
-passes to the ECO's repair; it is not finished (see Open). R13 is still
+and took it through repair on the global routes, three detailed-routing
+passes and the ECO's repair on extracted parasitics (setup -236.8 to
+-78.8 ps, hold met); the ECO's detailed route was not started, so R17 has
+no finished layout (see Open). R13 is still
 the top's latest finished layout. The RTL is unchanged since commit
 `e02dac3`; the bench, the top's SDC, its synthesis settings and its
 physical stages changed after R13.
 
 The top's flow after placement is the clock tree (gates split by location,
 groups balanced on the placement estimate), global route, repair on the
-global routes' parasitics with a fresh global route, fillers and two
+global routes' parasitics with a fresh global route, fillers and three
 detailed-routing passes, then an ECO on the routed database with extracted
 parasitics: clock groups balanced again on the extracted clock nets,
 repair, legalization and an incremental global route (`make
@@ -100,9 +102,10 @@ Open (each is a row of `signoff/pending` with its figure):
   shift-mode hold -43.2 ps at the core reset synchronizer, 266 pins over
   the slew limit. The repair on the global routes does not survive the
   fresh global route (R17: -99.9 to -225.2 ps), so closure rests on the
-  ECO, whose repair on R13 reached -15.5 ps on 4 endpoints with hold met.
-  The ECO's detailed route, which costs as much as a full route (about
-  three hours), has never been finished on the top.
+  ECO. Its repair on extracted parasitics reached -78.8 ps on 338
+  endpoints with hold met on R17, and -15.5 ps on 4 endpoints on R13. The
+  ECO's detailed route, which costs as much as a full route (about three
+  hours), has never been finished on the top.
 * The top's clock tree across both levels: 222.3 ps of core_clk skew on
   R13's sign-off parasitics against 100 ps, and up to 267.3 ps of clock
   slew at TT against 60 ps (R17's route stage: 16 pins, worst 197.3 ps, at
