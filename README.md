@@ -33,7 +33,8 @@ the tree anew on R15's placement with the clock gates split by location
 and took it through repair on the global routes, three detailed-routing
 passes and the ECO's repair on extracted parasitics (setup -236.8 to
 -78.8 ps, hold met); the ECO's detailed route was not started, so R17 has
-no finished layout (see Open). R13 is still
+no finished layout (see Open). R17's figures come from commits `0ed31b4`
+(tree), `cb35bc9` (repair and route stages) and `61d216b` (ECO). R13 is still
 the top's latest finished layout. The RTL is unchanged since commit
 `e02dac3`; the bench, the top's SDC, its synthesis settings and its
 physical stages changed after R13.
