@@ -8,10 +8,15 @@ LANE_SDC := flow/constraints/roi_lane_func.sdc flow/constraints/roi_common.sdc
 HUB_SDC := flow/constraints/roi_hub_func.sdc flow/constraints/roi_common.sdc
 
 # $(1) design, $(2) script, $(3) log name
+# One stage at a time in a level's build folder, and never two detailed
+# routes of the top, because a second one runs the machine out of memory
+route_guard = { ! pgrep -a -f '^[^ ]*openroad[^ ]* ' | grep -q -E 'detail_route_hub|eco_route_hub' \
+  || { echo "a detailed route of the top is running"; exit 1; }; } &&
 physical_run = @mkdir -p $(BUILD)/$(1)/logs && echo "openroad $(2) ($(1))" && \
+  $(if $(filter detail_route_hub eco_route_hub,$(2)),$(route_guard)) \
   DESIGN=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v FUNC_SDC=flow/constraints/$(1)_func.sdc \
-  openroad -exit -no_splash -threads 4 $(PHYSICAL_SCRIPTS)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
-  || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+  flock -n $(BUILD)/$(1)/stage.lock openroad -exit -no_splash -threads 4 $(PHYSICAL_SCRIPTS)/$(2).tcl \
+  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
 .PHONY: floorplan-lane pdn-lane place-lane cts-lane route-lane eco-lane finish-lane abstract-lane image-lane
 floorplan-lane: $(LANE_DIR)/2_1_floorplan.odb
