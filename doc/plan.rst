@@ -275,6 +275,137 @@ Reset of one domain alone
      - the core and lanes load the reset values in their first cycle after
        the ring's reset; traffic and counters go on
 
+Planned size
+============
+
+The plan first estimated 22,000 cells for a partition and 18,000 of the
+top's own, beside the partitions and the macros, and the specification's
+limits plan twice as many, 44,000 and 36,000 cells. The partition stayed near
+its estimate, with 19,899 cells at ``DESKEW_DEPTH`` 48 (R01). The top did
+not. The synthesized netlist that R13's sign-off run read has 50,971 cells,
+46,799 of them with buffers and ties aside, which is 2.6 times the estimate.
+The planned size of the top is therefore corrected to about 51,000 cells,
+and 18,000 remains its first estimate. The top has been neither padded nor
+cut towards either figure. The specification's size check allows 1.5 times
+its planned 36,000 cells with buffers and ties aside, which is 54,000, so
+the top has about 7,200 cells to spare.
+
+The estimate left out the storage (R02). The top holds 8,989 flops, and the
+kit's flops give only an inverted output, so 3,399 of the 4,147 inverters in
+R15's netlist (below) sit on a flop output. A register that holds its value
+costs a flop and a feedback multiplexer unless its clock is gated, which the
+187 clock gates do for 6,441 flops (see Clock gates). Most of the other cells
+of a storage unit are the write selection and the read multiplexers around
+its stored bits.
+
+The table below counts the cells of the build's synthesized netlist, which is
+R15's. It has 51,353 cells, 382 more than R13's, because synthesis now keeps
+the RTL's state encodings (``-nofsm``). Flops and clock gates are counted by their
+hierarchical names. The netlist is flat, so the other cells carry no unit,
+and each is counted with the unit of the nearest flop, clock gate, macro or
+output port that it drives. Logic between two units thus counts with the one
+that it feeds, so the split between neighbouring units is approximate, while
+the total and the flop counts are exact.
+
+.. list-table:: Cells of the top by unit (R15's synthesized netlist)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - clock gates
+     - other cells
+     - all
+   * - bank write queues and read captures (8)
+     - 2,520
+     - 48
+     - 14,188
+     - 16,756
+   * - release FIFOs (4)
+     - 2,344
+     - 56
+     - 9,764
+     - 12,164
+   * - output queue and its record buffers
+     - 624
+     - 16
+     - 3,588
+     - 4,228
+   * - request slots (4)
+     - 808
+     - 40
+     - 3,050
+     - 3,898
+   * - release merge
+     - 336
+     - 0
+     - 2,805
+     - 3,141
+   * - index
+     - 452
+     - 3
+     - 2,383
+     - 2,838
+   * - ring node, ring registers, configuration and status copies
+     - 792
+     - 11
+     - 1,833
+     - 2,636
+   * - framer
+     - 121
+     - 1
+     - 1,235
+     - 1,357
+   * - crossbar
+     - 278
+     - 0
+     - 946
+     - 1,224
+   * - bank read ports
+     - 88
+     - 0
+     - 1,130
+     - 1,218
+   * - statistics
+     - 210
+     - 12
+     - 584
+     - 806
+   * - store input registers, credits and counter taps
+     - 316
+     - 0
+     - 372
+     - 688
+   * - trigger input, index arbiter and readout control
+     - 82
+     - 0
+     - 193
+     - 275
+   * - core reset, port buffers, inverters at the partition pins
+     - 18
+     - 0
+     - 106
+     - 124
+   * - top
+     - 8,989
+     - 187
+     - 42,177
+     - 51,353
+
+The five units that are mostly storage (the bank queues, the release FIFOs,
+the output queue, the request slots and the ring and status copies) take
+39,682 cells, 77% of the top, with 7,088 of its flops. A release FIFO, for
+example, holds 586 flops and comes to 3,041 cells, about five cells for every
+stored bit. The other units come to 11,671 cells together, well inside the
+estimate, so the difference lies in the storage. Of the 51,353 cells, 4,203
+are buffers from synthesis. R13's finished layout counts 63,288 cells, with
+the buffers of repair, hold fixing and the clock tree.
+
+The larger top does not change the outline. Its scan netlist covers
+7,330.6 um^2 (R15's floorplan), 0.143 um^2 a cell against the 0.13 um^2
+that the partition's outline assumes, and fills 20.9% of the core that the
+partitions and macros leave free. The strip and the logic band set the die,
+not the cell count.
+
 Floorplan
 =========
 
