@@ -27,18 +27,22 @@ utilization:
 	DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) $(openroad_check) tests/physical/utilization.tcl
 	DESIGN=roi_hub DATABASE=$(call newest_database,roi_hub) $(openroad_check) tests/physical/utilization.tcl
 
-# Insertion, skew and Gray-bus spread. The partition runs first and keeps
-# its core_clk arrivals for the top.
+# Insertion, skew and Gray-bus spread per clock, in both modes. The
+# partition runs first and keeps its arrivals for the top, and the table
+# of every figure goes to clock_report.txt.
+clock_run = DESIGN=$(1) DATABASE=$(call newest_database,$(1)) MODE=$(2) $(3) \
+  openroad -exit -no_splash -threads 2 tests/physical/clock_report.tcl > $(CHECKS_DIR)/clock/$(1)_$(2).log 2>&1 || status=1;
+
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
+	@rm -f $(CHECKS_DIR)/clock/roi_lane_func.txt $(CHECKS_DIR)/clock/roi_lane_shift.txt $(CHECKS_DIR)/clock/clock_report.txt
 	@status=0; \
-	DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) FUNC_SDC=flow/constraints/roi_lane_func.sdc \
-	  TABLE=$(CHECKS_DIR)/clock/roi_lane.txt $(openroad_check) tests/physical/clock_report.tcl \
-	  > $(CHECKS_DIR)/clock/roi_lane.log 2>&1 || status=1; \
-	DESIGN=roi_hub DATABASE=$(call newest_database,roi_hub) FUNC_SDC=flow/constraints/roi_hub_func.sdc \
-	  PARTITION_TABLE=$(CHECKS_DIR)/clock/roi_lane.txt $(openroad_check) tests/physical/clock_report.tcl \
-	  > $(CHECKS_DIR)/clock/roi_hub.log 2>&1 || status=1; \
-	grep -hv '^\[\(INFO\|WARNING\)' $(CHECKS_DIR)/clock/roi_lane.log $(CHECKS_DIR)/clock/roi_hub.log; \
+	$(call clock_run,roi_lane,func,TABLE=$(CHECKS_DIR)/clock/roi_lane_func.txt) \
+	$(call clock_run,roi_lane,shift,TABLE=$(CHECKS_DIR)/clock/roi_lane_shift.txt) \
+	$(call clock_run,roi_hub,func,PARTITION_TABLE=$(CHECKS_DIR)/clock/roi_lane_func.txt) \
+	$(call clock_run,roi_hub,shift,PARTITION_TABLE=$(CHECKS_DIR)/clock/roi_lane_shift.txt) \
+	grep -hv '^\[\(INFO\|WARNING\)' $(foreach level,roi_lane roi_hub,$(foreach mode,func shift,$(CHECKS_DIR)/clock/$(level)_$(mode).log)) \
+	  | tee $(CHECKS_DIR)/clock/clock_report.txt; \
 	exit $$status
 
 # Both levels linked, at SS and FF, in both modes
