@@ -68,6 +68,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 
 # The project's own checks
 include tests/checks.mk
+include flow/views/views.mk
+include flow/handoff.mk
 
 LANE_PLACED ?= $(BUILD)/roi_lane/3_place.odb
 
