@@ -228,9 +228,217 @@ moves over both rounds. The repair followed:
 The stage took 40 minutes and saved ``5_eco_placed``. These figures rest on
 the extraction with the changed nets estimated from placement. The worst
 endpoint is still lane 0's release FIFO head, whose launching register is
-clocked about 95 ps after the capturing one. The ECO's detailed route
-(``make eco-hub``, about three hours) was not started, so R17 has no
-finished layout and no whole sign-off run.
+clocked about 95 ps after the capturing one.
+
+The ECO's detailed route
+========================
+
+``make eco-hub`` (commit ``04ab75a``, twelve threads) routed the repaired
+database in 77 minutes, not the three hours that R13's tries had led us to
+expect, and ended clean:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 10906.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1450.     (pass 1)
+   [INFO DRT-0199]   Number of violations = 1215.     (pass 2)
+   [INFO DRT-0199]   Number of violations = 13.       (pass 3)
+   [INFO DRT-0199]   Number of violations = 4.        (passes 4 and 5)
+   [INFO DRT-0199]   Number of violations = 0.        (pass 6)
+
+What the router does with a routed database was read from the database
+itself: a short script counted each net's wire entries before and after
+the route. Of the 59,811 nets that came in routed, 59,095 left with their
+wires unchanged and 716 were routed again round markers, and the 4,284
+nets without wires (the ECO's changed nets and their neighbours) were
+routed. The router's code takes its first three passes in an incremental
+mode whenever a net comes with routing, in which a window routes only the
+nets that have no wires. Each pass still visits every window of the die,
+so passes 0 to 2 took about 25 minutes each; passes 3 to 6 worked only
+round markers and took 10 minutes together. The ECO stage is therefore
+already incremental in what it routes, and its cost is the three sweeps
+of the die, which no option of the router skips.
+
+On its own extraction after the route, the layout reads -227.0 ps of setup
+at SS and -74.8 ps of hold at FF, far from the -78.8 ps that the ECO's
+repair reported. The repair had judged its new and resized nets on the
+placement estimate, which reads about 1.55 times too little wire delay
+(see below), and the worst path now carries a 41 fF net from a buffer in
+the merge logic to lane 0's FIFO counter with 170 ps of wire. The hold
+miss is a scan hop into readout port 0, whose capture clock passes a
+clock split buffer that drives 30 fF of routed wire in 106 ps.
+
+Failing endpoints by unit
+=========================
+
+The route stage's 848 failing core_clk endpoints (extracted parasitics, SS)
+were grouped by the units of their launching and capturing registers, with
+a short Tcl script on ``5_route`` and its extraction. Distance is between
+the two registers, skew is the launch clock's arrival less the capture
+clock's (positive costs setup), and logic and wire split the data path into
+cell arcs and net arcs. Groups of five endpoints or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst
+     - distance
+     - skew
+     - logic
+     - wire
+   * - lane 0 release FIFO
+     - banks (all eight)
+     - 201
+     - -130.6 ps
+     - 186 um
+     - 72.9 ps
+     - 683.9 ps
+     - 199.0 ps
+   * - crossbar
+     - banks
+     - 162
+     - -86.0 ps
+     - 237 um
+     - 93.9 ps
+     - 714.2 ps
+     - 103.3 ps
+   * - lane 0 release FIFO
+     - lane 3 release FIFO
+     - 106
+     - -107.1 ps
+     - 323 um
+     - 88.0 ps
+     - 715.9 ps
+     - 173.5 ps
+   * - lane 0 release FIFO
+     - lane 2 release FIFO
+     - 106
+     - -58.7 ps
+     - 313 um
+     - 104.2 ps
+     - 671.3 ps
+     - 166.8 ps
+   * - lane 0 release FIFO
+     - lane 0 release FIFO
+     - 105
+     - -236.8 ps
+     - 218 um
+     - 101.9 ps
+     - 724.8 ps
+     - 200.7 ps
+   * - lane 0 release FIFO
+     - lane 1 release FIFO
+     - 101
+     - -104.9 ps
+     - 255 um
+     - 96.9 ps
+     - 704.6 ps
+     - 171.1 ps
+   * - lane 0 release FIFO
+     - release merge
+     - 31
+     - -68.6 ps
+     - 290 um
+     - 86.6 ps
+     - 681.1 ps
+     - 165.4 ps
+   * - readout port 0
+     - index
+     - 12
+     - -96.8 ps
+     - 99 um
+     - 132.8 ps
+     - 581.9 ps
+     - 269.6 ps
+   * - lane 1 release FIFO
+     - lane 1 release FIFO
+     - 5
+     - -88.0 ps
+     - 22 um
+     - 90.5 ps
+     - 693.9 ps
+     - 219.8 ps
+   * - banks
+     - request slot 0
+     - 5
+     - -3.5 ps
+     - 154 um
+     - 59.9 ps
+     - 760.2 ps
+     - 82.1 ps
+
+655 of the 848 start in lane 0's release FIFO. Its launching registers are
+the heads and head-valid flags, which feed the merge decision that reads
+every lane's heads and pops them, so the loop reaches all four FIFOs, the
+crossbar and the banks in the cycle. The class is partly structural and
+partly placement and clock: on R15's placement lane 0's FIFO registers
+spread from x = 117 to 452 um (10th to 90th percentile 120 to 413 um), its
+heads sat at about 443 um beside the merge (471 um), and its storage beside
+partition 0. The launching clock arrives about 100 ps after the capturing
+one on these paths, and wire is a fifth of the path. With the skew removed
+the worst path would still miss by about 135 ps, and with the registers of
+the loop together the wire would shrink by most of its 200 ps, so the next
+placement keeps the heads, the merge and the crossbar in one region of the
+band (R18).
+
+Clock arrival by region
+=======================
+
+The same script read each top register's clock arrival on the placement
+estimate and on the extraction of the route stage. The estimate holds at
+both ends of the strip and reads 23 to 39 ps early in the middle, where the
+clock nets run round the macro row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - registers
+     - estimate, mean (ps)
+     - extracted, mean (ps)
+     - extracted, latest (ps)
+   * - 50 to 150
+     - 1,881
+     - 364.4
+     - 366.8
+     - 382.5
+   * - 150 to 200
+     - 981
+     - 372.8
+     - 384.9
+     - 456.6
+   * - 200 to 250
+     - 719
+     - 366.2
+     - 401.0
+     - 463.2
+   * - 250 to 300
+     - 1,368
+     - 363.4
+     - 402.4
+     - 452.1
+   * - 300 to 350
+     - 576
+     - 359.6
+     - 394.5
+     - 445.6
+   * - 350 to 400
+     - 532
+     - 355.0
+     - 377.8
+     - 401.8
+   * - 400 to 600
+     - 2,386
+     - 363.3
+     - 364.8
+     - 383.3
+
+On 113 endpoints that fail on both, the extraction reads 72 ps more wire
+delay than the estimate (about 1.55 times) and 15 ps more cell delay, and
+the slack is 72 ps worse on average.
 
 What is next
 ============

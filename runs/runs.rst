@@ -181,3 +181,35 @@ is the standard-cell area (taps included, fill left out).
      - none reported
      - 1,303 (router, after three passes)
      - not recorded
+
+Hold buffers by stage
+=====================
+
+The top's hold repair at each stage, counted from the resizer's own lines
+(RSZ-0032). The tree stage repairs on the placement estimate, the later
+stages on global-route or extracted parasitics, every one at SS and FF
+with the SDC's derates and a 10 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - global routes
+     - ECO on the routed database
+   * - R13
+     - 8,256
+     - not recorded
+     - not recorded
+   * - R14
+     - from R13
+     - 3,660
+     - not reached
+   * - R16
+     - from R13
+     - from R13
+     - 921
+   * - R17
+     - 4,436
+     - 1,489
+     - 1,185

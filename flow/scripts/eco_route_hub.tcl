@@ -8,10 +8,12 @@ set start [clock seconds]
 load_stage 5_eco_placed {ss ff} 1
 set_layers
 
-# The detailed router routes every net that has guides again, so this
-# route costs about as much as the route stage's (R16). Dropping the guides
-# of the nets that kept their wires made it no quicker and left more
-# markers.
+# The router keeps every net that still has its wires. While any net
+# comes with routing, its first three passes route only the nets without
+# wires, and later passes rip up only what lies round a marker: on R17,
+# 59,095 of the 59,811 routed nets came out with their wires unchanged.
+# Every pass still visits every window of the die, so the first three
+# cost about 25 minutes each however little the ECO changed.
 set_thread_count $hub_route_threads
 detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
 global_connect
