@@ -21,7 +21,8 @@ Every run uses the nominal clocks: ``core_clk`` at the period given by
 share one period because the tiles share a reference. Resets are held low from
 time zero for 100 ns. The bench is built and run by ``tb/run.sh`` exactly as
 the sign-off tool does it. The build takes about 25 s and the twelve runs
-about 13 s together.
+about 20 s together. The script then runs the known misses listed below,
+which fail on the present RTL.
 
 How a frame is judged
 =====================
@@ -107,23 +108,34 @@ Test plan
        back to reset values after a ring reset, eight core resets swept over
        the status handshake, writes to ``STS_LANES`` and ``LANE_STS2``, then ``lock_bad`` 1 on lane 0 shown by
        a single bad header before and during a ring reset and ignored after
-       it, with 10 bad headers in a row on the default 16
+       it, with 10 bad headers in a row on the default 16; then a ring reset
+       of 300 ns in traffic with every crossing asked for, a read cut by it, a
+       ``CORE_CTRL`` read four cycles after it, and ``STS_RECORDS``,
+       ``STS_DROPS``, ``STS_LANES`` and ``LANE_STS0`` unchanged by it
      - Configuration ring, Clocks and resets
      - 9
      -
    * - ``lane_reset``
-     - each lane reset alone in mid-traffic, lane 2 in the middle of a
-       120-record frame, a CRC error on lane 0, then lane 0 held in reset for
-       2.5 us with ``STS_LANES`` and ``LANE_STS0`` read during it,
-       ``STS_DROPS``, ``STS_LANES`` and ``LANE_STS0`` at the end, then nine
-       lane 0 resets swept over the status handshake
+     - each lane reset alone in mid-traffic with the full answer of the
+       crossings at its start and the lane flags of every crossing until the
+       lane is back, lane 2 in the middle of a 120-record frame, a CRC error
+       on lane 0, then lane 0 held in reset for 2.5 us with ``STS_LANES`` and
+       ``LANE_STS0`` read during it, ``STS_DROPS``, ``STS_LANES`` and
+       ``LANE_STS0`` at the end; twelve ``LANE_CFG`` writes acted on from
+       20 ns before to 46 ns after the end of a 300 ns lane reset, three on
+       each lane, each followed by a single bad header between two frames that
+       shows the ``lock_bad`` in force; thirteen lane 2 resets swept over the
+       ring's capture of ``LANE_STS2``; then nine lane 0 resets swept over the
+       status handshake
      - Clocks and resets, Errors, Lane participation and release
      - 10
      -
    * - ``core_reset``
      - lane 1 30 ns behind, two ``CORE_CTRL`` writes, a core reset in
        mid-traffic with a trigger in every cycle from three before its end to
-       twelve after, ``CORE_CTRL`` and ``STS_LANES`` read back
+       twelve after, none of those sampled in the reset taken, ``CORE_CTRL``
+       and ``STS_LANES`` read back; then thirteen core resets swept over the
+       ring's capture of ``STS_DISCARDS``, with every lane out of the merge
      - Clocks and resets, Triggers, Registers
      - 9
      -
@@ -162,7 +174,9 @@ Test plan
        records (90 in bank 2, mask 0) while a crossing sends 120 records to
        bank 2, slot 2 waits for that crossing, slot 3 holds a finished empty
        answer and slot 0 waits for the empty crossing that closes right
-       after it, so that both waiting slots ask for the index together
+       after it, so that both waiting slots ask for the index together; 84
+       records into bank 2 in one crossing and 120 in the next, the first
+       asked for with the full mask while the second keeps bank 2 busy
      - Storage, Outcomes where requests meet
      -
      -
@@ -200,6 +214,103 @@ Test plan
      - 4; pipeline model: age check at index read
      -
 
+Every run also checks that ``ro_valid`` is 0 while the core is in reset.
+
+Resets by domain
+----------------
+
+Each domain's reset is given alone in mid-traffic, with the traffic across
+it judged by the rules above, and an access is made in the first cycles after
+it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset alone in mid-traffic
+     - access just after the reset
+     - run
+   * - core
+     - in traffic with lane 1 30 ns behind, frames around it judged,
+       ``ro_valid`` low and triggers ignored during it, ``CORE_CTRL`` writes
+       refused during it (``ring``)
+     - a trigger in every cycle from three before the end of the reset to
+       twelve after, the first taken at most four cycles after the input
+       rises and none before
+     - ``core_reset``, ``ring``
+   * - ring
+     - 300 ns in traffic, a read cut by it and not acted on, every crossing
+       answered, the configuration back at its reset values, counters
+       unchanged
+     - a frame 0 to 4 cycles after each of five ring resets, and a
+       ``CORE_CTRL`` read 4 cycles after the reset in traffic
+     - ``ring``
+   * - lane 0
+     - 50 ns in traffic, and 2.5 us with ``STS_LANES`` and ``LANE_STS0`` read
+       during it
+     - ``LANE_CFG0`` writes acted on 20 ns before and 4 and 30 ns after the
+       end of a reset
+     - ``lane_reset``
+   * - lane 1
+     - 45 ns in traffic
+     - ``LANE_CFG1`` writes 13 ns before and 11 and 35 ns after
+     - ``lane_reset``
+   * - lane 2
+     - 60 ns in traffic, inside a 120-record frame
+     - ``LANE_CFG2`` writes 6 ns before and 17 and 41 ns after
+     - ``lane_reset``
+   * - lane 3
+     - 40 ns in traffic
+     - ``LANE_CFG3`` writes 2 ns before and 22 and 46 ns after
+     - ``lane_reset``
+
+A lane's blocks are its own access too, but a lane needs at least
+``lock_good`` headers after its reset before it takes part, so the bench
+judges its first frames after a reset only from 800 ns on.
+
+Each of these checks was seen to fail once on a broken copy of the RTL: the
+patches ``tests/cases/bench_resets_ignored.patch`` (readout reset tied off,
+ring-held writes and a status source's reset dropped),
+``bench_readout_reset_short.patch`` (the readout reset cut to its first
+cycle) and ``bench_ring_reset_lost.patch`` (the ring registers never reset)
+apply with ``git apply`` to a copy of the checkout.
+
+Known misses
+------------
+
+These runs fail on the present RTL and stay in ``tb/run.sh`` as misses. The
+script reports each as MISS while it fails only with the symptom below, and
+fails on any other outcome, a pass included. They are not in the sign-off's
+list, which must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - miss
+   * - ``stopped_lane +seed=13``
+     - lanes in step at 18 records a crossing, the clocks of lanes 3, 0, 1 and
+       2 stopped for 300 ns in turn, every crossing asked for
+     - a frame of lane 2 is cut about 100 ns after lane 3 stops, although
+       lane 2 ran on; 18 of seeds 0 to 100 fail
+   * - ``late_lane +seed=54``
+     - lane 2 80 ns behind the others for 1.5 us, every crossing asked for
+     - a frame of lane 0 is cut; 5 of seeds 0 to 100 fail
+   * - ``deskew +seed=93``
+     - the ``deskew`` run with another seed
+     - lane 2's frame after lane 0's clock stop is cut; 19 of seeds 1 to 200
+       fail, 5 of them after a stopped clock and the others while lane 2 is
+       80 ns behind
+
+The specification drops a stopped lane, or one 80 ns behind, once another
+lane's deskew buffer has been full for ``merge_wait`` cycles. By then each
+lane in step has filled its release FIFO and deskew buffer, and while the
+merge works off the backlog at the crossbar's rate its elastic buffer of
+8 entries (16 ns at line rate) overflows and cuts a frame. The symptom is the
+error flag of a lane that ran in step. With an elastic buffer of 16 entries
+all three runs pass, as do the seeds listed above.
+
 Readings of the specification
 =============================
 
@@ -210,6 +321,9 @@ The bench takes these readings where the interface specification leaves room.
 * The hub must tolerate a lane offset of 48 ns, and the bench runs a lane
   44 ns late. Whether a lane 50 to 70 ns late is dropped depends on the item
   rate, so the bench asks for a drop at 80 ns.
+* When a lane stops or falls 80 ns behind, the lanes in step keep every
+  frame. The specification lists an elastic buffer overflow among the causes
+  of a cut, but the drop rule is there so that lanes in step never reach it.
 * Runs of ``ring_in_frame`` longer than 56 bits are cut into frames from
   their start; the bench sends only whole frames and shorter runs.
 * The first readable answer after a core reset tells which trigger met the
@@ -242,6 +356,16 @@ The bench takes these readings where the interface specification leaves room.
   node takes the value when the whole 56-bit frame is in, so a read posted
   200 ns into a reset takes its value about 760 ns into it, and every such
   reset is held at least 1 us.
+* A ``LANE_CFG`` write that is acted on before its lane's reset input rises,
+  in a reset held 300 ns, must be refused. Around the end of the reset it may
+  be refused or done, but a write done at some offset means that every later
+  offset is done too, and a done value must then be in force in the lane. The
+  present RTL refuses the writes acted on up to 17 ns after the input rises
+  and does those from 22 ns on.
+* The readout stream stands still in a core reset. ``ro_valid`` must be 0
+  from the seventh cycle of a core reset until the reset input rises.
+* A status read acted on in the first 50 ns of its sender's reset may return
+  the whole word from before the reset or the reset word 0, and nothing else.
 * After a lane is enabled again, its first frames may or may not be stored,
   because a lane that is behind can show a start whose crossing has closed.
   The bench leaves the frames that start up to 900 ns after the enable was
@@ -261,6 +385,30 @@ from 52 to 84 ns after the ring reset in ``lane_reset``, the core from 54 to
 previous RTL, the lane reads ``80000000`` at 64, 68 and 72 ns and the core
 ``STS_LANES`` reads ``0000000F`` at 66, 70 and 74 ns. The long resets in
 mid-traffic read 0 with both versions.
+
+A sender clears its held word in its own reset, so a ring capture that is
+under way then can take the cleared word before the ring sees the reset. Two
+sweeps put the reset input's fall 0 to 48 ns ahead of a status read. Lane 2
+first counts 15 CRC errors and 3 cut frames, so that ``LANE_STS2`` holds
+``8003000F``. Every lane is taken out of the merge for the core's sweep, so
+that ``STS_DISCARDS`` stays saturated at ``FFFFFFFF``. Each read must give
+that word or 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reads the old word
+     - reads 0
+   * - ``LANE_STS2`` (``lane_reset``)
+     - up to 21 ns into the reset
+     - from 25 ns
+   * - ``STS_DISCARDS`` (``core_reset``)
+     - at 0, 4, 13, 20 and 24 ns
+     - at 8 and 16 ns, and from 28 ns
+
+The core's handshake phase differs from one step to the next, so its reads
+alternate between the two words. Both sweeps fail unless both words occur.
 
 Checks beside sign-off
 ======================
@@ -318,6 +466,12 @@ race is met without being identified. Bank reads that wait four cycles against
 a write queue of two or more records occur in the second phase of ``banks``,
 but their timing is not checked.
 
+A status capture that samples the held word while its sender's reset clears
+it can take some bits from the old word and some cleared. Simulation without
+delays clears every bit at one instant, so the capture sweeps only ever see
+whole words, and the crossings check does not judge this reset-domain
+crossing. The specification does not say what a read returns in that case.
+
 Frames inside a marked window are judged loosely, as the table shows. The
 order of records in a frame is not checked, because the specification leaves
 it free. Which 127 records a saturated bank returns is checked only when one
@@ -329,44 +483,54 @@ Mutants left alive
 
 Six of the mutants drawn by the sign-off tool survive the bench: four of the
 30 drawn over all modules (26 caught, the bar is 26) and two of the 20 in
-control logic (18 caught). We found no behaviour at the ports that tells four
-of them from the design, and two need an internal alignment that we could not
-set up from the ports.
+control logic (18 caught). Four of them cannot change anything in a state
+that the design reaches from reset. The other two change only timing that
+the specification leaves free, so no run can fail on them without asking
+more than the specification does.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why the ports do not show it
+     - why no run fails
+   * - ``roi_index`` bit 2 of ``track_left`` stuck at 0
+     - ``track_left`` never reaches 4. In every bank the free count that the
+       crossbar grants against, the records queued and the grants in flight
+       add up to four, and the crossbar never grants more than the free
+       count. We enumerated the bank's control states from reset over every
+       grant and read request (128 states), and a close finds at most three
+       records outstanding once the write of its own cycle is counted.
+   * - ``roi_bank`` ``push_valid[1]`` stuck at 1 (bank 2, entry 2)
+     - The same enumeration shows that the queue never holds four records,
+       and holds three with the write pointer at 1 only in a cycle in which
+       the SRAM writes entry 2, so the entry is never overwritten before it
+       is written. The ``banks`` run now makes reads to bank 2 wait four cycles
+       while a crossing keeps its queue busy, and finds no difference.
+   * - ``roi_frame_parser`` ``payload_locked`` stuck at 1 for data blocks
+     - A frame opens only on a start block seen with ``payload_locked``, and
+       any block seen without it inside a frame cuts the frame.
+       ``payload_locked`` falls one block after the invalid header that
+       loses lock, and that header has already cut the frame, so an open
+       frame always has ``payload_locked`` set.
+   * - ``roi_store`` reset of ``in_live`` lost
+     - ``in_live`` copies the partitions' live flags, which the same core
+       reset stage clears at the same edge, so it is 0 from the second reset
+       cycle on. Only a core reset shorter than two cycles would show it, and
+       the specification asks for 40 ns.
+   * - ``roi_deskew`` ``item_count[5]`` stuck at 0 in ``send_second``
+     - Lane 2 then sends one item instead of two at counts of 32 and 33.
+       Those counts occur when lane 2 is more than about 32 ns ahead of the
+       others (at 22 records a crossing its deskew buffer holds 40 items
+       40 ns ahead), but the merge
+       then draws on lane 2 only as fast as the late lanes allow, and one
+       item less delays a release by a cycle or two. We ran lane 2 40 to
+       47 ns ahead at 20 to 22 records a crossing with the mutant in all
+       four lanes, and every run ended as it did without it.
    * - ``roi_status_rx`` capture condition inverted (``LANE_STS0``)
      - The copy is then taken in every cycle except the one in which a new
-       toggle arrives, so it follows the held snapshot a cycle sooner. The
-       read values stay correct and are never older than 1 us.
-   * - ``roi_store`` reset of ``in_live`` lost
-     - ``in_live`` copies the partitions' live flags, which are cleared by the
-       same core reset stage, so it is 0 from the second reset cycle on. The
-       specification asks for a reset of at least 40 ns.
-   * - ``roi_frame_parser`` ``payload_locked`` stuck at 1 for data blocks
-     - Lock is lost only on an invalid header, which the parser sees with
-       ``payload_locked`` still set and which cuts the frame itself, so no
-       frame is open when ``payload_locked`` falls.
-   * - ``roi_deskew`` ``item_count[5]`` stuck at 0 in ``send_second``
-     - Only counts of 32 and 33 are affected, where the lane sends one item
-       instead of two. The deskew buffer holds 32 items only when the lane
-       is about 50 items ahead of the merge, because its release FIFO and
-       the registers between take the first 18 or so. That is beyond the
-       48 ns offset the specification promises, so no run asks for it. Even
-       then the count leaves 32 and 33 at the next start or end block, and
-       the close of the crossing comes about 25 cycles later, which no rule
-       bounds.
-   * - ``roi_index`` bit 2 of ``track_left`` stuck at 0
-     - A crossing closed while its bank queue holds four records becomes
-       readable up to four cycles early. A waiting request reaches the bank
-       about seven cycles later, so the records are written by then unless
-       other reads starve the queue while exactly four are outstanding at the
-       close. The ``banks`` run makes the starvation but not the alignment.
-   * - ``roi_bank`` ``push_valid[1]`` stuck at 1 (bank 2, entry 2)
-     - Harm needs a read granted while the queue holds three records with the
-       write pointer at 1. Under a steady hot bank the forced reads settle at
-       two queued records, so the ``banks`` run does not reach that state.
-
+       toggle arrives. It shows a new snapshot one or two ring cycles sooner,
+       and 0 up to about 20 ns sooner when its lane's reset begins. The
+       specification allows any snapshot up to 1 us old and 0 while the lane
+       is in reset, so no read tells the two apart. In hardware the copy
+       would sample the held word while it changes, which simulation without
+       delays cannot show.

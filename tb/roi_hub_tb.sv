@@ -332,10 +332,13 @@ module roi_hub_tb;
     next_sequence++;
   endtask
 
+  bit traffic_stop;
+
   // Crossings of the running test, changed by customize()
   task automatic run_traffic(int crossings, int count_mode);
     traffic_on = 1'b1;
-    for (int k = 0; k < crossings; k++) begin
+    traffic_stop = 1'b0;
+    for (int k = 0; k < crossings && !traffic_stop; k++) begin
       lane_plan_t plans[4];
       real slot;
       slot = 12.5;
@@ -638,19 +641,31 @@ module roi_hub_tb;
     end
   endfunction
 
+  // The readout stream stands still in a core reset that has reached the framer
+  int core_low_cycles;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    if (core_rst_n !== 1'b1) begin
+      core_low_cycles++;
+      if (core_low_cycles > 6 && ro_valid !== 1'b0) fail("ro_valid while the core is in reset");
+    end else begin
+      core_low_cycles = 0;
+    end
     monitor_readout();
     settle_trigger();
     drive_trigger();
   end
 
   // Resets
+  realtime core_fall_ns;
+
   task automatic core_reset(real hold_ns);
     ro_judge = 1'b0;
     triggers_enabled = 1'b0;
     @(posedge core_clk);
     core_rst_n <= #(input_skew_ns) 1'b0;
+    core_fall_ns = $realtime + input_skew_ns;
     board.new_epoch();
     #(hold_ns);
     @(posedge core_clk);
@@ -745,6 +760,7 @@ module roi_hub_tb;
     k = slot_number - custom_base;
     case (test_name)
       "lane_errors": customize_lane_errors(k, plans, slot);
+      "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
@@ -1152,6 +1168,76 @@ module roi_hub_tb;
     send_bad_headers(0, 10);
     #1500.0;
     ring_expect(REG_LANE_STS0, 32'h8200_0000, "LANE_STS0 after two lock losses");
+
+    // Ring reset alone in mid-traffic, with a read cut by it and a read four cycles after it
+    ring_reset_in_traffic();
+  endtask
+
+  bit seeding_crossings_empty;
+
+  function automatic void customize_ring(int k, inout lane_plan_t plans[4], inout real slot);
+    // The first crossings after the core resets of this run fall into seeding and carry no records
+    if (seeding_crossings_empty && k < 3) begin
+      for (int lane = 0; lane < 4; lane++) plans[lane].count = 0;
+    end
+  endfunction
+
+  task automatic ring_reset_in_traffic();
+    int first_sequence;
+    int cut_id;
+    int after_id;
+    int records_sent;
+    realtime marks[$];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    seeding_crossings_empty = 1'b1;
+    uncertain(4'hF, $realtime, $realtime + 100.0);
+    schedule_ns = $realtime + 50.0;
+    marks.push_back(schedule_ns + 600.0);
+    fork
+      run_traffic(60, 1);
+      ask_every_crossing(first_sequence, 60, marks);
+      begin
+        wait_until(marks[0] - 300.0);
+        cut_id = u_ring.post_frame(0, 1'b0, REG_STS_RECORDS, 32'd0, 8'h00);
+        wait_until(marks[0]);
+        ring_reset(300.0);
+        after_id = u_ring.post_frame(0, 1'b0, REG_CORE_CTRL, 32'd0, 8'h00, -5);
+        u_ring.wait_done(after_id);
+        if (u_ring.read_status(after_id) != RING_DONE || u_ring.read_data(after_id) != CORE_CTRL_RESET) begin
+          fail($sformatf("CORE_CTRL read four cycles after a ring reset in traffic: %08h, status %03b",
+                         u_ring.read_data(after_id), u_ring.read_status(after_id)));
+        end
+
+        // The frame that the reset cut must not come out whole and acted on
+        u_ring.wait_done(cut_id);
+        if (u_ring.response_frames[cut_id][55:0] == {56{1'b1}} && u_ring.read_status(cut_id) == RING_DONE) begin
+          fail("a ring frame cut by a ring reset was acted on");
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // Counters went on through the ring reset
+    records_sent = 0;
+    foreach (board.frames[i]) begin
+      if (board.frames[i].index >= first_sequence) records_sent += board.frames[i].records.size();
+    end
+    #1100.0;
+    addresses = '{REG_STS_RECORDS, REG_STS_DROPS, REG_STS_LANES, REG_LANE_STS0};
+    ring_read_many(addresses, values);
+    if (values[0] != records_sent) begin
+      fail($sformatf("STS_RECORDS %0d after a ring reset in traffic, lanes sent %0d", values[0], records_sent));
+    end
+    if (values[1] != 0) fail($sformatf("STS_DROPS %08h after a ring reset in traffic", values[1]));
+    if (values[2][7:0] != 8'h0F || values[2][19:8] != sequence_bx[next_sequence - 1]) begin
+      fail($sformatf("STS_LANES %08h after a ring reset in traffic", values[2]));
+    end
+    if (values[3] != 32'h8200_0000) fail($sformatf("LANE_STS0 %08h after a ring reset, expected 82000000", values[3]));
   endtask
 
   task automatic send_bad_headers(int lane, int count);
@@ -1163,6 +1249,237 @@ module roi_hub_tb;
       item.mark = MARK_NONE;
       lane_queue[lane].push_back(item);
     end
+  endtask
+
+  // Ring timing. The ring clock first rises at 5.01 ns. A frame whose first bit the master
+  // drives at cycle k is acted on with the registers as they stand after edge k + 57.
+  localparam int RING_ACTION_CYCLES = 57;
+
+  function automatic realtime ring_edge_ns(longint cycle);
+    return 5.01 + 10.0 * real'(cycle);
+  endfunction
+
+  // Crossings started in a window, asked for once they are done
+  task automatic ask_window(realtime from_ns, realtime to_ns, logic [31:0] mask);
+    int newest;
+    newest = -1;
+    while (newest < 0 || sequence_ns[newest] < to_ns) begin
+      #10.0;
+      newest = newest_done_sequence();
+      if (!traffic_on && newest == next_sequence - 1) break;
+    end
+    foreach (sequence_ns[s]) begin
+      if (sequence_ns[s] >= from_ns && sequence_ns[s] <= to_ns && s <= newest) trigger(sequence_bx[s], mask);
+    end
+  endtask
+
+  // Around a lane reset: the crossings at its start with the full mask, then the lane flags
+  // of every crossing until the lane is back
+  task automatic ask_around_reset(realtime fall_ns, real hold_ns);
+    ask_window(fall_ns - 60.0, fall_ns + 40.0, 32'hFFFF_FFFF);
+    ask_window(fall_ns + 40.01, fall_ns + hold_ns + 900.0, 32'h0);
+  endtask
+
+  // One invalid header on a lane just ahead of its next start block, so between two frames.
+  // Returns the start time planned for that frame.
+  function automatic realtime bad_header_before_next_start(int lane);
+    foreach (lane_queue[lane][i]) begin
+      if (lane_queue[lane][i].mark == MARK_START && lane_queue[lane][i].not_before > $realtime + 10.0) begin
+        lane_item_t item;
+        item.block = '{payload: idle_payload(), sync: 2'b00};
+        item.not_before = lane_queue[lane][i].not_before - 2.0 * lane_period_ns;
+        item.frame = null;
+        item.mark = MARK_NONE;
+        lane_queue[lane].insert(i, item);
+        return lane_queue[lane][i + 1].not_before;
+      end
+    end
+    fail($sformatf("lane %0d has no frame left for an invalid header", lane));
+    return $realtime;
+  endfunction
+
+  // A LANE_CFG write acted on offset_ns after the end of a lane reset (before it when
+  // negative). It alternates lock_bad between 16 and 1, and a single invalid header between
+  // two frames later shows which value is in force in the lane.
+  logic [31:0] lane_cfg_held[4];
+  int          release_done[4];
+  int          release_refused[4];
+
+  task automatic write_at_lane_release(int lane, int id, longint start_cycle, logic [31:0] value,
+                                       real offset_ns);
+    realtime action_ns;
+    realtime fall_ns;
+    realtime rise_ns;
+    realtime next_start_ns;
+    logic [2:0] status;
+    action_ns = ring_edge_ns(start_cycle + RING_ACTION_CYCLES);
+
+    // Reset of 300 ns whose input rises at the first lane edge after action_ns - offset_ns
+    wait_until(action_ns - offset_ns - 300.0);
+    @(posedge lane_clk[lane]);
+    lane_rst_n[lane] <= #(input_skew_ns) 1'b0;
+    fall_ns = $realtime;
+    board.disturb(1 << lane, fall_ns - 80.0, fall_ns + 14.0, fall_ns + 420.0, fall_ns + 1100.0, 1'b1);
+    fork
+      ask_around_reset(fall_ns, 300.0);
+    join_none
+    wait_until(action_ns - offset_ns - lane_period_ns);
+    @(posedge lane_clk[lane]);
+    lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
+    rise_ns = $realtime + input_skew_ns;
+
+    u_ring.wait_done(id);
+    status = u_ring.read_status(id);
+    $display("LANE_CFG%0d write acted on %0.1f ns after lane %0d reset ended: status %03b", lane,
+             action_ns - rise_ns, lane, status);
+    // Offsets grow from step to step, so a refusal after a done write is out of order
+    if (status == RING_DONE) begin
+      lane_cfg_held[lane] = value;
+      release_done[lane]++;
+      if (action_ns < rise_ns) begin
+        fail($sformatf("LANE_CFG%0d write done %0.1f ns before lane %0d left reset", lane, rise_ns - action_ns,
+                       lane));
+      end
+    end else if (status == RING_REFUSED) begin
+      release_refused[lane]++;
+      if (release_done[lane] > 0) begin
+        fail($sformatf("LANE_CFG%0d write refused %0.1f ns after the reset, an earlier one was done", lane,
+                       action_ns - rise_ns));
+      end
+    end else begin
+      fail($sformatf("LANE_CFG%0d write at the end of a lane reset: status %03b", lane, status));
+    end
+
+    // The value in force: with lock_bad 1 the lane loses lock and misses its next frames
+    wait_until(rise_ns + 900.0);
+    next_start_ns = bad_header_before_next_start(lane);
+    if (lane_cfg_held[lane][12:8] == 5'd1) begin
+      board.disturb(1 << lane, next_start_ns - 60.0, next_start_ns - 1.0, next_start_ns + 120.0,
+                    next_start_ns + 1000.0, 1'b0);
+    end
+    ask_window(next_start_ns - 30.0, next_start_ns + 110.0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic lane_release_sweep();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cfg_held[lane] = LANE_CFG_RESET;
+      release_done[lane] = 0;
+      release_refused[lane] = 0;
+    end
+    for (int step = 0; step < 3; step++) begin
+      longint start_cycle[4];
+      int id[4];
+      logic [31:0] value[4];
+      start_cycle[0] = u_ring.cycle + 40;
+      for (int lane = 0; lane < 4; lane++) begin
+        start_cycle[lane] = start_cycle[0] + 60 * lane;
+        value[lane] = (lane_cfg_held[lane] == LANE_CFG_RESET) ? 32'h0000_0140 : LANE_CFG_RESET;
+        id[lane] = u_ring.post_frame(0, 1'b1, REG_LANE_CFG0 + 8'(lane), value[lane], 8'h00, start_cycle[lane]);
+      end
+      // Offsets from -20 to +50 ns over the three steps and four lanes
+      fork
+        write_at_lane_release(0, id[0], start_cycle[0], value[0], -20.0 + 24.0 * step);
+        write_at_lane_release(1, id[1], start_cycle[1], value[1], -14.0 + 24.0 * step);
+        write_at_lane_release(2, id[2], start_cycle[2], value[2], -8.0 + 24.0 * step);
+        write_at_lane_release(3, id[3], start_cycle[3], value[3], -2.0 + 24.0 * step);
+      join
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (release_done[lane] == 0 || release_refused[lane] == 0) begin
+        fail($sformatf("LANE_CFG%0d writes at the end of its resets: %0d done, %0d refused", lane,
+                       release_done[lane], release_refused[lane]));
+      end
+    end
+  endtask
+
+  // Status capture with the sender reset: LANE_STS2 holds 8003000F (15 CRC errors, 3 cut
+  // frames, locked) when a read is acted on shortly after lane 2's reset begins. The ring
+  // must read that whole word or the reset word 0.
+  task automatic send_status_word(int lane);
+    block_t      blocks[$];
+    logic [31:0] no_records[$];
+    for (int i = 0; i < 15; i++) begin
+      build_lane_frame(12'(i), no_records, 1'b1, blocks);
+      foreach (blocks[j]) begin
+        lane_item_t item;
+        item.block = blocks[j];
+        item.not_before = 0.0;
+        item.frame = null;
+        item.mark = MARK_NONE;
+        lane_queue[lane].push_back(item);
+      end
+    end
+    build_lane_frame(12'd20, no_records, 1'b0, blocks);
+    for (int i = 0; i < 3; i++) blocks.push_front('{payload: start_payload(12'd20), sync: SYNC_CONTROL});
+    foreach (blocks[j]) begin
+      lane_item_t item;
+      item.block = blocks[j];
+      item.not_before = 0.0;
+      item.frame = null;
+      item.mark = MARK_NONE;
+      lane_queue[lane].push_back(item);
+    end
+  endtask
+
+  task automatic status_capture_sweep_lane(int lane);
+    logic [31:0] word;
+    longint      start_cycle[13];
+    realtime     action_ns[13];
+    realtime     fall_ns[13];
+    int          id[13];
+    int          old_seen;
+    int          reset_seen;
+    word = 32'h8003_000F;
+    old_seen = 0;
+    reset_seen = 0;
+    lane_reset(lane, 200.0);
+    #200.0;
+    send_status_word(lane);
+
+    // Reads 630 ns apart, each acted on 0 to 48 ns after the reset input falls. The lane
+    // relocks and counts the word again between two of them.
+    start_cycle[0] = u_ring.cycle + 40;
+    for (int step = 0; step < 13; step++) begin
+      start_cycle[step] = start_cycle[0] + 63 * step;
+      action_ns[step] = ring_edge_ns(start_cycle[step] + RING_ACTION_CYCLES);
+      id[step] = u_ring.post_frame(0, 1'b0, REG_LANE_STS0 + 8'(lane), 32'd0, 8'h00, start_cycle[step]);
+    end
+    for (int step = 0; step < 13; step++) begin
+      wait_until(action_ns[step] - 4.0 * step - lane_period_ns);
+      @(posedge lane_clk[lane]);
+      lane_rst_n[lane] <= #(input_skew_ns) 1'b0;
+      fall_ns[step] = $realtime + input_skew_ns;
+      #200.0;
+      @(posedge lane_clk[lane]);
+      lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
+      #200.0;
+      send_status_word(lane);
+    end
+
+    for (int step = 0; step < 13; step++) begin
+      logic [31:0] value;
+      u_ring.wait_done(id[step]);
+      value = u_ring.read_data(id[step]);
+      $display("LANE_STS%0d read %0.1f ns after its reset began: %08h", lane, action_ns[step] - fall_ns[step], value);
+      if (u_ring.read_status(id[step]) != RING_DONE) begin
+        fail($sformatf("LANE_STS%0d read: status %03b", lane, u_ring.read_status(id[step])));
+      end
+      if (value == word) begin
+        old_seen++;
+      end else if (value == 32'd0) begin
+        reset_seen++;
+      end else begin
+        fail($sformatf("LANE_STS%0d reads %08h %0.1f ns into its reset, neither %08h nor 0", lane, value,
+                       action_ns[step] - fall_ns[step], word));
+      end
+      if (action_ns[step] < fall_ns[step] && value != word) begin
+        fail($sformatf("LANE_STS%0d reads %08h before its reset began", lane, value));
+      end
+    end
+    if (old_seen == 0 || reset_seen == 0) begin
+      fail($sformatf("LANE_STS%0d capture sweep: %0d old words, %0d reset words", lane, old_seen, reset_seen));
+    end
+    wait_lanes_idle();
   endtask
 
   // Each lane reset alone in mid-traffic, one of them inside a long frame
@@ -1200,8 +1517,14 @@ module roi_hub_tb;
       background_triggers(first_sequence + 4, 10, 30, 4, 0, 0, 1'b1);
       begin
         wait_until(1500.0);
+        fork
+          ask_around_reset($realtime, 50.0);
+        join_none
         timed_lane_reset(0, 50.0);
         wait_until(2300.0);
+        fork
+          ask_around_reset($realtime, 45.0);
+        join_none
         timed_lane_reset(1, 45.0);
 
         // Lane 2 in the middle of its long frame
@@ -1213,12 +1536,18 @@ module roi_hub_tb;
         end
         while (!long_frame.started) #1.0;
         #90.0;
+        fork
+          ask_around_reset($realtime, 60.0);
+        join_none
         timed_lane_reset(2, 60.0);
         #300.0;
         for (int slot_number = long_frame_sequence - 2; slot_number <= long_frame_sequence + 2; slot_number++) begin
           trigger(sequence_bx[slot_number], 32'hFFFF_FFFF);
         end
         wait_until($realtime + 400.0);
+        fork
+          ask_around_reset($realtime, 40.0);
+        join_none
         timed_lane_reset(3, 40.0);
 
         // Lane 0 held in reset for 2.5 us takes no part and is never dropped. Its status
@@ -1249,6 +1578,27 @@ module roi_hub_tb;
     if (values[0] != 0) fail($sformatf("STS_DROPS %08h after lane resets", values[0]));
     if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h after lane resets", values[1]));
     if (values[2] != 32'h8000_0000) fail($sformatf("LANE_STS0 %08h after its long reset, expected 80000000", values[2]));
+
+    // LANE_CFG writes acted on around the end of each lane's reset, in traffic
+    first_sequence = next_sequence;
+    schedule_ns = $realtime + 50.0;
+    fork
+      run_traffic(800, 4);
+      begin
+        lane_release_sweep();
+        traffic_stop = 1'b1;
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    ring_reset(60.0);
+
+    // Lane 2's status read while its reset reaches the held word, with lane 2 out of the merge
+    #200.0;
+    ring_write(REG_CORE_CTRL, 32'h0000_004B);
+    status_capture_sweep_lane(2);
+    ring_write(REG_CORE_CTRL, CORE_CTRL_RESET);
 
     // A ring reset leaves the status handshake in a known phase. A copy that is not cleared in
     // reset shows only for a lane reset 64 to 72 ns after it, so we sweep from 52 to 84 ns.
@@ -1364,6 +1714,10 @@ module roi_hub_tb;
           if (probe_cycle[first_accepted] - release_cycle > 4) begin
             fail("core took more than four cycles to leave reset");
           end
+          if (probe_cycle[first_accepted] < release_cycle) begin
+            fail($sformatf("a trigger sampled %0d cycles before the core reset ended was accepted",
+                           release_cycle - probe_cycle[first_accepted]));
+          end
           if (ro_first_valid - probe_cycle[first_accepted] < 1 || ro_first_valid - probe_cycle[first_accepted] > 4) begin
             fail("ro_valid did not start in the second or third cycle out of reset");
           end
@@ -1408,6 +1762,66 @@ module roi_hub_tb;
     if (values[0] != 32'h0000_0047) fail($sformatf("CORE_CTRL reads %08h", values[0]));
     if (values[1][3:0] != 4'h7) fail($sformatf("STS_LANES %08h, lane 3 should be disabled", values[1]));
     if (values[2] != accepted_count) fail($sformatf("STS_TRIGGERS %0d, %0d accepted", values[2], accepted_count));
+
+    // Core resets swept over the ring's capture of the core status
+    status_capture_sweep_core();
+  endtask
+
+  // Every lane out of the merge keeps STS_DISCARDS saturated at FFFFFFFF. A read acted on
+  // 0 to 48 ns after the core reset input falls must give that whole word or the reset word 0.
+  task automatic status_capture_sweep_core();
+    longint  start_cycle[13];
+    realtime action_ns[13];
+    realtime fall_ns[13];
+    int      id[13];
+    int      old_seen;
+    int      reset_seen;
+    old_seen = 0;
+    reset_seen = 0;
+    ring_write(REG_CORE_CTRL, 32'h0000_0040);
+    schedule_ns = $realtime + 50.0;
+    fork
+      run_traffic(500, 20);
+      begin
+        #800.0;
+        start_cycle[0] = u_ring.cycle + 5;
+        for (int step = 0; step < 13; step++) begin
+          start_cycle[step] = start_cycle[0] + 70 * step;
+          action_ns[step] = ring_edge_ns(start_cycle[step] + RING_ACTION_CYCLES);
+          id[step] = u_ring.post_frame(0, 1'b0, REG_STS_DISCARDS, 32'd0, 8'h00, start_cycle[step]);
+        end
+        for (int step = 0; step < 13; step++) begin
+          wait_until(action_ns[step] - 4.0 * step - core_period_ns);
+          core_reset(100.0);
+          fall_ns[step] = core_fall_ns;
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    for (int step = 0; step < 13; step++) begin
+      logic [31:0] value;
+      u_ring.wait_done(id[step]);
+      value = u_ring.read_data(id[step]);
+      $display("STS_DISCARDS read %0.1f ns after the core reset began: %08h", action_ns[step] - fall_ns[step], value);
+      if (u_ring.read_status(id[step]) != RING_DONE) begin
+        fail($sformatf("STS_DISCARDS read: status %03b", u_ring.read_status(id[step])));
+      end
+      if (value == 32'hFFFF_FFFF) begin
+        old_seen++;
+      end else if (value == 32'd0) begin
+        reset_seen++;
+      end else begin
+        fail($sformatf("STS_DISCARDS reads %08h %0.1f ns into a core reset, neither FFFFFFFF nor 0", value,
+                       action_ns[step] - fall_ns[step]));
+      end
+      if (action_ns[step] < fall_ns[step] && value != 32'hFFFF_FFFF) begin
+        fail($sformatf("STS_DISCARDS reads %08h before the core reset began", value));
+      end
+    end
+    if (old_seen == 0 || reset_seen == 0) begin
+      fail($sformatf("STS_DISCARDS capture sweep: %0d old words, %0d reset words", old_seen, reset_seen));
+    end
+    wait_lanes_idle();
   endtask
 
   // Trigger outcomes: waiting, expired, not recorded, overwritten, refused, slot timing, numbering
@@ -1783,14 +2197,116 @@ module roi_hub_tb;
     if (values[0][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, lane 3 should be back after the traffic", values[0]));
   endtask
 
+  // Every crossing of the traffic is asked for, with the full mask near the marked times
+  task automatic ask_every_crossing(int first_sequence, int count, ref realtime marks[$]);
+    for (int s = first_sequence; s < first_sequence + count; s++) begin
+      bit near;
+      while (newest_done_sequence() < s) #10.0;
+      near = 1'b0;
+      foreach (marks[i]) begin
+        if (sequence_ns[s] > marks[i] - 300.0 && sequence_ns[s] < marks[i] + 700.0) near = 1'b1;
+      end
+      trigger(sequence_bx[s], near ? 32'hFFFF_FFFF : sparse_mask());
+    end
+  endtask
+
+  // One lane clock stopped at a time: that lane is dropped and the three others keep every frame
+  task automatic test_stopped_lane();
+    int first_sequence;
+    realtime marks[$];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    first_sequence = next_sequence;
+    uncertain(4'hF, 0.0, 1300.0);
+    for (int i = 0; i < 4; i++) marks.push_back(1800.0 + 900.0 * i);
+    start_traffic(300, 700.0);
+    fork
+      run_traffic(180, 18);
+      ask_every_crossing(first_sequence + 4, 170, marks);
+      for (int i = 0; i < 4; i++) begin
+        int lane;
+        lane = (i + 3) % 4;
+        wait_until(marks[i]);
+        uncertain(1 << lane, $realtime - 60.0, $realtime + 1300.0);
+        lane_clock_run[lane] = 1'b0;
+        #300.0;
+        lane_flush(lane);
+        lane_clock_run[lane] = 1'b1;
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_STS_LANES};
+    ring_read_many(addresses, values);
+    if (values[0][7:0] == 0 || values[0][15:8] == 0 || values[0][23:16] == 0 || values[0][31:24] == 0) begin
+      fail($sformatf("STS_DROPS %08h, every stopped lane must be dropped", values[0]));
+    end
+    if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
+  endtask
+
+  // Lane 2 80 ns behind the others: it is dropped, and the three others keep every frame
+  task automatic test_late_lane();
+    int first_sequence;
+    realtime marks[$];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    first_sequence = next_sequence;
+    uncertain(4'hF, 0.0, 1300.0);
+    marks.push_back(1500.0);
+    marks.push_back(2200.0);
+    marks.push_back(2900.0);
+    start_traffic(300, 700.0);
+    fork
+      run_traffic(140, 18);
+      ask_every_crossing(first_sequence + 4, 130, marks);
+      begin
+        wait_until(1500.0 - lead_ns);
+        uncertain(4'h4, $realtime, 5000.0);
+        lane_delay_ns[2] = 80.0;
+        wait_until(3000.0 - lead_ns);
+        lane_delay_ns[2] = 0.0;
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_STS_LANES};
+    ring_read_many(addresses, values);
+    if (values[0][23:16] == 0 || values[0][31:24] != 0 || values[0][15:0] != 0) begin
+      fail($sformatf("STS_DROPS %08h, only lane 2 must be dropped", values[0]));
+    end
+    if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
+  endtask
+
   // Banks: a hot bank, saturated counts from one lane and from two
   function automatic void customize_banks(int k, inout lane_plan_t plans[4], inout real slot);
     case (k)
-      5: begin
+      5, 30: begin
         for (int lane = 0; lane < 4; lane++) begin
           plans[lane].count = 21;
-          plans[lane].bank = 5;
+          plans[lane].bank = (k == 5) ? 5 : 2;
         end
+        if (k == 30) slot = 40.0;
+      end
+      31: begin
+        for (int lane = 0; lane < 4; lane++) begin
+          plans[lane].count = 30;
+          plans[lane].bank = 2;
+        end
+        slot = 40.0;
       end
       12: begin
         plans[0].count = 130;
@@ -1859,6 +2375,11 @@ module roi_hub_tb;
             trigger(sequence_bx[s], 32'hFFFF_FFFF);
             trigger(sequence_bx[s], sparse_mask());
           end else if (s == first_sequence + 5) begin
+            trigger(sequence_bx[s], 32'hFFFF_FFFF);
+          end else if (s == first_sequence + 30) begin
+            // Asked for once the next crossing keeps bank 2 busy, so the reads wait their four cycles
+            while (!sequence_ns.exists(first_sequence + 31)) #10.0;
+            wait_until(sequence_ns[first_sequence + 31] + 60.0);
             trigger(sequence_bx[s], 32'hFFFF_FFFF);
           end else begin
             trigger(sequence_bx[s], sparse_mask());
@@ -2233,6 +2754,7 @@ module roi_hub_tb;
     int seed;
     errors = 0;
     core_cycle = 0;
+    core_low_cycles = 0;
     random_state = 32'h2545_F491;
     if ($value$plusargs("seed=%d", seed)) random_state ^= seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2292,6 +2814,7 @@ module roi_hub_tb;
     case (test_name)
       "workload": limit_ns = 15000.0;
       "ring": limit_ns = 80000.0;
+      "lane_reset": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
     endcase
     // Bit offsets differ between runs so that every lane locks at odd and even offsets
@@ -2319,6 +2842,8 @@ module roi_hub_tb;
       "core_reset": test_core_reset();
       "lane_errors": test_lane_errors();
       "deskew": test_deskew();
+      "stopped_lane": test_stopped_lane();
+      "late_lane": test_late_lane();
       "triggers": test_triggers();
       "banks": test_banks();
       "review": test_review();

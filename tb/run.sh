@@ -3,10 +3,11 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-/var/cache/sandgrouse-build/bench/roi_hub_tb}
+jobs=${BUILD_JOBS:-4}
 mkdir -p "$build"
 cd "$root"
 
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   --top-module roi_hub_tb --Mdir "$build" -o roi_hub_tb \
   rtl/*.sv \
   sim/fakeram_256x64.sv sim/fakeram7_128x64.sv \
@@ -14,16 +15,49 @@ verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
   model/roi_model_pkg.sv tb/roi_ring_master.sv tb/roi_hub_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
+# The sign-off's runs, as in design.json
+runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
+      test=banks test=review test=gap test=merge test=age"
+
+# Runs that show a fault of the frozen RTL: an in-step lane's frame is cut when another lane
+# stops or falls 80 ns behind. Each is reported as MISS while it fails only with that symptom.
+# Any other failure, or a pass, fails the script, so the list cannot go stale.
+misses="test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93"
+miss_symptom='error flag 1, expected 0$'
+
 # Verilator's own closing report lines start with "- " and are left out of the verdict
-status=0
-for run in workload ring lane_reset core_reset lane_errors deskew triggers banks review gap merge age; do
-  log="$build/$run.log"
+run() {
+  name=$1
+  log="$build/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
-  "$build/roi_hub_tb" "+test=$run" +period_ns=0.998 > "$log" 2>&1 || true
+  "$build/roi_hub_tb" $(echo "+$name" | sed 's/,/ +/g') +period_ns=0.998 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -1)
-  printf '== +test=%s  %.2f s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$last"
+  seconds=$(printf '%.2f' "$(echo "$end - $start" | bc)")
+}
+
+status=0
+for name in $runs; do
+  run "$name"
+  printf '== +%s  %s s  %s\n' "$name" "$seconds" "$last"
   grep -E '^(FIGURE|BENCH FAIL [0-9])' "$log" | head -8
   [ "$last" = "BENCH PASS" ] || status=1
+done
+
+for name in $misses; do
+  run "$name"
+  failures=$(grep -E '^BENCH FAIL [0-9]' "$log" || true)
+  others=$(printf '%s\n' "$failures" | grep -v -e "$miss_symptom" -e '^$' || true)
+  if [ "$last" = "BENCH PASS" ]; then
+    verdict="PASS, no longer a miss: move it to the sign-off runs"
+    status=1
+  elif [ -n "$failures" ] && [ -z "$others" ] && echo "$last" | grep -q '^BENCH FAIL'; then
+    verdict="MISS (known RTL fault)"
+  else
+    verdict="FAIL, not the known symptom: $last"
+    status=1
+  fi
+  printf '== +%s  %s s  %s\n' "$(echo "$name" | sed 's/,/ +/g')" "$seconds" "$verdict"
+  [ -z "$failures" ] || printf '%s\n' "$failures" | head -4
 done
 exit $status
