@@ -440,14 +440,75 @@ On 113 endpoints that fail on both, the extraction reads 72 ps more wire
 delay than the estimate (about 1.55 times) and 15 ps more cell delay, and
 the slack is 72 ps worse on average.
 
+Finish and whole sign-off
+=========================
+
+``make finish-hub`` wrote ``6_final`` and the GDS (picture
+``pictures/roi_hub_final_R17.png``), and the sign-off command ran whole on
+it in both modes, from a clean worktree of commit ``302940d`` with the
+build's databases linked in: SIGNOFF FAIL, with 22 checks passing, drc
+(144 windows), lvs, rtl, equiv, gatesim, crossings, bench, coverage,
+mutants, power (80.7 mW) and placement among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13 (whole run)
+     - R17 route stage (``--only``)
+     - R17 finished (whole run)
+   * - core_clk setup at SS
+     - -344.3 ps, 960 endpoints
+     - -236.8 ps, 848 endpoints
+     - -227.0 ps, 658 endpoints (+4.4 ps at TT)
+   * - core_clk hold at FF
+     - -90.1 ps
+     - -24.1 ps
+     - -74.8 ps, 562 endpoints
+   * - pins over the 320 ps slew limit at SS
+     - 417
+     - 266
+     - 161 (worst 583 ps, scan enable of the index's response gate copies)
+   * - clock pins over 60 ps at TT
+     - 189
+     - 16
+     - 17 (worst 162.6 ps, ring status synchronizers)
+   * - static drop VDD / VSS (limit 1.5%)
+     - 3.59% / not reported
+     - 0.73% / 0.76%
+     - 1.83% / 1.35%
+   * - routing check
+     - one index-macro marker
+     - not run
+     - pass
+   * - core_clk skew and insertion, both levels (project clock report)
+     - 222.3 / 537.2 ps
+     - 170.1 / 463.2 ps
+     - 209.5 / 516.4 ps
+
+The worst setup path runs from lane 0's head-valid flag through the merge
+to the same FIFO's stored count and carries 170 ps of wire on one 41 fF
+net. The worst hold is the scan hop from an output-queue entry into
+readout port 0, whose capture clock passes a clock split buffer that
+reads 106 ps on its routed net. Both are the ECO's doing as much as the
+tree's: the ECO judged its changed nets on the placement estimate. The
+drop on VDD sits at the core_clk tree's buffers in the 8 um channel
+between partitions 1 and 2, where the top's straps stop half a halo from
+each partition; at the route stage the same region passed. The scan
+enable nets at the split gates were not rebuilt by any repair and still
+read 583 ps. The levels and record checks failed on bookkeeping (the
+partition's own sign-off record was not in the clean worktree, and
+``runs/signoff.csv`` held R13's figures); they were run again with
+``--only`` in the checkout after the update.
+
 What is next
 ============
 
-* Route the ECO (``make eco-hub``), finish and run the whole sign-off.
-* Balance the tree on routed clock nets before the timing repair, not only
-  in the ECO: the global routes shift whole regions by 50 ps and more
-  against the placement estimate, and the repair on the global routes is
-  then spent on skew.
-* The release FIFO heads of lane 0 and lane 1 carry a long net from the
-  read multiplexer to the head register; their launch and capture clocks
-  come from opposite halves of the trunk.
+* The clock distribution across the strip (R18 tries the balancing on the
+  global routes, with the target high rather than the median, and the
+  partitions delayed with the top).
+* Judge every changed net on a calibrated estimate: the placement estimate
+  reads about 1.55 times too little wire delay.
+* Rebuild the scan enable after the gates are split (R18).
+* Keep the core_clk tree's buffers out of the channels between partitions,
+  or give the channels straps.

@@ -173,14 +173,14 @@ is the standard-cell area (taps included, fill left out).
      - not reached
      - not recorded
    * - R17
-     - ``0ed31b4``, ``cb35bc9``, ``61d216b``
+     - ``0ed31b4``, ``cb35bc9``, ``61d216b``, ``04ab75a``
      - top
-     - tree with split clock gates on R15's placement, repair on the global routes, three router passes, ECO repair on extracted parasitics (its detailed route not started)
-     - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 / -45,941.9 ps extracted (sign-off, SS, before the ECO); -78.8 ps after the ECO's repair (338 endpoints)
-     - -24.1 ps (FF, sign-off, before the ECO); +10.0 ps after the ECO's repair
+     - tree with split clock gates on R15's placement, repair on the global routes, three router passes, ECO on the routed database, finished, GDS, whole sign-off run
+     - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 ps extracted before the ECO; -78.8 ps in the ECO's repair (estimate for changed nets); -227.0 ps at sign-off (SS, 658 endpoints)
+     - -74.8 ps (FF, sign-off)
      - none reported
-     - 1,303 (router, after three passes)
-     - not recorded
+     - 0 (router); drc and lvs pass
+     - 8,910.3 um2 of cells (sign-off)
 
 Hold buffers by stage
 =====================
