@@ -74,8 +74,9 @@ Closed:
   netlists, SPEF per corner and each mode's SDC for both levels; `make
   views` writes Verilog, LEF and Liberty views of the block's neighbours
   with the specification's budgets, and `make context` times the top's
-  final netlist between them (functional mode closes on R13's top, the
-  smallest margin +12.4 ps on readout at SS); `make clock-report` reports
+  final netlist between them (on R17's top the functional mode closes at SS
+  and FF, the smallest margin +3.4 ps of trigger hold at FF); `make
+  clock-report` reports
   every clock and Gray bus per domain beside its limit.
 * The project's checks that can run today pass and fail on their bad
   inputs: scan shift (both levels), the shift-enable trace that proves the
@@ -117,8 +118,10 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   and four in the partition. Four of the top's are shown unreachable in the
   test plan and two cannot be told apart by anything the specification
   states; none has a killing test.
-* Shift mode at the boundary: the partition's Liberty has no setup arcs on
-  its scan inputs, so the context check cannot time them.
+* Shift mode at the boundary (context check, not a pending row): on R17's
+  top, hold misses at FF of -33.3 ps on the scan inputs, -11.6 ps at
+  `scan_out[4]` and -0.7 ps on the trigger mask, and the partition's
+  Liberty has no setup arcs on its scan inputs, so those cannot be timed.
 * Release 1.0 has not been made: `make signoff` from an empty build folder
   takes longer than a working session today (the top alone about eight
   hours from synthesis to sign-off).
