@@ -499,7 +499,8 @@ enable nets at the split gates were not rebuilt by any repair and still
 read 583 ps. The levels and record checks failed on bookkeeping (the
 partition's own sign-off record was not in the clean worktree, and
 ``runs/signoff.csv`` held R13's figures); they were run again with
-``--only`` in the checkout after the update.
+``--only routing,levels,record`` in the checkout after the update, and
+all three pass.
 
 What is next
 ============
