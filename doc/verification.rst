@@ -275,6 +275,58 @@ ring-held writes and a status source's reset dropped),
 cycle) and ``bench_ring_reset_lost.patch`` (the ring registers never reset)
 apply with ``git apply`` to a copy of the checkout.
 
+Partition bench
+---------------
+
+The partition's own bench (``tb/unit/roi_lane_tb.sv``, run by
+``tb/unit/run_lane.sh`` and by the sign-off command as an extra bench for
+coverage and mutants) drives the partition's ports alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - case
+     - run
+   * - lane
+     - reset alone in mid-frame and relock at a new bit offset; reset with
+       every buffer full, no entry of the elastic buffer comes out after it
+     - ``lane_reset``
+   * - lane
+     - first cycle after the reset: the configuration's held copy is in
+       force and headers seen during the reset do not count; ``LANE_STS``
+       reads 0 at the end of 40 resets swept over the status handshake
+     - ``lane_reset``
+   * - lane
+     - a reset swept over a status capture, no capture with bits in flight
+     - ``status_reset`` (known miss)
+   * - lane
+     - counters saturate at 255, 127 and 65,535; ``lock_bad`` 9 kept
+       through 8 bad headers just after a lock
+     - ``counters``, ``lane_errors``
+   * - core
+     - one-cycle and long resets in mid-frame and between frames, no output
+       in reset; a start block in the first lane cycle after the reset gives
+       a whole frame; a full buffer drains two items a cycle
+     - ``core_reset``, ``overflow``
+   * - ring
+     - reset in traffic with frames whole, counters kept and the
+       configuration back at its reset values; a toggle during the reset
+       ignored and a write in the first ring cycle after it loaded
+     - ``ring_reset``
+   * - lane and core
+     - power-up with resets that do not overlap, from 16 random states
+     - ``reset_order`` (known miss)
+
+Two runs fail on the frozen RTL and are run as known misses: a lane reset
+during a ring capture of the lane's status word gives a capture with bits in
+flight (12 of 40 resets), and when the lane reset ends before the core
+reset starts at power-up, the elastic buffer's binary and Gray write
+pointers keep unrelated power-up values and stale entries are read (8 of 64
+random power-ups). Both fixes change the partition's RTL and wait for its
+next rebuild. The core's status sender clears its word in reset the same way
+and is not tested for this.
+
 Known misses
 ------------
 
@@ -534,3 +586,18 @@ more than the specification does.
        is in reset, so no read tells the two apart. In hardware the copy
        would sample the held word while it changes, which simulation without
        delays cannot show.
+
+The partition's own bench catches the ``item_count[5]`` mutant in its
+``overflow`` run, which drains a full deskew buffer and expects two items in
+every cycle until the last ("two items after a cycle with fewer"), but the
+top's mutants are drawn against the top's bench alone.
+
+In the partition, the sign-off's draw with the partition's bench as an extra
+bench catches 30 of 30 and 18 of 20. Two control mutants live:
+``core_rst_level`` stuck at 1 and ``stretch_count[0]`` stuck at 0 in the
+elastic buffer. Both change only the cycle in which the read side follows a
+write pointer cleared by a lane reset, and the read side learns of that
+reset through a synchronizer identical to the pointer's, so it follows in
+the same cycle either way and nothing at the ports changes. The rule
+guards against a Gray jump captured half-way, which needs synchronizer
+behaviour that RTL simulation does not have.

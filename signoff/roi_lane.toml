@@ -115,3 +115,10 @@ scheme = "qualified"
 from = ["cfg_data"]
 modes = ["func"]
 reason = "held data, loaded only after the synchronized toggle or a reset"
+
+# The partition's own bench, for coverage and mutants beside the top's
+[[extra_bench]]
+top = "roi_lane_tb"
+files = ["tb/unit/roi_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=lane_errors", "+test=overflow", "+test=lane_reset", "+test=core_reset", "+test=ring_reset", "+test=counters"]
