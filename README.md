@@ -107,17 +107,23 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   annotated in this check (every partition driver read as unannotated), so
   its figures do not stand; the check is being corrected to read them and
   to fail when any driver is unannotated.
-* A fault of the frozen RTL, found by the bench: when one lane stops or
-  falls 80 ns behind, an in-step lane's elastic buffer overflows while the
-  drop is pending, and one of its frames is cut. `tb/run.sh` runs three
-  failing cases as listed misses (`stopped_lane +seed=13`, `late_lane
-  +seed=54`, `deskew +seed=93`); the fix belongs in the drop rule and needs
-  the partition and the top rebuilt. Not a pending row: the bench's
-  sign-off runs pass.
-* Mutant survivors (not a pending row, the bars are met): six at the top
-  and four in the partition. Four of the top's are shown unreachable in the
-  test plan and two cannot be told apart by anything the specification
-  states; none has a killing test.
+* Faults of the frozen RTL, found by the benches and run as listed misses
+  (not pending rows: the sign-off runs of both benches pass). When one lane
+  stops or falls 80 ns behind, an in-step lane's elastic buffer overflows
+  while the drop is pending and one of its frames is cut (`tb/run.sh`:
+  `stopped_lane +seed=13`, `late_lane +seed=54`, `deskew +seed=93`). A lane
+  reset during a ring capture of the lane's status word gives a capture
+  with bits in flight (`tb/unit/run_lane.sh`: `status_reset`, 12 of 40
+  resets); the core's status sender clears its word the same way and is
+  not tested for it. When the lane reset ends before the core reset starts
+  at power-up, the elastic buffer's write pointers keep unrelated values
+  and stale entries are read (`reset_order`, 8 of 64 power-ups). The fixes
+  change the partition's RTL and, for the drop rule, the top's, and wait for
+  the next rebuild of both levels.
+* Mutant survivors (not a pending row, the bars are met): six at the top,
+  four of them shown unreachable in the test plan and two that nothing the
+  specification states can tell apart; two in the partition, whose own
+  bench now runs beside the top's and catches 30 of 30 and 18 of 20.
 * Shift mode at the boundary (context check, not a pending row): on R17's
   top, hold misses at FF of -33.3 ps on the scan inputs, -11.6 ps at
   `scan_out[4]` and -0.7 ps on the trigger mask, and the partition's
