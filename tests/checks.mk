@@ -45,13 +45,14 @@ clock-report:
 	  | tee $(CHECKS_DIR)/clock/clock_report.txt; \
 	exit $$status
 
-# Both levels linked, at SS and FF, in both modes
+# Both levels linked, at SS and FF, in both modes, every driver annotated
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@status=0; \
 	for mode in func shift; do \
 	  MODE=$$mode sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl > $(CHECKS_DIR)/flat/$$mode.log 2>&1 || status=1; \
-	  grep -E '^(flat_timing|corner|ss|ff|FLAT TIMING)' $(CHECKS_DIR)/flat/$$mode.log || status=1; \
+	  grep -E '^(flat_spef|parasitics|flat_timing|corner|ss|ff|FLAT TIMING)' $(CHECKS_DIR)/flat/$$mode.log || status=1; \
+	  if grep -q '^FLAT TIMING ERROR' $(CHECKS_DIR)/flat/$$mode.log; then status=1; fi; \
 	done; \
 	exit $$status
 
@@ -86,6 +87,8 @@ checks-bad:
 	  $(openroad_check) tests/physical/clock_report.tcl,clock-report,^CLOCK REPORT FAIL); \
 	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_uncertainty.tcl \
 	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing,^FLAT TIMING FAIL); \
+	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
+	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing-parasitics,^FLAT TIMING ERROR: parasitics ff:); \
 	$(call check_bad,DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) CHECK_CASE=tests/cases/scan_enable_bad.tcl \
 	  $(openroad_check) tests/scan/enable_trace.tcl,shift-enable,^SHIFT ENABLE FAIL); \
 	exit $$status
@@ -95,4 +98,12 @@ shift-enable-bad:
 	@status=0; \
 	$(call check_bad,DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) CHECK_CASE=tests/cases/scan_enable_bad.tcl \
 	  $(openroad_check) tests/scan/enable_trace.tcl,shift-enable,^SHIFT ENABLE FAIL); \
+	exit $$status
+
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@status=0; \
+	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
+	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing-parasitics,^FLAT TIMING ERROR: parasitics ff:); \
 	exit $$status

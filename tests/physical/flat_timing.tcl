@@ -4,6 +4,7 @@ set mode $::env(MODE)
 set signoff_dir build/signoff
 set lane_netlist $signoff_dir/roi_lane/layout/final.v
 set hub_netlist $signoff_dir/roi_hub/layout/final.v
+set flat_spef_dir build/checks/flat/parasitics
 set corners {ss SS ff FF}
 
 proc stop {message} {
@@ -40,7 +41,7 @@ foreach {corner tag} $corners {
   read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
 }
 
-# Both levels linked, each partition with its own parasitics
+# Both levels linked
 read_verilog $lane_netlist
 read_verilog $hub_netlist
 link_design roi_hub
@@ -48,11 +49,24 @@ set partitions [lsort [lmap cell [get_cells -filter "ref_name == roi_lane"] {get
 if {[llength $partitions] != 4} {
   stop "[llength $partitions] partitions linked, 4 expected"
 }
-foreach {corner tag} $corners {
+
+# Both levels' parasitics in one SPEF a corner, cached by content. A second
+# read_spef of a corner replaces the first, partitions read with -path
+# included, so the partitions are merged into the top's file instead.
+proc flat_spef {file tag partitions} {
+  set arguments [list $file $::signoff_dir/roi_hub/parasitics/$tag.spef]
   foreach partition $partitions {
-    read_spef -corner $corner -path $partition $signoff_dir/roi_lane/parasitics/$tag.spef
+    lappend arguments $partition=$::signoff_dir/roi_lane/parasitics/$tag.spef
   }
-  read_spef -corner $corner $signoff_dir/roi_hub/parasitics/$tag.spef
+  if {[catch {exec python3 tests/physical/flat_spef.py {*}$arguments} message]} {
+    stop "no flat parasitics at $tag: $message"
+  }
+  puts $message
+  return $file
+}
+
+foreach {corner tag} $corners {
+  read_spef -corner $corner [flat_spef $flat_spef_dir/$tag.spef $tag $partitions]
 }
 
 # The top's constraints as sign-off reads them
@@ -116,6 +130,81 @@ foreach partition $partitions {
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
+
+# Every driver annotated in every corner. The extraction has no net for an
+# output left unconnected or for a net that reaches no load, as these have
+# no wire; any other driver without parasitics fails the check.
+# Each corner is made the command corner for its report: with -name the
+# report takes a driver that the named SPEF misses from the command
+# corner's parasitics instead, and passes it.
+set command_corner [sta::cmd_scene]
+foreach corner [dict keys $corners] {
+  sta::set_cmd_scene $corner
+  sta::redirect_string_begin
+  set report_failed [catch {report_parasitic_annotation -report_unannotated} error]
+  set lines [sta::redirect_string_end]
+  if {$report_failed} {
+    stop "parasitic annotation at $corner: $error"
+  }
+  set unannotated {}
+  set partial {}
+  set section {}
+  foreach line [split [string trimright $lines \n] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+      set section partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+      lappend $section $pin
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+      continue
+    } else {
+      stop "parasitic annotation at $corner: unparsed line '$line'"
+    }
+  }
+  if {![info exists unannotated_count] || ![info exists partial_count]
+      || $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+    stop "parasitic annotation at $corner: counts and pin lists disagree"
+  }
+  unset unannotated_count partial_count
+
+  set unconnected 0
+  set loadless 0
+  set missing {}
+  foreach name $unannotated {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "parasitics $corner: unannotated driver $name not found"
+    }
+    if {[$pin is_top_level_port]} {
+      lappend missing $name
+      continue
+    }
+    if {[$pin net] eq "NULL"} {
+      incr unconnected
+      continue
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$loads == 0} {
+      incr loadless
+    } else {
+      lappend missing $name
+    }
+  }
+  puts "parasitics $corner: $unconnected unconnected outputs and $loadless nets without loads have no wire"
+  if {[llength $missing] > 0 || [llength $partial] > 0} {
+    stop "parasitics $corner: [llength $missing] drivers unannotated, [llength $partial] partly\
+      ([join [lrange [concat $missing $partial] 0 4] {, }])"
+  }
+}
+sta::set_cmd_scene $command_corner
 
 # Worst setup and hold of each clock's group and of the bounded crossings
 set failed 0
