@@ -104,10 +104,11 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 keeps the loop's registers in one box of the band.
-* The flat timing across the levels: the partitions' parasitics were never
-  annotated in this check (every partition driver read as unannotated), so
-  its figures do not stand; the check is being corrected to read them and
-  to fail when any driver is unannotated.
+* The flat timing across the levels (project check, now with every
+  partition driver annotated from merged parasitics; before this, each
+  SPEF read replaced the last and the partitions were timed without wires):
+  func as in sign-off, shift misses test_clk hold by 130.6 ps at SS and
+  83.7 ps at FF at the core reset synchronizer (R17).
 * Faults of the frozen RTL, found by the benches and run as listed misses
   (not pending rows: the sign-off runs of both benches pass). When one lane
   stops or falls 80 ns behind, an in-step lane's elastic buffer overflows
