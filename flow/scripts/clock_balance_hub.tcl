@@ -207,3 +207,98 @@ proc split_clock_gates {max_loads max_span} {
   }
   puts "clock gates split: $gates gates, $copies copies added"
 }
+
+# A partition's core_clk insertion delay, from its view at SS
+proc partition_core_insertion {} {
+  set library build/roi_lane/roi_lane_ss.lib
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  if {![regexp {pin\s*\(\s*"?core_clk"?\s*\)\s*\{\s*timing\(\)\s*\{[^\}]*clock_tree_path[^\}]*values\("([0-9.]+)"\)} $text -> delay]} {
+    error "no clock tree path on core_clk in $library"
+  }
+  regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit
+  return [expr {$delay * [dict get {ps 1.0 ns 1000.0} $unit]}]
+}
+
+# Groups balanced again on routed clock nets. The target is the arrival
+# that a given share of the top's registers reach, high rather than the
+# median, because the failing paths of R17 were launched by late groups
+# that no delay can pull in. A group more than 20 ps before the target
+# gets a BUFx4 in front of it each round, on its gate's clock pin where
+# the gate drives it alone. A gate whose group is more than 40 ps after it
+# moves up one level of the tree. Returns the nets that lost or gained a
+# lifted gate's clock pin.
+proc balance_on_routes {label share rounds} {
+  set lifted_nets {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "roi_lane"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+    set groups [register_groups core_clk]
+    set gate_groups {}
+    dict for {key sinks} $groups {
+      dict incr gate_groups [lindex $key 0]
+    }
+    set delayed 0
+    set lifted 0
+    dict for {key sinks} $groups {
+      lassign $key gate net
+      set mean [mean_arrival $sinks]
+      set pins [lmap sink $sinks {lindex $sink 0}]
+      set direct [expr {$gate ne "" && [dict get $gate_groups $gate] == 1
+                        && [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] eq $net}]
+      if {$mean > $target + 40 && $direct} {
+        set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
+        set old_net [$clock_pin getNet]
+        if {[lift_gate $gate]} {
+          lappend lifted_nets $old_net [$clock_pin getNet]
+          incr lifted
+        }
+        continue
+      }
+      if {$mean >= $target - 20} {
+        continue
+      }
+      if {$direct} {
+        set pins [get_pins [get_full_name $gate]/CLK]
+        set net [get_full_name [get_nets -of_objects $pins]]
+      }
+      set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      set name clk[string tolower $label]_${round}_$delayed
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+        -buffer_name $name -net_name ${name}_net
+      incr delayed
+    }
+    # Partitions, by their pin's arrival and their own insertion
+    foreach inst [partitions] {
+      set pin [get_pins [$inst getName]/core_clk]
+      if {[get_property $pin arrival_max_rise] + [partition_core_insertion] >= $target - 20} {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]]
+      set name clk[string tolower $label]_${round}_$delayed
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+        -buffer_name $name -net_name ${name}_net
+      incr delayed
+    }
+    puts [format "$label: clock round %d, target %.1f ps, top registers %.1f to %.1f ps, %d groups delayed, %d gates lifted" \
+            $round $target [lindex $arrivals 0] [lindex $arrivals end] $delayed $lifted]
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "roi_lane"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "$label: top registers %.1f to %.1f ps after balancing" [lindex $arrivals 0] [lindex $arrivals end]]
+  return $lifted_nets
+}

@@ -79,6 +79,17 @@ proc apply_dont_use {} {
 
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
+
+  # Signal wires scaled from the platform's own figures
+  set channel [open $::platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "no signal wire RC in the platform's setRC.tcl"
+  }
+  set scale [set ::${::level}_wire_scale]
+  set_wire_rc -signal -resistance [expr {$scale * $resistance}] -capacitance [expr {$scale * $capacitance}]
+
   # The platform's clock wire is M2-like (51 ohm/um), but the tree is
   # routed on M4 and M5.
   set_wire_rc -clock -layer M5

@@ -23,6 +23,39 @@ foreach cell [get_cells -hier -filter "ref_name == ICGx1_ASAP7_75t_R"] {
 source flow/scripts/clock_balance_hub.tcl
 split_clock_gates 16 20.0
 
+# Scan enable, planned anew. The gate copies joined the enable nets that
+# placement had buffered for the original gates, so that ten-load nets
+# spanned up to 186 um of the band and read 580 ps of slew at the copies'
+# test inputs (R17). Every buffer of the enable's tree goes, and the
+# repair below builds a tree by location from the port.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_buffers {}
+set nets [list $enable_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach buffer $enable_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $enable_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "scan enable: [llength $enable_buffers] buffers removed"
+estimate_parasitics -placement
+repair_design
+
 # The tree builder would put the SRAMs on the partitions' macro tree and
 # clock them well before the top's registers. Their clock pins leave the
 # net here and go onto the register tree once it is built.

@@ -54,60 +54,9 @@ foreach inst [$block getInsts] {
 # Clock groups balanced again on the extracted clock nets. The tree was
 # balanced on the placement estimate, and on the global routes the top's
 # registers spread over 360 to 504 ps, because the routed trunk and leaves
-# come out slower in some regions than in others (R17). A group more than
-# 20 ps before the median gets a BUFx4 in front of it, on its gate's clock
-# pin where the gate drives it alone. A gate whose group is more than 40 ps
-# after it moves up one level of the tree, which saves a leaf buffer.
+# come out slower in some regions than in others (R17).
 source flow/scripts/clock_balance_hub.tcl
-set lifted_nets {}
-for {set round 1} {$round <= 2} {incr round} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "roi_lane"} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set groups [register_groups core_clk]
-  set gate_groups {}
-  dict for {key sinks} $groups {
-    dict incr gate_groups [lindex $key 0]
-  }
-  set delayed 0
-  set lifted 0
-  dict for {key sinks} $groups {
-    lassign $key gate net
-    set mean [mean_arrival $sinks]
-    set pins [lmap sink $sinks {lindex $sink 0}]
-    set direct [expr {$gate ne "" && [dict get $gate_groups $gate] == 1
-                      && [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] eq $net}]
-    if {$mean > $target + 40 && $direct} {
-      set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
-      set old_net [$clock_pin getNet]
-      if {[lift_gate $gate]} {
-        lappend lifted_nets $old_net [$clock_pin getNet]
-        incr lifted
-      }
-      continue
-    }
-    if {$mean >= $target - 20} {
-      continue
-    }
-    if {$direct} {
-      set pins [get_pins [get_full_name $gate]/CLK]
-      set net [get_full_name [get_nets -of_objects $pins]]
-    }
-    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    set name clkeco_${round}_$delayed
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
-      -buffer_name $name -net_name ${name}_net
-    incr delayed
-  }
-  puts [format "ECO: clock round %d, target %.1f ps, top registers %.1f to %.1f ps, %d groups delayed, %d gates lifted" \
-          $round $target [lindex $arrivals 0] [lindex $arrivals end] $delayed $lifted]
-}
+set lifted_nets [balance_on_routes ECO 0.95 2]
 
 # Only moves whose nets can be rebuilt from the changed cells: a pin swap,
 # a clone or a removed buffer would leave old wire on nets that no changed

@@ -108,6 +108,12 @@ foreach port {core_clk ring_clk} {
 }
 puts "$split clock nets split"
 
+# Clock groups balanced on the global routes before any data repair, since
+# R17's tree, balanced on the placement estimate, spread its registers over
+# 360 to 504 ps here
+source flow/scripts/clock_balance_hub.tcl
+balance_on_routes GR 0.95 4
+
 # Repair at SS for setup, at both corners for hold. The 10% slew margin
 # covers the global router's estimate, which reads under the extraction
 # on long loaded nets.
@@ -132,6 +138,35 @@ foreach corner {ss ff} {
   set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
   puts [format "worst hold slack at %s %.1f ps" $corner [get_property [lindex $paths 0] slack]]
 }
-report_check_types -max_slew -max_capacitance -violators -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1 -max_count 20
+
+# Design rules and hold once more on the fresh global routes, which R17
+# found with 266 pins over the slew limit after routing. Only buffers and
+# sizes change here, inside an incremental route with the clock rules off
+# as in the ECO (GRT-0228).
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_final.rpt
+foreach entry $ndr_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+estimate_parasitics -global_routing
+report_group_slack ss $build_dir/reports/5_2_repair_slack.txt
+foreach corner {ss ff} {
+  set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
+  puts [format "worst hold slack at %s %.1f ps" $corner [get_property [lindex $paths 0] slack]]
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1 -max_count 20
 puts "runtime [expr {[clock seconds] - $start}] s"
 save_stage 5_2_repair

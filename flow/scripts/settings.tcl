@@ -14,6 +14,8 @@ set lane_utilization 0.58
 set lane_core_margin 1.08
 set lane_place_density 0.70
 set lane_cell_padding 0
+set lane_place_setup_margin 0
+set lane_wire_scale 1.0
 set lane_route_threads 8
 set lane_min_layer M2
 set lane_max_layer M5
@@ -50,6 +52,13 @@ set hub_supply_layer M7
 # the band, and one site of padding each side frees M1 and M2 pin access.
 set hub_place_density 0.45
 set hub_cell_padding 1
+# Placement repairs with a margin for the skew that the tree adds, and the
+# placement estimate's signal wires are scaled to match extraction: on
+# R17's route, paths failing on both read 72 ps more wire delay extracted
+# than estimated (about 1.55 times), so R and C each take 1.25.
+set hub_place_setup_margin 80
+set hub_wire_scale 1.25
+set hub_release_box_width 150.0
 set hub_route_threads 12
 
 # The band between the partitions and the macro row carries every bus that
