@@ -181,6 +181,15 @@ is the standard-cell area (taps included, fill left out).
      - none reported
      - 0 (router); drc and lvs pass
      - 8,910.3 um2 of cells (sign-off)
+   * - R18
+     - ``923f49f``
+     - top
+     - placement with the release loop's registers in one box, scaled wire estimate and setup margin, tree with the scan enable rebuilt; stopped in its first global route, which did not converge
+     - -50.1 ps after placement (scaled estimate, 660 endpoints); -187.5 to -70.0 ps in the tree stage's repair; -73.6 ps after the tree
+     - +8.2 ps after the tree (estimate), 3,918 hold buffers
+     - not reached (GRT-0273, clock rules taken off net by net)
+     - not reached
+     - 35,328.4 um2 placed, macros and partitions included
 
 Hold buffers by stage
 =====================
@@ -213,3 +222,7 @@ with the SDC's derates and a 10 ps margin.
      - 4,436
      - 1,489
      - 1,185
+   * - R18
+     - 3,918
+     - not reached
+     - not reached

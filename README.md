@@ -23,9 +23,12 @@ miss in `signoff/pending` with its figure. It misses core_clk setup by
 161 pins, the clock slew limit on 17 clock pins, the static drop on VDD
 (1.83% against 1.5%) and the core_clk skew limit across the levels (209.5
 ps against 100). R13, the top's first finished layout, missed setup by
-344.3 ps. R18, a new placement, clock tree and repair of the top with the
-fixes R17 called for, is being judged at its global route and has no
-finished layout. The RTL is unchanged since commit `e02dac3`; the bench
+344.3 ps. R18 placed the top again with the fixes R17 called for (the release
+loop's registers in one box of the band, a wire estimate scaled to match
+extraction, the scan enable rebuilt after the clock gates are split) and
+reached -70.0 ps after its tree on the scaled estimate, but its first
+global route did not converge and was stopped, so its repair stages are
+not judged (flow of commit `923f49f`). The RTL is unchanged since commit `e02dac3`; the bench
 found a fault of that RTL (see Open), whose fix waits for the next
 rebuild.
 
@@ -103,7 +106,10 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   and matches it at the ends.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
-  R18 keeps the loop's registers in one box of the band.
+  R18 kept the loop's registers in one box of the band; its worst path at
+  placement stayed in that loop, and its global route then took the clock
+  nets' rules off one by one without converging (GRT-0273), likely from
+  the FIFOs' read buses now running along the band to the box.
 * The flat timing across the levels (project check, now with every
   partition driver annotated from merged parasitics; before this, each
   SPEF read replaced the last and the partitions were timed without wires):
