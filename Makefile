@@ -90,6 +90,8 @@ signoff: finish-lane finish-hub
 	status=0; \
 	for level in roi_lane roi_hub; do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory context || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Protocol models, outside CI
