@@ -106,8 +106,32 @@ runs 50 iterations a round, and the tree has 2,456 clock nets. The band's
 cell density is the same as R17's (0.40 to 0.48 between x = 100 and 500
 um), so the extra demand is wire: with the heads in the box and the
 storage entries beside the partitions, each lane's two read ports (68 bits)
-and its write side now run along the band to the centre. This run leaves
-open which of R18's changes made the overflow; the box is the likeliest.
+and its write side now run along the band to the centre. To find which,
+both placements were routed globally without a clock tree (ten congestion
+iterations, congestion allowed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - wire length
+     - overflow M4 / M6 / total
+     - usage M4 / M6
+   * - R15 (R17's)
+     - 787,073 um
+     - 6 / 2 / 10
+     - 28.2% / 25.1%
+   * - R18
+     - 1,053,353 um
+     - 2,387 / 3,451 / 6,316
+     - 34.0% / 37.0%
+
+The box added a third to the wire, nearly all of it horizontal: the heads
+in the box read the storage entries beside each partition over 68 bits per
+lane, and the storage is written from the partition. The box was therefore
+taken out of the flow (commit after ``923f49f``); the scaled estimate, the
+margin and the rebuilt scan enable stay, and the repair stages that R18
+did not reach stay unjudged.
 
 What failed or went unchecked
 =============================
@@ -121,8 +145,8 @@ What failed or went unchecked
 What is next
 ============
 
-* Put the FIFOs' storage entries in the box too, or give the box only the
-  merge and the heads' valid flags, and judge it on a global route with
-  the congestion report before the tree.
+* Keep the loop together only with its storage, or change the loop in the
+  RTL (a registered merge decision), and judge any grouping on a global
+  route of the placement before the tree, as above.
 * Route the clock nets' non-default rule where it fits, so that the router
   does not walk the tree net by net.

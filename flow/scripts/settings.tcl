@@ -58,7 +58,6 @@ set hub_cell_padding 1
 # than estimated (about 1.55 times), so R and C each take 1.25.
 set hub_place_setup_margin 80
 set hub_wire_scale 1.25
-set hub_release_box_width 150.0
 set hub_route_threads 12
 
 # The band between the partitions and the macro row carries every bus that
