@@ -129,7 +129,7 @@ iterations, congestion allowed):
 The box added a third to the wire, nearly all of it horizontal: the heads
 in the box read the storage entries beside each partition over 68 bits per
 lane, and the storage is written from the partition. The box was therefore
-taken out of the flow (commit after ``923f49f``); the scaled estimate, the
+taken out of the flow (commit ``b060c11``); the scaled estimate, the
 margin and the rebuilt scan enable stay, and the repair stages that R18
 did not reach stay unjudged.
 
