@@ -14,7 +14,10 @@ bit-serial register ring. The partition is signed off; the top is not yet.
 
 The partition `roi_lane` is **signed off**: its whole sign-off run gave
 SIGNOFF PASS after an ECO on the routed database (R09), and again when it
-was built anew from an empty build folder (R12). The top `roi_hub` is **not
+was built anew from an empty build folder (R12). R12's layout passed a
+whole sign-off run again on commit `1ccfdeb`, with the partition's own bench
+run beside the top's (mutants 30 of 30 and 18 of 20), and the outline goal
+that joined the locked limits (4,989.8 um2 within 4,890 to 5,090). The top `roi_hub` is **not
 signed off**. Its latest finished layout is R17 (layout of commit
 `04ab75a`, whole sign-off run from commit `302940d` in both modes): SIGNOFF
 FAIL, with 22 checks passing, drc, lvs and routing among them, and every
