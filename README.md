@@ -31,7 +31,9 @@ loop's registers in one box of the band, a wire estimate scaled to match
 extraction, the scan enable rebuilt after the clock gates are split) and
 reached -70.0 ps after its tree on the scaled estimate, but its first
 global route did not converge and was stopped, so its repair stages are
-not judged (flow of commit `923f49f`). The RTL is unchanged since commit `e02dac3`; the bench
+not judged (flow of commit `923f49f`). A global route of its placement
+showed that the box cost a third more wire and 6,316 of overflow, so the
+box has left the flow (commit `b060c11`). The RTL is unchanged since commit `e02dac3`; the bench
 found a fault of that RTL (see Open), whose fix waits for the next
 rebuild.
 
@@ -110,9 +112,9 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 kept the loop's registers in one box of the band; its worst path at
-  placement stayed in that loop, and its global route then took the clock
-  nets' rules off one by one without converging (GRT-0273), likely from
-  the FIFOs' read buses now running along the band to the box.
+  placement stayed in that loop, and the FIFOs' read buses running along
+  the band to the box overflowed its global route (R18). The loop needs a
+  change in the RTL or a grouping that takes the storage along.
 * The flat timing across the levels (project check, now with every
   partition driver annotated from merged parasitics; before this, each
   SPEF read replaced the last and the partitions were timed without wires):
