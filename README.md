@@ -87,10 +87,12 @@ Closed:
   and FF, the smallest margin +3.4 ps of trigger hold at FF); `make
   clock-report` reports
   every clock and Gray bus per domain beside its limit.
-* The project's checks that can run today pass and fail on their bad
-  inputs: scan shift (both levels), the shift-enable trace that proves the
-  shift-mode hold cuts, the four-state reset check of both ASAP7 netlists,
-  the clock report, the context check, Vt mix, utilization.
+* The project's checks each fail on their bad input. On the finished
+  layouts these pass: scan shift (both levels), the shift-enable trace that
+  proves the shift-mode hold cuts, the four-state reset check of both ASAP7
+  netlists, Vt mix (SLVT 10.2% at the top) and utilization with channels.
+  The clock report, flat timing and the context check run and report the
+  misses listed under Open.
 
 Open (each is a row of `signoff/pending` with its figure, unless said):
 
