@@ -65,7 +65,7 @@ Closed:
   and 99.0% of branches at the top, 100% in the partition; mutants 26 of 30
   and 18 of 20 at the top (bar 26 and 14), 30 of 30 and 18 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 11 minutes on commit `9e49e53`.
+  in CI, which passed 18 of 18 steps in 10 minutes on commit `a04e518`.
 * The partition from synthesis to GDS and its views, with the slew ECO
   (R09, built again in R12): SIGNOFF PASS, setup +10.9 ps and hold +3.2 ps
   over both modes and corners.
