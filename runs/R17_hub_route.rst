@@ -502,6 +502,40 @@ partition's own sign-off record was not in the clean worktree, and
 ``--only routing,levels,record`` in the checkout after the update, and
 all three pass.
 
+The project's checks on the finished layout
+===========================================
+
+Run in the checkout on ``6_final`` and the sign-off parasitics of the
+whole run (excerpts ``excerpts/clock_report_final.txt``,
+``excerpts/flat_timing_R17.txt`` and ``excerpts/context_R17.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make scan-hub``)
+     - 13 of 13 chains shift correctly
+   * - shift-enable trace
+     - pass, ``scan_en`` reaches 8,989 scan flops, 1,229 clock gates and 4
+       partition pins through 390 buffers and inverters
+   * - Vt mix
+     - pass, SLVT 10.2% of the top's cells
+   * - utilization and channels
+     - pass, channels 7.67 to 8.10 um
+   * - clock report
+     - fail: core_clk 209.5 ps of skew and 516.4 ps of insertion across
+       both levels; lane clocks 45.3 / 145.6 ps, Gray buses 45.2 / 103.4 ps
+       pass; ring_clk 239.8 ps of skew listed without a limit
+   * - flat timing, every driver annotated
+     - fail: func core_clk setup -227.0 ps at SS, hold -46.0 ps at SS and
+       -74.8 ps at FF, lane clocks and ring_clk met; shift test_clk hold
+       -130.6 ps at SS and -83.7 ps at FF at the core reset synchronizer
+   * - context check between the neighbours' views
+     - functional mode closes at SS and FF; shift mode fails hold at FF on
+       the scan inputs (-33.3 ps), ``scan_out[4]`` (-11.6 ps) and the
+       trigger mask (-0.7 ps)
+
 What is next
 ============
 
