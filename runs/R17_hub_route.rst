@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 R17: the top with split clock gates, to detailed routing
-=====================================================
+========================================================
 
 Run: ``make repair-hub`` and ``make route-hub`` from R15's placement
 (unchanged), with the tree stage of commit ``0ed31b4`` and the repair and
