@@ -170,8 +170,8 @@ Second reading
        ``merge_wait`` cycles while the merge waits for it, whether or not it
        is empty.
      - ``deskew`` (a lane 80 ns late, and each lane's clock stopped in
-       turn); in one stopped-clock case a healthy lane's elastic buffer
-       still overflowed once, which is open
+       turn); the overflow of a healthy lane's elastic buffer that this
+       rule still allowed is finding 19
    * - 17
      - 32 records from each lane for one crossing, all for one bank: the 7-bit
        count wraps from 127 to 0 and a valid entry reads as empty.
@@ -189,3 +189,36 @@ Second reading
        merge model showed that every later crossing must be opened the same
        way, or a lagging lane's older start is stranded.
      - ``core_reset``, ``review``, ``merge``; merge model
+
+Bench findings
+==============
+
+The bench found this case on the frozen RTL. Its fix changes the drop rule
+and the tolerated lane offset, so it is listed with the findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Lane 3's clock stops with the lanes in step at 18 records a crossing.
+       Lane 3 is dropped about 4 cycles after the other deskew buffers are
+       full, but by then every lane in step has filled its release FIFO and
+       deskew buffer. Its elastic buffer of 8 entries must take all that
+       arrives until the merge has worked off the backlog, overflows, and
+       cuts a frame of lane 2. A lane 80 ns late does the same to lane 0,
+       and a larger ``merge_wait`` cuts frames in every lane in step.
+     - serious
+     - The deskew buffer counts as full at a drop level 16 items below its
+       depth, and the merge waits at most 8 cycles of full flags for a
+       drop, whatever ``merge_wait`` says. The 16 items hold what a lane in
+       step receives over that wait and until its credits return. The hub
+       tolerates 32 ns instead of 48.
+     - ``stopped_lane`` (seed 13), ``late_lane`` (seed 54), ``deskew`` (seed
+       93, and lane 2 90 ns late with ``merge_wait`` 255 while no lane in
+       step cuts a frame)

@@ -617,9 +617,12 @@ and the project's own checks on the finished layouts.
        the scan inputs (-33.3 ps), ``scan_out[4]`` (-11.6 ps) and the
        trigger mask (-0.7 ps)
 
-Three faults of the frozen RTL were found by the benches and run as listed
-misses: an in-step lane loses a frame when another lane stops or falls 80
-ns behind, a lane reset during a ring capture of the lane's status word
-gives a capture with bits in flight, and non-overlapping resets at power-up
-leave the elastic buffer's write pointers apart. Their fixes wait for the
-next rebuild of both levels.
+Three faults of the frozen RTL were found by the benches. In the first, an
+in-step lane loses a frame when another lane stops or falls 80 ns behind.
+The RTL now fixes it with a lower drop level, so the hub tolerates a
+lane-to-lane offset of 32 ns instead of 48 (interface specification, section
+"Joining and dropping"), but R17's layout and R12's partition still have the
+old rule. The other two run as listed misses: a lane reset during a ring
+capture of the lane's status word gives a capture with bits in flight, and
+non-overlapping resets at power-up leave the elastic buffer's write pointers
+apart. All three wait for the next rebuild of both levels.

@@ -304,14 +304,18 @@ A frame that the lane cuts is closed by an end item with the cut flag when
 the lane's next start block arrives. Until then its crossing stays open,
 unless the lane stops taking part or is dropped.
 
-A lane is dropped, flagged and counted when another participating lane's
-deskew buffer has been full for ``merge_wait`` core cycles (``CORE_CTRL``,
-default 4) while the merge waits for this lane. A dropped lane rejoins by the
-joining rule once it has been empty (no item at the head of its release
-FIFO and none arriving) for ``merge_wait`` cycles. Each lane's
-deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design, so the hub
-tolerates a lane-to-lane offset of 48 ns, and a lane 80 ns behind the
-others is dropped.
+Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design.
+It counts as full once it holds 32 items, its drop level, which keeps 16 in
+reserve. A lane is dropped, flagged and counted when another participating
+lane's deskew buffer has been full for ``merge_wait`` core cycles
+(``CORE_CTRL``, default 4) while the merge waits for this lane. For the drop,
+a ``merge_wait`` above 8 counts as 8. The reserve takes what the other lanes
+receive until the drop takes effect, so a lane in step loses no frame when
+another lane is dropped. A dropped lane rejoins by the joining rule once it
+has been empty (no item at the head of its release FIFO and none arriving)
+for ``merge_wait`` cycles, with no limit of 8 on this count. The hub
+tolerates a lane-to-lane offset of 32 ns, and a lane 80 ns behind the others
+is dropped.
 
 Storage
 =======

@@ -126,11 +126,59 @@ per cycle to the top under credit flow control. The partition holds 16
 credits, one for each entry of the top's release FIFO.
 
 Each deskew entry holds one item, which is about one core cycle of a lane's
-data at line rate (0.92 items per cycle), so the hub tolerates a lane-to-lane
-offset of about ``DESKEW_DEPTH`` ns. The plan allowed 16 to 48 entries and
-asked for the depth that brings the partition nearest its estimate of 22,000
-cells. The first synthesis gave 11,747 cells at 16 entries, 15,593 at 32 and
-19,880 at 48, so we chose 48 entries, and the hub tolerates 48 ns.
+data at line rate (0.92 items per cycle), so each entry below the drop level
+adds about 1 ns to the lane-to-lane offset that the hub tolerates. The plan
+allowed 16 to 48 entries and asked for the depth that brings the partition
+nearest its estimate of 22,000 cells. The first synthesis gave 11,747 cells
+at 16 entries, 15,593 at 32 and 19,880 at 48, so we chose 48 entries. The
+drop level lies 16 entries below the depth, so the hub tolerates 32 ns.
+
+Drop level
+----------
+
+The merge drops a late or stopped lane on the full flags of the other lanes'
+deskew buffers. While the drop is pending, the lanes in step go on receiving
+behind full release FIFOs. Each deskew buffer must take all that arrives
+until the merge draws on it again, or its elastic buffer overflows and cuts a
+frame. The buffer therefore raises its flag at a drop level below its depth,
+and the merge waits at most 8 cycles of full flags, whatever ``merge_wait``
+says. The reserve above the drop level covers that wait and the latency
+around it.
+
+A lane delivers at most two items per lane cycle, one item per core cycle.
+The partition loads its flag register in the same edge as the count that
+reaches the drop level. From that edge the buffer takes items for these
+cycles before its count can fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - the flag into the top's input register
+     - 1
+   * - the merge's wait, including the cycle that drops the lane
+     - 8
+   * - close of the crossing and open of the next, on the registered drop
+     - 1
+   * - first grant of the lane in step, which pops an item
+     - 1
+   * - the credit through the top's credit register, the partition's credit
+       register and its credit count, then the first send
+     - 3
+   * - total
+     - 14
+
+Fourteen cycles bring at most 14 items. A pair of items can pass the level
+together, which adds one, and one more covers a first grant that waits a
+cycle for the crossbar. The reserve is thus 16 items, and the drop level 32.
+A grant that waits longer, behind the crossbar's rotation or a full bank
+queue, adds one item a cycle to the elastic buffer instead. At the drop level
+that buffer holds the one or two entries in flight across its synchronizers,
+and it has room for six more, 12 items. The reserve and the cap go together:
+a wait of 8 cycles is the most that 16 items cover, so a larger
+``merge_wait`` cannot overrun the reserve. The count before a dropped lane
+rejoins has no such cap and waits for the whole ``merge_wait``.
 
 Cut frames
 ----------
@@ -244,6 +292,9 @@ data behind a synchronized toggle, and status returns through a two-phase
 handshake. A receiving side ignores the toggle while the ring is in reset and
 loads the held data in its first cycle after its own reset or the ring's, so
 its copy never depends on the toggle's history.
+A sending side changes its held status word only on the ring's acknowledge,
+so that no capture sees it change. Its own reset makes the next word it
+sends 0, and the ring's reset clears it.
 
 Reset of one domain alone
 =========================

@@ -21,8 +21,8 @@ Every run uses the nominal clocks: ``core_clk`` at the period given by
 share one period because the tiles share a reference. Resets are held low from
 time zero for 100 ns. The bench is built and run by ``tb/run.sh`` exactly as
 the sign-off tool does it. The build takes about 25 s and the twelve runs
-about 20 s together. The script then runs the known misses listed below,
-which fail on the present RTL.
+about 20 s together. The script then runs the three runs of stopped and late
+lanes listed below.
 
 How a frame is judged
 =====================
@@ -150,14 +150,17 @@ Test plan
      - 6
      -
    * - ``deskew``
-     - lane 2 44 ns late, then 80 ns late, then in step, the clocks of lanes
+     - lane 2 28 ns late, then 80 ns late, then in step, the clocks of lanes
        3, 0 and 1 stopped for 300 ns in turn (every lane must count a drop),
-       then ``merge_wait`` 255 with lane 2 90 ns late, then lane 3 stopped
-       for 480 ns with ``merge_wait`` still 255 so that it restarts within
-       255 cycles of its drop, ``STS_LANES`` read while it sends (lane 3
-       still dropped) and after the traffic (lane 3 back)
+       then ``merge_wait`` 255 with lane 2 90 ns late, the other lanes
+       judged and their cut counts in ``LANE_STS`` unchanged, then lane 3
+       stopped for 300 ns with ``merge_wait`` still 255 so that it restarts
+       within 255 cycles of its drop but more than 255 after it fell silent,
+       ``STS_LANES`` read while it sends (lane 3 still dropped) and after
+       the traffic (lane 3 back), and again no cut counted by the other
+       lanes
      - Joining and dropping, Errors
-     - 1, 16
+     - 1, 16, 19
      -
    * - ``triggers``
      - requests before the first close, expired, skipped and overwritten
@@ -299,7 +302,7 @@ coverage and mutants) drives the partition's ports alone.
      - ``lane_reset``
    * - lane
      - a reset swept over a status capture, no capture with bits in flight
-     - ``status_reset`` (known miss)
+     - ``status_reset``
    * - lane
      - counters saturate at 255, 127 and 65,535; ``lock_bad`` 9 kept
        through 8 bad headers just after a lock
@@ -316,52 +319,43 @@ coverage and mutants) drives the partition's ports alone.
      - ``ring_reset``
    * - lane and core
      - power-up with resets that do not overlap, from 16 random states
-     - ``reset_order`` (known miss)
+     - ``reset_order``
 
-Two runs fail on the frozen RTL and are run as known misses: a lane reset
-during a ring capture of the lane's status word gives a capture with bits in
-flight (12 of 40 resets), and when the lane reset ends before the core
-reset starts at power-up, the elastic buffer's binary and Gray write
-pointers keep unrelated power-up values and stale entries are read (8 of 64
-random power-ups). Both fixes change the partition's RTL and wait for its
-next rebuild. The core's status sender clears its word in reset the same way
-and is not tested for this.
+Two of these failed on the frozen RTL. A lane reset during a ring capture of
+the lane's status word gave a capture with bits in flight (12 of 40 resets),
+because the sender cleared its held word at once. The sender now changes the
+word only on the ring's acknowledge, and its reset makes the next word 0.
+When the lane reset ended before the core reset started at power-up, the
+elastic buffer's binary and Gray write pointers kept unrelated power-up
+values and stale entries were read (8 of 64 random power-ups). The binary
+pointer is now decoded from the Gray one. Both runs pass on the present RTL,
+and ``status_reset`` is also in the partition's sign-off bench.
 
-Known misses
-------------
+Stopped and late lanes
+----------------------
 
-These runs fail on the present RTL and stay in ``tb/run.sh`` as misses. The
-script reports each as MISS while it fails only with the symptom below, and
-fails on any other outcome, a pass included. They are not in the sign-off's
-list, which must pass.
+``tb/run.sh`` runs these three after the sign-off's twelve, whose list holds
+no more. They check that the lanes in step keep every frame when another lane
+stops or falls 80 ns behind (design review, section "Bench findings"). At
+their seeds the frozen RTL cut a frame of a lane in step.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it does
-     - miss
    * - ``stopped_lane +seed=13``
      - lanes in step at 18 records a crossing, the clocks of lanes 3, 0, 1 and
-       2 stopped for 300 ns in turn, every crossing asked for
-     - a frame of lane 2 is cut about 100 ns after lane 3 stops, although
-       lane 2 ran on; 18 of seeds 0 to 100 fail
+       2 stopped for 300 ns in turn, every crossing asked for, and every
+       stopped lane counted in ``STS_DROPS``
    * - ``late_lane +seed=54``
-     - lane 2 80 ns behind the others for 1.5 us, every crossing asked for
-     - a frame of lane 0 is cut; 5 of seeds 0 to 100 fail
+     - lane 2 80 ns behind the others for 1.5 us, every crossing asked for,
+       and only lane 2 counted in ``STS_DROPS``
    * - ``deskew +seed=93``
      - the ``deskew`` run with another seed
-     - lane 2's frame after lane 0's clock stop is cut; 19 of seeds 1 to 200
-       fail, 5 of them after a stopped clock and the others while lane 2 is
-       80 ns behind
 
-The specification drops a stopped lane, or one 80 ns behind, once another
-lane's deskew buffer has been full for ``merge_wait`` cycles. By then each
-lane in step has filled its release FIFO and deskew buffer, and while the
-merge works off the backlog at the crossbar's rate its elastic buffer of
-8 entries (16 ns at line rate) overflows and cuts a frame. The symptom is the
-error flag of a lane that ran in step. With an elastic buffer of 16 entries
-all three runs pass, as do the seeds listed above.
+All three pass, and so do seeds 0 to 100 of ``stopped_lane`` and
+``late_lane`` and seeds 1 to 200 of ``deskew``.
 
 Readings of the specification
 =============================
@@ -370,12 +364,14 @@ The bench takes these readings where the interface specification leaves room.
 
 * A trigger that is on the port in the same cycle as an end block on
   ``ro_block`` is sampled at the next edge and takes the freed slot.
-* The hub must tolerate a lane offset of 48 ns, and the bench runs a lane
-  44 ns late. Whether a lane 50 to 70 ns late is dropped depends on the item
-  rate, so the bench asks for a drop at 80 ns.
+* The hub must tolerate a lane offset of 32 ns, and the bench runs a lane
+  28 ns late. The release FIFO's 16 items come on top of the deskew buffer's
+  drop level, so whether a lane 33 to 70 ns late is dropped depends on the
+  item rate, and the bench asks for a drop at 80 ns.
 * When a lane stops or falls 80 ns behind, the lanes in step keep every
-  frame. The specification lists an elastic buffer overflow among the causes
-  of a cut, but the drop rule is there so that lanes in step never reach it.
+  frame, with any ``merge_wait``. The specification lists an elastic buffer
+  overflow among the causes of a cut, but the drop rule is there so that
+  lanes in step never reach it.
 * Runs of ``ring_in_frame`` longer than 56 bits are cut into frames from
   their start; the bench sends only whole frames and shorter runs.
 * The first readable answer after a core reset tells which trigger met the
@@ -577,7 +573,10 @@ more than the specification does.
        then draws on lane 2 only as fast as the late lanes allow, and one
        item less delays a release by a cycle or two. We ran lane 2 40 to
        47 ns ahead at 20 to 22 records a crossing with the mutant in all
-       four lanes, and every run ended as it did without it.
+       four lanes, and every run ended as it did without it. Those runs had
+       the drop level at the depth. With the drop level at 32 these counts
+       also keep lane 2's full flag up, and the bench still finds no
+       difference.
    * - ``roi_status_rx`` capture condition inverted (``LANE_STS0``)
      - The copy is then taken in every cycle except the one in which a new
        toggle arrives. It shows a new snapshot one or two ring cycles sooner,

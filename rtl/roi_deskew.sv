@@ -1,10 +1,13 @@
 // Deskew buffer: a ring of DEPTH items, two in and two out per core cycle.
 // Items leave from the head only against credits from the release FIFO in
 // the top, which start at CREDITS after a core reset. The outputs are
-// registered at the partition pins.
+// registered at the partition pins. The full flag marks the drop level,
+// RESERVE items short of the depth, so that a lane in step still has room
+// for what arrives while the top decides a drop and restarts the merge.
 module roi_deskew #(
   parameter int DEPTH = 32,
-  parameter int CREDITS = 16
+  parameter int CREDITS = 16,
+  parameter int RESERVE = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,6 +30,7 @@ module roi_deskew #(
   localparam logic [INDEX_WIDTH-1:0] LAST = INDEX_WIDTH'(DEPTH - 1);
   localparam logic [INDEX_WIDTH-1:0] SECOND_LAST = INDEX_WIDTH'(DEPTH - 2);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DEPTH);
+  localparam logic [COUNT_WIDTH-1:0] DROP_COUNT = COUNT_WIDTH'(DEPTH - RESERVE);
 
   logic [33:0] storage [DEPTH];
 
@@ -84,7 +88,7 @@ module roi_deskew #(
       credit_count <= credit_count + CREDIT_WIDTH'(credit_return[0]) + CREDIT_WIDTH'(credit_return[1])
                     - CREDIT_WIDTH'(send_first) - CREDIT_WIDTH'(send_second);
       item_count <= item_count_next;
-      dsk_full <= item_count_next == FULL_COUNT;
+      dsk_full <= item_count_next >= DROP_COUNT;
       dsk_valid <= {send_second, send_first};
       if (push_second) begin
         write_index <= write_index_skip;

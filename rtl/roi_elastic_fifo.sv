@@ -70,6 +70,13 @@ module roi_elastic_fifo #(
   );
 
   // Write side
+  // The binary write pointer is decoded from the Gray one, so that the two
+  // agree from power-up on, also when the sides' resets never meet.
+  assign write_binary[3] = write_gray[3];
+  assign write_binary[2] = ^write_gray[3:2];
+  assign write_binary[1] = ^write_gray[3:1];
+  assign write_binary[0] = ^write_gray[3:0];
+
   assign full = write_gray == {~read_gray_lane[3:2], read_gray_lane[1:0]};
   assign write_next = write_binary + 4'd1;
 
@@ -79,10 +86,8 @@ module roi_elastic_fifo #(
   // unknown through the clear after power-up.
   always_ff @(posedge lane_clk) begin
     if (lane_rst && core_rst_lane) begin
-      write_binary <= '0;
       write_gray <= '0;
     end else if (!lane_rst && write && !full) begin
-      write_binary <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
     end
   end

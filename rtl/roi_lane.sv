@@ -142,6 +142,7 @@ module roi_lane #(
   ) u_lane_sts (
     .clk     (lane_clk),
     .rst     (lane_rst),
+    .ring_rst(cfg_ring_rst),
     .snapshot(lane_status),
     .ack     (cfg_sts_ack),
     .held    (sts_data),

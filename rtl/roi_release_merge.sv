@@ -516,6 +516,10 @@ module roi_release_merge (
   assign seq_error = reject;
 
   // drop and rejoin
+  // A drop waits for at most WAIT_LIMIT full cycles, whatever merge_wait says, because the
+  // reserve of the deskew buffers above their drop level only covers a wait that long.
+  localparam logic [8:0] WAIT_LIMIT = 9'd8;
+
   logic [3:0] waited;
   logic [3:0] others_full;
   logic [7:0] wait_count [4];
@@ -533,7 +537,8 @@ module roi_release_merge (
       waited[lane] = part[lane] & ~satisfied;
       others_full[lane] = |(part & full & ~(4'b1 << lane));
       drop[lane] = waited[lane] & ~head_valid[2*lane] & others_full[lane]
-                   & ({1'b0, wait_count[lane]} + 9'd1 >= {1'b0, merge_wait});
+                   & (({1'b0, wait_count[lane]} + 9'd1 >= {1'b0, merge_wait})
+                      | ({1'b0, wait_count[lane]} + 9'd1 >= WAIT_LIMIT));
     end
   end
 

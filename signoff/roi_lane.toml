@@ -72,11 +72,11 @@ modes = ["func"]
 reason = "an outside pin, synchronized by u_lane_reset_sync"
 
 
-# Elastic buffer pointers. Synthesis merges the top Gray bit with the top
-# binary bit, so that flop crosses under its binary name.
+# Elastic buffer pointers. Synthesis merges the top Gray bit of the read
+# pointer with its top binary bit, so that flop crosses under its binary name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_fifo*write_gray*", "u_elastic_fifo*write_binary*", "u_elastic_fifo*read_gray*", "u_elastic_fifo*read_binary*"]
+from = ["u_elastic_fifo*write_gray*", "u_elastic_fifo*read_gray*", "u_elastic_fifo*read_binary*"]
 modes = ["func"]
 reason = "Gray-coded write and read pointers, one bit changes at a time"
 
@@ -121,4 +121,4 @@ reason = "held data, loaded only after the synchronized toggle or a reset"
 top = "roi_lane_tb"
 files = ["tb/unit/roi_lane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=lane_errors", "+test=overflow", "+test=lane_reset", "+test=core_reset", "+test=ring_reset", "+test=counters"]
+plusargs = ["+test=workload", "+test=lane_errors", "+test=overflow", "+test=lane_reset", "+test=core_reset", "+test=ring_reset", "+test=counters", "+test=status_reset"]

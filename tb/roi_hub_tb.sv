@@ -2101,15 +2101,16 @@ module roi_hub_tb;
     if (values[1] != 32'h9101_0001) fail($sformatf("LANE_STS3 %08h, expected 91010001", values[1]));
   endtask
 
-  // Deskew range, drops, a stopped lane clock and elastic overflow
+  // Deskew range, drops, a stopped lane clock and the longest merge_wait
   task automatic test_deskew();
     int first_sequence;
     realtime now;
     logic [7:0]  addresses[$];
     logic [31:0] values[$];
+    logic [31:0] cuts_before[$];
     lane_delay_ns[0] = 0.0;
     lane_delay_ns[1] = 1.0;
-    lane_delay_ns[2] = 44.0;
+    lane_delay_ns[2] = 28.0;
     lane_delay_ns[3] = 0.5;
     bring_up();
     first_sequence = next_sequence;
@@ -2150,10 +2151,13 @@ module roi_hub_tb;
     end
     if (values[1][3:0] != 4'hF) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
 
-    // A long wait for a late lane overflows the elastic buffers of the others
+    // The drop waits no longer than its limit with merge_wait at 255, so the lanes in step
+    // keep every frame while lane 2 runs 90 ns late
+    addresses = '{REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd3};
+    ring_read_many(addresses, cuts_before);
     ring_write(REG_CORE_CTRL, 32'h0000_0FFF);
     first_sequence = next_sequence;
-    uncertain(4'hF, $realtime, 1.0e5);
+    uncertain(4'h4, $realtime, 1.0e5);
     lane_delay_ns[2] = 90.0;
     fork
       run_traffic(20, 18);
@@ -2163,23 +2167,29 @@ module roi_hub_tb;
     #300.0;
     wait_triggers_done();
     #700.0;
-    addresses = '{REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd3};
     ring_read_many(addresses, values);
-    if (values[0][23:16] == 0 && values[1][23:16] == 0 && values[2][23:16] == 0) begin
-      fail("no lane counted a cut frame while its elastic buffer overflowed");
+    foreach (values[i]) begin
+      if (values[i][23:16] != cuts_before[i][23:16]) begin
+        fail($sformatf("LANE_STS %08h after %08h: a lane in step cut a frame while lane 2 ran 90 ns late",
+                       values[i], cuts_before[i]));
+      end
     end
 
     // Lane 3 stops long enough to be dropped, with merge_wait still 255, and restarts
-    // within 255 cycles of the drop. Its traffic keeps it from being empty that long, so
-    // it must stay out until the lanes fall silent.
+    // within 255 cycles of the drop but more than 255 after it fell silent, so the count
+    // for its rejoin must start at the drop. Its traffic keeps it from being empty that
+    // long, so it must stay out until the lanes fall silent. The other lanes cut no frame.
+    addresses = '{REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2};
+    ring_read_many(addresses, cuts_before);
     lane_delay_ns[2] = 0.0;
     schedule_ns = $realtime + 50.0;
     fork
       run_traffic(110, 18);
       begin
         wait_until(schedule_ns + 300.0);
+        uncertain(4'h8, $realtime - 60.0, 1.0e5);
         lane_clock_run[3] = 1'b0;
-        #480.0;
+        #300.0;
         lane_flush(3);
         lane_clock_run[3] = 1'b1;
         #1000.0;
@@ -2195,6 +2205,14 @@ module roi_hub_tb;
     addresses = '{REG_STS_LANES};
     ring_read_many(addresses, values);
     if (values[0][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, lane 3 should be back after the traffic", values[0]));
+    addresses = '{REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2};
+    ring_read_many(addresses, values);
+    foreach (values[i]) begin
+      if (values[i][23:16] != cuts_before[i][23:16]) begin
+        fail($sformatf("LANE_STS %08h after %08h: a lane in step cut a frame while lane 3 stopped",
+                       values[i], cuts_before[i]));
+      end
+    end
   endtask
 
   // Every crossing of the traffic is asked for, with the full mask near the marked times

@@ -15,15 +15,11 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   model/roi_model_pkg.sv tb/roi_ring_master.sv tb/roi_hub_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-# The sign-off's runs, as in design.json
+# The sign-off's runs, as in design.json, then three runs of a lane that stops or falls
+# 80 ns behind while the others run in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
-      test=banks test=review test=gap test=merge test=age"
-
-# Runs that show a fault of the frozen RTL: an in-step lane's frame is cut when another lane
-# stops or falls 80 ns behind. Each is reported as MISS while it fails only with that symptom.
-# Any other failure, or a pass, fails the script, so the list cannot go stale.
-misses="test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93"
-miss_symptom='error flag 1, expected 0$'
+      test=banks test=review test=gap test=merge test=age
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93"
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
@@ -39,25 +35,8 @@ run() {
 status=0
 for name in $runs; do
   run "$name"
-  printf '== +%s  %s s  %s\n' "$name" "$seconds" "$last"
+  printf '== +%s  %s s  %s\n' "$(echo "$name" | sed 's/,/ +/g')" "$seconds" "$last"
   grep -E '^(FIGURE|BENCH FAIL [0-9])' "$log" | head -8
   [ "$last" = "BENCH PASS" ] || status=1
-done
-
-for name in $misses; do
-  run "$name"
-  failures=$(grep -E '^BENCH FAIL [0-9]' "$log" || true)
-  others=$(printf '%s\n' "$failures" | grep -v -e "$miss_symptom" -e '^$' || true)
-  if [ "$last" = "BENCH PASS" ]; then
-    verdict="PASS, no longer a miss: move it to the sign-off runs"
-    status=1
-  elif [ -n "$failures" ] && [ -z "$others" ] && echo "$last" | grep -q '^BENCH FAIL'; then
-    verdict="MISS (known RTL fault)"
-  else
-    verdict="FAIL, not the known symptom: $last"
-    status=1
-  fi
-  printf '== +%s  %s s  %s\n' "$(echo "$name" | sed 's/,/ +/g')" "$seconds" "$verdict"
-  [ -z "$failures" ] || printf '%s\n' "$failures" | head -4
 done
 exit $status

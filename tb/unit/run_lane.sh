@@ -12,18 +12,12 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
   tb/unit/roi_lane_tb.sv rtl/roi_lane.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # Runs that the sign-off takes
-runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters"
+runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
+test=status_reset"
 
-# Runs that show a fault of the frozen RTL, each reported as MISS while it
-# fails only with its symptom. Any other failure, or a pass, fails the
-# script, so the list cannot go stale. In status_reset a lane reset clears
-# the held status word while the ring may be capturing it. In reset_order
-# the lane's reset ends before the core's begins at power-up, and the
-# elastic buffer's binary and Gray write pointers keep their power-up
-# values, so stale entries come out as items. It needs random power-up
-# values and shows in some of them, so it runs from 16.
-status_symptom='bits in flight$'
-order_symptom=' ERROR (item kind|LANE_STS) '
+# reset_order needs random power-up values, because the lane's reset ends
+# before the core's begins and only the power-up state of the elastic
+# buffer's write pointer can go wrong, so it runs from 16 of them.
 order_seeds=$(seq 1 16)
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
@@ -39,7 +33,6 @@ run() {
 
 status=0
 passed=0
-missed=0
 failed=0
 for name in $runs; do
   run "$name"
@@ -53,61 +46,26 @@ for name in $runs; do
   fi
 done
 
-# Judges one failing run against its symptom: sets shown (1 when it failed
-# with the symptom alone) and other (1 when it failed in another way)
-judge() {
-  symptom=$1
-  failures=$(grep -E ' ERROR ' "$log" || true)
-  others=$(printf '%s\n' "$failures" | grep -v -E -e "$symptom" -e '^$' || true)
-  shown=0
-  other=0
-  if [ "$last" = "BENCH PASS" ]; then
-    return
-  elif [ -n "$failures" ] && [ -z "$others" ] && [ "$last" = "BENCH FAIL" ]; then
-    shown=1
-  else
-    other=1
-  fi
-}
-
-count_miss() {
-  if [ "$1" -ne 0 ]; then
-    verdict="FAIL, not the known symptom: $last"
-    failed=$((failed + 1))
-    status=1
-  elif [ "$2" -eq 0 ]; then
-    verdict="PASS, no longer a miss: move it to the sign-off runs"
-    failed=$((failed + 1))
-    status=1
-  else
-    verdict="MISS (known RTL fault)"
-    missed=$((missed + 1))
-  fi
-}
-
-run test=status_reset
-judge "$status_symptom"
-count_miss "$other" "$shown"
-printf '== +test=status_reset  %s s  %s\n' "$seconds" "$verdict"
-printf '%s\n' "$failures" | head -4
-
-order_shown=0
-order_other=0
+order_failed=0
 order_seconds=0
 for seed in $order_seeds; do
   run "test=reset_order,verilator+rand+reset+2,verilator+seed+$seed"
-  judge "$order_symptom"
-  order_shown=$((order_shown + shown))
-  order_other=$((order_other + other))
   order_seconds=$(echo "$order_seconds + $seconds" | bc)
-  [ "$shown" -eq 0 ] || first_seed=${first_seed:-$seed}
-  [ "$other" -eq 0 ] || other_seed=${other_seed:-$seed}
+  if [ "$last" != "BENCH PASS" ]; then
+    order_failed=$((order_failed + 1))
+    first_seed=${first_seed:-$seed}
+  fi
 done
-count_miss "$order_other" "$order_shown"
-printf '== +test=reset_order from %s random power-ups  %s s  %s, shown by %s\n' \
-  "$(echo $order_seeds | wc -w)" "$(printf '%.2f' "$order_seconds")" "$verdict" "$order_shown"
-[ -z "${first_seed:-}" ] || echo "  first shown with +verilator+rand+reset+2 +verilator+seed+$first_seed"
-[ -z "${other_seed:-}" ] || echo "  another failure with +verilator+seed+$other_seed"
+if [ "$order_failed" -eq 0 ]; then
+  verdict="BENCH PASS"
+  passed=$((passed + 1))
+else
+  verdict="BENCH FAIL in $order_failed, first with +verilator+rand+reset+2 +verilator+seed+$first_seed"
+  failed=$((failed + 1))
+  status=1
+fi
+printf '== +test=reset_order from %s random power-ups  %s s  %s\n' \
+  "$(echo $order_seeds | wc -w)" "$(printf '%.2f' "$order_seconds")" "$verdict"
 
-echo "$passed passed, $missed missed, $failed failed"
+echo "$passed passed, $failed failed"
 exit $status

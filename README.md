@@ -122,19 +122,20 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   SPEF read replaced the last and the partitions were timed without wires):
   func as in sign-off, shift misses test_clk hold by 130.6 ps at SS and
   83.7 ps at FF at the core reset synchronizer (R17).
-* Faults of the frozen RTL, found by the benches and run as listed misses
-  (not pending rows: the sign-off runs of both benches pass). When one lane
-  stops or falls 80 ns behind, an in-step lane's elastic buffer overflows
-  while the drop is pending and one of its frames is cut (`tb/run.sh`:
-  `stopped_lane +seed=13`, `late_lane +seed=54`, `deskew +seed=93`). A lane
-  reset during a ring capture of the lane's status word gives a capture
-  with bits in flight (`tb/unit/run_lane.sh`: `status_reset`, 12 of 40
-  resets); the core's status sender clears its word the same way and is
-  not tested for it. When the lane reset ends before the core reset starts
-  at power-up, the elastic buffer's write pointers keep unrelated values
-  and stale entries are read (`reset_order`, 8 of 64 power-ups). The fixes
-  change the partition's RTL and, for the drop rule, the top's, and wait for
-  the next rebuild of both levels.
+* Faults of the frozen RTL, found by the benches and now fixed in the RTL,
+  which no layout has yet. When one lane stopped or fell 80 ns behind, an
+  in-step lane's elastic buffer overflowed while the drop was pending and
+  one of its frames was cut. The RTL now drops on a deskew buffer at its
+  drop level of 32 items and waits at most 8 cycles for it, so the hub
+  tolerates 32 ns of lane offset instead of 48, and `tb/run.sh` runs
+  `stopped_lane +seed=13`, `late_lane +seed=54` and `deskew +seed=93` as
+  ordinary runs. A lane reset during a ring capture of the lane's status
+  word gave a capture with bits in flight, and when the lane reset ended
+  before the core reset started at power-up, stale elastic buffer entries
+  were read; `tb/unit/run_lane.sh` runs `status_reset` and `reset_order`
+  as ordinary runs. Every layout so far, R12's partition and the top up to
+  R18, has the old RTL. The core's status sender clears its word in reset
+  the same way and is not tested for it.
 * Mutant survivors (not a pending row, the bars are met): six at the top,
   four of them shown unreachable in the test plan and two that nothing the
   specification states can tell apart; two in the partition, whose own
