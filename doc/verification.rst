@@ -134,7 +134,7 @@ Test plan
      - lane 1 30 ns behind, two ``CORE_CTRL`` writes, a core reset in
        mid-traffic with a trigger in every cycle from three before its end to
        twelve after, none of those sampled in the reset taken, ``CORE_CTRL``
-       and ``STS_LANES`` read back; then thirteen core resets swept over the
+       and ``STS_LANES`` read back; then 24 core resets swept over the
        ring's capture of ``STS_DISCARDS``, with every lane out of the merge
      - Clocks and resets, Triggers, Registers
      - 9
@@ -241,6 +241,11 @@ it ends.
        twelve after, the first taken at most four cycles after the input
        rises and none before
      - ``core_reset``, ``ring``
+   * - core
+     - 24 resets in traffic swept over a status capture
+     - ``STS_DISCARDS`` read 0 to 46 ns after the reset input falls, no
+       capture of a changing held word
+     - ``core_reset``
    * - ring
      - 300 ns in traffic, a read cut by it and not acted on, every crossing
        answered, the configuration back at its reset values, counters
@@ -434,13 +439,21 @@ previous RTL, the lane reads ``80000000`` at 64, 68 and 72 ns and the core
 ``STS_LANES`` reads ``0000000F`` at 66, 70 and 74 ns. The long resets in
 mid-traffic read 0 with both versions.
 
-A sender clears its held word in its own reset, so a ring capture that is
-under way then can take the cleared word before the ring sees the reset. Two
-sweeps put the reset input's fall 0 to 48 ns ahead of a status read. Lane 2
-first counts 15 CRC errors and 3 cut frames, so that ``LANE_STS2`` holds
-``8003000F``. Every lane is taken out of the merge for the core's sweep, so
-that ``STS_DISCARDS`` stays saturated at ``FFFFFFFF``. Each read must give
-that word or 0.
+A sender's held word changes only on the ring's acknowledge, and its own
+reset makes the next word 0. Two sweeps put the reset input's fall ahead of a
+status read, lane 2 by 0 to 48 ns in 13 steps and the core by 0 to 46 ns in
+24 steps. Lane 2 first counts 15 CRC errors and 3 cut frames, so that
+``LANE_STS2`` holds ``8003000F``. Every lane is taken out of the merge for
+the core's sweep, so that ``STS_DISCARDS`` stays saturated at ``FFFFFFFF``.
+Each read must give that word or 0, and both sweeps fail unless both words
+occur.
+
+The reset word reaches the ring's copy only through two ring flops, either as
+the sender's reset level or as the toggle of the cleared word. The core's
+sweep therefore fails on a 0 read less than 20 ns (two ring periods) after
+the reset input falls. Such a read was captured from a held word that changed
+while the capture was pending, and with wire delays it can be any mix of the
+two words.
 
 .. list-table::
    :header-rows: 1
@@ -449,14 +462,15 @@ that word or 0.
      - reads the old word
      - reads 0
    * - ``LANE_STS2`` (``lane_reset``)
-     - up to 21 ns into the reset
-     - from 25 ns
+     - up to 25 ns into the reset
+     - from 28 ns
    * - ``STS_DISCARDS`` (``core_reset``)
-     - at 0, 4, 13, 20 and 24 ns
-     - at 8 and 16 ns, and from 28 ns
+     - up to 24 ns into the reset
+     - from 27 ns
 
-The core's handshake phase differs from one step to the next, so its reads
-alternate between the two words. Both sweeps fail unless both words occur.
+On the previous RTL the core's sender cleared its held word as soon as its
+reset arrived. Its sweep then read 0 at 7 and 17 ns, so 2 of the 24
+reads failed.
 
 Checks beside sign-off
 ======================
@@ -514,11 +528,10 @@ race is met without being identified. Bank reads that wait four cycles against
 a write queue of two or more records occur in the second phase of ``banks``,
 but their timing is not checked.
 
-A status capture that samples the held word while its sender's reset clears
-it can take some bits from the old word and some cleared. Simulation without
-delays clears every bit at one instant, so the capture sweeps only ever see
-whole words, and the crossings check does not judge this reset-domain
-crossing. The specification does not say what a read returns in that case.
+Simulation without delays changes every bit of a held word at one instant,
+so a capture that takes bits in flight still reads as a whole word. The
+core's sweep finds such a capture only by its timing, and the crossings check
+does not judge this reset-domain crossing.
 
 Frames inside a marked window are judged loosely, as the table shows. The
 order of records in a frame is not checked, because the specification leaves

@@ -4,6 +4,7 @@ module roi_gated_status_tx #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             ring_rst,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] snapshot,
   input  logic             ack,
@@ -12,6 +13,7 @@ module roi_gated_status_tx #(
 );
 
   logic ack_sync;
+  logic ring_rst_sync;
   logic load;
   logic held_clk;
 
@@ -24,10 +26,20 @@ module roi_gated_status_tx #(
     .q  (ack_sync)
   );
 
-  assign load = rst | (ack_sync == toggle);
+  roi_sync u_ring_rst_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d  (ring_rst),
+    .q  (ring_rst_sync)
+  );
+
+  // The ring may capture held at any of its edges until it acknowledges, so
+  // held loads only on the acknowledge, together with the toggle. Our own
+  // reset just makes the next word the cleared one.
+  assign load = ring_rst_sync | (ack_sync == toggle);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst_sync) begin
       toggle <= 1'b0;
     end else if (load) begin
       toggle <= ~toggle;
@@ -42,7 +54,7 @@ module roi_gated_status_tx #(
   );
 
   always_ff @(posedge held_clk) begin
-    if (rst) begin
+    if (ring_rst_sync | rst) begin
       held <= '0;
     end else begin
       held <= snapshot;

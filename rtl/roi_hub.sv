@@ -353,6 +353,7 @@ module roi_hub (
   ) u_core_sts (
     .clk     (core_clk),
     .rst     (rst_local),
+    .ring_rst(ring_rst),
     .scan_en (scan_en),
     .snapshot(core_sts_snapshot),
     .ack     (core_sts_ack),

@@ -132,6 +132,13 @@ from = ["u_core_sts.held"]
 modes = ["func"]
 reason = "held status, read only after the synchronized toggle"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst"]
+to = ["u_core_sts.*"]
+modes = ["func"]
+reason = "ring reset level, read through roi_sync in u_core_sts"
+
 # Lane status for the ring
 [[crossing]]
 scheme = "synchroniser"

@@ -1768,56 +1768,70 @@ module roi_hub_tb;
   endtask
 
   // Every lane out of the merge keeps STS_DISCARDS saturated at FFFFFFFF. A read acted on
-  // 0 to 48 ns after the core reset input falls must give that whole word or the reset word 0.
+  // 0 to 46 ns after the core reset input falls must give that whole word or the reset word 0.
+  // The reset word can reach the ring's copy only through two ring flops, as the reset level
+  // or as the toggle of a new word. A 0 read within two ring periods was captured from a held
+  // word that changed under a pending capture, and in silicon that capture can take any mix
+  // of the two words.
   task automatic status_capture_sweep_core();
-    longint  start_cycle[13];
-    realtime action_ns[13];
-    realtime fall_ns[13];
-    int      id[13];
+    longint  start_cycle[24];
+    realtime action_ns[24];
+    realtime fall_ns[24];
+    int      id[24];
     int      old_seen;
     int      reset_seen;
+    int      mixed_seen;
     old_seen = 0;
     reset_seen = 0;
+    mixed_seen = 0;
     ring_write(REG_CORE_CTRL, 32'h0000_0040);
     schedule_ns = $realtime + 50.0;
     fork
-      run_traffic(500, 20);
+      run_traffic(1000, 20);
       begin
         #800.0;
         start_cycle[0] = u_ring.cycle + 5;
-        for (int step = 0; step < 13; step++) begin
+        for (int step = 0; step < 24; step++) begin
           start_cycle[step] = start_cycle[0] + 70 * step;
           action_ns[step] = ring_edge_ns(start_cycle[step] + RING_ACTION_CYCLES);
           id[step] = u_ring.post_frame(0, 1'b0, REG_STS_DISCARDS, 32'd0, 8'h00, start_cycle[step]);
         end
-        for (int step = 0; step < 13; step++) begin
-          wait_until(action_ns[step] - 4.0 * step - core_period_ns);
+        for (int step = 0; step < 24; step++) begin
+          wait_until(action_ns[step] - 2.0 * step - core_period_ns);
           core_reset(100.0);
           fall_ns[step] = core_fall_ns;
         end
         traffic_stop = 1'b1;
       end
     join
-    for (int step = 0; step < 13; step++) begin
+    for (int step = 0; step < 24; step++) begin
       logic [31:0] value;
+      realtime     offset_ns;
       u_ring.wait_done(id[step]);
       value = u_ring.read_data(id[step]);
-      $display("STS_DISCARDS read %0.1f ns after the core reset began: %08h", action_ns[step] - fall_ns[step], value);
+      offset_ns = action_ns[step] - fall_ns[step];
+      $display("STS_DISCARDS read %0.1f ns after the core reset began: %08h", offset_ns, value);
       if (u_ring.read_status(id[step]) != RING_DONE) begin
         fail($sformatf("STS_DISCARDS read: status %03b", u_ring.read_status(id[step])));
       end
       if (value == 32'hFFFF_FFFF) begin
         old_seen++;
+      end else if (value == 32'd0 && offset_ns < 20.0) begin
+        mixed_seen++;
+        fail($sformatf("STS_DISCARDS reads 0 %0.1f ns into a core reset, within two ring periods",
+                       offset_ns));
       end else if (value == 32'd0) begin
         reset_seen++;
       end else begin
         fail($sformatf("STS_DISCARDS reads %08h %0.1f ns into a core reset, neither FFFFFFFF nor 0", value,
-                       action_ns[step] - fall_ns[step]));
+                       offset_ns));
       end
-      if (action_ns[step] < fall_ns[step] && value != 32'hFFFF_FFFF) begin
+      if (offset_ns < 0.0 && value != 32'hFFFF_FFFF) begin
         fail($sformatf("STS_DISCARDS reads %08h before the core reset began", value));
       end
     end
+    $display("STS_DISCARDS capture sweep: %0d old words, %0d reset words, %0d reset words too soon", old_seen,
+             reset_seen, mixed_seen);
     if (old_seen == 0 || reset_seen == 0) begin
       fail($sformatf("STS_DISCARDS capture sweep: %0d old words, %0d reset words", old_seen, reset_seen));
     end

@@ -134,8 +134,9 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   before the core reset started at power-up, stale elastic buffer entries
   were read; `tb/unit/run_lane.sh` runs `status_reset` and `reset_order`
   as ordinary runs. Every layout so far, R12's partition and the top up to
-  R18, has the old RTL. The core's status sender clears its word in reset
-  the same way and is not tested for it.
+  R18, has the old RTL. The core's status sender is now fixed the same way
+  and tested by the `core_reset` run, in which 2 of 24 reads on the old RTL
+  took the reset word before the reset could have crossed to the ring.
 * Mutant survivors (not a pending row, the bars are met): six at the top,
   four of them shown unreachable in the test plan and two that nothing the
   specification states can tell apart; two in the partition, whose own
