@@ -222,3 +222,93 @@ and the tolerated lane offset, so it is listed with the findings on the plan.
      - ``stopped_lane`` (seed 13), ``late_lane`` (seed 54), ``deskew`` (seed
        93, and lane 2 90 ns late with ``merge_wait`` 255 while no lane in
        step cuts a frame)
+
+Review of the changes after the freeze
+======================================
+
+The drop level, the status senders' held word and the elastic buffer's
+write pointer changed the plan after the freeze. A reviewer with no part in
+those changes read only the requirements and the plan, worked cases through
+the three changes and reported the faults below. Cases that held up: the
+14-cycle derivation of the reserve, ``merge_wait`` from 0 to 8 and above 8,
+a ring reset alone from either toggle state, overlapping resets released
+in either order, and a core or lane reset alone in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Right after a drop the lanes in step sit near the drop level. A lane
+       whose next crossings are short waits while another lane's long
+       crossing is released, goes on receiving, fills the rest of its deskew
+       buffer and then its 8-entry elastic buffer, and a frame is cut. With
+       21 records of the long lane all in one bank the overflow is about 10
+       items.
+     - serious
+     - None in the RTL. The bench shows the case with the long frames in one
+       bank (19 of 20 seeds fail) and not with them spread over the banks
+       (20 of 20 pass). The same frames overflow a buffer in 3 of 6 seeds
+       without a drop, so the one-bank case exceeds what a bank can write
+       (one record a cycle) as in finding 15. A 16-entry elastic buffer
+       would cover the reviewer's 28 items; it is listed, not made.
+     - ``drop_uneven`` (seed 1, passes), ``drop_uneven`` (seed 1, bank 5,
+       listed miss)
+   * - 21
+     - The stated tolerance of 32 ns is lower than what the design keeps:
+       an early lane also holds the release FIFO's 16 items before its flag
+       rises, so a lane 40 ns late is not dropped. At 48 entries, 1 ns per
+       entry gives 48 ns.
+     - minor
+     - The specification states at least 32 ns and the plan states the
+       measured figure (46 ns kept, 48 ns dropped at 18 records a crossing),
+       short of 48 ns because 16 entries are the reserve.
+     - ``deskew`` (lane 2 40 ns late, not dropped)
+   * - 22
+     - Two cell counts for the partition at depth 48 in the plan.
+     - minor
+     - Both now give R01's 19,880.
+     - R01
+   * - 23
+     - A core reset clears the sender's toggle, so nothing is sent during
+       the reset and a status read 1.5 us into a 2 us reset returns the last
+       word from before it.
+     - serious
+     - The toggle and the acknowledge's synchronizer are cleared only by
+       the ring's reset, so the handshake runs on through the domain's
+       reset and sends 0. The specification states that a status register
+       reads 0 from at most 100 ns after its domain's reset is asserted.
+     - ``lane_reset``, ``status_reset`` (partition bench), ``core_reset``
+   * - 24
+     - Clearing the toggle on the domain's own reset makes it differ from
+       the acknowledge, which the ring takes as a new request, and the word
+       loaded after the reset can change under the ring's capture.
+     - serious
+     - As for finding 23: the domain's reset no longer touches the toggle.
+     - ``status_reset`` (partition bench), ``core_reset``
+   * - 25
+     - A lane reset of one lane cycle just after a core reset ends: the lane
+       side still sees the core in reset and clears its write pointer,
+       while the core, already out of reset, copies the old pointer, reads
+       12 entries from an 8-entry buffer and sends stale items.
+     - serious
+     - None needed. The cleared pointer and the lane reset level reach the
+       core through identical synchronizers on the same edge, and the level
+       stays up a lane cycle after the clear, so the copy takes the cleared
+       pointer (176 cases pass). The run fails when the pointer's
+       synchronizer is made two cycles slower. A pointer half captured by a
+       metastable flop is not modelled by the simulation.
+     - ``reset_race`` (partition bench)
+   * - 26
+     - If the resets never overlap at power-up, nothing clears the Gray write
+       pointer, and a four-state simulation keeps it unknown.
+     - minor
+     - The binary pointer is decoded from the Gray one, so both agree from
+       any power-up state in silicon. The project's four-state reset check
+       asserts every reset together, so it does not cover this order.
+     - ``reset_order`` (16 random power-ups, two-state)

@@ -617,12 +617,12 @@ and the project's own checks on the finished layouts.
        the scan inputs (-33.3 ps), ``scan_out[4]`` (-11.6 ps) and the
        trigger mask (-0.7 ps)
 
-Three faults of the frozen RTL were found by the benches. In the first, an
-in-step lane loses a frame when another lane stops or falls 80 ns behind.
-The RTL now fixes it with a lower drop level, so the hub tolerates a
-lane-to-lane offset of 32 ns instead of 48 (interface specification, section
-"Joining and dropping"), but R17's layout and R12's partition still have the
-old rule. The other two run as listed misses: a lane reset during a ring
-capture of the lane's status word gives a capture with bits in flight, and
-non-overlapping resets at power-up leave the elastic buffer's write pointers
-apart. All three wait for the next rebuild of both levels.
+Four faults of the frozen RTL were found by the benches and are fixed in
+the RTL, which no layout has yet. An in-step lane lost a frame when another
+lane stopped or fell 80 ns behind; the lower drop level that fixes it leaves
+the hub a tolerated lane-to-lane offset of at least 32 ns instead of 48
+(interface specification, section "Joining and dropping"). A reset of a
+lane or of the core during a ring capture of its status word gave a capture
+of a changing word, and non-overlapping resets at power-up left the elastic
+buffer's write pointers apart. R17's layout and R12's partition have the old
+RTL.

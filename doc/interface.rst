@@ -314,8 +314,10 @@ receive until the drop takes effect, so a lane in step loses no frame when
 another lane is dropped. A dropped lane rejoins by the joining rule once it
 has been empty (no item at the head of its release FIFO and none arriving)
 for ``merge_wait`` cycles, with no limit of 8 on this count. The hub
-tolerates a lane-to-lane offset of 32 ns, and a lane 80 ns behind the others
-is dropped.
+tolerates a lane-to-lane offset of at least 32 ns, the items below the drop
+level at one item per ns, and a lane 80 ns behind the others is dropped. The
+release FIFO's 16 items come on top of the drop level, so at lower item rates
+a lane further behind is kept (at 18 records a crossing, 40 ns in the bench).
 
 Storage
 =======
@@ -450,8 +452,9 @@ domain, and handed to their domain through a synchronized toggle. The domain
 loads the held copy on each toggle change, in its first cycle after its own
 reset, and in its first cycle after the ring's reset; it ignores the toggle
 while the ring is in reset. A read returns the held copy. Status registers
-return a snapshot of their domain that is at most 1 us old, and read as 0
-while their domain is in reset.
+return a snapshot of their domain that is at most 1 us old. From at most
+100 ns after their domain's reset input is asserted until it is released,
+they read as 0, and a read never returns a mix of two snapshots.
 
 .. list-table::
    :header-rows: 1

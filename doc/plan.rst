@@ -131,7 +131,11 @@ adds about 1 ns to the lane-to-lane offset that the hub tolerates. The plan
 allowed 16 to 48 entries and asked for the depth that brings the partition
 nearest its estimate of 22,000 cells. The first synthesis gave 11,747 cells
 at 16 entries, 15,593 at 32 and 19,880 at 48, so we chose 48 entries. The
-drop level lies 16 entries below the depth, so the hub tolerates 32 ns.
+drop level lies 16 entries below the depth, so the hub tolerates at least
+32 ns. The release FIFO's 16 items add to that at lower item rates. At 18
+records a crossing a lane 46 ns late is kept and one 48 ns late is not,
+which still falls short of the 48 ns that 1 ns per entry would give at this
+depth, because 16 entries are the reserve.
 
 Drop level
 ----------
@@ -293,8 +297,11 @@ handshake. A receiving side ignores the toggle while the ring is in reset and
 loads the held data in its first cycle after its own reset or the ring's, so
 its copy never depends on the toggle's history.
 A sending side changes its held status word only on the ring's acknowledge,
-so that no capture sees it change. Its own reset makes the next word it
-sends 0, and the ring's reset clears it.
+so that no capture sees it change. Its toggle and the synchronizer of the
+acknowledge are cleared only by the ring's reset, so the handshake runs on
+through the domain's own reset and never takes the domain's reset for an
+acknowledge. While the domain is in reset the word it sends is 0, which
+reaches the ring within one round trip of the handshake (about 30 ns).
 
 Reset of one domain alone
 =========================
@@ -332,7 +339,7 @@ Planned size
 The plan first estimated 22,000 cells for a partition and 18,000 of the
 top's own, beside the partitions and the macros, and the specification's
 limits plan twice as many, 44,000 and 36,000 cells. The partition stayed near
-its estimate, with 19,899 cells at ``DESKEW_DEPTH`` 48 (R01). The top did
+its estimate, with 19,880 cells at ``DESKEW_DEPTH`` 48 (R01). The top did
 not. The synthesized netlist that R13's sign-off run read has 50,971 cells,
 46,799 of them with buffers and ties aside, which is 2.6 times the estimate.
 The planned size of the top is therefore corrected to about 51,000 cells,

@@ -150,7 +150,7 @@ Test plan
      - 6
      -
    * - ``deskew``
-     - lane 2 28 ns late, then 80 ns late, then in step, the clocks of lanes
+     - lane 2 40 ns late, then 80 ns late, then in step, the clocks of lanes
        3, 0 and 1 stopped for 300 ns in turn (every lane must count a drop),
        then ``merge_wait`` 255 with lane 2 90 ns late, the other lanes
        judged and their cut counts in ``LANE_STS`` unchanged, then lane 3
@@ -325,6 +325,12 @@ coverage and mutants) drives the partition's ports alone.
    * - lane and core
      - power-up with resets that do not overlap, from 16 random states
      - ``reset_order``
+   * - lane and core
+     - a lane reset of one or two lane cycles whose input falls 0 to 10 lane
+       cycles after the start of a ten-cycle core reset, at eight phases of
+       the lane clock 125 ps apart, each from a buffer that has passed 4 to
+       6 entries; no item comes out until the frames sent after relock
+     - ``reset_race``
 
 Two of these failed on the frozen RTL. A lane reset during a ring capture of
 the lane's status word gave a capture with bits in flight (12 of 40 resets),
@@ -336,13 +342,29 @@ values and stale entries were read (8 of 64 random power-ups). The binary
 pointer is now decoded from the Gray one. Both runs pass on the present RTL,
 and ``status_reset`` is also in the partition's sign-off bench.
 
+The lane side sees a core reset for about six lane cycles after it ends,
+through the stretch and its synchronizer. A short lane reset in that time
+clears the write pointer while the read side already runs, and the read
+side then copies the cleared pointer only while it sees the lane reset.
+``reset_race`` puts the lane reset on every core edge of that window and on
+both sides of it (176 cases, the pointer is cleared with the core out of
+reset in 104 of them). It passes on the present RTL. The cleared pointer and
+the reset level leave the lane side on the same edge and pass identical
+synchronizers, and the level stays up for at least one lane cycle after the
+clear, so the read side always copies the cleared pointer. The run fails
+when the pointer's synchronizer is made two core cycles slower than the
+reset level's (a broken copy of the RTL, not kept). Like the two live
+mutants below, the hazard that remains needs synchronizer behaviour that
+RTL simulation does not have. The run is not in the sign-off's list, and
+the lane clock's phase is set by stretching one of its low phases.
+
 Stopped and late lanes
 ----------------------
 
-``tb/run.sh`` runs these three after the sign-off's twelve, whose list holds
+``tb/run.sh`` runs these after the sign-off's twelve, whose list holds
 no more. They check that the lanes in step keep every frame when another lane
 stops or falls 80 ns behind (design review, section "Bench findings"). At
-their seeds the frozen RTL cut a frame of a lane in step.
+the seeds of the first three the frozen RTL cut a frame of a lane in step.
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +380,37 @@ their seeds the frozen RTL cut a frame of a lane in step.
        and only lane 2 counted in ``STS_DROPS``
    * - ``deskew +seed=93``
      - the ``deskew`` run with another seed
+   * - ``drop_uneven +seed=1``
+     - lanes 0 to 2 at line rate with ``merge_wait`` 8, the clock of lane 3
+       stopped for 300 ns three times; over two to four crossings that start
+       from 30 ns before to 30 ns after each stop, one lane in step sends 0
+       to 2 records a crossing and another 21 to 25, every crossing asked
+       for, only lane 3 counted in ``STS_DROPS``, and no cut frame in
+       ``LANE_STS`` of lanes 0 to 2
+   * - ``drop_uneven +seed=1 +bank=5``
+     - the same with every record of the long frames in bank 5
 
-All three pass, and so do seeds 0 to 100 of ``stopped_lane`` and
-``late_lane`` and seeds 1 to 200 of ``deskew``.
+The first four pass, and so do seeds 0 to 100 of ``stopped_lane`` and
+``late_lane`` and seeds 1 to 200 of ``deskew``. In ``drop_uneven`` the lane
+with short frames goes back to line rate afterwards, and the lane with long
+frames sends less in the next crossings until it is back at its share.
+Seeds 1 to 20 of ``drop_uneven`` pass.
+
+``drop_uneven +seed=1 +bank=5`` fails on the present RTL, and so do 19 of
+seeds 1 to 20 with ``+bank=5`` (seed 17 passes). One bank takes one record
+a cycle, so a crossing whose long frame has 25 records in one bank is
+released in no less than 25 cycles, while the lanes in step still hold a
+backlog near the drop level. Every lane in step then waits on that bank
+while it receives, its deskew buffer reaches its depth of 48, its elastic
+buffer overflows, and a frame of that lane is cut or lost (lane flags and
+``LANE_STS`` cut counts). The plan's reserve covers the drop and a first
+grant that waits one cycle, and leaves 12 items of the elastic buffer for
+longer waits, which a hot bank exceeds. With lane 3 left running, so that
+no lane is dropped and four lanes load the bank, the same frames overflowed
+an elastic buffer in three of six seeds, so the hot bank alone comes close
+to what the buffers hold. ``tb/run.sh`` lists this run as a known miss. It
+is reported as MISS while it fails only with these symptoms, and any other
+failure or a pass fails the script.
 
 Readings of the specification
 =============================
@@ -369,10 +419,13 @@ The bench takes these readings where the interface specification leaves room.
 
 * A trigger that is on the port in the same cycle as an end block on
   ``ro_block`` is sampled at the next edge and takes the freed slot.
-* The hub must tolerate a lane offset of 32 ns, and the bench runs a lane
-  28 ns late. The release FIFO's 16 items come on top of the deskew buffer's
-  drop level, so whether a lane 33 to 70 ns late is dropped depends on the
-  item rate, and the bench asks for a drop at 80 ns.
+* The hub must tolerate a lane offset of at least 32 ns, and the bench runs
+  a lane 40 ns late at 18 records a crossing. The release FIFO's 16 items
+  come on top of the deskew buffer's drop level, so whether a lane 33 to
+  70 ns late is dropped depends on the item rate. With the deskew run's
+  traffic a lane 46 ns late was kept and one 48 ns late was not (trial
+  builds of the bench with that offset), and the bench asks for a drop at
+  80 ns.
 * When a lane stops or falls 80 ns behind, the lanes in step keep every
   frame, with any ``merge_wait``. The specification lists an elastic buffer
   overflow among the causes of a cut, but the drop rule is there so that

@@ -27,7 +27,7 @@ is the standard-cell area (taps included, fill left out).
      -
      -
      -
-     - 19,899 cells at 48
+     - 19,880 cells at 48
    * - R02
      - ``b1bb8f7`` to ``dd0235d``
      - top

@@ -121,4 +121,4 @@ reason = "held data, loaded only after the synchronized toggle or a reset"
 top = "roi_lane_tb"
 files = ["tb/unit/roi_lane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=lane_errors", "+test=overflow", "+test=lane_reset", "+test=core_reset", "+test=ring_reset", "+test=counters", "+test=status_reset"]
+plusargs = ["+test=workload", "+test=lane_errors", "+test=overflow", "+test=lane_reset", "+test=core_reset", "+test=ring_reset", "+test=counters", "+test=status_reset", "+test=reset_race"]

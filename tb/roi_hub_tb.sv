@@ -248,6 +248,7 @@ module roi_hub_tb;
     high = 14;
     if (pairs_ahead[lane] + 2 * low - 21 < 0) low = (21 - pairs_ahead[lane] + 1) / 2;
     if (pairs_ahead[lane] + 2 * high - 21 > 8) high = (29 - pairs_ahead[lane]) / 2;
+    if (high < low) high = low;
     pairs = random_range(low, high);
     pairs_ahead[lane] += 2 * pairs - 21;
     return 2 * pairs;
@@ -766,6 +767,7 @@ module roi_hub_tb;
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
       "age": customize_age(k, plans, slot);
+      "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
     endcase
   endfunction
@@ -2124,7 +2126,7 @@ module roi_hub_tb;
     logic [31:0] cuts_before[$];
     lane_delay_ns[0] = 0.0;
     lane_delay_ns[1] = 1.0;
-    lane_delay_ns[2] = 28.0;
+    lane_delay_ns[2] = 40.0;
     lane_delay_ns[3] = 0.5;
     bring_up();
     first_sequence = next_sequence;
@@ -2321,6 +2323,96 @@ module roi_hub_tb;
       fail($sformatf("STS_DROPS %08h, only lane 2 must be dropped", values[0]));
     end
     if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
+  endtask
+
+  // Lane 3 stops while lanes 0 to 2 run at line rate. Over the crossings that the
+  // merge releases first after the drop, one lane in step sends short frames and
+  // another long ones, so that the short lane waits on the long one while it
+  // receives. With +bank the long frames all go to that bank.
+  realtime uneven_from[$];
+  realtime uneven_to[$];
+  int      uneven_short[$];
+  int      uneven_long[$];
+  int      uneven_bank;
+
+  function automatic void customize_drop_uneven(int k, inout lane_plan_t plans[4], inout real slot);
+    foreach (uneven_from[i]) begin
+      if (schedule_ns >= uneven_from[i] && schedule_ns < uneven_to[i]) begin
+        int short_lane;
+        int long_lane;
+        int count;
+        short_lane = uneven_short[i];
+        long_lane = uneven_long[i];
+
+        // The short lane goes back to its share afterwards, the long lane repays its excess
+        pairs_ahead[short_lane] -= plans[short_lane].count - 21;
+        plans[short_lane] = default_plan(random_range(0, 2));
+        count = random_range(21, 25);
+        pairs_ahead[long_lane] += count - plans[long_lane].count;
+        plans[long_lane] = default_plan(count);
+        plans[long_lane].bank = uneven_bank;
+      end
+    end
+  endfunction
+
+  task automatic test_drop_uneven();
+    int first_sequence;
+    realtime begin_ns;
+    realtime marks[$];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    if (!$value$plusargs("bank=%d", uneven_bank)) uneven_bank = -1;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+
+    // The longest wait that a drop takes
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, 32'h0000_008F);
+    begin_ns = $realtime;
+    first_sequence = next_sequence;
+    uncertain(4'hF, 0.0, begin_ns + 600.0);
+    for (int i = 0; i < 3; i++) begin
+      realtime from_ns;
+      marks.push_back(begin_ns + 1100.0 + 900.0 * i);
+      from_ns = marks[i] + random_range(-30, 30);
+      uneven_from.push_back(from_ns);
+      uneven_to.push_back(from_ns + random_range(2, 4) * 12.5 * lane_period_ns);
+      uneven_short.push_back(random_range(0, 2));
+      uneven_long.push_back((uneven_short[i] + random_range(1, 2)) % 3);
+      $display("lane 3 stops at %0.0f ns; from %0.0f to %0.0f ns lane %0d sends short frames, lane %0d long ones",
+               marks[i], uneven_from[i], uneven_to[i], uneven_short[i], uneven_long[i]);
+    end
+    start_traffic(300, begin_ns + 100.0);
+    fork
+      run_traffic(190, 0);
+      ask_every_crossing(first_sequence + 4, 180, marks);
+      for (int i = 0; i < 3; i++) begin
+        wait_until(marks[i]);
+        uncertain(4'h8, $realtime - 60.0, $realtime + 1300.0);
+        lane_clock_run[3] = 1'b0;
+        #300.0;
+        lane_flush(3);
+        lane_clock_run[3] = 1'b1;
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_STS_LANES, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2};
+    ring_read_many(addresses, values);
+    if (values[0][23:0] != 0 || values[0][31:24] == 0) begin
+      fail($sformatf("STS_DROPS %08h, only lane 3 must be dropped", values[0]));
+    end
+    if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
+    for (int lane = 0; lane < 3; lane++) begin
+      if (values[2 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[2 + lane]));
+      end
+    end
   endtask
 
   // Banks: a hot bank, saturated counts from one lane and from two
@@ -2876,6 +2968,7 @@ module roi_hub_tb;
       "deskew": test_deskew();
       "stopped_lane": test_stopped_lane();
       "late_lane": test_late_lane();
+      "drop_uneven": test_drop_uneven();
       "triggers": test_triggers();
       "banks": test_banks();
       "review": test_review();

@@ -15,11 +15,18 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   model/roi_model_pkg.sv tb/roi_ring_master.sv tb/roi_hub_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-# The sign-off's runs, as in design.json, then three runs of a lane that stops or falls
+# The sign-off's runs, as in design.json, then the runs of a lane that stops or falls
 # 80 ns behind while the others run in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age
-      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93"
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
+
+# Runs that show a fault of the present RTL, each reported as MISS while it fails only with
+# its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
+# With the long frames in one bank right after a drop, an in-step lane's elastic buffer
+# overflows and its frame is cut or lost.
+misses="test=drop_uneven,seed=1,bank=5"
+miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
@@ -38,5 +45,22 @@ for name in $runs; do
   printf '== +%s  %s s  %s\n' "$(echo "$name" | sed 's/,/ +/g')" "$seconds" "$last"
   grep -E '^(FIGURE|BENCH FAIL [0-9])' "$log" | head -8
   [ "$last" = "BENCH PASS" ] || status=1
+done
+
+for name in $misses; do
+  run "$name"
+  failures=$(grep -E '^BENCH FAIL [0-9]' "$log" || true)
+  others=$(printf '%s\n' "$failures" | grep -v -E -e "$miss_symptom" -e '^$' || true)
+  if [ "$last" = "BENCH PASS" ]; then
+    verdict="PASS, no longer a miss: move it to the runs above"
+    status=1
+  elif [ -n "$failures" ] && [ -z "$others" ] && echo "$last" | grep -q '^BENCH FAIL'; then
+    verdict="MISS (known RTL fault)"
+  else
+    verdict="FAIL, not the known symptom: $last"
+    status=1
+  fi
+  printf '== +%s  %s s  %s\n' "$(echo "$name" | sed 's/,/ +/g')" "$seconds" "$verdict"
+  [ -z "$failures" ] || printf '%s\n' "$failures" | head -4
 done
 exit $status

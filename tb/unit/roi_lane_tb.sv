@@ -26,7 +26,18 @@ module roi_lane_tb;
     end
   end
 
-  always #(LANE_PERIOD / 2) lane_clk = ~lane_clk;
+  // A run can stretch one low phase of the lane clock to set its phase
+  int lane_stretch = 0;
+
+  always begin
+    #(LANE_PERIOD / 2);
+    lane_clk = ~lane_clk;
+    if (!lane_clk && lane_stretch != 0) begin
+      #(lane_stretch);
+      lane_stretch = 0;
+    end
+  end
+
   always #(core_half) core_clk = ~core_clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
@@ -1124,6 +1135,88 @@ module roi_lane_tb;
     check_status(0, 0, 0, 1'b1);
   endtask
 
+  // Lane clock phase
+  longint core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $time;
+  end
+
+  task automatic set_lane_phase(input int phase);
+    longint now;
+    @(posedge lane_clk);
+    now = ($time - core_edge_time) % (2 * core_half);
+    lane_stretch = int'((phase - now + 4 * core_half) % (2 * core_half));
+    repeat (2) @(posedge lane_clk);
+  endtask
+
+  // Short lane resets swept over the end of a core reset. The lane side sees
+  // the core reset for several cycles after it ends, so a lane reset then
+  // clears the write pointer while the read side already runs. Each case
+  // starts from both sides in reset and 4 to 6 entries through the buffer,
+  // so that a read pointer left behind would show stale entries.
+  task automatic run_reset_race();
+    int cases = 0;
+    power_up(37);
+    filler_share = 0;
+    idle_share = 0;
+    for (int width = 1; width <= 2; width++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int delay = 0; delay <= 10; delay++) begin
+          // Both sides in reset
+          @(posedge core_clk);
+          #(DRIVE_DELAY);
+          core_rst_sync = 1'b1;
+          @(posedge lane_clk);
+          #(DRIVE_DELAY);
+          lane_rst_n = 1'b0;
+          repeat (8) @(posedge lane_clk);
+          #(DRIVE_DELAY);
+          lane_rst_n = 1'b1;
+          @(posedge core_clk);
+          #(DRIVE_DELAY);
+          core_rst_sync = 1'b0;
+          wait_live();
+
+          send_frame(crossing, 4 + 2 * (cases % 3), FRAME_GOOD, 1'b0);
+          crossing++;
+          wait_drained();
+
+          // Core reset of ten cycles, and a lane reset of one or two lane
+          // cycles whose input falls delay lane cycles after the core's
+          set_lane_phase(60 + 125 * phase);
+          fork
+            begin
+              @(posedge core_clk);
+              #(DRIVE_DELAY);
+              core_rst_sync = 1'b1;
+              repeat (10) @(posedge core_clk);
+              #(DRIVE_DELAY);
+              core_rst_sync = 1'b0;
+            end
+            begin
+              @(posedge core_clk);
+              repeat (delay) @(posedge lane_clk);
+              #(DRIVE_DELAY);
+              lane_rst_n = 1'b0;
+              repeat (width) @(posedge lane_clk);
+              #(DRIVE_DELAY);
+              lane_rst_n = 1'b1;
+            end
+          join
+
+          // Nothing may come out before the frames sent after relock
+          repeat (120) @(posedge lane_clk);
+          wait_live();
+          send_frames(2, 6, 1'b0, 0);
+          wait_drained();
+          cases++;
+        end
+      end
+    end
+    $display("%0t %0d short lane resets around the end of a core reset", $time, cases);
+  endtask
+
   // The lane reset meets a ring-side capture of LANE_STS at offsets swept over
   // the handshake, which repeats about every 30 ns
   task automatic status_reset_sweep();
@@ -1183,6 +1276,7 @@ module roi_lane_tb;
       "counters": run_counters();
       "status_reset": run_status_reset();
       "reset_order": run_reset_order();
+      "reset_race": run_reset_race();
       default: fail($sformatf("no test %s", test_name));
     endcase
     if (flight_count != 0 && !judge_flight) begin

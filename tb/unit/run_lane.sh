@@ -15,6 +15,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
 
+# Short lane resets swept over the end of a core reset, run here only
+more_runs="test=reset_race"
+
 # reset_order needs random power-up values, because the lane's reset ends
 # before the core's begins and only the power-up state of the elastic
 # buffer's write pointer can go wrong, so it runs from 16 of them.
@@ -34,7 +37,7 @@ run() {
 status=0
 passed=0
 failed=0
-for name in $runs; do
+for name in $runs $more_runs; do
   run "$name"
   printf '== +%s  %s s  %s\n' "$name" "$seconds" "$last"
   grep -E ' ERROR ' "$log" | head -4

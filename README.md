@@ -127,7 +127,8 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   in-step lane's elastic buffer overflowed while the drop was pending and
   one of its frames was cut. The RTL now drops on a deskew buffer at its
   drop level of 32 items and waits at most 8 cycles for it, so the hub
-  tolerates 32 ns of lane offset instead of 48, and `tb/run.sh` runs
+  tolerates at least 32 ns of lane offset instead of 48 (46 ns at 18 records
+  a crossing), and `tb/run.sh` runs
   `stopped_lane +seed=13`, `late_lane +seed=54` and `deskew +seed=93` as
   ordinary runs. A lane reset during a ring capture of the lane's status
   word gave a capture with bits in flight, and when the lane reset ended
@@ -137,6 +138,15 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   R18, has the old RTL. The core's status sender is now fixed the same way
   and tested by the `core_reset` run, in which 2 of 24 reads on the old RTL
   took the reset word before the reset could have crossed to the ring.
+* A listed miss of the present RTL (`tb/run.sh`, `drop_uneven +seed=1
+  +bank=5`): right after a lane is dropped, when one lane in step sends
+  short crossings and another sends 21 to 25 records a crossing all into one
+  bank, an in-step lane's 8-entry elastic buffer overflows and a frame is cut
+  and flagged (19 of seeds 1 to 20). With the records spread over the banks
+  the same run passes (`drop_uneven +seed=1`, seeds 1 to 20). One bank
+  writes at most one record a cycle, and the same frames overflowed a buffer
+  in 3 of 6 seeds without any drop, so the hot bank is at least part of the
+  cause. A deeper elastic buffer would cover it; it is not changed.
 * Mutant survivors (not a pending row, the bars are met): six at the top,
   four of them shown unreachable in the test plan and two that nothing the
   specification states can tell apart; two in the partition, whose own
@@ -170,7 +180,7 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 | static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 1.83% on VDD, 1.35% on VSS | R09, R17 |
 | records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload`, commit `07b880e` |
 | trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,899; top 51,353 in the synthesized netlist | R01, R15 |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,880; top 51,353 in the synthesized netlist | R01, R15 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 22 checks pass, every miss in `signoff/pending` | R09, R17 |
 
 ## Using the repository
