@@ -190,6 +190,15 @@ is the standard-cell area (taps included, fill left out).
      - not reached (GRT-0273, clock rules taken off net by net)
      - not reached
      - 35,328.4 um2 placed, macros and partitions included
+   * - R20
+     - ``72637bd``, ``152c596``
+     - partition
+     - built anew with the post-freeze RTL, GDS, sign-off, every check, recorded: SIGNOFF PASS
+     - +16.0 ps (every mode and corner)
+     - +5.3 ps
+     - 0
+     - 0 (KLayout deck)
+     - 2,720.5 um2
 
 Hold buffers by stage
 =====================

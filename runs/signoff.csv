@@ -19,17 +19,17 @@ roi_hub,wire_length_um,696653
 roi_lane,bench_cycles,3007
 roi_lane,bench_data_latency_cycles,13
 roi_lane,bench_header_latency_cycles,7
-roi_lane,bench_records_per_kcycle,3358
-roi_lane,cell_area_um2,2763.57
-roi_lane,core_area_um2,4618.42
-roi_lane,die_area_um2,4989.8
+roi_lane,bench_records_per_kcycle,3357
+roi_lane,cell_area_um2,2720.54
+roi_lane,core_area_um2,4600.05
+roi_lane,die_area_um2,4970.26
 roi_lane,excepted_endpoints,390
 roi_lane,exceptions,18
-roi_lane,hold_slack_ns,0.003218
+roi_lane,hold_slack_ns,0.005288
 roi_lane,max_delays_ns,7.594
 roi_lane,period_ns,0.998
-roi_lane,power_mw,6.91114
-roi_lane,setup_slack_ns,0.010914
-roi_lane,synth_cells,19899
-roi_lane,timed_endpoints,11612
-roi_lane,wire_length_um,109402
+roi_lane,power_mw,6.87102
+roi_lane,setup_slack_ns,0.015981
+roi_lane,synth_cells,19835
+roi_lane,timed_endpoints,11600
+roi_lane,wire_length_um,97544.7
