@@ -7,14 +7,14 @@ HUB_DIR := $(BUILD)/roi_hub
 LANE_SDC := flow/constraints/roi_lane_func.sdc flow/constraints/roi_common.sdc
 HUB_SDC := flow/constraints/roi_hub_func.sdc flow/constraints/roi_common.sdc
 
-# $(1) design, $(2) script, $(3) log name
+# $(1) design, $(2) script, $(3) log name, $(4) more of the environment
 # One stage at a time in a level's build folder, and never two detailed
 # routes of the top, because a second one runs the machine out of memory
 route_guard = { ! pgrep -a -f '^[^ ]*openroad[^ ]* ' | grep -q -E 'detail_route_hub|eco_route_hub' \
   || { echo "a detailed route of the top is running"; exit 1; }; } &&
 physical_run = @mkdir -p $(BUILD)/$(1)/logs && echo "openroad $(2) ($(1))" && \
   $(if $(filter detail_route_hub eco_route_hub,$(2)),$(route_guard)) \
-  DESIGN=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v FUNC_SDC=flow/constraints/$(1)_func.sdc \
+  $(4) DESIGN=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v FUNC_SDC=flow/constraints/$(1)_func.sdc \
   flock -n $(BUILD)/$(1)/stage.lock openroad -exit -no_splash -threads 4 $(PHYSICAL_SCRIPTS)/$(2).tcl \
   > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
@@ -172,11 +172,14 @@ $(HUB_DIR)/eco_route.stamp: $(HUB_DIR)/5_eco_placed.odb $(PHYSICAL_COMMON) $(PHY
 $(HUB_DIR)/5_eco.odb: $(HUB_DIR)/eco_route.stamp
 	$(call physical_run,roi_hub,eco_route_hub,5_eco)
 
-$(HUB_DIR)/finish.stamp: $(HUB_DIR)/5_eco.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/finish.tcl FORCE
-	@$(call content_stamp)
+# The top finishes its detailed route, or the ECO's with
+# HUB_FINISH_SOURCE=5_eco
+HUB_FINISH_SOURCE ?= 5_route
+$(HUB_DIR)/finish.stamp: $(HUB_DIR)/$(HUB_FINISH_SOURCE).odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/finish.tcl FORCE
+	@$(call content_stamp,$(HUB_FINISH_SOURCE))
 
 $(HUB_DIR)/6_final.odb: $(HUB_DIR)/finish.stamp
-	$(call physical_run,roi_hub,finish,6_final)
+	$(call physical_run,roi_hub,finish,6_final,FINISH_SOURCE=$(HUB_FINISH_SOURCE))
 
 $(HUB_DIR)/reports/3_place.png: $(HUB_DIR)/3_place.odb $(PHYSICAL_SCRIPTS)/image.tcl
 	DESIGN=roi_hub STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(PHYSICAL_SCRIPTS)/image.tcl > $(HUB_DIR)/logs/image.log 2>&1

@@ -19,12 +19,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# The ECO stage routes the whole die again in detail (R16), so this route
-# only has to give the extraction its wires. The router stops after its
-# pass numbered 2, the third, which left 1,303 markers after 75 minutes
-# (R17). R13's whole route took 3 h 36.
+# The route runs until it is clean, and the finish stage reads it. The ECO
+# on the routed database is a stage of its own, run where it pays: on R17 it
+# took two hours, gained 10 ps of setup and 105 slew pins, and lost 50 ps of
+# hold at FF and the drop limit, because it judged its changed nets on the
+# placement estimate.
 set_thread_count $hub_route_threads
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 2 -verbose 1
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 puts "runtime [expr {[clock seconds] - $start}] s"
 
 save_stage 5_route

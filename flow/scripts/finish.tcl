@@ -4,7 +4,12 @@ set design $::env(DESIGN)
 source flow/scripts/settings.tcl
 source flow/scripts/common.tcl
 
-load_stage 5_eco {ss ff} 1
+# The top finishes its route stage unless the ECO's database is asked for
+set source 5_eco
+if {[info exists ::env(FINISH_SOURCE)]} {
+  set source $::env(FINISH_SOURCE)
+}
+load_stage $source {ss ff} 1
 global_connect
 
 # Written before extraction, which drops the router's patches

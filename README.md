@@ -39,12 +39,14 @@ rebuild.
 
 The top's flow after placement is the clock tree (gates split by location,
 groups balanced on the placement estimate), global route, repair on the
-global routes' parasitics with a fresh global route, fillers and three
-detailed-routing passes, then an ECO on the routed database with extracted
-parasitics: clock groups balanced again on the extracted clock nets,
-repair, legalization and an incremental global route (`make
-eco-repair-hub`), and a detailed route that keeps every routed net (`make
-eco-hub`, 77 minutes on R17).
+global routes' parasitics (clock groups balanced again on the global
+routes first) with a fresh global route and a last design-rule and hold
+repair on it, fillers and a detailed route to a clean result, which the
+finish stage reads. The ECO on the routed database, with extracted
+parasitics (`make eco-repair-hub`, `make eco-hub`, then `make finish-hub
+HUB_FINISH_SOURCE=5_eco`), is a stage of its own: on R17 it took two hours
+and lost as much hold as it gained in setup and slew, so it is run only
+where it pays.
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -190,7 +192,7 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 | `.ci/run` | the test command, which CI runs on every landing: bench, coverage and mutants of both levels, the partition through placement with its checks, the top's synthesis with its early sign-off and four-state check, each check with its bad case |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth-lane`, `make synth-hub` | ORFS synthesis of each level |
-| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make eco-repair-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
+| `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make finish-hub`, `make eco-repair-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, shift-enable trace, Vt mix, utilization and channels, the clock and Gray-bus report, flat timing across the levels), and each on its bad input |
 | `make handoff` | hand-off views of both levels from their finished databases into `build/handoff/<level>/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist without and with supply pins, SPEF for each corner, SDC for `func` and `shift`, and a manifest of hashes (run `make finish-lane finish-hub` first; it builds no database) |
 | `make views`, `make context`, `make context-bad` | Verilog, LEF and Liberty views of the block's neighbours from `flow/views/neighbours.toml`, the top's final netlist timed between them in both modes at SS and FF, and the check on a receiver that cannot meet its budget |
