@@ -190,6 +190,15 @@ is the standard-cell area (taps included, fill left out).
      - not reached (GRT-0273, clock rules taken off net by net)
      - not reached
      - 35,328.4 um2 placed, macros and partitions included
+   * - R19
+     - ``af6ddbe``
+     - top
+     - placement margin, tree, global route, repair on the global routes with balancing and a fresh global route; not routed (RTL superseded)
+     - -91.8 ps placed (80 ps margin); -102.7 ps after the tree (scaled estimate); -166.7 / -7,157.7 ps at global route; -169.3 / -12,030.1 ps after repair (fresh global route)
+     - +3.2 ps (FF, global routes)
+     - none (no congestion report)
+     - not routed
+     - not recorded
    * - R20
      - ``72637bd``, ``152c596``
      - partition
@@ -235,3 +244,7 @@ with the SDC's derates and a 10 ps margin.
      - 3,918
      - not reached
      - not reached
+   * - R19
+     - 1,353
+     - 3,050 and 538
+     - not run
