@@ -493,10 +493,10 @@ previous RTL, the lane reads ``80000000`` at 64, 68 and 72 ns and the core
 mid-traffic read 0 with both versions.
 
 A sender's held word changes only on the ring's acknowledge, and its own
-reset makes the next word 0. Two sweeps put the reset input's fall ahead of a
-status read, lane 2 by 0 to 48 ns in 13 steps and the core by 0 to 46 ns in
-24 steps. Lane 2 first counts 15 CRC errors and 3 cut frames, so that
-``LANE_STS2`` holds ``8003000F``. Every lane is taken out of the merge for
+reset makes the next word 0. Three sweeps put the reset input's fall ahead of
+a status read, lanes 2 and 0 and the core, each by 0 to 46 ns in 24 steps.
+The lane first counts 15 CRC errors and 3 cut frames, so that its
+``LANE_STS`` register holds ``8003000F``. Every lane is taken out of the merge for
 the core's sweep, so that ``STS_DISCARDS`` stays saturated at ``FFFFFFFF``.
 Each read must give that word or 0, and both sweeps fail unless both words
 occur.
@@ -504,7 +504,9 @@ occur.
 The reset word reaches the ring's copy only through two ring flops, either as
 the sender's reset level or as the toggle of the cleared word. The core's
 sweep therefore fails on a 0 read less than 20 ns (two ring periods) after
-the reset input falls. Such a read was captured from a held word that changed
+the reset input falls. A lane's reset also passes the lane's three-stage
+reset synchronizer first, which makes 26 ns at the earliest, and the lane
+sweeps fail on a 0 read sooner than 24 ns. Such a read was captured from a held word that changed
 while the capture was pending, and with wire delays it can be any mix of the
 two words.
 
@@ -515,8 +517,11 @@ two words.
      - reads the old word
      - reads 0
    * - ``LANE_STS2`` (``lane_reset``)
-     - up to 25 ns into the reset
-     - from 28 ns
+     - up to 27.4 ns into the reset
+     - from 28.7 ns
+   * - ``LANE_STS0`` (``lane_reset``)
+     - up to 27.7 ns into the reset
+     - from 29.0 ns
    * - ``STS_DISCARDS`` (``core_reset``)
      - up to 24 ns into the reset
      - from 27 ns
@@ -598,9 +603,9 @@ Mutants left alive
 Six of the mutants drawn by the sign-off tool survive the bench: four of the
 30 drawn over all modules (26 caught, the bar is 26) and two of the 20 in
 control logic (18 caught). Four of them cannot change anything in a state
-that the design reaches from reset. The other two change only timing that
-the specification leaves free, so no run can fail on them without asking
-more than the specification does.
+that the design reaches from reset, one changes only timing that the
+specification leaves free, and one clears a register whose value no output
+can show.
 
 .. list-table::
    :header-rows: 1
@@ -643,14 +648,19 @@ more than the specification does.
        the drop level at the depth. With the drop level at 32 these counts
        also keep lane 2's full flag up, and the bench still finds no
        difference.
-   * - ``roi_status_rx`` capture condition inverted (``LANE_STS0``)
-     - The copy is then taken in every cycle except the one in which a new
-       toggle arrives. It shows a new snapshot one or two ring cycles sooner,
-       and 0 up to about 20 ns sooner when its lane's reset begins. The
-       specification allows any snapshot up to 1 us old and 0 while the lane
-       is in reset, so no read tells the two apart. In hardware the copy
-       would sample the held word while it changes, which simulation without
-       delays cannot show.
+   * - ``roi_gated_status_tx`` ring reset lost from the clear of ``held``
+     - While the ring is in reset the core's sender then loads its snapshot
+       instead of 0. The ring captures nothing during its reset, and after
+       it the sender's first load, of the snapshot in both cases, comes
+       before the first toggle that the ring can see, so no capture ever
+       takes the cleared word.
+
+The inverted capture condition of ``LANE_STS0``'s ring-side copy, which
+survived the earlier draw, is now caught. The copy then follows the held
+word outside the handshake, and in the ``lane_reset`` run's sweep over lane
+0 it read 0 23.2 ns after the lane's reset began, sooner than the lane's
+reset synchronizer and two ring flops allow (26 ns at the earliest; the run
+fails below 24 ns).
 
 The partition's own bench catches the ``item_count[5]`` mutant in its
 ``overflow`` run, which drains a full deskew buffer and expects two items in

@@ -1425,10 +1425,10 @@ module roi_hub_tb;
 
   task automatic status_capture_sweep_lane(int lane);
     logic [31:0] word;
-    longint      start_cycle[13];
-    realtime     action_ns[13];
-    realtime     fall_ns[13];
-    int          id[13];
+    longint      start_cycle[24];
+    realtime     action_ns[24];
+    realtime     fall_ns[24];
+    int          id[24];
     int          old_seen;
     int          reset_seen;
     word = 32'h8003_000F;
@@ -1438,16 +1438,16 @@ module roi_hub_tb;
     #200.0;
     send_status_word(lane);
 
-    // Reads 630 ns apart, each acted on 0 to 48 ns after the reset input falls. The lane
+    // Reads 630 ns apart, each acted on 0 to 46 ns after the reset input falls. The lane
     // relocks and counts the word again between two of them.
     start_cycle[0] = u_ring.cycle + 40;
-    for (int step = 0; step < 13; step++) begin
+    for (int step = 0; step < 24; step++) begin
       start_cycle[step] = start_cycle[0] + 63 * step;
       action_ns[step] = ring_edge_ns(start_cycle[step] + RING_ACTION_CYCLES);
       id[step] = u_ring.post_frame(0, 1'b0, REG_LANE_STS0 + 8'(lane), 32'd0, 8'h00, start_cycle[step]);
     end
-    for (int step = 0; step < 13; step++) begin
-      wait_until(action_ns[step] - 4.0 * step - lane_period_ns);
+    for (int step = 0; step < 24; step++) begin
+      wait_until(action_ns[step] - 2.0 * step - lane_period_ns);
       @(posedge lane_clk[lane]);
       lane_rst_n[lane] <= #(input_skew_ns) 1'b0;
       fall_ns[step] = $realtime + input_skew_ns;
@@ -1458,7 +1458,7 @@ module roi_hub_tb;
       send_status_word(lane);
     end
 
-    for (int step = 0; step < 13; step++) begin
+    for (int step = 0; step < 24; step++) begin
       logic [31:0] value;
       u_ring.wait_done(id[step]);
       value = u_ring.read_data(id[step]);
@@ -1466,8 +1466,15 @@ module roi_hub_tb;
       if (u_ring.read_status(id[step]) != RING_DONE) begin
         fail($sformatf("LANE_STS%0d read: status %03b", lane, u_ring.read_status(id[step])));
       end
+      // The reset word needs the lane's three reset synchronizer stages (6 ns), two ring flops
+      // and the ring's capture register before a read can return it, by either the sender's
+      // handshake or the ring's copy of the lane reset, which is 26 ns at the earliest. A 0
+      // sooner than 24 ns was taken outside the handshake.
       if (value == word) begin
         old_seen++;
+      end else if (value == 32'd0 && action_ns[step] - fall_ns[step] < 24.0) begin
+        fail($sformatf("LANE_STS%0d reads 0 %0.1f ns into its reset, sooner than its synchronizers allow",
+                       lane, action_ns[step] - fall_ns[step]));
       end else if (value == 32'd0) begin
         reset_seen++;
       end else begin
@@ -1596,10 +1603,13 @@ module roi_hub_tb;
     wait_triggers_done();
     ring_reset(60.0);
 
-    // Lane 2's status read while its reset reaches the held word, with lane 2 out of the merge
+    // Lanes 2 and 0 in turn: the status read while the lane's reset reaches the held word,
+    // with that lane out of the merge
     #200.0;
     ring_write(REG_CORE_CTRL, 32'h0000_004B);
     status_capture_sweep_lane(2);
+    ring_write(REG_CORE_CTRL, 32'h0000_004E);
+    status_capture_sweep_lane(0);
     ring_write(REG_CORE_CTRL, CORE_CTRL_RESET);
 
     // A ring reset leaves the status handshake in a known phase. A copy that is not cleared in

@@ -150,8 +150,9 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   in 3 of 6 seeds without any drop, so the hot bank is at least part of the
   cause. A deeper elastic buffer would cover it; it is not changed.
 * Mutant survivors (not a pending row, the bars are met): six at the top,
-  four of them shown unreachable in the test plan and two that nothing the
-  specification states can tell apart; two in the partition, whose own
+  four of them shown unreachable in the test plan, one that only changes
+  timing the specification leaves free, and one that clears a register no
+  output can show (the core sender's held word in a ring reset); two in the partition, whose own
   bench now runs beside the top's and catches 30 of 30 and 18 of 20.
 * Shift mode at the boundary (context check, not a pending row): on R17's
   top, hold misses at FF of -33.3 ps on the scan inputs, -11.6 ps at
