@@ -48,9 +48,9 @@ routing, as decided below.
 
 The same flow placed the new RTL far better than the frozen one: the
 placement repair closed with its 80 ps margin, where R19's ended 84 ps
-short. The placements differ in the release FIFOs, whose registers the
-placer spreads differently from run to run; the RTL change itself touches
-only the drop count and the status senders. The fresh global route read
+short. The RTL change touches only the drop count and the status senders,
+so the difference lies in the placements, which we did not compare in
+detail. The fresh global route read
 -94.8 ps, the best figure any top has reached on global routes.
 
 Where the slack goes

@@ -208,6 +208,24 @@ is the standard-cell area (taps included, fill left out).
      - 0
      - 0 (KLayout deck)
      - 2,720.5 um2
+   * - R21
+     - ``70b4642``, ``152c596``
+     - top
+     - post-freeze RTL: placement, tree, global route, repair with a fresh global route; not routed
+     - -5.3 ps placed (80 ps margin); -64.1 ps after the tree (scaled estimate); -164.4 / -21,270.5 ps at global route; -94.8 / -8,554.1 ps on the fresh global route, -313.9 ps after the last repair
+     - +5.3 ps (FF, global routes)
+     - none (no congestion report)
+     - not routed
+     - not recorded
+   * - R22
+     - scratch, from R19's placement
+     - top
+     - tree stage with a core_clk trunk, global route of the tree; stopped in the tree stage's repair
+     - not reached
+     - not reached
+     - none
+     - not routed
+     - not recorded
 
 Hold buffers by stage
 =====================
@@ -247,4 +265,8 @@ with the SDC's derates and a 10 ps margin.
    * - R19
      - 1,353
      - 3,050 and 538
+     - not run
+   * - R21
+     - 4,322
+     - 2,738 and 358
      - not run
