@@ -12,30 +12,27 @@ bit-serial register ring. The partition is signed off; the top is not yet.
 
 ## Status
 
-The partition `roi_lane` is **signed off**: its whole sign-off run gave
-SIGNOFF PASS after an ECO on the routed database (R09), and again when it
-was built anew from an empty build folder (R12). R12's layout passed a
-whole sign-off run again on commit `1ccfdeb`, with the partition's own bench
-run beside the top's (mutants 30 of 30 and 18 of 20), and the outline goal
-that joined the locked limits (4,989.8 um2 within 4,890 to 5,090). The top `roi_hub` is **not
-signed off**. Its latest finished layout is R17 (layout of commit
+The partition `roi_lane` is **signed off**: built anew on the RTL of
+commit `72637bd` (R20), its whole sign-off run on commit `152c596` gave
+SIGNOFF PASS with setup +16.0 ps and hold +5.3 ps over both modes and
+corners, mutants 30 of 30 and 19 of 20, and an outline of 4,970.3 um2
+within the locked goal. The top `roi_hub` is **not signed off**. Its latest
+finished layout is still R17 (frozen RTL, R12's partition, layout of commit
 `04ab75a`, whole sign-off run from commit `302940d` in both modes): SIGNOFF
 FAIL, with 22 checks passing, drc, lvs and routing among them, and every
 miss in `signoff/pending` with its figure. It misses core_clk setup by
 227.0 ps at SS (it passes at TT), hold by 74.8 ps at FF, the slew limit on
 161 pins, the clock slew limit on 17 clock pins, the static drop on VDD
 (1.83% against 1.5%) and the core_clk skew limit across the levels (209.5
-ps against 100). R13, the top's first finished layout, missed setup by
-344.3 ps. R18 placed the top again with the fixes R17 called for (the release
-loop's registers in one box of the band, a wire estimate scaled to match
-extraction, the scan enable rebuilt after the clock gates are split) and
-reached -70.0 ps after its tree on the scaled estimate, but its first
-global route did not converge and was stopped, so its repair stages are
-not judged (flow of commit `923f49f`). A global route of its placement
-showed that the box cost a third more wire and 6,316 of overflow, so the
-box has left the flow (commit `b060c11`). The RTL is unchanged since commit `e02dac3`; the bench
-found a fault of that RTL (see Open), whose fix waits for the next
-rebuild.
+ps against 100). Since then the top has been placed and repaired on global
+routes twice and not routed: R19 on the frozen RTL judged the placement
+margin and the balancing on global routes, and R21 on the present RTL
+reached -94.8 ps on its fresh global route, the best any top has reached
+there, before its last repair step lost it (-313.9 ps). R22 tried a
+core_clk trunk placed by geometry, which halved the clock spread on the
+placement estimate but not on the global routes. The RTL changed after
+the freeze in commits `72637bd` and `70b4642`, for faults that the benches
+and a review found (see Open).
 
 The top's flow after placement is the clock tree (gates split by location,
 groups balanced on the placement estimate), global route, repair on the
@@ -62,15 +59,16 @@ Closed:
   index macros and the output queue at the top.
 * Testbench: twelve sign-off runs pass, with every domain's reset alone in
   traffic and an access just after it, and status captures swept across a
-  sender's reset (every read is the whole old word or the reset word); the
-  workload stores 3,357 records per 1,000 cycles; coverage 99.4% of lines
-  and 99.0% of branches at the top, 100% in the partition; mutants 26 of 30
-  and 18 of 20 at the top (bar 26 and 14), 30 of 30 and 18 of 20 in the
+  sender's reset (every read is the whole old word or the reset word, and
+  never sooner than the synchronizers allow); four more runs of stopped,
+  late and uneven lanes pass beside them, and one is a listed miss (Open).
+  The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
+  18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 10 minutes on commit `a04e518`.
-* The partition from synthesis to GDS and its views, with the slew ECO
-  (R09, built again in R12): SIGNOFF PASS, setup +10.9 ps and hold +3.2 ps
-  over both modes and corners.
+  in CI.
+* The partition from synthesis to GDS and its views, with the slew ECO:
+  SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
+  setup +16.0 ps and hold +5.3 ps over both modes and corners).
 * The top from its floorplan to GDS twice (R13, R17), with whole sign-off
   runs in both modes. R17's layout passes drc (on sign-off's 144 windows),
   lvs, routing, rtl, equiv, gatesim, crossings, exceptions, sdc and
@@ -124,22 +122,18 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   SPEF read replaced the last and the partitions were timed without wires):
   func as in sign-off, shift misses test_clk hold by 130.6 ps at SS and
   83.7 ps at FF at the core reset synchronizer (R17).
-* Faults of the frozen RTL, found by the benches and now fixed in the RTL,
-  which no layout has yet. When one lane stopped or fell 80 ns behind, an
-  in-step lane's elastic buffer overflowed while the drop was pending and
-  one of its frames was cut. The RTL now drops on a deskew buffer at its
-  drop level of 32 items and waits at most 8 cycles for it, so the hub
-  tolerates at least 32 ns of lane offset instead of 48 (46 ns at 18 records
-  a crossing), and `tb/run.sh` runs
-  `stopped_lane +seed=13`, `late_lane +seed=54` and `deskew +seed=93` as
-  ordinary runs. A lane reset during a ring capture of the lane's status
-  word gave a capture with bits in flight, and when the lane reset ended
-  before the core reset started at power-up, stale elastic buffer entries
-  were read; `tb/unit/run_lane.sh` runs `status_reset` and `reset_order`
-  as ordinary runs. Every layout so far, R12's partition and the top up to
-  R18, has the old RTL. The core's status sender is now fixed the same way
-  and tested by the `core_reset` run, in which 2 of 24 reads on the old RTL
-  took the reset word before the reset could have crossed to the ring.
+* Faults of the frozen RTL, found by the benches and fixed in the RTL: an
+  in-step lane lost a frame when another lane stopped or fell 80 ns behind
+  (the drop level is now 32 items and the wait at most 8 cycles, so the hub
+  tolerates at least 32 ns of lane offset instead of 48, and 46 ns at 18
+  records a crossing); a reset of a lane or of the core during a ring
+  capture of its status word could give a changing word; non-overlapping
+  resets at power-up left the elastic buffer's write pointers apart. The
+  partition's R20 has the fixes; no finished top has them yet (R21 reached
+  the repaired global route). Not a pending row: the benches pass.
+* A review of those changes by a reviewer with no part in them reported
+  seven cases, findings 20 to 26 of the design review, each with its run or
+  reason.
 * A listed miss of the present RTL (`tb/run.sh`, `drop_uneven +seed=1
   +bank=5`): right after a lane is dropped, when one lane in step sends
   short crossings and another sends 21 to 25 records a crossing all into one
@@ -159,32 +153,37 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   `scan_out[4]` and -0.7 ps on the trigger mask, and the partition's
   Liberty has no setup arcs on its scan inputs, so those cannot be timed.
 * Release 1.0 has not been made: `make signoff` from an empty build folder
-  takes longer than a working session today (the top alone about eight
-  hours from synthesis to sign-off).
+  takes longer than a working session. On this machine today the partition
+  took 75 minutes to GDS and 11 to sign off, and the top took 19 minutes to
+  place, 31 for the tree, 10 to 38 for the global route and about an hour
+  for the repair, before a detailed route of about 90 minutes and a sign-off
+  run of about 50 (R20, R21, R17).
 
 ## Targets
 
+Each figure names the run that made it, and each run's record in `runs/` gives its commit.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +10.9 ps setup, +3.2 ps hold over every mode and corner; top finished: setup -227.0 ps on 658 endpoints at SS (+4.4 ps at TT), hold -74.8 ps at FF (sign-off) | R09, R17 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top routed: +907.1 ps (our extraction) | R09, R13 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top finished: setup -227.0 ps on 658 endpoints at SS (+4.4 ps at TT), hold -74.8 ps at FF (sign-off); top on the present RTL: -94.8 ps on its fresh global route | R20, R17, R21 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top routed: +907.1 ps (our extraction) | R20, R13 |
 | ring_clk | 10 ns | top routed: +5,137.2 ps (our extraction) | R13 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (hold in both, setup in func) | R09, R17 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, one port register 76 ps off the mean clock arrival | R09, R17 |
-| core_clk skew | 100 ps across levels | 209.5 ps (top finished, sign-off parasitics); 38.1 ps inside the partition, derates included | R17, project clock report |
-| lane clock skew | 80 ps | 45.3 ps | project clock report on R09 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (hold in both, setup in func) | R20, R17 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, one port register 76 ps off the mean clock arrival | R20, R17 |
+| core_clk skew | 100 ps across levels | 209.5 ps (top finished, sign-off parasitics); 32.0 ps inside the partition, derates included | R17, R20, project clock report |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R20 |
 | core_clk insertion | 600 ps from the top pin | 516.4 ps (top finished, sign-off parasitics) | R17, project clock report |
-| lane clock insertion | 350 ps | 145.6 ps | project clock report on R09 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 45.2 ps / 103.4 ps | project clock report on R09 |
-| SLVT share | at most 35% of cells | 23.8% (partition routed), 10.2% (top finished) | project Vt check on R09, R17 |
-| partition utilization | 58% | 58.0% at the floorplan, 60.2% routed with repair and tree buffers | project utilization check on R09 |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R20 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R20 |
+| SLVT share | at most 35% of cells | 18.8% (partition routed), 10.2% (top finished) | project Vt check on R20, R17 |
+| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R20 |
 | channels between partitions | at most 10 um | 7.67 to 8.10 um | project utilization check on R17 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R09, R17 |
-| static IR drop | 0.5% partition, 1.5% top | partition: passes with ideal supplies on its M5 pins; top: 1.83% on VDD, 1.35% on VSS | R09, R17 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R20, R17 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.157% on each rail with ideal supplies on its M5 pins; top: 1.83% on VDD, 1.35% on VSS | R20, R17 |
 | records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload`, commit `07b880e` |
 | trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,880; top 51,353 in the synthesized netlist | R01, R15 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 22 checks pass, every miss in `signoff/pending` | R09, R17 |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R20, R21 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 22 checks pass, every miss in `signoff/pending` | R20, R17 |
 
 ## Using the repository
 
