@@ -226,6 +226,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - not routed
      - not recorded
+   * - R23
+     - scratch, ``8357142``
+     - top
+     - R21's global route repaired again, balancing to the median; not routed
+     - -35.7 ps after repair; -161.8 / -3,811.8 ps on the fresh global route; -103.3 / -2,429.9 ps after the last repair
+     - -25.3 ps (FF, global routes)
+     - none (no congestion report)
+     - not routed
+     - not recorded
 
 Hold buffers by stage
 =====================
@@ -269,4 +278,8 @@ with the SDC's derates and a 10 ps margin.
    * - R21
      - 4,322
      - 2,738 and 358
+     - not run
+   * - R23
+     - from R21
+     - 449 and 10
      - not run
