@@ -111,7 +111,13 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 * core_clk across the levels: 209.5 ps of skew against 100 ps, 516.4 ps of
   insertion (R17, project clock report on sign-off parasitics). The routed
   clock is 23 to 39 ps later than its estimate in the middle of the strip
-  and matches it at the ends.
+  and matches it at the ends. A trunk placed by geometry (R22) halved the
+  spread on the estimate but not on the global routes, where its right half
+  routed 50 to 54 um longer; its wires have to be routed and fixed first.
+* Repair on global routes does not hold at the next global route: R19, R21
+  and R23 lost 50 to 130 ps of setup, and R23 also its hold at FF, from the
+  repair to the fresh route, because the repair judges the nets it changes
+  on the placement estimate.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 kept the loop's registers in one box of the band; its worst path at
@@ -147,8 +153,9 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 * Mutant survivors (not a pending row, the bars are met): six at the top,
   four of them shown unreachable in the test plan, one that only changes
   timing the specification leaves free, and one that clears a register no
-  output can show (the core sender's held word in a ring reset); two in the partition, whose own
-  bench now runs beside the top's and catches 30 of 30 and 18 of 20.
+  output can show (the core sender's held word in a ring reset); one in the
+  partition, whose own bench runs beside the top's and catches 30 of 30 and
+  19 of 20.
 * Shift mode at the boundary (context check, not a pending row): on R17's
   top, hold misses at FF of -33.3 ps on the scan inputs, -11.6 ps at
   `scan_out[4]` and -0.7 ps on the trigger mask, and the partition's
