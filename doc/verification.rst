@@ -668,10 +668,11 @@ every cycle until the last ("two items after a cycle with fewer"), but the
 top's mutants are drawn against the top's bench alone.
 
 In the partition, the sign-off's draw with the partition's bench as an extra
-bench catches 30 of 30 and 18 of 20. Two control mutants live:
-``core_rst_level`` stuck at 1 and ``stretch_count[0]`` stuck at 0 in the
-elastic buffer. Both change only the cycle in which the read side follows a
-write pointer cleared by a lane reset, and the read side learns of that
+bench catches 30 of 30 and 19 of 20 (R20). One control mutant lives,
+``stretch_count[0]`` stuck at 0 in the elastic buffer. On the frozen RTL,
+before the ``reset_race`` run, ``core_rst_level`` stuck at 1 lived too; we
+did not find out which of the changes catches it. Both change only the cycle in which the read side
+follows a write pointer cleared by a lane reset, and the read side learns of that
 reset through a synchronizer identical to the pointer's, so it follows in
 the same cycle either way and nothing at the ports changes. The rule
 guards against a Gray jump captured half-way, which needs synchronizer
