@@ -49,3 +49,10 @@ the estimate of its new nets opens again (-102.9 ps). Neither target gives
 a layout worth routing. Both runs point at the same cause: the repair judges
 the nets it changes on the placement estimate, and a global route of the
 result moves slack by 60 to 130 ps. The change stays out of the flow.
+
+A second round, with a scratch script on the database of R23's fresh global
+route, read those routes back (-155.1 ps), repaired again to -33.9 ps on 9
+endpoints with 969 more hold buffers, and routed afresh: -115.7 ps on 258
+endpoints (-8.7 ns total), hold -32.8 ps at FF. Repeating the round does not
+converge; each fresh route takes back about 80 to 130 ps of what the repair
+gained.
