@@ -29,13 +29,14 @@ finish-lane: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 abstract-lane: $(LANE_DIR)/roi_lane.lef
 image-lane: $(LANE_DIR)/reports/3_place.png
 
-.PHONY: floorplan-hub pdn-hub place-hub cts-hub global-route-hub repair-hub route-hub eco-repair-hub eco-hub finish-hub image-hub
+.PHONY: floorplan-hub pdn-hub place-hub cts-hub global-route-hub repair-hub shift-hold-hub route-hub eco-repair-hub eco-hub finish-hub image-hub
 floorplan-hub: $(HUB_DIR)/2_1_floorplan.odb
 pdn-hub: $(HUB_DIR)/2_2_pdn.odb
 place-hub: $(HUB_DIR)/3_place.odb
 cts-hub: $(HUB_DIR)/4_cts.odb
 global-route-hub: $(HUB_DIR)/5_1_global_route.odb
 repair-hub: $(HUB_DIR)/5_2_repair.odb
+shift-hold-hub: $(HUB_DIR)/5_3_shift_hold.odb
 route-hub: $(HUB_DIR)/5_route.odb
 eco-repair-hub: $(HUB_DIR)/5_eco_placed.odb
 eco-hub: $(HUB_DIR)/5_eco.odb
@@ -152,7 +153,15 @@ $(HUB_DIR)/repair.stamp: $(HUB_DIR)/5_1_global_route.odb $(HUB_SDC) $(PHYSICAL_C
 $(HUB_DIR)/5_2_repair.odb: $(HUB_DIR)/repair.stamp
 	$(call physical_run,roi_hub,repair_hub,5_2_repair)
 
-$(HUB_DIR)/detail_route.stamp: $(HUB_DIR)/5_2_repair.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/detail_route_hub.tcl FORCE
+$(HUB_DIR)/shift_hold.stamp: $(HUB_DIR)/5_2_repair.odb flow/constraints/roi_hub_shift.sdc flow/constraints/roi_common.sdc \
+    $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/shift_hold_hub.tcl FORCE
+	@$(call content_stamp)
+
+$(HUB_DIR)/5_3_shift_hold.odb: $(HUB_DIR)/shift_hold.stamp
+	$(call physical_run,roi_hub,shift_hold_hub,5_3_shift_hold)
+	@grep -E '^shift hold:' $(HUB_DIR)/logs/5_3_shift_hold.log
+
+$(HUB_DIR)/detail_route.stamp: $(HUB_DIR)/5_3_shift_hold.odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/detail_route_hub.tcl FORCE
 	@$(call content_stamp)
 
 $(HUB_DIR)/5_route.odb: $(HUB_DIR)/detail_route.stamp

@@ -1,11 +1,11 @@
-# Top: fillers and detailed route on the repaired global route
+# Top: fillers and detailed route on the repaired global routes
 
 set design $::env(DESIGN)
 source flow/scripts/settings.tcl
 source flow/scripts/common.tcl
 set start [clock seconds]
 
-load_stage 5_2_repair {ss ff} 1
+load_stage 5_3_shift_hold {ss ff} 1
 set_layers
 
 # Decaps and fillers of each flavour, before the wires

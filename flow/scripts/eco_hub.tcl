@@ -18,12 +18,15 @@ puts $channel "write_spef $build_dir/5_eco_before.spef"
 close $channel
 exec openroad -exit -no_splash -threads 8 $extract_script > $build_dir/logs/5_eco_extract.log 2>@1
 
-load_stage 5_route {ss ff} 1
+# Hold is repaired at TT too: the input ports' budgets count from the
+# mean clock arrival, which moves with the corner, and R27 missed hold at
+# TT alone (trg_bx[5], -1.5 ps).
+load_stage 5_route {ss ff tt} 1
 set_layers
 set_placement_padding -global -left $hub_cell_padding -right $hub_cell_padding
 set block [ord::get_db_block]
 estimate_parasitics -placement
-foreach corner {ss ff} {
+foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/5_eco_before.spef
 }
 report_worst_slack -max -digits 1

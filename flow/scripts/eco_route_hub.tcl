@@ -5,7 +5,7 @@ source flow/scripts/settings.tcl
 source flow/scripts/common.tcl
 set start [clock seconds]
 
-load_stage 5_eco_placed {ss ff} 1
+load_stage 5_eco_placed {ss ff tt} 1
 set_layers
 
 # The router keeps every net that still has its wires. While any net
@@ -23,7 +23,7 @@ save_stage 5_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_eco_after.spef
-foreach corner {ss ff} {
+foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/5_eco_after.spef
 }
 report_worst_slack -max -digits 1
