@@ -54,12 +54,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock groups balanced again on the extracted clock nets. The tree was
-# balanced on the placement estimate, and on the global routes the top's
-# registers spread over 360 to 504 ps, because the routed trunk and leaves
-# come out slower in some regions than in others (R17).
+# Clock groups balanced again on the extracted clock nets, to the median
+# as on the global routes. The 95th percentile moved R21's tree 50 ps
+# later and cost 2,738 hold buffers there (R23).
 source flow/scripts/clock_balance_hub.tcl
-set lifted_nets [balance_on_routes ECO 0.95 2]
+set lifted_nets [balance_on_routes ECO 0.5 2]
 
 # Only moves whose nets can be rebuilt from the changed cells: a pin swap,
 # a clone or a removed buffer would leave old wire on nets that no changed
