@@ -271,6 +271,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck on 144 windows)
      - top 67,096 um2 die, 9,259 um2 of cells
+   * - R28
+     - ``ed85da4`` to ``8c4610c``, scratch
+     - top
+     - R26's layout (A6) routed in detail and finished; the shift-mode hold stage tried on its repaired database; a release run stopped in its detailed route when the session ended
+     - -14.1 / -61.7 ps (flow extraction, 11 endpoints)
+     - +1.1 ps (FF, flow extraction); shift +10.0 ps (FF, global routes)
+     - none
+     - 0 (router)
+     - not recorded
 
 Hold buffers by stage
 =====================
@@ -330,4 +339,8 @@ with the SDC's derates and a 10 ps margin.
    * - R27
      - 4,322
      - 449 and 10
+     - not run
+   * - R28 (A6)
+     - from R21
+     - from R26, then 41 in shift mode
      - not run
