@@ -181,9 +181,11 @@ $(HUB_DIR)/eco_route.stamp: $(HUB_DIR)/5_eco_placed.odb $(PHYSICAL_COMMON) $(PHY
 $(HUB_DIR)/5_eco.odb: $(HUB_DIR)/eco_route.stamp
 	$(call physical_run,roi_hub,eco_route_hub,5_eco)
 
-# The top finishes its detailed route, or the ECO's with
-# HUB_FINISH_SOURCE=5_eco
-HUB_FINISH_SOURCE ?= 5_route
+# The top finishes from the ECO on its routed database, or straight from
+# the detailed route with HUB_FINISH_SOURCE=5_route. The release run of
+# 8c4610c, finished from the route, left 12 setup endpoints of up to
+# 20.5 ps, five slew pins and one shift output hold at sign-off (R29).
+HUB_FINISH_SOURCE ?= 5_eco
 $(HUB_DIR)/finish.stamp: $(HUB_DIR)/$(HUB_FINISH_SOURCE).odb $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/finish.tcl FORCE
 	@$(call content_stamp,$(HUB_FINISH_SOURCE))
 
