@@ -280,6 +280,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router)
      - not recorded
+   * - R29
+     - ``8c4610c``
+     - both
+     - release run: ``make signoff`` from an empty build folder, both levels to GDS and sign-off, finished from the detailed route
+     - partition +16.0 ps; top -20.5 / -117.4 ps at SS (sign-off, 12 endpoints)
+     - partition +5.3 ps; top +1.6 ps (FF), -0.2 ps (shift output hold, FF)
+     - none
+     - 0 (router and sign-off deck)
+     - top 67,096 um2 die, 8,943 um2 of cells
 
 Hold buffers by stage
 =====================
@@ -343,4 +352,8 @@ with the SDC's derates and a 10 ps margin.
    * - R28 (A6)
      - from R21
      - from R26, then 41 in shift mode
+     - not run
+   * - R29
+     - 4,322
+     - 1,127 and 143, then 41 in shift mode
      - not run
