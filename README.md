@@ -6,48 +6,45 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. Release 1.0 (tag `v1.0`, commit `a9f4e60`) has
-the partition signed off and the top routed, finished and not signed off.
+bit-serial register ring. The partition is signed off. The top is routed,
+finished and not signed off: its last release run (R29, commit `8c4610c`)
+misses setup by 20.5 ps on 12 endpoints, five slew pins and the core_clk
+skew limit. Release 1.0 (tag `v1.0`, commit `a9f4e60`) is the older one.
 
-![top, release 1.0 (R27)](runs/pictures/roi_hub_final_R27.png)
+![top, release run R29](runs/pictures/roi_hub_final_R29.png)
 
 ## Status
 
-The figures in this file come from the release run R27 unless another run
+The figures in this file come from the release run R29 unless another run
 is named: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`a9f4e60` with an empty build folder, which took 5 hours 30 minutes on this machine.
+`8c4610c` with an empty build folder, which took 2 hours 30 minutes on this
+machine.
 
 The partition `roi_lane` is **signed off**: SIGNOFF PASS, with setup
 +16.0 ps and hold +5.3 ps over both modes and corners, mutants 30 of 30 and
 19 of 20, and an outline of 4,970.3 um2 within the locked goal (the same
-figures as R20). The top `roi_hub` is **not signed off**: SIGNOFF FAIL
-with 24 checks passing, drc, lvs, routing, equiv, gatesim and ir among
-them. It misses core_clk setup by 88.7 ps at SS on 178 endpoints, hold by
-20.7 ps at FF on 6 endpoints, the slew limit on 19 pins, the clock slew
-limit at TT on 3 clock pins, the shift-mode output hold at `scan_out[4]`,
-and the core_clk skew limit across the levels (251.5 ps against 100). Its
-crossings check failed on a configuration entry that the netlist no
-longer matches (see Open); that entry is corrected since. Every other miss
-stands in `signoff/pending` with its figure. R27 is the best routed top so
-far (R17, on the frozen RTL, missed setup by 227.0 ps on 658 endpoints).
-
-Since the release, the flow routes the top's global routes with the
-router's resistance-aware layer choice (R26). From R21's tree, which is
-also the release's, the first global route read -5.7 ps instead of
--164.4 ps, and the repair stage ended at -3.5 ps with hold met at FF. That
-layout has not been routed in detail yet. The repair variants of R24 and
-the trunk trials of R25 did not help and are not in the flow.
+figures as R20 and R27). The top `roi_hub` is **not signed off**: SIGNOFF
+FAIL with 26 checks passing, drc, lvs, routing, equiv, gatesim, crossings
+and ir among them. It misses core_clk setup by 20.5 ps at SS on 12
+endpoints (a path that meets without its 50 ps of clock skew), the slew
+limit on 5 pins at SS (worst 349.5 ps), and the shift-mode output hold at
+`scan_out[6]` by 0.2 ps at FF. Hold in func and the clock slew limit are
+met. The clocks check failed only because its pending row no longer had a
+miss under it; the row is gone. The project's clock report gives 134.6 ps
+of core_clk skew across the levels against 100. R29 is the best routed top
+so far (R27 missed setup by 88.7 ps on 178 endpoints, R17 by 227.0 ps).
 
 The top's flow after placement is the clock tree (gates split by location,
 groups balanced on the placement estimate), global route, repair on the
 global routes' parasitics (clock groups balanced again on the global
 routes first, to the median arrival) with a fresh global route and a last
-design-rule and hold repair on it, fillers and a detailed route to a clean
-result, which the finish stage reads. The ECO on the routed database, with
-extracted parasitics (`make eco-repair-hub`, `make eco-hub`, then `make
-finish-hub HUB_FINISH_SOURCE=5_eco`), is a stage of its own: on R17 it took
-two hours and lost as much hold as it gained in setup and slew, so it is
-run only where it pays. The release did not run it.
+design-rule and hold repair on it, hold repair in shift mode on the same
+routes, fillers and a detailed route to a clean result. Since commit
+`2069a19` the finish stage reads the ECO's database (`5_eco`): the ECO
+balances the clock groups again and repairs slew, setup and hold on the
+extracted parasitics of the routed top, and routes only the nets it
+changed. R29 finished straight from the detailed route
+(`HUB_FINISH_SOURCE=5_route` keeps that).
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -69,20 +66,24 @@ Closed:
   The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
   18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 9 min 45 s on a fresh clone of
-  commit `8c3c6ac` with an empty HOME.
+  in CI, which passed 18 of 18 steps in 7 min 6 s on a fresh clone of
+  commit `8c4610c` with an empty HOME.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   setup +16.0 ps and hold +5.3 ps over both modes and corners).
-* The top from its floorplan to GDS three times (R13, R17, R27), with
-  whole sign-off runs in both modes. R27's layout, on the present RTL,
-  passes drc (on sign-off's 144 windows), lvs, routing, rtl, equiv,
-  gatesim, bench, mutants, coverage, power, ir, exceptions, sdc, macros and
-  constrained.
-* Release 1.0 (R27, tag `v1.0`): `make signoff` from a fresh clone with an
-  empty build folder rebuilt both levels, signed them off with `--record`,
-  ran the project's checks, the context check and the hand-off views in
-  5 hours 30 minutes. Its record gives the time of every step.
+* The top from its floorplan to GDS four times (R13, R17, R27, R29), with
+  whole sign-off runs in both modes. R29's layout, on the present RTL,
+  passes drc, lvs, routing, rtl, equiv, gatesim, bench, mutants, coverage,
+  power, ir, crossings, exceptions, sdc, macros and constrained, and hold
+  in func at every corner.
+* Release runs: `make signoff` from a fresh clone with an empty build
+  folder rebuilds both levels, signs them off with `--record`, runs the
+  project's checks, the context check and the hand-off views. Release 1.0
+  (R27, tag `v1.0`) took 5 hours 30 minutes, R29 2 hours 30 minutes on a
+  faster machine. Their records give the time of every step.
+* Hold in shift mode: a stage of its own repairs it on the global routes
+  with the shift constraints (R28); sign-off's shift hold went from
+  -34.4 ps (R27) to -0.2 ps (R29).
 * The ECO's detailed route keeps what is routed: on R17 it left 59,095 of
   59,811 routed nets untouched, routed the 4,284 open ones and finished
   clean in 77 minutes; what it costs is three sweeps of the die (R17).
@@ -93,65 +94,47 @@ Closed:
   netlists, SPEF per corner and each mode's SDC for both levels; `make
   views` writes Verilog, LEF and Liberty views of the block's neighbours
   with the specification's budgets, and `make context` times the top's
-  final netlist between them (on R27's top the functional mode closes at SS
-  and FF, the smallest margin +6.9 ps of trigger hold at FF); `make
+  final netlist between them (on R29's top the functional mode closes at SS
+  and FF); `make
   clock-report` reports every clock and Gray bus per domain beside its
   limit.
 * The project's checks each fail on their bad input. On the finished
   layouts these pass: scan shift (both levels), the shift-enable trace that
   proves the shift-mode hold cuts, the four-state reset check of both ASAP7
-  netlists, Vt mix (SLVT 11.3% at the top) and utilization with channels
-  (R27). The clock report, flat timing and the context check run and
+  netlists, Vt mix (SLVT 11.9% at the top) and utilization with channels
+  (R29). The clock report, flat timing and the context check run and
   report the misses listed under Open.
 
 Open (each is a row of `signoff/pending` with its figure, unless said):
 
-* Timing of the finished top (R27, whole sign-off run): core_clk setup
-  -88.7 ps at SS on 178 endpoints (lane 1's release FIFO read pointer to its
-  head), hold -20.7 ps at FF on 6 endpoints (bank entries into the SRAM
-  write data) and -1.5 ps at TT at `trg_bx[5]`; in shift mode the output
-  hold at `scan_out[4]` (-19.2 ps at SS to -34.4 ps at FF) and -8.7 ps of
-  hold at SS into the core reset synchronizer.
-* Design rules of the finished top: 19 pins over the slew limit at SS,
-  the worst 436.9 ps; 3 clock pins over 60 ps at TT (ring status
-  acknowledge registers, up to 109.1 ps) (R27).
-* The top's crossings check failed in R27 on its configuration: the entry
-  for the core's configuration copy named a ring-reset crossing that the
-  netlist no longer has, because synthesis keeps one of the two identical
-  ring-reset synchronizers in the core domain (the status sender's, added
-  in commit `70b4642`). The entry is corrected; the check has been run on
-  R27's build again with it and passes 14 of 14 items. Not a pending row.
-* core_clk across the levels: 251.5 ps of skew against 100 ps, 533.2 ps of
-  insertion (R27, project clock report on sign-off parasitics; R17 209.5 ps
-  and 516.4 ps). A trunk
-  placed by geometry (R22) halved the spread on the estimate but not on the
-  global routes, where its branches routed unequal; holding the trunk to M6
-  and M7 moved the detours without removing them (R25, 106.4 ps). Only wire
-  paths stored as FIXED survive the router, which R25 showed on the kit's
-  example; the top's trunk has not been routed that way yet.
-* Global routes and timing: every repair on the plain global routes lost
-  50 to 130 ps at the next global route (R19, R21, R23), and a repair that
-  judged its changes on their own routes reached -20.1 ps but could not be
-  routed incrementally (GRT-0229, GRT-0116) and lost 83 ps on a fresh route
-  (R24). With resistance-aware global routes, which the flow uses since
-  R26 (after the release run started), the top's first global route of
-  R21's tree read -5.7 ps instead of -164.4 ps and the repair stage ended
-  at -3.5 ps with hold met at FF and eight pins within 1.5 ps of the slew
-  limit. It has not been routed in detail or extracted yet.
+* Timing of the finished top (R29, whole sign-off run): core_clk setup
+  -20.5 ps at SS on 12 endpoints, -117.4 ps in all. The worst path, a
+  crossbar grant into a bank entry, has 927 ps of data and a launching
+  register clocked 50 ps after the capturing one, so its miss is clock
+  skew. In shift mode the output hold at `scan_out[6]` misses by 0.2 ps at
+  FF.
+* Design rules of the finished top: 5 pins over the slew limit at SS, the
+  worst 349.5 ps, none at TT or FF (R29).
+* core_clk across the levels: 134.6 ps of skew against 100 ps and 409.4 ps
+  of insertion (R29, project clock report on sign-off parasitics; R27
+  251.5 ps and 533.2 ps). The body of the top's registers stays within
+  60 ps from the tree to sign-off; the skew is in a few groups and in the
+  partitions of lanes 2 and 3, each traced to a cause in the tree in R29's
+  record. Earlier attempts at the trunk itself did not help: a trunk placed
+  by geometry (R22) routed with unequal branches, and holding it to M6 and
+  M7 moved the detours (R25).
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
-  R18 kept the loop's registers in one box of the band; its worst path at
-  placement stayed in that loop, and the FIFOs' read buses running along
-  the band to the box overflowed its global route (R18). R27's worst path
-  is still in it (lane 1's read pointer to its FIFO head). The loop needs a
-  change in the RTL or a grouping that takes the storage along.
-* The flat timing across the levels (project check, now with every
-  partition driver annotated from merged parasitics; before this, each
-  SPEF read replaced the last and the partitions were timed without wires):
-  func misses core_clk setup by 88.7 ps at SS and hold by 20.7 ps at FF
-  (lane clocks and ring_clk met); shift misses test_clk hold by 41.5 ps at
-  SS at the core reset synchronizer and 33.3 ps at FF at `trg_bx[5]` (R27,
-  run by hand on the release's build).
+  R18 kept the loop's registers in one box of the band; the FIFOs' read
+  buses running along the band to the box overflowed its global route.
+  With resistance-aware global routes the loop no longer holds the worst
+  paths (R29's are crossbar to bank), and it is not changed.
+* The flat timing across the levels (project check, every partition
+  driver annotated from merged parasitics): func misses core_clk setup by
+  20.5 ps at SS, hold and the other clocks met; shift misses test_clk hold
+  by 33.5 ps at SS and 7.4 ps at FF at the trigger inputs (R29). The flat
+  check times those inputs against the mean clock arrival of both levels'
+  registers, sign-off against the top's own, and sign-off passes them.
 * Faults of the frozen RTL, found by the benches and fixed in the RTL: an
   in-step lane lost a frame when another lane stopped or fell 80 ns behind
   (the drop level is now 32 items and the wait at most 8 cycles, so the hub
@@ -159,7 +142,7 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   records a crossing); a reset of a lane or of the core during a ring
   capture of its status word could give a changing word; non-overlapping
   resets at power-up left the elastic buffer's write pointers apart. The
-  partition's R20 and the release's top R27 have the fixes. Not a pending
+  partition's R20 and the top since R27 have the fixes. Not a pending
   row: the benches pass.
 * A review of those changes by a reviewer with no part in them reported
   seven cases, findings 20 to 26 of the design review, each with its run or
@@ -179,40 +162,39 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   output can show (the core sender's held word in a ring reset); one in the
   partition, whose own bench runs beside the top's and catches 30 of 30 and
   19 of 20.
-* Shift mode at the boundary (context check, not a pending row): on R27's
-  top, hold misses at `scan_out[4]` of -11.2 ps at SS and -30.1 ps at FF,
-  and the partition's Liberty has no setup arcs on its scan inputs, so
-  those cannot be timed.
+* Shift mode at the boundary (context check, not a pending row): the
+  partition's Liberty has no setup arcs on its scan inputs, so those cannot
+  be timed; the chain outputs close with 5.3 ps of hold at FF (R29).
 * `make signoff` ran the project's checks as one make call, which stopped
   at the first failing check, so in R27 the clock report's failure kept
-  flat timing from running; it was run by hand on the same build
-  afterwards. The target now runs every check (`make -k`).
+  flat timing from running. The target runs every check since (`make -k`).
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R27 is the release run on commit `a9f4e60`.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. R29 is the release run on commit `8c4610c`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup -88.7 ps on 178 endpoints at SS, hold -20.7 ps at FF (sign-off); top since R26's flow change: -3.5 ps after the repair stage on global routes, not routed | R27, R26 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off, +894.6 ps at SS (our extraction) | R27 |
-| ring_clk | 10 ns | top: met in sign-off, +5,231.9 ps at SS (our extraction) | R27 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (setup and hold in func, hold in shift) | R27 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 21.5 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R27 |
-| core_clk skew | 100 ps across levels | 251.5 ps (top finished, sign-off parasitics); 32.0 ps inside the partition, derates included | project clock report on R27 |
-| lane clock skew | 80 ps | 37.5 ps | project clock report on R27 |
-| core_clk insertion | 600 ps from the top pin | 533.2 ps (top finished, sign-off parasitics) | project clock report on R27 |
-| lane clock insertion | 350 ps | 137.4 ps | project clock report on R27 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R27 |
-| SLVT share | at most 35% of cells | 18.8% (partition), 11.3% (top) | project Vt check on R27 |
-| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R27 |
-| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R27 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R27 |
-| static IR drop | 0.5% partition, 1.5% top | partition: 0.157% on each rail with ideal supplies on its M5 pins; top: 1.12% on VDD, 1.08% on VSS (passes) | R20, R27 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R27's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R27's sign-off |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R27 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 24 checks pass, crossings fails on a configuration entry corrected since, every other miss in `signoff/pending` | R27 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup -20.5 ps on 12 endpoints at SS, hold +1.6 ps at FF (sign-off) | R29 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off, +894.3 ps at SS (our extraction) | R29 |
+| ring_clk | 10 ns | top: met in sign-off, +5,235.7 ps at SS (our extraction) | R29 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both run, neither met (setup in func, 0.2 ps of output hold in shift) | R29 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 15.9 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R29 |
+| core_clk skew | 100 ps across levels | 134.6 ps (top finished, sign-off parasitics); 32.0 ps inside the partition, derates included | project clock report on R29 |
+| clock slew | 60 ps at TT | 54.2 ps at worst (sign-off clocks check, top) | R29 |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R29 |
+| core_clk insertion | 600 ps from the top pin | 409.4 ps (top finished, sign-off parasitics) | project clock report on R29 |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R29 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R29 |
+| SLVT share | at most 35% of cells | 18.8% (partition), 11.9% (top) | project Vt check on R29 |
+| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R29 |
+| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R29 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R29 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.73% on VSS | R29 |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R29's sign-off |
+| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R29's sign-off |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R29 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 26 checks pass, clocks fails only on a pending row with no miss left under it (removed since), every other miss in `signoff/pending` | R29 |
 
 ## Using the repository
 
