@@ -19,6 +19,12 @@ set block [ord::get_db_block]
 # Sign-off holds scan_en at 1, so its own paths are not timed there
 set_false_path -hold -from [get_ports scan_en]
 
+# The chain outputs get 20 ps of hold beyond the repair's margin, here
+# only. The routed top lost 10 ps of it at scan_out[6], and the ECO's
+# clock balance moves the mean arrival that the budget counts from (R29,
+# R30: -0.2 ps and -1.2 ps at FF).
+set_output_delay {*}[at_mean_arrival test_clk] -min -20 [get_ports scan_out*]
+
 estimate_parasitics -global_routing
 foreach corner {ss ff tt} {
   set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
