@@ -192,6 +192,61 @@ and 3. Each was traced to its cause in the tree:
 
 The fixes were tried on this run's placement in R30.
 
+The worst endpoints through the stages
+======================================
+
+Sign-off's five worst core_clk endpoints, timed again on each stage's
+database with that stage's parasitics (SS, setup; ideal clocks at
+placement, propagated after it; a scratch script, lines in the excerpt
+file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (bank 1)
+     - placed
+     - tree (estimate)
+     - first global route
+     - after the repair stage
+     - finished (sign-off parasitics)
+   * - ``g_entry[0].entry[6]``
+     - +10.3 ps
+     - -4.7 ps
+     - +21.0 ps
+     - -0.9 ps
+     - -20.5 ps
+   * - ``g_entry[1].entry[6]``
+     - +10.1 ps
+     - -8.2 ps
+     - +23.0 ps
+     - +1.2 ps
+     - -16.5 ps
+   * - ``g_entry[2].entry[6]``
+     - +10.3 ps
+     - -8.0 ps
+     - +23.3 ps
+     - +1.8 ps
+     - -16.4 ps
+   * - ``g_entry[3].entry[6]``
+     - +12.7 ps
+     - -4.9 ps
+     - +21.6 ps
+     - -0.1 ps
+     - -15.1 ps
+   * - ``g_entry[2].entry[13]``
+     - +31.0 ps
+     - -38.2 ps
+     - +59.2 ps
+     - +10.2 ps
+     - -13.4 ps
+
+The placement (with its 80 ps flow margin, not counted here) and the
+global routes saw these paths with room to spare; between the repair
+stage and sign-off they lost 14 to 24 ps. At sign-off the grant register
+is clocked 50 ps after the entry gates; that skew was not measured on the
+global routes. The worst paths at the earlier stages were elsewhere
+(the release FIFOs' read pointers and heads) and were repaired there.
+
 Hold buffers
 ============
 

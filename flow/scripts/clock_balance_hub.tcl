@@ -1,5 +1,28 @@
 # Register balancing of the top's core_clk tree
 
+# A partition whose registers arrive late takes its tap's input one level
+# up the trunk, onto the input net of the buffer that drives it
+proc lift_tap {pin} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set tap [$driver getInst]
+  set input [$tap findITerm A]
+  if {$input eq "NULL"} {
+    return {}
+  }
+  set old_net [$input getNet]
+  set trunk_driver [$old_net getFirstOutput]
+  if {$trunk_driver eq "NULL" || ![string match BUF* [[[$trunk_driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set parent [[[$trunk_driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $parent
+  return [list $old_net $parent]
+}
+
 # The clock gate that a register clock pin sits behind, or none
 proc gate_of {pin} {
   set net [get_nets -of_objects $pin]
@@ -146,6 +169,7 @@ proc split_clock_gates {max_loads max_span} {
   set block [ord::get_db_block]
   set gates 0
   set copies 0
+  set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match ICG* [$master getName]]} {
@@ -165,7 +189,30 @@ proc split_clock_gates {max_loads max_span} {
       lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set clusters [load_clusters $loads $max_loads [ord::microns_to_dbu $max_span]]
+
+    # A gate left away from its one cluster moves to the cluster's centre.
+    # The placer had put a request slot's gate 30 um from its ten
+    # registers, which read 107 ps of clock slew at SS and arrived last of
+    # the top's registers (R29).
     if {[llength $clusters] <= 1} {
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $loads] > 0 && $span > [ord::microns_to_dbu $max_span]} {
+        set x 0
+        set y 0
+        foreach load $loads {
+          set x [expr {$x + [lindex $load 1]}]
+          set y [expr {$y + [lindex $load 2]}]
+        }
+        $inst setLocation [expr {$x / [llength $loads] - [$master getWidth] / 2}] \
+          [expr {$y / [llength $loads] - [$master getHeight] / 2}]
+        incr moved
+      }
       continue
     }
     set index 0
@@ -205,7 +252,7 @@ proc split_clock_gates {max_loads max_span} {
     }
     incr gates
   }
-  puts "clock gates split: $gates gates, $copies copies added"
+  puts "clock gates split: $gates gates, $copies copies added, $moved gates moved to their registers"
 }
 
 # A partition's core_clk insertion delay, from its view at SS
@@ -226,7 +273,8 @@ proc partition_core_insertion {} {
 # target can't be pulled in, only lifted. A group more than 20 ps before the target
 # gets a BUFx4 in front of it each round, on its gate's clock pin where
 # the gate drives it alone. A gate whose group is more than 40 ps after it
-# moves up one level of the tree. Returns the nets that lost or gained a
+# moves up one level of the tree, and so does the tap of a partition whose
+# registers arrive that late. Returns the nets that lost or gained a
 # lifted gate's clock pin.
 proc balance_on_routes {label share rounds} {
   set lifted_nets {}
@@ -278,7 +326,16 @@ proc balance_on_routes {label share rounds} {
     # Partitions, by their pin's arrival and their own insertion
     foreach inst [partitions] {
       set pin [get_pins [$inst getName]/core_clk]
-      if {[get_property $pin arrival_max_rise] + [partition_core_insertion] >= $target - 20} {
+      set arrival [expr {[get_property $pin arrival_max_rise] + [partition_core_insertion]}]
+      if {$arrival > $target + 40} {
+        set nets [lift_tap [$inst findITerm core_clk]]
+        if {[llength $nets]} {
+          lappend lifted_nets {*}$nets
+          incr lifted
+        }
+        continue
+      }
+      if {$arrival >= $target - 20} {
         continue
       }
       set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -300,4 +357,94 @@ proc balance_on_routes {label share rounds} {
   set arrivals [lsort -real $arrivals]
   puts [format "$label: top registers %.1f to %.1f ps after balancing" [lindex $arrivals 0] [lindex $arrivals end]]
   return $lifted_nets
+}
+
+# Every net of a clock's network, from its port through buffers,
+# inverters and clock gates
+proc clock_network_nets {port} {
+  set found {}
+  set nets [get_nets [get_name [get_ports $port]]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          foreach next [get_nets -quiet -of_objects $output] {
+            if {$next ne "NULL"} {
+              lappend nets $next
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock nets whose registers see more slew than the limit. The loads
+# beyond 40 um from the driver, or else those beyond the median distance,
+# move behind a BUFx12f at their centre. Where every load is that far,
+# all of them move: a repeater that the tree builder had put halfway along
+# a 150 um ring clock net still drove six status registers over 74 um,
+# which read 109 ps of clock slew at TT after routing (R27). Only register
+# loads count, since the limit is the registers' own.
+proc split_slow_clock_nets {label limit} {
+  set far_distance [ord::microns_to_dbu 40.0]
+  set split 0
+  foreach port {core_clk ring_clk} {
+    foreach net [clock_network_nets $port] {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $driver] != 1 || [llength $loads] < 2} {
+        continue
+      }
+      set worst 0.0
+      foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+          continue
+        }
+        set worst [expr {max($worst, [get_property $load slew_max_rise])}]
+      }
+      if {$worst <= $limit} {
+        continue
+      }
+      lassign [pin_centre $driver] driver_x driver_y
+      set ranked {}
+      foreach load $loads {
+        lassign [pin_centre $load] x y
+        lappend ranked [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+      }
+      set far {}
+      foreach load $ranked {
+        if {[lindex $load 1] > $far_distance} {
+          lappend far $load
+        }
+      }
+      if {[llength $far] == 0} {
+        set far [lrange [lsort -real -index 1 $ranked] [expr {[llength $ranked] / 2}] end]
+      }
+      set x 0
+      set y 0
+      foreach load $far {
+        set x [expr {$x + [lindex $load 2]}]
+        set y [expr {$y + [lindex $load 3]}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
+      set name clksplit_[string tolower $label]_$split
+      puts [format "clock net %s: %.1f ps at its registers, %d of %d loads behind %s" [get_full_name $net] $worst \
+              [llength $far] [llength $loads] $name]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins [lmap load $far {lindex $load 0}] \
+        -location $location -buffer_name $name -net_name ${name}_net
+      incr split
+    }
+  }
+  puts "$label: $split clock nets split"
 }

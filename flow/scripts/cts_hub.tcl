@@ -176,6 +176,11 @@ read_sdc $func_sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 
+# Long leaf nets, split before the balancing sees them. A ring clock leaf
+# read 80 ps of slew at SS here and 109 ps at TT once routed (R29, R27).
+estimate_parasitics -placement
+split_slow_clock_nets TREE 60.0
+
 # Register balancing. Gated registers sit a clock gate and a buffer level
 # behind the ungated ones, so register groups that arrive before the
 # median of the gated registers get a buffer in front, round by round.

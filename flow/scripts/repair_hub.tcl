@@ -30,83 +30,9 @@ report_worst_slack -min -digits 1
 # Clock nets that the global routes made slow. On the placement estimate
 # every leaf looked clean, while the routed top read up to 267 ps of clock
 # slew at TT on 183 bank entry registers and six ring status registers,
-# against 60 ps (R13). A net whose loads see more than that here has its
-# loads beyond 40 um from the driver, or else those beyond the median
-# distance, moved behind a BUFx12f at their centre.
-proc clock_network_nets {port} {
-  set found {}
-  set nets [get_nets [get_name [get_ports $port]]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend found $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
-        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-          foreach next [get_nets -quiet -of_objects $output] {
-            if {$next ne "NULL"} {
-              lappend nets $next
-            }
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc pin_centre {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set clock_slew_limit 60.0
-set far_distance [ord::microns_to_dbu 40.0]
-set split 0
-foreach port {core_clk ring_clk} {
-  foreach net [clock_network_nets $port] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $driver] != 1 || [llength $loads] < 2} {
-      continue
-    }
-    set worst 0.0
-    foreach load $loads {
-      set worst [expr {max($worst, [get_property $load slew_max_rise])}]
-    }
-    if {$worst <= $clock_slew_limit} {
-      continue
-    }
-    lassign [pin_centre $driver] driver_x driver_y
-    set ranked {}
-    foreach load $loads {
-      lassign [pin_centre $load] x y
-      lappend ranked [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
-    }
-    set far {}
-    foreach load $ranked {
-      if {[lindex $load 1] > $far_distance} {
-        lappend far $load
-      }
-    }
-    if {[llength $far] == 0 || [llength $far] == [llength $ranked]} {
-      set far [lrange [lsort -real -index 1 $ranked] [expr {[llength $ranked] / 2}] end]
-    }
-    set x 0
-    set y 0
-    foreach load $far {
-      set x [expr {$x + [lindex $load 2]}]
-      set y [expr {$y + [lindex $load 3]}]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
-    puts [format "clock net %s: %.1f ps at its loads, %d of %d behind clksplit_%d" [get_full_name $net] $worst \
-            [llength $far] [llength $loads] $split]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins [lmap load $far {lindex $load 0}] \
-      -location $location -buffer_name clksplit_$split -net_name clksplit_net_$split
-    incr split
-  }
-}
-puts "$split clock nets split"
+# against 60 ps (R13).
+source flow/scripts/clock_balance_hub.tcl
+split_slow_clock_nets GR 60.0
 
 # Clock groups balanced on the global routes before any data repair, since
 # R17's tree, balanced on the placement estimate, spread its registers over
@@ -114,7 +40,6 @@ puts "$split clock nets split"
 # delayed nearly every group, moved the tree 50 ps later and cost 2,738 hold
 # buffers, against 449 for the median, and ended 210 ps worse after the last
 # repair (R21, R23).
-source flow/scripts/clock_balance_hub.tcl
 balance_on_routes GR 0.5 4
 
 # Repair at SS for setup, at both corners for hold. The 10% slew margin
@@ -157,6 +82,12 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
+
+# The fresh global route draws the clock nets anew, so the balance made on
+# the first routes does not hold: the top's registers spread from 329.1 to
+# 389.9 ps on the first routes and from 328.2 to 407.6 ps on these (R29).
+# The tails are balanced once more here.
+balance_on_routes FINAL 0.5 2
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
