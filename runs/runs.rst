@@ -289,6 +289,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck)
      - top 67,096 um2 die, 8,943 um2 of cells
+   * - R30
+     - scratch, ``89284d2`` and after
+     - top
+     - the ECO on R29's routed top, signed off in a folder of its own; tree fixes from R29's placement to the repair stage (B1, B2), not routed
+     - ECO: +2.3 ps at SS (sign-off); B2: -7.4 / -16.6 ps after the repair stage
+     - ECO: met in func, -1.2 ps shift output hold at FF; B2: -9.2 ps (FF, global routes)
+     - none
+     - ECO: 0 (router and sign-off deck)
+     - top 8,997 um2 of cells after the ECO
 
 Hold buffers by stage
 =====================
@@ -357,3 +366,7 @@ with the SDC's derates and a 10 ps margin.
      - 4,322
      - 1,127 and 143, then 41 in shift mode
      - not run
+   * - R30 (ECO on R29; B2)
+     - B2: 4,123
+     - B2: 883 and 89
+     - ECO: 89
