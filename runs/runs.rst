@@ -298,6 +298,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - ECO: 0 (router and sign-off deck)
      - top 8,997 um2 of cells after the ECO
+   * - R31
+     - ``2069a19`` to ``b3289c8``
+     - both
+     - release run: ``make signoff`` from an empty build folder, both levels to GDS with the top's ECO, sign-off: SIGNOFF PASS at both levels
+     - partition +16.0 ps; top +7.5 ps at SS (sign-off)
+     - partition +5.3 ps; top +3.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 67,096 um2 die, 8,997 um2 of cells
 
 Hold buffers by stage
 =====================
@@ -370,3 +379,7 @@ with the SDC's derates and a 10 ps margin.
      - B2: 4,123
      - B2: 883 and 89
      - ECO: 89
+   * - R31
+     - 4,322
+     - 1,127 and 143, then 47 in shift mode
+     - 53
