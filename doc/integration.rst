@@ -10,10 +10,12 @@ chip integration needs at the boundary: the outline, the pins, the layers and
 supplies, the clocks, resets and port budgets, scan, and the views that are
 handed over. What the ports do is given in the interface specification.
 
-The release 1.0 layouts (R27, on the present RTL) are the ones handed
-over: the partition is signed off, the top is not and carries the misses
-listed under Open items. The outline, the supply figures and the open items
-below are R27's. Unless a run is named beside a figure, the other measured
+The layouts of release 1.1 (R31, tag ``v1.1``, on the present RTL) are
+the ones handed over: both levels give SIGNOFF PASS, and the project's own
+checks miss the core_clk skew across the levels and shift-mode hold in the
+flat timing, as listed under Open items. The outline and the supply
+figures below are R31's where a run is named so, and otherwise R27's,
+which has the same floorplan. Unless a run is named beside a figure, the other measured
 figures (partition and pin coordinates, layer use, clock arrivals) were
 taken from R13's finished layout of the top and the partition of R12, with
 R17's beside them where they differ, and have not been measured again on
@@ -301,6 +303,11 @@ specification's 3 mW for each 256x64 macro and 2 mW for each 128x64 macro.
      - R12 (whole sign-off run)
    * - top
      - 1.5%
+     - 0.78%
+     - 0.73%
+     - R31 (whole sign-off run), estimate
+   * - top
+     - 1.5%
      - 1.12%
      - 1.08%
      - R27 (whole sign-off run), estimate
@@ -327,8 +334,9 @@ of the 2% for both levels. R17's finished layout fails again on VDD, at the
 core_clk tree's buffers in the 8 um channel between partitions 1 and 2 under
 the clock's drop from the top edge, so the two levels take 0.18% + 1.83% =
 2.01% there. R27's layout passes again, with 0.16% + 1.12% = 1.28% of the
-2% on VDD at the worst point of each level. The block draws 107.9 mW on the
-workload at TT (R27, estimate; 80.7 mW in R17).
+2% on VDD at the worst point of each level, and R31's 0.16% + 0.78% =
+0.94%. The block draws 107.3 mW on the workload at TT (R31, estimate;
+107.9 mW in R27).
 
 Clocks
 ======
@@ -581,9 +589,16 @@ top is not. The SRAMs' views are the PDK's own (``fakeram_256x64``,
 Open items
 ==========
 
-The top is not signed off. Each miss below stands in the sign-off pending
-list or in the README's open list. Both columns come from whole sign-off runs
-and the project's own checks on the finished layouts.
+Both levels give SIGNOFF PASS in release 1.1 (R31). The project's own
+checks on its layouts miss two figures, each in the sign-off pending list:
+core_clk across both levels has 127.6 ps of skew against 100 ps (409.3 ps
+of insertion, within 600 ps), and the flat timing of both levels misses
+test_clk hold in shift mode at the trigger inputs by 33.3 ps at SS and
+8.5 ps at FF, where sign-off, which times those inputs against the mean
+clock arrival of the top's own registers, passes them. In the boundary
+check the functional mode closes at SS and FF, and in shift mode the chain
+outputs close (30.1 ps of hold at FF) while the partitions' scan inputs
+have no setup arcs to time. The table below gives the earlier releases.
 
 .. list-table::
    :header-rows: 1
