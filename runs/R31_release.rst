@@ -5,8 +5,8 @@ R31: release run with the ECO, the top signed off
 Run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
 ``2069a19`` with an empty build folder, on this machine, started at 17:25
 and finished at 20:20, 2 hours 55 minutes later. The clone was brought to
-commit ``b3289c8`` at 18:04, while the partition was being built: that
-added the shift stage's 20 ps of chain-output hold (``5834623``, read by
+commit ``5834623`` at 18:04, while the partition was being built, and to
+``b3289c8`` at about 18:20, during the top's placement. That added the shift stage's 20 ps of chain-output hold (``5834623``, read by
 the top's shift stage at 18:54) and the pending list without the top's
 slack and electrical rows (read by sign-off at 19:50). Nothing that an
 earlier stage had read changed. The flow is R29's, finished from the ECO

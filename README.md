@@ -18,8 +18,8 @@ at the trigger inputs.
 
 The figures in this file come from the release run R31 unless another run
 is named: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`2069a19` with an empty build folder, brought to commit `b3289c8` during
-its partition stage (its record says what that changed), which took
+`2069a19` with an empty build folder, brought to commit `b3289c8` before
+the stages that the new commits touch (its record says what changed), which took
 2 hours 55 minutes on this machine. Commit `b3289c8` carries the tag `v1.1`.
 
 The partition `roi_lane` is **signed off**: SIGNOFF PASS, with setup
