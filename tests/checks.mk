@@ -49,11 +49,12 @@ clock-report:
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@status=0; \
-	for mode in func shift; do \
-	  MODE=$$mode sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl > $(CHECKS_DIR)/flat/$$mode.log 2>&1 || status=1; \
-	  grep -E '^(flat_spef|parasitics|flat_timing|corner|ss|ff|FLAT TIMING)' $(CHECKS_DIR)/flat/$$mode.log || status=1; \
-	  if grep -q '^FLAT TIMING ERROR' $(CHECKS_DIR)/flat/$$mode.log; then status=1; fi; \
-	done; \
+	for mode in func shift; do for corner in ss ff; do \
+	  log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(flat_spef|flat_reference|parasitics|flat_timing|corner|ss|ff|FLAT TIMING)' $$log || status=1; \
+	  if grep -q '^FLAT TIMING ERROR' $$log; then status=1; fi; \
+	done; done; \
 	exit $$status
 
 # scan_en on every scan flop, clock gate and partition, through buffers only
@@ -85,9 +86,11 @@ checks-bad:
 	$(call check_bad,DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) FUNC_SDC=flow/constraints/roi_lane_func.sdc \
 	  TABLE=$(CHECKS_DIR)/bad/clock.txt CHECK_CASE=tests/cases/clock_report_late_leaf.tcl \
 	  $(openroad_check) tests/physical/clock_report.tcl,clock-report,^CLOCK REPORT FAIL); \
-	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_uncertainty.tcl \
+	$(call check_bad,MODE=func CORNER=ss CHECK_CASE=tests/cases/flat_timing_uncertainty.tcl \
 	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing,^FLAT TIMING FAIL); \
-	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
+	$(call check_bad,MODE=shift CORNER=ss REFERENCE_SDC=tests/cases/flat_timing_lane_reference.sdc \
+	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing-reference,^FLAT TIMING FAIL); \
+	$(call check_bad,MODE=func CORNER=ff CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
 	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing-parasitics,^FLAT TIMING ERROR: parasitics ff:); \
 	$(call check_bad,DESIGN=roi_lane DATABASE=$(call newest_database,roi_lane) CHECK_CASE=tests/cases/scan_enable_bad.tcl \
 	  $(openroad_check) tests/scan/enable_trace.tcl,shift-enable,^SHIFT ENABLE FAIL); \
@@ -104,6 +107,6 @@ shift-enable-bad:
 flat-timing-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@status=0; \
-	$(call check_bad,MODE=func CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
+	$(call check_bad,MODE=func CORNER=ff CHECK_CASE=tests/cases/flat_timing_lane_parasitics_left_out.tcl \
 	  sta -no_splash -exit -threads 4 tests/physical/flat_timing.tcl,flat-timing-parasitics,^FLAT TIMING ERROR: parasitics ff:); \
 	exit $$status

@@ -1,11 +1,11 @@
-# Flat timing of the hub with its four partitions, one mode a session
+# Flat timing of the hub with its four partitions, one mode and corner a session
 
 set mode $::env(MODE)
 set signoff_dir build/signoff
 set lane_netlist $signoff_dir/roi_lane/layout/final.v
 set hub_netlist $signoff_dir/roi_hub/layout/final.v
 set flat_spef_dir build/checks/flat/parasitics
-set corners {ss SS ff FF}
+set corners [dict filter {ss SS ff FF} key $::env(CORNER)]
 
 proc stop {message} {
   puts "FLAT TIMING ERROR: $message"
@@ -24,6 +24,39 @@ foreach file $inputs {
 }
 if {$mode ni {func shift}} {
   stop "unknown mode $mode"
+}
+if {[dict size $corners] != 1} {
+  stop "unknown corner $::env(CORNER)"
+}
+set tag [lindex $corners 1]
+
+# The port budgets' reference registers that sign-off chose at the top, one
+# a clock. Linked flat, the partitions' registers would join the mean
+# arrival, and the lane trees, far shorter than the core tree, pull it
+# about 150 ps early in shift mode. The hand-off SDC sets the budgets at the
+# top's own registers, so the flat run takes the same registers and adds
+# only the paths across the levels.
+set reference_sdc $signoff_dir/roi_hub/timing/$mode/$tag/effective.sdc
+if {[info exists ::env(REFERENCE_SDC)]} {
+  set reference_sdc $::env(REFERENCE_SDC)
+}
+if {![file readable $reference_sdc]} {
+  stop "missing $reference_sdc (from sign-off of the top)"
+}
+set reference_pins {}
+set channel [open $reference_sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> direction clock pin]} {
+    dict lappend reference_pins $clock $pin
+  }
+}
+close $channel
+dict for {clock pins} $reference_pins {
+  set pins [lsort -unique $pins]
+  if {[llength $pins] != 1} {
+    stop "[llength $pins] reference pins for $clock in $reference_sdc"
+  }
+  dict set reference_pins $clock [lindex $pins 0]
 }
 
 # Views
@@ -69,13 +102,35 @@ foreach {corner tag} $corners {
   read_spef -corner $corner [flat_spef $flat_spef_dir/$tag.spef $tag $partitions]
 }
 
-# The top's constraints as sign-off reads them
+# The top's constraints, each port budget at sign-off's reference register
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   set ::env(SCAN_EN_HELD) 1
 }
-read_sdc flow/constraints/roi_hub_$mode.sdc
+proc flat_reference {clock} {
+  if {![dict exists $::reference_pins $clock]} {
+    stop "no reference pin for $clock in $::reference_sdc"
+  }
+  set pin [get_pins -quiet [dict get $::reference_pins $clock]]
+  if {[llength $pin] != 1} {
+    stop "reference pin [dict get $::reference_pins $clock] not found"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+set channel [open flow/constraints/roi_hub_$mode.sdc]
+set constraints [read $channel]
+close $channel
+if {[regsub -all {\[at_mean_arrival (\S+)\]} $constraints {[flat_reference \1]} constraints] == 0} {
+  stop "no port budget at the mean arrival in the $mode SDC"
+}
+file mkdir build/checks/flat
+set flat_sdc build/checks/flat/roi_hub_$mode.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+puts "flat_reference $mode $tag: [join [lmap {clock pin} $reference_pins {format "%s at %s" $clock $pin}] {, }]"
 
 # Registers on a clock tree inside a partition, from the net of its pin
 proc tree_registers {net} {
