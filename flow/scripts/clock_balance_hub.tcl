@@ -359,6 +359,32 @@ proc balance_on_routes {label share rounds} {
   return $lifted_nets
 }
 
+# An SRAM clock pin behind a BUFx4 that a balance round put there, and
+# later than the target by more than margin ps, gets that buffer as a
+# BUFx12f. A BUFx4 took 60 ps to drive the pin from outside the macro and
+# left three SRAMs the latest sinks of the top (R33).
+proc resize_sram_balance_buffers {label target margin} {
+  set resized 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set buffer [get_cells -of_objects $driver]
+    if {[get_property $buffer ref_name] ne "BUFx4_ASAP7_75t_L" || $arrival <= $target + $margin} {
+      continue
+    }
+    puts [format "$label: SRAM clock %s at %.1f ps, %s resized to BUFx12f" [get_full_name $pin] $arrival [get_full_name $buffer]]
+    replace_cell $buffer BUFx12f_ASAP7_75t_L
+    incr resized
+  }
+  return $resized
+}
+
 # Every net of a clock's network, from its port through buffers,
 # inverters and clock gates
 proc clock_network_nets {port} {

@@ -60,6 +60,16 @@ foreach inst [$block getInsts] {
 source flow/scripts/clock_balance_hub.tcl
 set lifted_nets [balance_on_routes ECO 0.5 2]
 
+# Late SRAM clocks on faster balance buffers, against the same median
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "roi_lane"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+resize_sram_balance_buffers ECO [lindex $arrivals [expr {[llength $arrivals] / 2}]] 20
+
 # Only moves whose nets can be rebuilt from the changed cells: a pin swap,
 # a clone or a removed buffer would leave old wire on nets that no changed
 # cell touches.
