@@ -272,11 +272,12 @@ proc partition_core_insertion {} {
 # that a given share of the top's registers reach. Groups later than the
 # target can't be pulled in, only lifted. A group more than 20 ps before the target
 # gets a BUFx4 in front of it each round, on its gate's clock pin where
-# the gate drives it alone. A gate whose group is more than 40 ps after it
-# moves up one level of the tree, and so does the tap of a partition whose
-# registers arrive that late. Returns the nets that lost or gained a
-# lifted gate's clock pin.
-proc balance_on_routes {label share rounds} {
+# the gate drives it alone, unless launch_margin is given and a path that
+# the group launches has less setup slack than that. A gate whose group is
+# more than 40 ps after it moves up one level of the tree, and so does the
+# tap of a partition whose registers arrive that late. Returns the nets
+# that lost or gained a lifted gate's clock pin.
+proc balance_on_routes {label share rounds {launch_margin ""}} {
   set lifted_nets {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set arrivals {}
@@ -294,6 +295,7 @@ proc balance_on_routes {label share rounds} {
     }
     set delayed 0
     set lifted 0
+    set kept 0
     dict for {key sinks} $groups {
       lassign $key gate net
       set mean [mean_arrival $sinks]
@@ -310,6 +312,10 @@ proc balance_on_routes {label share rounds} {
         continue
       }
       if {$mean >= $target - 20} {
+        continue
+      }
+      if {$launch_margin ne "" && [launch_slack $pins] < $launch_margin} {
+        incr kept
         continue
       }
       if {$direct} {
@@ -345,8 +351,8 @@ proc balance_on_routes {label share rounds} {
         -buffer_name $name -net_name ${name}_net
       incr delayed
     }
-    puts [format "$label: clock round %d, target %.1f ps, top registers %.1f to %.1f ps, %d groups delayed, %d gates lifted" \
-            $round $target [lindex $arrivals 0] [lindex $arrivals end] $delayed $lifted]
+    puts [format "$label: clock round %d, target %.1f ps, top registers %.1f to %.1f ps, %d groups delayed, %d gates lifted, %d kept for setup" \
+            $round $target [lindex $arrivals 0] [lindex $arrivals end] $delayed $lifted $kept]
   }
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
@@ -357,6 +363,20 @@ proc balance_on_routes {label share rounds} {
   set arrivals [lsort -real $arrivals]
   puts [format "$label: top registers %.1f to %.1f ps after balancing" [lindex $arrivals 0] [lindex $arrivals end]]
   return $lifted_nets
+}
+
+# Worst setup slack of the paths that a group of registers launches
+proc launch_slack {clock_pins} {
+  set worst 1e9
+  foreach pin $clock_pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # An SRAM clock pin behind a BUFx4 that a balance round put there, and

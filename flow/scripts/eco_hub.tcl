@@ -56,9 +56,13 @@ foreach inst [$block getInsts] {
 
 # Clock groups balanced again on the extracted clock nets, to the median
 # as on the global routes. The 95th percentile moved R21's tree 50 ps
-# later and cost 2,738 hold buffers there (R23).
+# later and cost 2,738 hold buffers there (R23). A group that launches a
+# path with under 50 ps of setup slack stays where it is: R32's ECO put
+# 38 ps ahead of the crossbar's rotate register, whose paths to lane 0's
+# FIFO heads went from over +9 ps to -17.9 ps, beyond what the repair
+# recovered.
 source flow/scripts/clock_balance_hub.tcl
-set lifted_nets [balance_on_routes ECO 0.5 2]
+set lifted_nets [balance_on_routes ECO 0.5 2 50]
 
 # Late SRAM clocks on faster balance buffers, against the same median
 set arrivals {}
