@@ -274,10 +274,10 @@ proc partition_core_insertion {} {
 # gets a BUFx4 in front of it each round, on its gate's clock pin where
 # the gate drives it alone, unless launch_margin is given and a path that
 # the group launches has less setup slack than that. A gate whose group is
-# more than 40 ps after it moves up one level of the tree, and so does the
-# tap of a partition whose registers arrive that late. Returns the nets
-# that lost or gained a lifted gate's clock pin.
-proc balance_on_routes {label share rounds {launch_margin ""}} {
+# more than late ps (40) after it moves up one level of the tree, and so
+# does the tap of a partition whose registers arrive that late. Returns the
+# nets that lost or gained a lifted gate's clock pin.
+proc balance_on_routes {label share rounds {launch_margin ""} {late 40}} {
   set lifted_nets {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set arrivals {}
@@ -302,7 +302,7 @@ proc balance_on_routes {label share rounds {launch_margin ""}} {
       set pins [lmap sink $sinks {lindex $sink 0}]
       set direct [expr {$gate ne "" && [dict get $gate_groups $gate] == 1
                         && [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] eq $net}]
-      if {$mean > $target + 40 && $direct} {
+      if {$mean > $target + $late && $direct} {
         set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
         set old_net [$clock_pin getNet]
         if {[lift_gate $gate]} {
@@ -333,7 +333,7 @@ proc balance_on_routes {label share rounds {launch_margin ""}} {
     foreach inst [partitions] {
       set pin [get_pins [$inst getName]/core_clk]
       set arrival [expr {[get_property $pin arrival_max_rise] + [partition_core_insertion]}]
-      if {$arrival > $target + 40} {
+      if {$arrival > $target + $late} {
         set nets [lift_tap [$inst findITerm core_clk]]
         if {[llength $nets]} {
           lappend lifted_nets {*}$nets
