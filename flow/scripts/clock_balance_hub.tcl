@@ -379,6 +379,74 @@ proc launch_slack {clock_pins} {
   return $worst
 }
 
+# Setup misses that the data path can't recover in the ECO take time from
+# the clock: the capture group of a failing endpoint gets a BUFx4 ahead of
+# it, on its gate's clock pin where the gate drives it alone, when every
+# register of the group has more than hold_margin ps of hold slack, the
+# paths that the group launches have more than launch_margin ps of setup
+# slack, and the group stays within late ps after the median. In R32 and
+# R35 the ECO's repair left crossbar paths to bank 1's entries at -19.5 ps.
+proc delay_failing_captures {label hold_margin launch_margin late} {
+  set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {get_property $pin arrival_max_rise}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set group_of {}
+  set groups [register_groups core_clk]
+  set gate_groups {}
+  dict for {key sinks} $groups {
+    dict incr gate_groups [lindex $key 0]
+    foreach sink $sinks {
+      dict set group_of [get_full_name [lindex $sink 0]] $key
+    }
+  }
+  set done {}
+  set delayed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1 || ![dict exists $group_of [get_full_name $clock_pin]]} {
+      continue
+    }
+    set key [dict get $group_of [get_full_name $clock_pin]]
+    if {[dict exists $done $key]} {
+      continue
+    }
+    dict set done $key 1
+    lassign $key gate net
+    set sinks [dict get $groups $key]
+    set pins [lmap sink $sinks {lindex $sink 0}]
+    if {[mean_arrival $sinks] > $median + $late || [launch_slack $pins] < $launch_margin} {
+      continue
+    }
+    set hold 1e9
+    foreach pin $pins {
+      foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && is_register_clock == 0"] {
+        set slack [get_property $input slack_min]
+        if {$slack ne "INF" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+    if {$hold < $hold_margin} {
+      continue
+    }
+    if {$gate ne "" && [dict get $gate_groups $gate] == 1
+        && [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] eq $net} {
+      set pins [get_pins [get_full_name $gate]/CLK]
+      set net [get_full_name [get_nets -of_objects $pins]]
+    }
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set name clk[string tolower $label]_capture_$delayed
+    puts [format "$label: capture group of %s (%.1f ps) delayed, hold slack %.1f ps" \
+            [get_full_name $endpoint] [get_property $path slack] $hold]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr delayed
+  }
+  puts "$label: $delayed capture groups delayed for setup"
+}
+
 # An SRAM clock pin behind a BUFx4 that a balance round put there, and
 # later than the target by more than margin ps, gets that buffer as a
 # BUFx12f. A BUFx4 took 60 ps to drive the pin from outside the macro and

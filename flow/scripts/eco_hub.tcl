@@ -76,6 +76,9 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
 set arrivals [lsort -real $arrivals]
 resize_sram_balance_buffers ECO [lindex $arrivals [expr {[llength $arrivals] / 2}]] 20
 
+# Capture groups of the setup misses, delayed where hold allows
+delay_failing_captures ECO 60 50 30
+
 # Only moves whose nets can be rebuilt from the changed cells: a pin swap,
 # a clone or a removed buffer would leave old wire on nets that no changed
 # cell touches.
