@@ -398,10 +398,16 @@ proc delay_failing_captures {label hold_margin launch_margin late} {
       dict set group_of [get_full_name [lindex $sink 0]] $key
     }
   }
+  # The paths go stale once a buffer is in, so their endpoints are read first
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0 -sort_by_slack] {
+    lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
   set done {}
   set delayed 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
+  foreach entry $failing {
+    lassign $entry endpoint_name slack
+    set endpoint [get_pins $endpoint_name]
     set cell [get_cells -of_objects $endpoint]
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
     if {[llength $clock_pin] != 1 || ![dict exists $group_of [get_full_name $clock_pin]]} {
@@ -438,8 +444,7 @@ proc delay_failing_captures {label hold_margin launch_margin late} {
     set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     set name clk[string tolower $label]_capture_$delayed
-    puts [format "$label: capture group of %s (%.1f ps) delayed, hold slack %.1f ps" \
-            [get_full_name $endpoint] [get_property $path slack] $hold]
+    puts [format "$label: capture group of %s (%.1f ps) delayed, hold slack %.1f ps" $endpoint_name $slack $hold]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
       -buffer_name $name -net_name ${name}_net
     incr delayed
