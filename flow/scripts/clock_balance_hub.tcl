@@ -382,7 +382,8 @@ proc launch_slack {clock_pins} {
 # Setup misses that the data path can't recover in the ECO take time from
 # the clock: the capture group of a failing endpoint gets a BUFx4 ahead of
 # it, on its gate's clock pin where the gate drives it alone, when every
-# register of the group has more than hold_margin ps of hold slack, the
+# register of the group has more than hold_margin ps of hold slack at its
+# data input (the scan inputs' misses go to the hold repair after it), the
 # paths that the group launches have more than launch_margin ps of setup
 # slack, and the group stays within late ps after the median. In R32 and
 # R35 the ECO's repair left crossbar paths to bank 1's entries at -19.5 ps.
@@ -426,7 +427,7 @@ proc delay_failing_captures {label hold_margin launch_margin late} {
     }
     set hold 1e9
     foreach pin $pins {
-      foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && is_register_clock == 0"] {
+      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"] {
         set slack [get_property $input slack_min]
         if {$slack ne "INF" && $slack < $hold} {
           set hold $slack
