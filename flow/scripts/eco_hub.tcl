@@ -60,11 +60,11 @@ foreach inst [$block getInsts] {
 # path with under 50 ps of setup slack stays where it is: R32's ECO put
 # 38 ps ahead of the crossbar's rotate register, whose paths to lane 0's
 # FIFO heads went from over +9 ps to -17.9 ps, beyond what the repair
-# recovered. Gates are lifted from 30 ps after the median: in R32 three
-# clock gates of the index's valid vector, 35 ps after it, were the top's
-# latest registers and set the skew at 102.8 ps.
+# recovered. Gates are lifted from 40 ps after the median, as on the
+# global routes: lifted from 30 ps, five gates loaded the nets above them
+# and made bank 3's entries 14 ps later than the gates had been (R36).
 source flow/scripts/clock_balance_hub.tcl
-set lifted_nets [balance_on_routes ECO 0.5 2 50 30]
+set lifted_nets [balance_on_routes ECO 0.5 2 50 40]
 
 # Late SRAM clocks on faster balance buffers, against the same median
 set arrivals {}
