@@ -385,10 +385,12 @@ proc launch_slack {clock_pins} {
 # register of the group has more than hold_margin ps of hold slack at its
 # data input (the scan inputs' misses go to the hold repair after it), the
 # paths that the group launches have more than launch_margin ps of setup
-# slack, and the group stays within late ps after the median with the
-# buffer's 45 ps added. In R32 and R35 the ECO's repair left crossbar paths
-# to bank 1's entries at -19.5 ps. Judged before the delay, the output
-# queue's SRAM went from 351 to 401 ps and set the skew at 119.8 ps (R37).
+# slack, and the group stays within late ps after the median. In R32 and
+# R35 the ECO's repair left crossbar paths to bank 1's entries at -19.5 ps.
+# An SRAM is never delayed: the output queue's went from 351 to 401 ps and
+# set the skew at 119.8 ps (R37), while its write data met without the
+# delay in R35. With the buffer's delay added to the arrival instead, no
+# group at all was delayed (R39).
 proc delay_failing_captures {label hold_margin launch_margin late} {
   set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {get_property $pin arrival_max_rise}]]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -424,7 +426,10 @@ proc delay_failing_captures {label hold_margin launch_margin late} {
     lassign $key gate net
     set sinks [dict get $groups $key]
     set pins [lmap sink $sinks {lindex $sink 0}]
-    if {[mean_arrival $sinks] + 45 > $median + $late || [launch_slack $pins] < $launch_margin} {
+    if {[string match fakeram* [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]]} {
+      continue
+    }
+    if {[mean_arrival $sinks] > $median + $late || [launch_slack $pins] < $launch_margin} {
       continue
     }
     set hold 1e9
