@@ -11,9 +11,12 @@ supplies, the clocks, resets and port budgets, scan, and the views that are
 handed over. What the ports do is given in the interface specification.
 
 The layouts of release 1.1 (R31, tag ``v1.1``, on the present RTL) are
-the ones handed over: both levels give SIGNOFF PASS, and the project's own
-checks miss the core_clk skew across the levels and shift-mode hold in the
-flat timing, as listed under Open items. The outline and the supply
+the last release run in which both levels give SIGNOFF PASS. Run R37, the
+ECO of commit ``cc927f7`` on the routed top of release run R32, gives
+SIGNOFF PASS at the top beside R32's signed-off partition, with 119.8 ps
+of core_clk skew against R31's 127.6 ps. In both, the project's own checks
+miss the core_clk skew across the levels, as listed under Open items.
+The outline and the supply
 figures below are R31's where a run is named so, and otherwise R27's,
 which has the same floorplan. Unless a run is named beside a figure, the other measured
 figures (partition and pin coordinates, layer use, clock arrivals) were
@@ -589,16 +592,17 @@ top is not. The SRAMs' views are the PDK's own (``fakeram_256x64``,
 Open items
 ==========
 
-Both levels give SIGNOFF PASS in release 1.1 (R31). The project's own
-checks on its layouts miss two figures, each in the sign-off pending list:
-core_clk across both levels has 127.6 ps of skew against 100 ps (409.3 ps
-of insertion, within 600 ps), and the flat timing of both levels misses
-test_clk hold in shift mode at the trigger inputs by 33.3 ps at SS and
-8.5 ps at FF, where sign-off, which times those inputs against the mean
-clock arrival of the top's own registers, passes them. In the boundary
-check the functional mode closes at SS and FF, and in shift mode the chain
-outputs close (30.1 ps of hold at FF) while the partitions' scan inputs
-have no setup arcs to time. The table below gives the earlier releases.
+Both levels give SIGNOFF PASS in release 1.1 (R31) and in R37 (R32's
+partition, the top's ECO on R32's route). The project's own checks on
+their layouts miss one figure, in the sign-off pending list: core_clk
+across both levels has 119.8 ps of skew against 100 ps in R37 (400.6 ps of
+insertion, within 600 ps), 127.6 ps in R31 and 102.8 ps in R32, whose top
+misses setup by 19.5 ps. Flat timing of both levels passes in both modes
+on R37's layouts, with each port budget at the register that sign-off
+chose at the top (R34). In the boundary check the functional mode closes
+at SS and FF, and in shift mode the chain outputs close (30.1 ps of hold at
+FF, R31) while the partitions' scan inputs have no setup arcs to time.
+The table below gives the earlier releases.
 
 .. list-table::
    :header-rows: 1

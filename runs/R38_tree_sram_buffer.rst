@@ -37,6 +37,8 @@ the repair.
      - -9.2 ps at FF
      - +9.9 ps at FF
 
-The latest registers are then the framer's and the index's split clock
+The tree stage also inserted 3,693 hold buffers against 4,123, and the
+repair stage 663 and 125 against 883 and 89. The latest registers are then
+the framer's and the index's split clock
 gates at 378 ps. It was not routed; the fix in the flow stays the ECO's
 resize (R33).

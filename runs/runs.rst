@@ -307,6 +307,78 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck)
      - top 67,096 um2 die, 8,997 um2 of cells
+   * - R32
+     - ``76e179e`` to ``8e23a25``
+     - both
+     - release run: ``make signoff`` from an empty build folder with the tree fixes of R30 (B2) and the ECO's SRAM buffer resize; partition SIGNOFF PASS, top SIGNOFF FAIL on setup alone
+     - partition +16.0 ps; top -19.5 ps at SS on 22 endpoints (sign-off)
+     - partition +5.3 ps; top +5.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 67,096 um2 die, 8,948 um2 of cells
+   * - R33
+     - scratch, after ``79a3bf1``
+     - top
+     - ECO clock balance trials on R31's route, to the legalized ECO database (B3, B3', B4)
+     - not routed
+     - B4: 52 hold buffers
+     - none
+     - not run
+     - B4: 658 cells changed
+   * - R34
+     - ``f1e132b``
+     - both
+     - flat timing of R31's layouts with sign-off's port references, one corner a session
+     - func +7.5 ps at SS (flat)
+     - shift +26.2 ps SS, +7.8 ps FF (flat)
+     - -
+     - -
+     - -
+   * - R35
+     - scratch, ``a67d197``
+     - top
+     - the ECO with a setup guard on the balance, on R32's route, to GDS; not signed off
+     - -19.5 ps on 4 endpoints (flow extraction)
+     - +5.7 ps
+     - none
+     - 0 (router)
+     - 622 cells changed
+   * - R36
+     - scratch, ``9693974``
+     - top
+     - as R35 with gates lifted from 30 ps; not signed off
+     - -12.7 ps on 4 endpoints (flow extraction)
+     - +0.2 ps (flow)
+     - none
+     - 0 (router)
+     - 751 cells changed
+   * - R37
+     - scratch, ``cc927f7``
+     - top
+     - the ECO with capture delays on R32's route, to GDS, sign-off of the top: SIGNOFF PASS
+     - +3.7 ps at SS (sign-off)
+     - +5.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 8,949 um2 of cells, 639 changed
+   * - R39
+     - scratch, ``2355ee8``
+     - top
+     - as R37 with the buffer's delay added before judging; no group delayed, stopped in the ECO route
+     - not reached
+     - not reached
+     - none
+     - not run
+     - 622 cells changed
+   * - R38
+     - scratch, ``074ddcd`` and a change not in the flow
+     - top
+     - SRAM balance buffers as BUFx12f in the tree stage, from R31's placement to the repair stage
+     - -130.4 ps before the repair (global routes)
+     - +9.9 ps (FF, fresh global route)
+     - none
+     - not run
+     - -
 
 Hold buffers by stage
 =====================
@@ -383,3 +455,15 @@ with the SDC's derates and a 10 ps margin.
      - 4,322
      - 1,127 and 143, then 47 in shift mode
      - 53
+   * - R32
+     - 4,123
+     - 883 and 89, then 46 in shift mode
+     - 68
+   * - R35, R36, R37
+     - from R32
+     - from R32
+     - 67; 77; 72
+   * - R38
+     - 3,693
+     - 663 and 125
+     - not run

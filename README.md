@@ -6,51 +6,56 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. Release run R31 (tag `v1.1`, commit `b3289c8`)
-gives SIGNOFF PASS at both levels. The design is not signed off as a
-whole: the project's clock report measures 127.6 ps of core_clk skew
-across the levels against 100, and its flat timing misses shift-mode hold
-at the trigger inputs.
+bit-serial register ring. The top's latest layout, R37, gives SIGNOFF
+PASS, and so does the partition of release run R32 beside it. The design
+is not signed off as a whole: the project's clock report measures 119.8 ps
+of core_clk skew across the levels against 100 (102.8 ps in R32, whose top
+misses setup by 19.5 ps).
 
-![top, release run R31](runs/pictures/roi_hub_final_R31.png)
+![top, run R37](runs/pictures/roi_hub_final_R37.png)
 
 ## Status
 
-The figures in this file come from the release run R31 unless another run
-is named: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`2069a19` with an empty build folder, brought to commit `b3289c8` before
-the stages that the new commits touch (its record says what changed), which took
-2 hours 55 minutes on this machine. Commit `b3289c8` carries the tag `v1.1`.
+Release run R32 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of commit `76e179e` with an empty build folder, brought to commit
+`8e23a25` before its ECO stage (its record says what changed). It took 3
+hours 21 minutes on this machine, beside other runs. Run R37 is the ECO of
+commit `cc927f7` on R32's routed top, with the GDS, sign-off and the
+project's clock report and flat timing on the result. The figures in this
+file come from R37 and R32 unless another run is named. Release 1.1 (R31,
+tag `v1.1` on commit `b3289c8`) is the last release run with SIGNOFF PASS
+at both levels; its layouts are the ones that `make handoff` wrote then.
 
-The partition `roi_lane` is **signed off**: SIGNOFF PASS, with setup
-+16.0 ps and hold +5.3 ps over both modes and corners, mutants 30 of 30 and
-19 of 20, and an outline of 4,970.3 um2 within the locked goal. The top
-`roi_hub` gives **SIGNOFF PASS** with 29 checks: setup +7.5 ps at SS, hold
-+3.7 ps at FF, shift mode met, slew, capacitance and clock slew (49.9 ps at
-TT) met, drc, lvs, routing, equiv, gatesim, crossings, ir (0.78%) and
-mutants passing. The project's own checks pass except two, which stand in
-`signoff/pending`: core_clk skew across the levels (127.6 ps against 100)
-and flat timing in shift mode (hold -33.3 ps at SS at the trigger inputs).
-So the design is not signed off as a whole.
+The partition `roi_lane` is **signed off**: SIGNOFF PASS in R32 with 27
+checks, setup +16.0 ps and hold +5.3 ps over both modes and corners,
+mutants 30 of 30 and 19 of 20, and an outline of 4,970.3 um2 within the
+locked goal. The top `roi_hub` gives **SIGNOFF PASS** in R37 with 30
+checks: setup +3.7 ps at SS, hold +5.7 ps at FF, shift mode met, slew and
+capacitance met, clock slew 36.8 ps at TT, drc, lvs, routing, equiv,
+gatesim, crossings, ir (0.78%) and mutants passing. R32's own ECO left the
+top at -19.5 ps of setup on 22 endpoints, and sign-off failed it on that
+check alone. The project's checks pass on R37 except the clock report,
+whose core_clk skew stands in `signoff/pending`.
 
-The top's flow after placement is the clock tree (gates split by location,
-groups balanced on the placement estimate), global route, repair on the
-global routes' parasitics (clock groups balanced again on the global
-routes first, to the median arrival) with a fresh global route and a last
-design-rule and hold repair on it, hold repair in shift mode on the same
-routes, fillers and a detailed route to a clean result, then the ECO on
-the routed database: it balances the clock groups again and repairs slew,
-setup and hold on the extracted parasitics, legalizes only what it changed
-and routes only those nets. The finish stage reads the ECO's database
-(`HUB_FINISH_SOURCE=5_route` skips the ECO).
+The top's flow after placement is the clock tree (gates split by location
+and moved to their registers, slow clock leaves split, groups balanced on
+the placement estimate, late partition taps lifted), global route, repair
+on the global routes' parasitics (clock groups balanced again on the
+global routes first, to the median arrival) with a fresh global route and
+a last balance, design-rule and hold repair on it, hold repair in shift
+mode on the same routes, fillers and a detailed route to a clean result,
+then the ECO on the routed database. The ECO balances the clock groups
+again on the extracted parasitics, leaving alone any group that launches a
+path with under 50 ps of setup slack, gives late SRAMs a BUFx12f in place
+of their BUFx4 balance buffer, delays the capture group of each remaining
+setup miss where hold allows, repairs slew, setup and hold, legalizes only
+what it changed and routes only those nets. The finish stage reads the
+ECO's database (`HUB_FINISH_SOURCE=5_route` skips the ECO).
 
-Since R31 the tree stage has the fixes of R30 (B2, commit `449b51e`): a
-clock gate left away from its registers moves to them, slow clock leaves
-are split in the tree stage by the slew at their registers (no trunk net is
-split), late partition taps are lifted, and the clock groups are balanced
-again on the repair stage's fresh global route. On R29's placement they
-held every core_clk sink of both levels within 55.6 ps on the global
-routes, against 79.4 ps. They have not been routed or signed off.
+Since R37 the ECO skips the SRAMs when it delays capture groups (commit
+`43b8914`), because the output queue's SRAM, delayed there, set R37's skew
+at 119.8 ps. That change is in the flow and was run only as R40 (its
+record).
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -76,23 +81,27 @@ Closed:
   commit `a3d4695` with an empty HOME.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
-  setup +16.0 ps and hold +5.3 ps over both modes and corners).
-* The top from its floorplan to GDS five times (R13, R17, R27, R29, R31),
-  with whole sign-off runs in both modes. R31's layout gives SIGNOFF PASS.
+  R31, R32, setup +16.0 ps and hold +5.3 ps over both modes and corners).
+* The top from its floorplan to GDS six times (R13, R17, R27, R29, R31,
+  R32), and its ECO on R32's route three times (R35, R36, R37), with whole
+  sign-off runs in both modes. R31's and R37's layouts give SIGNOFF PASS.
 * Release runs: `make signoff` from a fresh clone with an empty build
   folder rebuilds both levels, signs them off with `--record`, runs the
   project's checks, the context check and the hand-off views. Release 1.0
-  (R27, tag `v1.0`) took 5 hours 30 minutes, R29 2 hours 30 minutes and
-  R31 (tag `v1.1`, with the ECO) 2 hours 55 minutes on a faster machine.
-  Their records give the time of every step.
+  (R27, tag `v1.0`) took 5 hours 30 minutes, R29 2 hours 30 minutes,
+  R31 (tag `v1.1`, with the ECO) 2 hours 55 minutes on a faster machine,
+  and R32 3 hours 21 minutes beside other runs. Their records give the
+  time of every step.
 * Hold in shift mode: a stage of its own repairs it on the global routes
   with the shift constraints (R28), with 20 ps more at the chain outputs
   (R30); sign-off's shift hold went from -34.4 ps (R27) to -0.2 ps (R29)
   and is met in R31.
 * Timing closure of the top: setup went from -227.0 ps (R17) to -88.7 ps
-  (R27), -20.5 ps (R29, resistance-aware global routes) and +7.5 ps (R31,
-  with the ECO), hold and slew are met. R29's record follows the worst
-  endpoints from placement to sign-off.
+  (R27), -20.5 ps (R29, resistance-aware global routes), +7.5 ps (R31,
+  with the ECO) and +3.7 ps (R37, with the tree fixes of R30), hold and
+  slew are met. R29's record follows the worst endpoints from placement
+  to sign-off, and R32's traces its ECO's miss to a balance buffer ahead of
+  a critical launcher and a long net to bank 1.
 * The ECO on the routed top is incremental: in R31 it changed 683 cells,
   routed 667 nets again and finished clean in 18 minutes, leaving every
   other routed net as it was (R17 showed the router keeping routed nets).
@@ -103,35 +112,41 @@ Closed:
   netlists, SPEF per corner and each mode's SDC for both levels; `make
   views` writes Verilog, LEF and Liberty views of the block's neighbours
   with the specification's budgets, and `make context` times the top's
-  final netlist between them (on R31's top the functional mode closes at SS
+  final netlist between them (on R31's and R32's tops the functional mode closes at SS
   and FF); `make
   clock-report` reports every clock and Gray bus per domain beside its
   limit.
 * The project's checks each fail on their bad input. On the finished
   layouts these pass: scan shift (both levels), the shift-enable trace that
   proves the shift-mode hold cuts, the four-state reset check of both ASAP7
-  netlists, Vt mix (SLVT 11.9% at the top), utilization with channels,
-  flat timing in func, and the lane clocks and Gray buses of the clock
-  report (R31). The rest of the clock report, flat timing in shift and the
-  context check in shift report the misses listed under Open.
+  netlists, Vt mix (SLVT 12.1% at the top), utilization with channels
+  (R32), flat timing in both modes at SS and FF, and the lane clocks and
+  Gray buses of the clock report (R37). The core_clk figures of the clock
+  report and the context check in shift report the misses listed under
+  Open.
+* Flat timing sets every port budget at the reference register that
+  sign-off chose at the top, one corner a session (R34): linked flat, the
+  lane registers had pulled the shift-mode mean early and made the trigger
+  inputs miss hold (R31, -33.3 ps), which sign-off passed.
 
 Open (each is a row of `signoff/pending` with its figure, unless said):
 
-* core_clk across the levels: 127.6 ps of skew against 100 ps and 409.3 ps
-  of insertion (R31, project clock report on sign-off parasitics; R29
-  134.6 ps, R27 251.5 ps). The body of the top's registers stays within
-  60 ps from the tree to sign-off; the skew is in a few groups and in the
-  partitions of lanes 2 and 3, each traced to a cause in the tree in R29's
-  record, and about 45 ps of it is the 5% derates. The tree fixes of R30
-  (B2) bring every sink within 55.6 ps on the global routes and are in the
-  flow, not yet routed. Earlier attempts at the trunk itself did not help:
-  a trunk placed by geometry (R22) routed with unequal branches, and
-  holding it to M6 and M7 moved the detours (R25).
-* Flat timing in shift mode (project check, both levels linked, every
-  driver annotated): test_clk hold -33.3 ps at SS and -8.5 ps at FF at the
-  trigger inputs (R31). The flat check times those inputs against the mean
-  clock arrival of both levels' registers, sign-off against the top's own,
-  and sign-off passes them. Func passes.
+* core_clk across the levels: 119.8 ps of skew against 100 ps and 400.6
+  ps of insertion on R37's signed-off top, 102.8 ps and 386.2 ps on R32's
+  (project clock report on sign-off parasitics; R31 127.6 ps, R29
+  134.6 ps, R27 251.5 ps). About 45 ps of it is the 5% derates at the
+  earliest register, so the late arrivals must stay within about 55 ps.
+  The tree fixes of R30 (B2) took the partitions' taps within 14 ps of
+  each other and the late tail from 409 to 386 ps (R32); the ECO's SRAM
+  buffer resize took three SRAMs off the tail (R33). What remains is held
+  by the earliest registers, which launch the release loop's critical
+  paths and can't be delayed without setup misses (R33), and by the
+  capture delays that close setup (R37). Earlier attempts at the trunk
+  itself did not help: a trunk placed by geometry (R22) routed with
+  unequal branches, and holding it to M6 and M7 moved the detours (R25).
+  Gate lifts in the ECO raised the skew (R36). The SRAM buffers in the
+  tree stage (R38) gave 94.6 ps on the global routes and are not in the
+  flow.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 kept the loop's registers in one box of the band; the FIFOs' read
@@ -176,30 +191,30 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R31 is the release run on commit `b3289c8` (tag `v1.1`).
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. R32 is the release run on commits `76e179e` to `8e23a25`, R37 the ECO of commit `cc927f7` on R32's routed top.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +7.5 ps at SS, hold +3.7 ps at FF (sign-off) | R31 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R31 |
-| ring_clk | 10 ns | top: met in sign-off | R31 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R31 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 15.5 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R31 |
-| core_clk skew | 100 ps across levels | 127.6 ps (top finished, sign-off parasitics); 32.0 ps inside the partition, derates included | project clock report on R31 |
-| clock slew | 60 ps at TT | 49.9 ps at worst (sign-off clocks check, top) | R31 |
-| lane clock skew | 80 ps | 37.5 ps | project clock report on R31 |
-| core_clk insertion | 600 ps from the top pin | 409.3 ps (top finished, sign-off parasitics) | project clock report on R31 |
-| lane clock insertion | 350 ps | 137.4 ps | project clock report on R31 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R31 |
-| SLVT share | at most 35% of cells | 18.8% (partition), 11.9% (top) | project Vt check on R31 |
-| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R31 |
-| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R31 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R31 |
-| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.73% on VSS | R31 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R31's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R31's sign-off |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R31 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF PASS (29 checks); the project's clock report and flat shift timing fail, listed in `signoff/pending` | R31 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +3.7 ps at SS, hold +5.7 ps at FF (sign-off) | R32, R37 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R32, R37 |
+| ring_clk | 10 ns | top: met in sign-off | R37 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R32, R37 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.2 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R32, R37 |
+| core_clk skew | 100 ps across levels | 119.8 ps (R37), 102.8 ps (R32), on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report |
+| clock slew | 60 ps at TT | 36.8 ps at worst (sign-off clocks check, top) | R37 |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R37 |
+| core_clk insertion | 600 ps from the top pin | 400.6 ps (R37), 386.2 ps (R32) | project clock report |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R37 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R37 |
+| SLVT share | at most 35% of cells | 18.8% (partition), 12.1% (top) | project Vt check on R32 |
+| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R32 |
+| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R32 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R32, R37 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R32, R37 |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R37's sign-off |
+| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R37's sign-off |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R32 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (R32); top: SIGNOFF PASS with 30 checks (R37), SIGNOFF FAIL on setup in R32 itself; the project's clock report fails on core_clk skew, listed in `signoff/pending` | R32, R37 |
 
 ## Using the repository
 
