@@ -11,9 +11,9 @@ supplies, the clocks, resets and port budgets, scan, and the views that are
 handed over. What the ports do is given in the interface specification.
 
 The layouts of release 1.1 (R31, tag ``v1.1``, on the present RTL) are
-the last release run in which both levels give SIGNOFF PASS. Run R37, the
-ECO of commit ``cc927f7`` on the routed top of release run R32, gives
-SIGNOFF PASS at the top beside R32's signed-off partition, with 119.8 ps
+the last release run in which both levels give SIGNOFF PASS. Run R40, the
+ECO of commit ``43b8914`` on the routed top of release run R32, gives
+SIGNOFF PASS at the top beside R32's signed-off partition, with 105.3 ps
 of core_clk skew against R31's 127.6 ps. In both, the project's own checks
 miss the core_clk skew across the levels, as listed under Open items.
 The outline and the supply
@@ -592,13 +592,13 @@ top is not. The SRAMs' views are the PDK's own (``fakeram_256x64``,
 Open items
 ==========
 
-Both levels give SIGNOFF PASS in release 1.1 (R31) and in R37 (R32's
+Both levels give SIGNOFF PASS in release 1.1 (R31) and in R40 (R32's
 partition, the top's ECO on R32's route). The project's own checks on
 their layouts miss one figure, in the sign-off pending list: core_clk
-across both levels has 119.8 ps of skew against 100 ps in R37 (400.6 ps of
+across both levels has 105.3 ps of skew against 100 ps in R40 (386.1 ps of
 insertion, within 600 ps), 127.6 ps in R31 and 102.8 ps in R32, whose top
 misses setup by 19.5 ps. Flat timing of both levels passes in both modes
-on R37's layouts, with each port budget at the register that sign-off
+on R40's layouts, with each port budget at the register that sign-off
 chose at the top (R34). In the boundary check the functional mode closes
 at SS and FF, and in shift mode the chain outputs close (30.1 ps of hold at
 FF, R31) while the partitions' scan inputs have no setup arcs to time.

@@ -370,6 +370,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - not run
      - 622 cells changed
+   * - R40
+     - scratch, ``43b8914``
+     - top
+     - the ECO with capture delays that skip the SRAMs on R32's route, to GDS, sign-off of the top: SIGNOFF PASS; core_clk skew 105.3 ps
+     - +3.8 ps at SS (sign-off)
+     - +5.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 8,949 um2 of cells, 648 changed
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -459,10 +468,10 @@ with the SDC's derates and a 10 ps margin.
      - 4,123
      - 883 and 89, then 46 in shift mode
      - 68
-   * - R35, R36, R37
+   * - R35, R36, R37, R40
      - from R32
      - from R32
-     - 67; 77; 72
+     - 67; 77; 72; 72
    * - R38
      - 3,693
      - 663 and 125

@@ -6,35 +6,35 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. The top's latest layout, R37, gives SIGNOFF
+bit-serial register ring. The top's latest layout, R40, gives SIGNOFF
 PASS, and so does the partition of release run R32 beside it. The design
-is not signed off as a whole: the project's clock report measures 119.8 ps
+is not signed off as a whole: the project's clock report measures 105.3 ps
 of core_clk skew across the levels against 100 (102.8 ps in R32, whose top
 misses setup by 19.5 ps).
 
-![top, run R37](runs/pictures/roi_hub_final_R37.png)
+![top, run R40](runs/pictures/roi_hub_final_R40.png)
 
 ## Status
 
 Release run R32 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
 of commit `76e179e` with an empty build folder, brought to commit
 `8e23a25` before its ECO stage (its record says what changed). It took 3
-hours 21 minutes on this machine, beside other runs. Run R37 is the ECO of
-commit `cc927f7` on R32's routed top, with the GDS, sign-off and the
+hours 21 minutes on this machine, beside other runs. Run R40 is the ECO of
+commit `43b8914` on R32's routed top, with the GDS, sign-off and the
 project's clock report and flat timing on the result. The figures in this
-file come from R37 and R32 unless another run is named. Release 1.1 (R31,
+file come from R40 and R32 unless another run is named. Release 1.1 (R31,
 tag `v1.1` on commit `b3289c8`) is the last release run with SIGNOFF PASS
 at both levels; its layouts are the ones that `make handoff` wrote then.
 
 The partition `roi_lane` is **signed off**: SIGNOFF PASS in R32 with 27
 checks, setup +16.0 ps and hold +5.3 ps over both modes and corners,
 mutants 30 of 30 and 19 of 20, and an outline of 4,970.3 um2 within the
-locked goal. The top `roi_hub` gives **SIGNOFF PASS** in R37 with 30
-checks: setup +3.7 ps at SS, hold +5.7 ps at FF, shift mode met, slew and
+locked goal. The top `roi_hub` gives **SIGNOFF PASS** in R40 with 30
+checks: setup +3.8 ps at SS, hold +5.7 ps at FF, shift mode met, slew and
 capacitance met, clock slew 36.8 ps at TT, drc, lvs, routing, equiv,
 gatesim, crossings, ir (0.78%) and mutants passing. R32's own ECO left the
 top at -19.5 ps of setup on 22 endpoints, and sign-off failed it on that
-check alone. The project's checks pass on R37 except the clock report,
+check alone. The project's checks pass on R40 except the clock report,
 whose core_clk skew stands in `signoff/pending`.
 
 The top's flow after placement is the clock tree (gates split by location
@@ -52,10 +52,9 @@ setup miss where hold allows, repairs slew, setup and hold, legalizes only
 what it changed and routes only those nets. The finish stage reads the
 ECO's database (`HUB_FINISH_SOURCE=5_route` skips the ECO).
 
-Since R37 the ECO skips the SRAMs when it delays capture groups (commit
-`43b8914`), because the output queue's SRAM, delayed there, set R37's skew
-at 119.8 ps. That change is in the flow and was run only as R40 (its
-record).
+The ECO skips the SRAMs when it delays capture groups (commit `43b8914`),
+because the output queue's SRAM, delayed there, set R37's skew at 119.8 ps;
+R40 ran that ECO. No release run from an empty build folder has run it yet.
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -84,7 +83,7 @@ Closed:
   R31, R32, setup +16.0 ps and hold +5.3 ps over both modes and corners).
 * The top from its floorplan to GDS six times (R13, R17, R27, R29, R31,
   R32), and its ECO on R32's route three times (R35, R36, R37), with whole
-  sign-off runs in both modes. R31's and R37's layouts give SIGNOFF PASS.
+  sign-off runs in both modes. R31's, R37's and R40's layouts give SIGNOFF PASS.
 * Release runs: `make signoff` from a fresh clone with an empty build
   folder rebuilds both levels, signs them off with `--record`, runs the
   project's checks, the context check and the hand-off views. Release 1.0
@@ -121,7 +120,7 @@ Closed:
   proves the shift-mode hold cuts, the four-state reset check of both ASAP7
   netlists, Vt mix (SLVT 12.1% at the top), utilization with channels
   (R32), flat timing in both modes at SS and FF, and the lane clocks and
-  Gray buses of the clock report (R37). The core_clk figures of the clock
+  Gray buses of the clock report (R40). The core_clk figures of the clock
   report and the context check in shift report the misses listed under
   Open.
 * Flat timing sets every port budget at the reference register that
@@ -131,8 +130,8 @@ Closed:
 
 Open (each is a row of `signoff/pending` with its figure, unless said):
 
-* core_clk across the levels: 119.8 ps of skew against 100 ps and 400.6
-  ps of insertion on R37's signed-off top, 102.8 ps and 386.2 ps on R32's
+* core_clk across the levels: 105.3 ps of skew against 100 ps and 386.1
+  ps of insertion on R40's signed-off top (R37 119.8 ps), 102.8 ps and 386.2 ps on R32's
   (project clock report on sign-off parasitics; R31 127.6 ps, R29
   134.6 ps, R27 251.5 ps). About 45 ps of it is the 5% derates at the
   earliest register, so the late arrivals must stay within about 55 ps.
@@ -191,30 +190,30 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R32 is the release run on commits `76e179e` to `8e23a25`, R37 the ECO of commit `cc927f7` on R32's routed top.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. R32 is the release run on commits `76e179e` to `8e23a25`, R40 the ECO of commit `43b8914` on R32's routed top.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +3.7 ps at SS, hold +5.7 ps at FF (sign-off) | R32, R37 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R32, R37 |
-| ring_clk | 10 ns | top: met in sign-off | R37 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R32, R37 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.2 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R32, R37 |
-| core_clk skew | 100 ps across levels | 119.8 ps (R37), 102.8 ps (R32), on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report |
-| clock slew | 60 ps at TT | 36.8 ps at worst (sign-off clocks check, top) | R37 |
-| lane clock skew | 80 ps | 37.5 ps | project clock report on R37 |
-| core_clk insertion | 600 ps from the top pin | 400.6 ps (R37), 386.2 ps (R32) | project clock report |
-| lane clock insertion | 350 ps | 137.4 ps | project clock report on R37 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R37 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +3.8 ps at SS, hold +5.7 ps at FF (sign-off) | R32, R40 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R32, R40 |
+| ring_clk | 10 ns | top: met in sign-off | R40 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R32, R40 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.2 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R32, R40 |
+| core_clk skew | 100 ps across levels | 105.3 ps (R40), 102.8 ps (R32), on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report |
+| clock slew | 60 ps at TT | 36.8 ps at worst (sign-off clocks check, top) | R40 |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R40 |
+| core_clk insertion | 600 ps from the top pin | 386.1 ps (R40), 386.2 ps (R32) | project clock report |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R40 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R40 |
 | SLVT share | at most 35% of cells | 18.8% (partition), 12.1% (top) | project Vt check on R32 |
 | partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R32 |
 | channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R32 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R32, R37 |
-| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R32, R37 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R37's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R37's sign-off |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R32, R40 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R32, R40 |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R40's sign-off |
+| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R40's sign-off |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R32 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (R32); top: SIGNOFF PASS with 30 checks (R37), SIGNOFF FAIL on setup in R32 itself; the project's clock report fails on core_clk skew, listed in `signoff/pending` | R32, R37 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (R32); top: SIGNOFF PASS with 30 checks (R40), SIGNOFF FAIL on setup in R32 itself; the project's clock report fails on core_clk skew, listed in `signoff/pending` | R32, R40 |
 
 ## Using the repository
 
