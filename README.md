@@ -82,7 +82,7 @@ Closed:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, setup +16.0 ps and hold +5.3 ps over both modes and corners).
 * The top from its floorplan to GDS six times (R13, R17, R27, R29, R31,
-  R32), and its ECO on R32's route three times (R35, R36, R37), with whole
+  R32), and its ECO on R32's route four times (R35, R36, R37, R40), with whole
   sign-off runs in both modes. R31's, R37's and R40's layouts give SIGNOFF PASS.
 * Release runs: `make signoff` from a fresh clone with an empty build
   folder rebuilds both levels, signs them off with `--record`, runs the
@@ -97,7 +97,7 @@ Closed:
   and is met in R31.
 * Timing closure of the top: setup went from -227.0 ps (R17) to -88.7 ps
   (R27), -20.5 ps (R29, resistance-aware global routes), +7.5 ps (R31,
-  with the ECO) and +3.7 ps (R37, with the tree fixes of R30), hold and
+  with the ECO) and +3.8 ps (R40, with the tree fixes of R30), hold and
   slew are met. R29's record follows the worst endpoints from placement
   to sign-off, and R32's traces its ECO's miss to a balance buffer ahead of
   a critical launcher and a long net to bank 1.
