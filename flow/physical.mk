@@ -167,8 +167,8 @@ $(HUB_DIR)/detail_route.stamp: $(HUB_DIR)/5_3_shift_hold.odb $(PHYSICAL_COMMON) 
 $(HUB_DIR)/5_route.odb: $(HUB_DIR)/detail_route.stamp
 	$(call physical_run,roi_hub,detail_route_hub,5_route)
 
-$(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco_hub.tcl \
-    $(PHYSICAL_SCRIPTS)/clock_balance_hub.tcl FORCE
+$(HUB_DIR)/eco.stamp: $(HUB_DIR)/5_route.odb $(HUB_SDC) $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/eco_hub.tcl $(PHYSICAL_SCRIPTS)/eco_clock_arrivals.tcl \
+    $(PHYSICAL_SCRIPTS)/clock_balance_hub.tcl $(LANE_DIR)/6_final.odb FORCE
 	@$(call content_stamp)
 
 $(HUB_DIR)/5_eco_placed.odb: $(HUB_DIR)/eco.stamp

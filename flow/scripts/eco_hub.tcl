@@ -17,6 +17,10 @@ puts $channel "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rul
 puts $channel "write_spef $build_dir/5_eco_before.spef"
 close $channel
 exec openroad -exit -no_splash -threads 8 $extract_script > $build_dir/logs/5_eco_extract.log 2>@1
+exec env ARRIVALS=$build_dir/eco_clock_arrivals.txt openroad -exit -no_splash -threads 4 flow/scripts/eco_clock_arrivals.tcl \
+  > $build_dir/logs/5_eco_clock_arrivals.log 2>@1
+exec env DESIGN=roi_lane FUNC_SDC=flow/constraints/roi_lane_func.sdc ARRIVALS=$build_dir/eco_partition_arrival.txt \
+  openroad -exit -no_splash -threads 4 flow/scripts/eco_clock_arrivals.tcl > $build_dir/logs/5_eco_partition_arrival.log 2>@1
 
 # Hold is repaired at TT too: the input ports' budgets count from the
 # mean clock arrival, which moves with the corner, and R27 missed hold at
@@ -78,6 +82,170 @@ resize_sram_balance_buffers ECO [lindex $arrivals [expr {[llength $arrivals] / 2
 
 # Capture groups of the setup misses, delayed where hold allows
 delay_failing_captures ECO 60 50 30
+
+# Late clock groups on faster drivers. The earliest early arrival of the
+# top's registers and SRAMs at SS, plus the specification's 100 ps of skew
+# less 5 ps for the route that follows, bounds every late arrival. The
+# session holds three corners, whose early arrival property is the fast
+# corner's, so each pin's SS early arrival is its SS late arrival scaled
+# by the ratio that the routed top had before the ECO. The earliest
+# registers launch the release loop's critical paths and keep their clock
+# (R40), so the late side moves. A partition counts with the latest
+# arrival of its registers after its pin, measured on its own layout,
+# because its view's clock tree path gives 114 ps where that arrival is
+# 147 ps.
+#
+# Each driver of a clock pin beyond the bound takes the first faster cell
+# of its ladder that brings its pins inside: the SLVT cell of the same
+# footprint, then larger buffers. A clock gate stays at its own size,
+# because the larger gates drew a via spacing fault from the router
+# (R42). A driver at the top of its ladder passes the trim to the buffer
+# that drives it, unless that moves the earliest register by more than
+# 0.5 ps. Larger cells load the net above them, so the rounds repeat on
+# the pins that this made late.
+set clock_ladders {
+  {ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL}
+  {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+}
+
+proc faster_cells {ladders master} {
+  foreach ladder $ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0} {
+      return [lrange $ladder [expr {$index + 1}] end]
+    }
+  }
+  return {}
+}
+
+proc clock_pin_driver {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+# The buffer that drives a cell's clock input, or none
+proc parent_buffer {cell} {
+  set input [get_pins -quiet -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+  if {[llength $input] != 1} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1 || ![get_property [get_cells -of_objects $driver] is_buffer]} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc latest_of {pins} {
+  set latest -1e9
+  foreach entry $pins {
+    lassign $entry name offset
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise] + $offset)}]
+  }
+  return $latest
+}
+
+set early_ratio {}
+set channel [open $build_dir/eco_clock_arrivals.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line name late_before early_before
+  dict set early_ratio $name [expr {$early_before / $late_before}]
+}
+close $channel
+
+proc estimated_early {pins ratios} {
+  set early 1e9
+  set earliest ""
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $ratios $name]} {
+      error "no SS arrival of $name before the ECO"
+    }
+    set pin_early [expr {[get_property $pin arrival_max_rise] * [dict get $ratios $name]}]
+    if {$pin_early < $early} {
+      set early $pin_early
+      set earliest $name
+    }
+  }
+  return [list $early $earliest]
+}
+
+set top_clock_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "roi_lane"} {
+    lappend top_clock_pins $pin
+  }
+}
+lassign [estimated_early $top_clock_pins $early_ratio] early earliest
+set bound [expr {$early + 100.0 - 5.0}]
+set channel [open $build_dir/eco_partition_arrival.txt]
+set partition_insertion [string trim [read $channel]]
+close $channel
+puts [format "ECO: clock bound %.1f ps, from the earliest early arrival %.1f ps at %s" $bound $early $earliest]
+
+for {set round 1} {$round <= 3} {incr round} {
+  # Late pins by driver; a partition pin counts with its own insertion
+  set late_pins {}
+  foreach pin $top_clock_pins {
+    if {[get_property $pin arrival_max_rise] > $bound} {
+      dict lappend late_pins [get_full_name [clock_pin_driver $pin]] [list [get_full_name $pin] 0.0]
+    }
+  }
+  foreach inst [partitions] {
+    set pin [get_pins [$inst getName]/core_clk]
+    if {[get_property $pin arrival_max_rise] + $partition_insertion > $bound} {
+      dict lappend late_pins [get_full_name [clock_pin_driver $pin]] [list [get_full_name $pin] $partition_insertion]
+    }
+  }
+  set trimmed 0
+  dict for {driver pins} $late_pins {
+    set cell [get_cells $driver]
+    set arrival_before [latest_of $pins]
+
+    # A trim earlier in the round may have brought these pins in already
+    if {$arrival_before <= $bound} {
+      continue
+    }
+    set options [faster_cells $clock_ladders [get_property $cell ref_name]]
+    if {[llength $options] == 0} {
+      set cell [parent_buffer $cell]
+      if {$cell ne ""} {
+        set options [faster_cells $clock_ladders [get_property $cell ref_name]]
+      }
+    }
+    if {[llength $options] == 0} {
+      puts [format "ECO: clock round %d, %s at %.1f ps has no faster cell" $round $driver $arrival_before]
+      continue
+    }
+    set original [get_property $cell ref_name]
+    foreach master $options {
+      replace_cell $cell $master
+      if {[latest_of $pins] <= $bound} {
+        break
+      }
+    }
+    if {[lindex [estimated_early $top_clock_pins $early_ratio] 0] < $early - 0.5} {
+      replace_cell $cell $original
+      puts [format "ECO: clock round %d, %s left as %s, which would move the earliest register" $round \
+              [get_full_name $cell] $original]
+      continue
+    }
+    puts [format "ECO: clock round %d, %s from %s to %s, %d clock pins from %.1f to %.1f ps" $round \
+            [get_full_name $cell] $original [get_property $cell ref_name] [llength $pins] $arrival_before [latest_of $pins]]
+    incr trimmed
+  }
+  set late -1e9
+  foreach pin $top_clock_pins {
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+  }
+  lassign [estimated_early $top_clock_pins $early_ratio] round_early round_earliest
+  puts [format "ECO: clock round %d, %d drivers trimmed, top clock pins %.1f ps early (estimated) to %.1f ps late" \
+          $round $trimmed $round_early $late]
+  if {$trimmed == 0} {
+    break
+  }
+}
 
 # Only moves whose nets can be rebuilt from the changed cells: a pin swap,
 # a clone or a removed buffer would leave old wire on nets that no changed
@@ -192,9 +360,17 @@ foreach filler $saved_fillers {
     }
   }
 }
+
+# A resized cell that the legaliser moved leaves a spot that held no
+# filler, and the n-well breaks there. Plain fillers close every site
+# still empty: R42's larger clock gates left two such gaps beside bank 0's
+# capture buffers, which sign-off's well check found.
+set filled [llength [$block getInsts]]
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filled [expr {[llength [$block getInsts]] - $filled}]
 global_connect
 check_placement -verbose
-puts "ECO: [llength $moved] cells moved or added, $restored of [llength $saved_fillers] fillers restored, $patched plain fillers in the gaps"
+puts "ECO: [llength $moved] cells moved or added, $restored of [llength $saved_fillers] fillers restored, $patched plain fillers in the gaps, $filled in empty sites"
 
 # Wires of every net on a changed cell go, and the router rebuilds them
 set touched {}
