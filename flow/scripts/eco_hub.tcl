@@ -362,12 +362,65 @@ foreach filler $saved_fillers {
 }
 
 # A resized cell that the legaliser moved leaves a spot that held no
-# filler, and the n-well breaks there. Plain fillers close every site
-# still empty: R42's larger clock gates left two such gaps beside bank 0's
-# capture buffers, which sign-off's well check found.
-set filled [llength [$block getInsts]]
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set filled [expr {[llength [$block getInsts]] - $filled}]
+# filler, and the n-well breaks there: R42's larger clock gates left two
+# such gaps beside bank 0's capture buffers, which sign-off's well check
+# found. Every site still empty gets plain fillers of its left
+# neighbour's flavour. The placer's filler command can't serve here,
+# because it keeps the grid of the last legalisation, from before the
+# fillers came back, and filled 929,068 sites again.
+set row_cells {}
+set blocks {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  }
+}
+set filled 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  set spans {}
+  if {[dict exists $row_cells $y]} {
+    set spans [dict get $row_cells $y]
+  }
+  foreach macro $blocks {
+    lassign $macro low bottom high top
+    if {$bottom < [$row_box yMax] && $top > $y} {
+      lappend spans [list $low $high ""]
+    }
+  }
+  set row_low [$row_box xMin]
+  set row_high [$row_box xMax]
+  set inside {}
+  foreach span $spans {
+    if {[lindex $span 1] > $row_low && [lindex $span 0] < $row_high} {
+      lappend inside $span
+    }
+  }
+  set cursor $row_low
+  set flavour L
+  foreach span [concat [lsort -integer -index 0 $inside] [list [list $row_high $row_high ""]]] {
+    lassign $span low high master
+    set low [expr {min($low, $row_high)}]
+    while {$low - $cursor >= $site_width} {
+      set size [expr {$low - $cursor >= 2 * $site_width ? "FILLER" : "FILLERxp5"}]
+      set piece [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+      set inst [odb::dbInst_create $block $piece ECO_FILLER_$filled]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $y
+      $inst setPlacementStatus PLACED
+      set cursor [expr {$cursor + [$piece getWidth]}]
+      incr filled
+    }
+    set cursor [expr {max($cursor, $high)}]
+    if {[regexp {_ASAP7_75t_(L|SL)$} $master -> cell_flavour]} {
+      set flavour $cell_flavour
+    }
+  }
+}
 global_connect
 check_placement -verbose
 puts "ECO: [llength $moved] cells moved or added, $restored of [llength $saved_fillers] fillers restored, $patched plain fillers in the gaps, $filled in empty sites"
