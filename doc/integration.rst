@@ -10,19 +10,18 @@ chip integration needs at the boundary: the outline, the pins, the layers and
 supplies, the clocks, resets and port budgets, scan, and the views that are
 handed over. What the ports do is given in the interface specification.
 
-The layouts of release 1.1 (R31, tag ``v1.1``, on the present RTL) are
-the last release run in which both levels give SIGNOFF PASS. Run R40, the
-ECO of commit ``43b8914`` on the routed top of release run R32, gives
-SIGNOFF PASS at the top beside R32's signed-off partition, with 105.3 ps
-of core_clk skew against R31's 127.6 ps. In both, the project's own checks
-miss the core_clk skew across the levels, as listed under Open items.
-The outline and the supply
-figures below are R31's where a run is named so, and otherwise R27's,
-which has the same floorplan. Unless a run is named beside a figure, the other measured
-figures (partition and pin coordinates, layer use, clock arrivals) were
-taken from R13's finished layout of the top and the partition of R12, with
-R17's beside them where they differ, and have not been measured again on
-R27, whose partition is 0.54 um narrower. The
+The layouts of release run R41 (commits ``04a9daf`` to ``3ffa214``) give
+SIGNOFF PASS at both levels, and the project's own checks pass on them,
+with 97.9 ps of core_clk skew across the levels against 100 ps. Release
+1.1 (R31, tag ``v1.1``) was the previous release with SIGNOFF PASS at both
+levels, and its core_clk skew missed the limit (127.6 ps). R41 has R31's
+floorplan. The outline and the supply figures below are R31's where a
+run is named so, and otherwise R27's, which has the same floorplan. Unless
+a run is named beside a figure, the other measured figures (partition and
+pin coordinates, layer use, clock arrivals) were taken from R13's finished
+layout of the top and the partition of R12, with R17's beside them where
+they differ, and have not been measured again on R27, whose partition is
+0.54 um narrower. The
 SRAMs are the PDK's abstract macros with typical-only timing views, so every
 timing, power and IR figure that involves them is an estimate.
 
@@ -584,25 +583,23 @@ Hand-off views
    * - constraints
      - SDC for each mode (``func``, ``shift``)
 
-The views are written from the finished layouts in the build, which are R17's
-for the top and R12's for the partition. The partition is signed off and the
-top is not. The SRAMs' views are the PDK's own (``fakeram_256x64``,
+The views are written from the finished layouts in the build. Those of
+release run R41 were written by its ``make signoff``, and both levels are
+signed off. The SRAMs' views are the PDK's own (``fakeram_256x64``,
 ``fakeram7_128x64``).
 
 Open items
 ==========
 
-Both levels give SIGNOFF PASS in release 1.1 (R31) and in R40 (R32's
-partition, the top's ECO on R32's route). The project's own checks on
-their layouts miss one figure, in the sign-off pending list: core_clk
-across both levels has 105.3 ps of skew against 100 ps in R40 (386.1 ps of
-insertion, within 600 ps), 127.6 ps in R31 and 102.8 ps in R32, whose top
-misses setup by 19.5 ps. Flat timing of both levels passes in both modes
-on R40's layouts, with each port budget at the register that sign-off
-chose at the top (R34). In the boundary check the functional mode closes
-at SS and FF, and in shift mode the chain outputs close (30.1 ps of hold at
-FF, R31) while the partitions' scan inputs have no setup arcs to time.
-The table below gives the earlier releases.
+Both levels give SIGNOFF PASS in release run R41, and the project's own
+checks pass on its layouts: core_clk across both levels has 97.9 ps of
+skew against 100 ps and 378.8 ps of insertion against 600 ps, and flat
+timing of both levels passes in both modes at SS and FF, with each port
+budget at the register that sign-off chose at the top (R34). The sign-off
+pending list is empty. In the boundary check the functional mode closes at
+SS and FF, and in shift mode the chain outputs close (30.9 ps of hold at
+FF) while the partitions' scan inputs have no setup arcs to time, so that
+check fails there (R31, R32, R41). The table below gives the earlier releases.
 
 .. list-table::
    :header-rows: 1

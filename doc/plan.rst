@@ -579,6 +579,20 @@ placement estimate (R17), against 100 ps and 600 ps. Earlier trees read
 537.2 ps of insertion on the routed and extracted top (R13), where the
 global routes made the trunk slower and uneven.
 
+The groups are balanced again on the global routes and, in the ECO, on
+the routed and extracted top. The 5% derates put about 45 ps between a
+register's late and early arrival, so the late arrivals must end within
+about 55 ps of the earliest register's late arrival. The earliest
+registers launch the release loop's critical paths, the longest in the
+top, and keep their clock. The ECO therefore trims the late side last:
+every clock gate or buffer that drives a pin arriving more than 95 ps
+after the earliest early arrival takes its SLVT cell of the same
+footprint, or the buffer above it does, which takes 5 to 8 ps off its
+branch. A partition counts there with its registers' own late arrival
+after its pin (146.8 ps). In release run R41 the trim changed 25 drivers,
+and the project's clock report reads 97.9 ps of skew across both levels
+with 378.8 ps of insertion on sign-off's parasitics.
+
 The eight Gray pointer buses (two in each partition) are bounded by
 ``set_max_delay`` of 600 ps with the hold check cut, and the project's clock
 report measures their bit-to-bit spread against 200 ps.

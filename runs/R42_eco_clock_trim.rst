@@ -27,8 +27,8 @@ earliest early arrival plus 95 ps (the specification's 100 ps less 5 ps for
 the route), and gives each driver of a clock pin beyond that bound the
 first faster cell that brings the pins inside: the SLVT cell of the same
 footprint, then the larger clock gates (ICGx5p33DC to ICGx8DC) or buffers.
-Two rounds trimmed 22 drivers: 17 clock gates, three capture buffers and
-two balance buffers. The step estimated the top's clock pins from 280.4 ps
+Two rounds trimmed 22 drivers: 16 clock gates, three capture buffers and
+three balance buffers. The step estimated the top's clock pins from 280.4 ps
 early to 375.2 ps late.
 
 .. list-table::
@@ -82,8 +82,9 @@ enlarged clock gates of bank 0:
   empty sites in ten rows, these two gaps among them.
 
 Flat timing of both levels passes in both modes at SS and FF. The trim's
-next version (R43) keeps every clock gate at its size, moves a trim at the
-top of a ladder to the buffer that feeds the gate unless that moves the
-earliest register, counts the partitions with the 146.8 ps of their own
-late arrival (the view's clock tree path gives 114.3 ps, so partition 3
-was not seen as late), and fills empty sites before the ECO route.
+next version, which release run R41 ran, keeps every clock gate at its
+size, moves a trim at the top of a ladder to the buffer that feeds the
+gate unless that moves the earliest register, counts the partitions with
+the 146.8 ps of their own late arrival (the view's clock tree path gives
+114.3 ps, so partition 3 was not seen as late), and fills empty sites
+before the ECO route.

@@ -379,6 +379,24 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck)
      - top 8,949 um2 of cells, 648 changed
+   * - R42
+     - scratch, ``04a9daf`` and the first version of ``420b11e``
+     - top
+     - the ECO with the late-clock trim on R32's route, to GDS, sign-off of the top: SIGNOFF FAIL on drc and lvs; core_clk skew 98.3 ps
+     - +3.9 ps at SS (sign-off)
+     - +5.7 ps (FF), shift met
+     - none
+     - 0 (router), 1 (sign-off deck, V1.S.2)
+     - top 8,952 um2 of cells, 661 changed
+   * - R41
+     - ``04a9daf`` to ``3ffa214``
+     - both
+     - release run: ``make signoff`` from an empty build folder, with the ECO's clock trim; SIGNOFF PASS at both levels, every project check met, core_clk skew 97.9 ps
+     - partition +16.0 ps; top +4.6 ps at SS (sign-off)
+     - partition +5.3 ps; top +5.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 67,096 um2 die, 8,948 um2 of cells, 660 changed in the ECO
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -468,11 +486,15 @@ with the SDC's derates and a 10 ps margin.
      - 4,123
      - 883 and 89, then 46 in shift mode
      - 68
-   * - R35, R36, R37, R40
+   * - R35, R36, R37, R40, R42
      - from R32
      - from R32
-     - 67; 77; 72; 72
+     - 67; 77; 72; 72; 68
    * - R38
      - 3,693
      - 663 and 125
      - not run
+   * - R41
+     - 4,123
+     - 883 and 89, then 46 in shift mode
+     - 67

@@ -3,19 +3,19 @@ roi_hub,bench_cycles,3007
 roi_hub,bench_data_latency_cycles,13
 roi_hub,bench_header_latency_cycles,7
 roi_hub,bench_records_per_kcycle,3357
-roi_hub,cell_area_um2,8996.63
+roi_hub,cell_area_um2,8948.23
 roi_hub,core_area_um2,65578
 roi_hub,die_area_um2,67096.3
 roi_hub,excepted_endpoints,1572
 roi_hub,exceptions,22
-roi_hub,hold_slack_ns,0.003748
+roi_hub,hold_slack_ns,0.00569
 roi_hub,max_delays_ns,14.99
 roi_hub,period_ns,0.998
-roi_hub,power_mw,107.292
-roi_hub,setup_slack_ns,0.007499
+roi_hub,power_mw,107.158
+roi_hub,setup_slack_ns,0.004623
 roi_hub,synth_cells,51654
 roi_hub,timed_endpoints,40100
-roi_hub,wire_length_um,686480
+roi_hub,wire_length_um,688881
 roi_lane,bench_cycles,3007
 roi_lane,bench_data_latency_cycles,13
 roi_lane,bench_header_latency_cycles,7

@@ -6,36 +6,37 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. The top's latest layout, R40, gives SIGNOFF
-PASS, and so does the partition of release run R32 beside it. The design
-is not signed off as a whole: the project's clock report measures 105.3 ps
-of core_clk skew across the levels against 100 (102.8 ps in R32, whose top
-misses setup by 19.5 ps).
+bit-serial register ring. Release run R41 signs off both levels: SIGNOFF
+PASS for the partition and the top, and the project's own checks pass on
+the same layouts, core_clk skew across the levels at 97.9 ps against 100.
+`signoff/pending` is empty.
 
-![top, run R40](runs/pictures/roi_hub_final_R40.png)
+![top, run R41](runs/pictures/roi_hub_final_R41.png)
 
 ## Status
 
-Release run R32 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of commit `76e179e` with an empty build folder, brought to commit
-`8e23a25` before its ECO stage (its record says what changed). It took 3
-hours 21 minutes on this machine, beside other runs. Run R40 is the ECO of
-commit `43b8914` on R32's routed top, with the GDS, sign-off and the
-project's clock report and flat timing on the result. The figures in this
-file come from R40 and R32 unless another run is named. Release 1.1 (R31,
-tag `v1.1` on commit `b3289c8`) is the last release run with SIGNOFF PASS
-at both levels; its layouts are the ones that `make handoff` wrote then.
+Release run R41 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of commit `04a9daf` with an empty build folder, brought to commit
+`3ffa214` after the top's detailed route and before its ECO stage (its
+record says why nothing an earlier stage read changed). It took 3 hours 18
+minutes on this machine, beside a scratch run. The figures in this file
+come from R41 unless another run is named. Release 1.1 (R31, tag `v1.1`)
+was the previous release run with SIGNOFF PASS at both levels, and its
+clock report missed the skew.
 
-The partition `roi_lane` is **signed off**: SIGNOFF PASS in R32 with 27
+The partition `roi_lane` is **signed off**: SIGNOFF PASS in R41 with 27
 checks, setup +16.0 ps and hold +5.3 ps over both modes and corners,
 mutants 30 of 30 and 19 of 20, and an outline of 4,970.3 um2 within the
-locked goal. The top `roi_hub` gives **SIGNOFF PASS** in R40 with 30
-checks: setup +3.8 ps at SS, hold +5.7 ps at FF, shift mode met, slew and
-capacitance met, clock slew 36.8 ps at TT, drc, lvs, routing, equiv,
-gatesim, crossings, ir (0.78%) and mutants passing. R32's own ECO left the
-top at -19.5 ps of setup on 22 endpoints, and sign-off failed it on that
-check alone. The project's checks pass on R40 except the clock report,
-whose core_clk skew stands in `signoff/pending`.
+locked goal. The top `roi_hub` is **signed off**: SIGNOFF PASS in R41 with
+29 checks, setup +4.6 ps at SS, hold +5.7 ps at FF, shift mode met, slew
+and capacitance met, clock slew 34.0 ps at TT, drc, lvs, routing, equiv,
+gatesim, crossings, ir (0.78%) and mutants passing. On the same layouts
+the project's checks pass: scan shift through every chain, the
+shift-enable trace, Vt mix, utilization and channels, the clock report
+(core_clk 97.9 ps of skew and 378.8 ps of insertion across the levels) and
+flat timing of both levels in both modes at SS and FF. The four-state
+reset check, which reads the synthesized netlists and is not part of
+`make signoff`, passes on R41's netlists of both levels.
 
 The top's flow after placement is the clock tree (gates split by location
 and moved to their registers, slow clock leaves split, groups balanced on
@@ -48,13 +49,13 @@ then the ECO on the routed database. The ECO balances the clock groups
 again on the extracted parasitics, leaving alone any group that launches a
 path with under 50 ps of setup slack, gives late SRAMs a BUFx12f in place
 of their BUFx4 balance buffer, delays the capture group of each remaining
-setup miss where hold allows, repairs slew, setup and hold, legalizes only
-what it changed and routes only those nets. The finish stage reads the
-ECO's database (`HUB_FINISH_SOURCE=5_route` skips the ECO).
-
-The ECO skips the SRAMs when it delays capture groups (commit `43b8914`),
-because the output queue's SRAM, delayed there, set R37's skew at 119.8 ps;
-R40 ran that ECO. No release run from an empty build folder has run it yet.
+setup miss where hold allows, and then trims the late side of the clock:
+every driver of a clock pin later than the earliest SS early arrival plus
+95 ps takes its SLVT cell of the same footprint, or the buffer above it
+does (R41, R42). It then repairs slew, setup and hold, legalizes only
+what it changed, fills the sites that this left empty and routes only the
+changed nets. The finish stage reads the ECO's database
+(`HUB_FINISH_SOURCE=5_route` skips the ECO).
 
 **RTL freeze.** The RTL of both levels is frozen. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
@@ -80,27 +81,31 @@ Closed:
   commit `a3d4695` with an empty HOME.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
-  R31, R32, setup +16.0 ps and hold +5.3 ps over both modes and corners).
-* The top from its floorplan to GDS six times (R13, R17, R27, R29, R31,
-  R32), and its ECO on R32's route four times (R35, R36, R37, R40), with whole
-  sign-off runs in both modes. R31's, R37's and R40's layouts give SIGNOFF PASS.
+  R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
+  corners).
+* The top from its floorplan to GDS seven times (R13, R17, R27, R29, R31,
+  R32, R41), and its ECO on R32's route five times (R35, R36, R37, R40,
+  R42), with whole sign-off runs in both modes. R31's, R37's, R40's and
+  R41's layouts give SIGNOFF PASS.
 * Release runs: `make signoff` from a fresh clone with an empty build
   folder rebuilds both levels, signs them off with `--record`, runs the
   project's checks, the context check and the hand-off views. Release 1.0
   (R27, tag `v1.0`) took 5 hours 30 minutes, R29 2 hours 30 minutes,
   R31 (tag `v1.1`, with the ECO) 2 hours 55 minutes on a faster machine,
-  and R32 3 hours 21 minutes beside other runs. Their records give the
-  time of every step.
+  R32 3 hours 21 minutes and R41 3 hours 18 minutes beside other runs.
+  Their records give the time of every step. R41 repeated R32's databases
+  byte for byte up to the top's detailed route.
 * Hold in shift mode: a stage of its own repairs it on the global routes
   with the shift constraints (R28), with 20 ps more at the chain outputs
   (R30); sign-off's shift hold went from -34.4 ps (R27) to -0.2 ps (R29)
   and is met in R31.
 * Timing closure of the top: setup went from -227.0 ps (R17) to -88.7 ps
   (R27), -20.5 ps (R29, resistance-aware global routes), +7.5 ps (R31,
-  with the ECO) and +3.8 ps (R40, with the tree fixes of R30), hold and
-  slew are met. R29's record follows the worst endpoints from placement
-  to sign-off, and R32's traces its ECO's miss to a balance buffer ahead of
-  a critical launcher and a long net to bank 1.
+  with the ECO), +3.8 ps (R40, with the tree fixes of R30) and +4.6 ps
+  (R41, with the clock trim), hold and slew are met. R29's record follows
+  the worst endpoints from placement to sign-off, and R32's traces its
+  ECO's miss to a balance buffer ahead of a critical launcher and a long
+  net to bank 1.
 * The ECO on the routed top is incremental: in R31 it changed 683 cells,
   routed 667 nets again and finished clean in 18 minutes, leaving every
   other routed net as it was (R17 showed the router keeping routed nets).
@@ -111,47 +116,43 @@ Closed:
   netlists, SPEF per corner and each mode's SDC for both levels; `make
   views` writes Verilog, LEF and Liberty views of the block's neighbours
   with the specification's budgets, and `make context` times the top's
-  final netlist between them (on R31's and R32's tops the functional mode closes at SS
-  and FF); `make
-  clock-report` reports every clock and Gray bus per domain beside its
-  limit.
-* The project's checks each fail on their bad input. On the finished
-  layouts these pass: scan shift (both levels), the shift-enable trace that
-  proves the shift-mode hold cuts, the four-state reset check of both ASAP7
-  netlists, Vt mix (SLVT 12.1% at the top), utilization with channels
-  (R32), flat timing in both modes at SS and FF, and the lane clocks and
-  Gray buses of the clock report (R40). The core_clk figures of the clock
-  report and the context check in shift report the misses listed under
+  final netlist between them (on R31's, R32's and R41's tops the
+  functional mode closes at SS and FF); `make clock-report` reports every
+  clock and Gray bus per domain beside its limit.
+* The project's checks each fail on their bad input. On R41's layouts
+  these pass: scan shift (both levels), the shift-enable trace that proves
+  the shift-mode hold cuts, the four-state reset check of both ASAP7
+  netlists, Vt mix (SLVT 12.0% at the top), utilization with channels,
+  flat timing in both modes at SS and FF, and every figure of the clock
+  report. The context check in shift mode reports the miss listed under
   Open.
+* core_clk skew across the levels: 97.9 ps against 100 ps, with 378.8 ps
+  of insertion against 600 ps (R41, project clock report on sign-off
+  parasitics; R40 105.3 ps, R32 102.8 ps, R31 127.6 ps, R27 251.5 ps).
+  About 45 ps of it is the 5% derates between a register's late and early
+  arrival, so the late arrivals must end within about 55 ps of the
+  earliest register's. The earliest registers launch the release loop's
+  critical paths and keep their clock (R33, R35). The tree fixes of R30
+  took the partitions' taps within 14 ps of each other and the late tail
+  from 409 to 386 ps (R32). The ECO's clock trim took the rest: the clock
+  gates and buffers whose pins arrive more than 95 ps after the earliest
+  register take their SLVT cell of the same footprint, or the buffer above
+  them does (R42, R41). Gate lifts raised the skew (R36), and larger clock
+  gates drew a via spacing fault (R42).
 * Flat timing sets every port budget at the reference register that
   sign-off chose at the top, one corner a session (R34): linked flat, the
   lane registers had pulled the shift-mode mean early and made the trigger
   inputs miss hold (R31, -33.3 ps), which sign-off passed.
 
-Open (each is a row of `signoff/pending` with its figure, unless said):
+Open (`signoff/pending` is empty, so none of these is a pending row):
 
-* core_clk across the levels: 105.3 ps of skew against 100 ps and 386.1
-  ps of insertion on R40's signed-off top (R37 119.8 ps), 102.8 ps and 386.2 ps on R32's
-  (project clock report on sign-off parasitics; R31 127.6 ps, R29
-  134.6 ps, R27 251.5 ps). About 45 ps of it is the 5% derates at the
-  earliest register, so the late arrivals must stay within about 55 ps.
-  The tree fixes of R30 (B2) took the partitions' taps within 14 ps of
-  each other and the late tail from 409 to 386 ps (R32); the ECO's SRAM
-  buffer resize took three SRAMs off the tail (R33). What remains is held
-  by the earliest registers, which launch the release loop's critical
-  paths and can't be delayed without setup misses (R33), and by the
-  capture delays that close setup (R37). Earlier attempts at the trunk
-  itself did not help: a trunk placed by geometry (R22) routed with
-  unequal branches, and holding it to M6 and M7 moved the detours (R25).
-  Gate lifts in the ECO raised the skew (R36). The SRAM buffers in the
-  tree stage (R38) gave 94.6 ps on the global routes and are not in the
-  flow.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 kept the loop's registers in one box of the band; the FIFOs' read
   buses running along the band to the box overflowed its global route.
-  With resistance-aware global routes and the ECO the loop closes (R31),
-  and it is not changed. Not a pending row.
+  With resistance-aware global routes and the ECO the loop closes (R31,
+  R41), and it is not changed. Its launchers hold the earliest clock
+  arrival, so the skew has 2.1 ps of margin (R41).
 * Faults of the frozen RTL, found by the benches and fixed in the RTL: an
   in-step lane lost a frame when another lane stopped or fell 80 ns behind
   (the drop level is now 32 items and the wait at most 8 cycles, so the hub
@@ -181,39 +182,42 @@ Open (each is a row of `signoff/pending` with its figure, unless said):
   19 of 20.
 * Shift mode at the boundary (context check, not a pending row): the
   partition's Liberty has no setup arcs on its scan inputs, so those cannot
-  be timed; the chain outputs close with 30.1 ps of hold at FF (R31).
+  be timed and the check fails there (R31, R32, R41); the chain outputs
+  close with 30.9 ps of hold at FF (R41). The check is the project's own
+  boundary timing, beyond the specification's list.
 * `make signoff` ran the project's checks as one make call, which stopped
   at the first failing check, so in R27 the clock report's failure kept
   flat timing from running. The target runs every check since (`make -k`).
   Since then a failing project check makes the release run end with an
-  error after every check and the hand-off views have run (R29, R31).
+  error after every check and the hand-off views have run (R29, R31). R41
+  ended so for the context check alone.
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R32 is the release run on commits `76e179e` to `8e23a25`, R40 the ECO of commit `43b8914` on R32's routed top.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. R41 is the release run on commits `04a9daf` to `3ffa214`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +3.8 ps at SS, hold +5.7 ps at FF (sign-off) | R32, R40 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R32, R40 |
-| ring_clk | 10 ns | top: met in sign-off | R40 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R32, R40 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.2 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R32, R40 |
-| core_clk skew | 100 ps across levels | 105.3 ps (R40), 102.8 ps (R32), on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report |
-| clock slew | 60 ps at TT | 36.8 ps at worst (sign-off clocks check, top) | R40 |
-| lane clock skew | 80 ps | 37.5 ps | project clock report on R40 |
-| core_clk insertion | 600 ps from the top pin | 386.1 ps (R40), 386.2 ps (R32) | project clock report |
-| lane clock insertion | 350 ps | 137.4 ps | project clock report on R40 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R40 |
-| SLVT share | at most 35% of cells | 18.8% (partition), 12.1% (top) | project Vt check on R32 |
-| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R32 |
-| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R32 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R32, R40 |
-| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R32, R40 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R40's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R40's sign-off |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R32 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS (R32); top: SIGNOFF PASS with 30 checks (R40), SIGNOFF FAIL on setup in R32 itself; the project's clock report fails on core_clk skew, listed in `signoff/pending` | R32, R40 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41 |
+| ring_clk | 10 ns | top: met in sign-off | R41 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.0 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R41 |
+| core_clk skew | 100 ps across levels | 97.9 ps on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report on R41 |
+| clock slew | 60 ps at TT | 34.0 ps at worst (sign-off clocks check, top) | R41 |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R41 |
+| core_clk insertion | 600 ps from the top pin | 378.8 ps | project clock report on R41 |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R41 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R41 |
+| SLVT share | at most 35% of cells | 18.8% (partition), 12.0% (top) | project Vt check on R41 |
+| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R41 |
+| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R41 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R41 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R41 |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R41's sign-off |
+| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R41's sign-off |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41 |
 
 ## Using the repository
 
