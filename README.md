@@ -15,9 +15,10 @@ the same layouts, core_clk skew across the levels at 97.9 ps against 100.
 
 ## Status
 
-Release run R41 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of commit `04a9daf` with an empty build folder, brought to commit
-`3ffa214` after the top's detailed route and before its ECO stage (its
+Release 1.2 (tag `v1.2` on commit `3ffa214`) is release run R41, `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `04a9daf` with
+an empty build folder, brought to commit `3ffa214` after the top's
+detailed route and before its ECO stage (its
 record says why nothing an earlier stage read changed). It took 3 hours 18
 minutes on this machine, beside a scratch run. The figures in this file
 come from R41 unless another run is named. Release 1.1 (R31, tag `v1.1`)
@@ -77,8 +78,8 @@ Closed:
   The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
   18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 8 min 22 s on a fresh clone of
-  commit `a3d4695` with an empty HOME.
+  in CI, which passed 18 of 18 steps in 7 min 30 s on a fresh clone of
+  commit `3e03593` with an empty HOME.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
