@@ -40,7 +40,8 @@ footprint: 15 clock gates, five capture buffers, two balance buffers, two
 leaf buffers above the index's valid-vector gates and partition 3's tap.
 No cell changed size. The step estimated the top's clock pins at 375.2 ps
 late at most and partition 3 at 372.3 ps. The data repair that follows
-resized 27 cells as in R40 and R42, the hold repair inserted 67 buffers,
+found 21 setup endpoints and resized 28 cells (27 in R40 and R42), the
+hold repair inserted 67 buffers,
 660 cells changed, seven empty sites got fillers and 679 nets were routed
 again with no violation left.
 
