@@ -2,11 +2,13 @@
 R42: ECO with a late-clock trim, core_clk skew 98.3 ps, drc and lvs
 =====================================================================
 
-Run: the ECO of commit ``04a9daf`` with one new step, by hand on a copy of
-release run R32's routed top (the same routed database as R40), then the
-GDS, ``signoff run signoff/roi_hub.toml``, the project's clock report and
-flat timing in that copy, beside R32's signed-off partition. The lines are
-in ``excerpts/R42_eco.txt``.
+Run: the ECO of commit ``04a9daf`` with one new step, the first version of
+the clock trim (not committed as run; commit ``420b11e`` holds the
+second), by hand on a copy of release run R32's routed top (the same
+routed database as R40), then the GDS, ``signoff run
+signoff/roi_hub.toml``, the project's clock report and flat timing in that
+copy, beside R32's signed-off partition. The lines are in
+``excerpts/R42_eco.txt``.
 
 R40 left core_clk at 105.3 ps of skew across the levels. Its clock report
 on sign-off parasitics put the earliest early arrival at 280.9 ps, on the

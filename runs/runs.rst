@@ -380,7 +380,7 @@ is the standard-cell area (taps included, fill left out).
      - 0 (router and sign-off deck)
      - top 8,949 um2 of cells, 648 changed
    * - R42
-     - scratch, ``04a9daf`` and the first version of ``420b11e``
+     - scratch, ``04a9daf`` and the trim's first version, which its record describes (``420b11e`` holds the second)
      - top
      - the ECO with the late-clock trim on R32's route, to GDS, sign-off of the top: SIGNOFF FAIL on drc and lvs; core_clk skew 98.3 ps
      - +3.9 ps at SS (sign-off)
