@@ -96,17 +96,19 @@ $(LANE_DIR)/6_final.odb: $(LANE_DIR)/finish.stamp
 # start from a placed partition with LANE_ABSTRACT_SOURCE=3_place, but its
 # clock latency is then an estimate.
 LANE_ABSTRACT_SOURCE ?= 6_final
-$(LANE_DIR)/abstract.stamp: $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_SDC) $(PHYSICAL_COMMON) \
-    $(PHYSICAL_SCRIPTS)/abstract.tcl FORCE
+$(LANE_DIR)/abstract.stamp: $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_SDC) flow/constraints/roi_lane_shift.sdc \
+    $(PHYSICAL_COMMON) $(PHYSICAL_SCRIPTS)/abstract.tcl FORCE
 	@$(call content_stamp,$(LANE_ABSTRACT_SOURCE))
 
+# The shift-mode views serve the boundary check in that mode, and the
+# functional ones the top's flow, its sign-off and the hand-off.
 $(LANE_DIR)/roi_lane.lef: $(LANE_DIR)/abstract.stamp
-	@for corner in ss ff tt; do \
-	  echo "openroad abstract ($$corner)"; \
-	  DESIGN=roi_lane CORNER=$$corner STAGE=$(LANE_ABSTRACT_SOURCE) FUNC_SDC=flow/constraints/roi_lane_func.sdc \
+	@for mode in shift func; do for corner in ss ff tt; do \
+	  echo "openroad abstract ($$mode $$corner)"; \
+	  DESIGN=roi_lane MODE=$$mode CORNER=$$corner STAGE=$(LANE_ABSTRACT_SOURCE) FUNC_SDC=flow/constraints/roi_lane_func.sdc \
 	    openroad -exit -no_splash -threads 4 $(PHYSICAL_SCRIPTS)/abstract.tcl \
-	    > $(LANE_DIR)/logs/abstract_$$corner.log 2>&1 || { tail -40 $(LANE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
-	done
+	    > $(LANE_DIR)/logs/abstract_$${mode}_$$corner.log 2>&1 || { tail -40 $(LANE_DIR)/logs/abstract_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 $(LANE_DIR)/reports/3_place.png: $(LANE_DIR)/3_place.odb $(PHYSICAL_SCRIPTS)/image.tcl
 	DESIGN=roi_lane STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(PHYSICAL_SCRIPTS)/image.tcl > $(LANE_DIR)/logs/image.log 2>&1

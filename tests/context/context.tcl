@@ -22,7 +22,11 @@ set corner_tag [dict get {ss SS ff FF} $corner]
 # Inputs
 set netlist build/roi_hub/6_final.v
 set database build/roi_hub/6_final.odb
+# The partition's view of the same mode
 set lane_lib build/roi_lane/roi_lane_$corner.lib
+if {$mode eq "shift"} {
+  set lane_lib build/roi_lane/roi_lane_shift_$corner.lib
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set required [list $netlist $lane_lib $views_dir/context.tcl $views_dir/roi_context.v \
                 $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib tests/context/$mode.sdc]
