@@ -596,10 +596,11 @@ checks pass on its layouts: core_clk across both levels has 97.9 ps of
 skew against 100 ps and 378.8 ps of insertion against 600 ps, and flat
 timing of both levels passes in both modes at SS and FF, with each port
 budget at the register that sign-off chose at the top (R34). The sign-off
-pending list is empty. In the boundary check the functional mode closes at
-SS and FF, and in shift mode the chain outputs close (30.9 ps of hold at
-FF) while the partitions' scan inputs have no setup arcs to time, so that
-check fails there (R31, R32, R41). The table below gives the earlier releases.
+pending list is empty. The boundary check closes every budget in both
+modes at SS and FF on R41's layouts with the partition's shift-mode views,
+which give the scan inputs their setup arcs (R43). R41's own run of the
+check, with the functional view in both modes, could not time those
+inputs, as in R31 and R32. The table below gives the earlier releases.
 
 .. list-table::
    :header-rows: 1

@@ -397,6 +397,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck)
      - top 67,096 um2 die, 8,948 um2 of cells, 660 changed in the ECO
+   * - R43
+     - ``389c2dd``, on a copy of R41's build
+     - partition views, top boundary
+     - the partition's shift-mode views and the boundary check on R41's layouts: passes in both modes at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top

@@ -125,8 +125,8 @@ Closed:
   the shift-mode hold cuts, the four-state reset check of both ASAP7
   netlists, Vt mix (SLVT 12.0% at the top), utilization with channels,
   flat timing in both modes at SS and FF, and every figure of the clock
-  report. The context check in shift mode reports the miss listed under
-  Open.
+  report. The boundary check closes every budget in both modes at SS and
+  FF on R41's layouts with the partition's shift-mode views (R43).
 * core_clk skew across the levels: 97.9 ps against 100 ps, with 378.8 ps
   of insertion against 600 ps (R41, project clock report on sign-off
   parasitics; R40 105.3 ps, R32 102.8 ps, R31 127.6 ps, R27 251.5 ps).
@@ -181,17 +181,18 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   output can show (the core sender's held word in a ring reset); one in the
   partition, whose own bench runs beside the top's and catches 30 of 30 and
   19 of 20.
-* Shift mode at the boundary (context check, not a pending row): the
-  partition's Liberty has no setup arcs on its scan inputs, so those cannot
-  be timed and the check fails there (R31, R32, R41); the chain outputs
-  close with 30.9 ps of hold at FF (R41). The check is the project's own
-  boundary timing, beyond the specification's list.
+* The partition's shift-mode views (R43) came after release run R41,
+  whose own boundary check failed in shift mode because the functional
+  view has no setup arcs on the scan inputs (as in R31 and R32). A release
+  run with them has not been made; the functional views and every
+  database that sign-off reads are unchanged by them.
 * `make signoff` ran the project's checks as one make call, which stopped
   at the first failing check, so in R27 the clock report's failure kept
   flat timing from running. The target runs every check since (`make -k`).
   Since then a failing project check makes the release run end with an
   error after every check and the hand-off views have run (R29, R31). R41
-  ended so for the context check alone.
+  ended so for the boundary check alone, which passes with the shift views
+  of R43.
 
 ## Targets
 
