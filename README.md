@@ -78,8 +78,8 @@ Closed:
   The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
   18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 7 min 30 s on a fresh clone of
-  commit `3e03593` with an empty HOME.
+  in CI, which passed 18 of 18 steps in 6 min 55 s on a fresh clone of
+  commit `68e0692` with an empty HOME.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
