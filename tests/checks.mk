@@ -8,7 +8,7 @@ openroad_check = openroad -exit -no_splash -threads 4
 
 .PHONY: checks scan-lane scan-hub vt-mix utilization clock-report flat-timing checks-bad
 
-checks: scan-lane scan-hub shift-enable vt-mix utilization clock-report flat-timing
+checks: scan-lane scan-hub shift-enable xcheck-lane xcheck-hub vt-mix utilization clock-report flat-timing
 
 # Scan shift through every chain
 scan-lane:

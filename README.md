@@ -229,7 +229,7 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth-lane`, `make synth-hub` | ORFS synthesis of each level |
 | `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make finish-hub`, `make eco-repair-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
-| `make checks`, `make checks-bad` | the project's own checks (scan shift, shift-enable trace, Vt mix, utilization and channels, the clock and Gray-bus report, flat timing across the levels), and each on its bad input |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, shift-enable trace, the four-state reset check of both levels' netlists, Vt mix, utilization and channels, the clock and Gray-bus report, flat timing across the levels), and each on its bad input |
 | `make handoff` | hand-off views of both levels from their finished databases into `build/handoff/<level>/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist without and with supply pins, SPEF for each corner, SDC for `func` and `shift`, and a manifest of hashes (run `make finish-lane finish-hub` first; it builds no database) |
 | `make views`, `make context`, `make context-bad` | Verilog, LEF and Liberty views of the block's neighbours from `flow/views/neighbours.toml`, the top's final netlist timed between them in both modes at SS and FF, and the check on a receiver that cannot meet its budget |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and `make checks` |
