@@ -435,9 +435,9 @@ proc delay_failing_captures {label hold_margin launch_margin late} {
     set hold 1e9
     foreach pin $pins {
       foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"] {
-        set slack [get_property $input slack_min]
-        if {$slack ne "INF" && $slack < $hold} {
-          set hold $slack
+        set input_hold [get_property $input slack_min]
+        if {$input_hold ne "INF" && $input_hold < $hold} {
+          set hold $input_hold
         }
       }
     }
