@@ -70,4 +70,7 @@ the buffer's delay added (R39).
 The ECO's log prints, for ten of the eleven groups, a path slack of +72 to
 +84 ps beside endpoints that failed in R32's extraction (-3.4 to -9.8 ps).
 The groups are the right ones; the printed figure is not understood and
-is not used.
+is not used. Later reading of the script found the cause: the loop that
+reads the group's hold slack reused the variable that held the setup
+slack, so the log printed the last D input's hold slack. The loop has its
+own variable since commit 7a7ab35, which changes the log and nothing else.
