@@ -406,6 +406,15 @@ is the standard-cell area (taps included, fill left out).
      - -
      - -
      - -
+   * - R44
+     - ``9c90192``, at ``7a7ab35`` from the partition's placement on
+     - both
+     - release run: ``make signoff`` from an empty build folder, with the shift views and the four-state check in ``make checks``; SIGNOFF PASS at both levels, every project check and the boundary check in both modes met, ``make signoff`` ends without an error; databases byte for byte R41's
+     - partition +16.0 ps; top +4.6 ps at SS (sign-off)
+     - partition +5.3 ps; top +5.7 ps (FF), shift met
+     - none
+     - 0 (router and sign-off deck)
+     - top 67,096 um2 die, 8,948 um2 of cells, 660 changed in the ECO
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -504,6 +513,10 @@ with the SDC's derates and a 10 ps margin.
      - 663 and 125
      - not run
    * - R41
+     - 4,123
+     - 883 and 89, then 46 in shift mode
+     - 67
+   * - R44
      - 4,123
      - 883 and 89, then 46 in shift mode
      - 67

@@ -6,38 +6,39 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. Release run R41 signs off both levels: SIGNOFF
-PASS for the partition and the top, and the project's own checks pass on
-the same layouts, core_clk skew across the levels at 97.9 ps against 100.
-`signoff/pending` is empty.
+bit-serial register ring. Release run R44 signs off both levels: SIGNOFF
+PASS for the partition and the top, and in the same run every project
+check and the boundary check pass on the same layouts, core_clk skew
+across the levels at 97.9 ps against 100. `signoff/pending` is empty.
 
-![top, run R41](runs/pictures/roi_hub_final_R41.png)
+![top, run R44](runs/pictures/roi_hub_final_R44.png)
 
 ## Status
 
-Release 1.2 (tag `v1.2` on commit `3ffa214`) is release run R41, `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `04a9daf` with
-an empty build folder, brought to commit `3ffa214` after the top's
-detailed route and before its ECO stage (its
-record says why nothing an earlier stage read changed). It took 3 hours 18
-minutes on this machine, beside a scratch run. The figures in this file
-come from R41 unless another run is named. Release 1.1 (R31, tag `v1.1`)
-was the previous release run with SIGNOFF PASS at both levels, and its
-clock report missed the skew.
+Release 1.3 (tag `v1.3` on commit `7a7ab35`) is release run R44, `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `9c90192` with
+an empty build folder, brought to commit `7a7ab35` during the partition's
+placement (that commit adds the four-state check to `make checks` and
+corrects one log line). It took 2 hours 58 minutes and ended without an
+error. Every database it built has the hash of R41's, so R41's figures
+are R44's; the figures in this file come from R41 and R44 unless another
+run is named. Release 1.2 (R41, tag `v1.2`) had SIGNOFF PASS at both
+levels and every project check, but its boundary check failed in shift
+mode. Release 1.1 (R31, tag `v1.1`) missed the clock report's skew.
 
-The partition `roi_lane` is **signed off**: SIGNOFF PASS in R41 with 27
+The partition `roi_lane` is **signed off**: SIGNOFF PASS in R41 and R44 with 27
 checks, setup +16.0 ps and hold +5.3 ps over both modes and corners,
 mutants 30 of 30 and 19 of 20, and an outline of 4,970.3 um2 within the
-locked goal. The top `roi_hub` is **signed off**: SIGNOFF PASS in R41 with
+locked goal. The top `roi_hub` is **signed off**: SIGNOFF PASS in R41 and R44 with
 29 checks, setup +4.6 ps at SS, hold +5.7 ps at FF, shift mode met, slew
 and capacitance met, clock slew 34.0 ps at TT, drc, lvs, routing, equiv,
 gatesim, crossings, ir (0.78%) and mutants passing. On the same layouts
 the project's checks pass: scan shift through every chain, the
 shift-enable trace, Vt mix, utilization and channels, the clock report
 (core_clk 97.9 ps of skew and 378.8 ps of insertion across the levels) and
-flat timing of both levels in both modes at SS and FF. The four-state
-reset check, which reads the synthesized netlists and is not part of
-`make signoff`, passes on R41's netlists of both levels.
+flat timing of both levels in both modes at SS and FF, the four-state
+reset check of both netlists, and the boundary check in both modes at SS
+and FF (R44).
 
 The top's flow after placement is the clock tree (gates split by location
 and moved to their registers, slow clock leaves split, groups balanced on
@@ -93,7 +94,8 @@ Closed:
   project's checks, the context check and the hand-off views. Release 1.0
   (R27, tag `v1.0`) took 5 hours 30 minutes, R29 2 hours 30 minutes,
   R31 (tag `v1.1`, with the ECO) 2 hours 55 minutes on a faster machine,
-  R32 3 hours 21 minutes and R41 3 hours 18 minutes beside other runs.
+  R32 3 hours 21 minutes, R41 3 hours 18 minutes beside other runs and
+  R44 2 hours 58 minutes.
   Their records give the time of every step. R41 repeated R32's databases
   byte for byte up to the top's detailed route.
 * Hold in shift mode: a stage of its own repairs it on the global routes
@@ -181,45 +183,45 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   output can show (the core sender's held word in a ring reset); one in the
   partition, whose own bench runs beside the top's and catches 30 of 30 and
   19 of 20.
-* The partition's shift-mode views (R43) came after release run R41,
-  whose own boundary check failed in shift mode because the functional
-  view has no setup arcs on the scan inputs (as in R31 and R32). A release
-  run with them has not been made; the functional views and every
-  database that sign-off reads are unchanged by them.
+* CI's partition mutant step failed once on this machine, while a
+  release run shared it, with the sign-off command's own error `prlimit:
+  failed to execute .../bench1/test=core_reset.sh: Text file busy`. The
+  command had just written that script. Run again twice, the step passed.
+  It is a fault of the command under load, it is not a pending row
+  because the step passes, and CI has no retry.
 * `make signoff` ran the project's checks as one make call, which stopped
   at the first failing check, so in R27 the clock report's failure kept
   flat timing from running. The target runs every check since (`make -k`).
   Since then a failing project check makes the release run end with an
   error after every check and the hand-off views have run (R29, R31). R41
-  ended so for the boundary check alone, which passes with the shift views
-  of R43.
+  ended so for the boundary check alone; R44 ended without an error.
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R41 is the release run on commits `04a9daf` to `3ffa214`.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41 |
-| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41 |
-| ring_clk | 10 ns | top: met in sign-off | R41 |
-| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41 |
-| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.0 ps of the mean clock arrival; context check closes every budget in func at SS and FF | R41 |
-| core_clk skew | 100 ps across levels | 97.9 ps on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report on R41 |
-| clock slew | 60 ps at TT | 34.0 ps at worst (sign-off clocks check, top) | R41 |
-| lane clock skew | 80 ps | 37.5 ps | project clock report on R41 |
-| core_clk insertion | 600 ps from the top pin | 378.8 ps | project clock report on R41 |
-| lane clock insertion | 350 ps | 137.4 ps | project clock report on R41 |
-| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R41 |
-| SLVT share | at most 35% of cells | 18.8% (partition), 12.0% (top) | project Vt check on R41 |
-| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R41 |
-| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R41 |
-| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R41 |
-| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R41 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R41's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R41's sign-off |
-| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41 |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41 |
+| core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41, R44 |
+| lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41, R44 |
+| ring_clk | 10 ns | top: met in sign-off | R41, R44 |
+| modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41, R44 |
+| port budgets | as the limits | partition: sdc, constrained, exceptions and clocks pass; top: sdc, constrained and exceptions pass, port registers within 16.0 ps of the mean clock arrival; boundary check closes every budget in both modes at SS and FF (R44) | R41, R44 |
+| core_clk skew | 100 ps across levels | 97.9 ps on sign-off parasitics; 32.0 ps inside the partition, derates included | project clock report on R41 and R44 |
+| clock slew | 60 ps at TT | 34.0 ps at worst (sign-off clocks check, top) | R41, R44 |
+| lane clock skew | 80 ps | 37.5 ps | project clock report on R41 and R44 |
+| core_clk insertion | 600 ps from the top pin | 378.8 ps | project clock report on R41 and R44 |
+| lane clock insertion | 350 ps | 137.4 ps | project clock report on R41 and R44 |
+| Gray-bus spread / delay | 200 ps / 600 ps | 69.1 ps / 143.0 ps (worst bus) | project clock report on R41 and R44 |
+| SLVT share | at most 35% of cells | 18.8% (partition), 12.0% (top) | project Vt check on R41 and R44 |
+| partition utilization | 58% | 58.0% at the floorplan, 59.5% routed with repair and tree buffers | project utilization check on R41 and R44 |
+| channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R41 and R44 |
+| routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R41, R44 |
+| static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R41, R44 |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R41's and R44's sign-off |
+| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R41's and R44's sign-off |
+| cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
 
 ## Using the repository
 
