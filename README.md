@@ -80,7 +80,8 @@ Closed:
   18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
   in CI, which passed 18 of 18 steps in 6 min 55 s on a fresh clone of
-  commit `68e0692` with an empty HOME.
+  commit `68e0692` with an empty HOME, and passed in 5 min 43 s on the
+  landing of commit `faa930d`.
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
