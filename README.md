@@ -178,6 +178,13 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   writes at most one record a cycle, and the same frames overflowed a buffer
   in 3 of 6 seeds without any drop, so the hot bank is at least part of the
   cause. A deeper elastic buffer would cover it; it is not changed.
+* The balance on the global routes adds a partition's own core_clk
+  insertion as its SS view's clock tree path gives it (114.3 ps), while the
+  ECO's clock trim uses the 146.8 ps of the partition's latest register
+  (R42). The global-route stage therefore sees the partitions as earlier
+  than they are. It is not changed, because every layout after the tree
+  stage would change with it; the ECO and the clock report work from the
+  measured arrival.
 * Mutant survivors (not a pending row, the bars are met): six at the top,
   four of them shown unreachable in the test plan, one that only changes
   timing the specification leaves free, and one that clears a register no
