@@ -326,11 +326,13 @@ Records are stored in eight banks of 256 entries, bank ``b`` holding the
 records whose region address has ``[2:0] == b``. Each bank holds the records of
 one crossing contiguously. Each crossing's index entry holds, for each bank,
 the start address and a 7-bit count of its records. The count saturates at 127:
-a bank that received more records for a crossing returns only the first 127,
-and frames of that crossing carry the saturation status bit.
+a bank that received 127 or more records for a crossing returns only the first
+127, and frames of that crossing carry the saturation status bit.
 
 A bank is written in a ring, so a crossing's entries are overwritten once 256
-newer records have gone into that bank. The index holds 128 crossings.
+newer records have gone into that bank. A crossing that puts more than 256
+records into one bank overwrites its own first entries, and which 127 of its
+records are returned is then free. The index holds 128 crossings.
 
 Triggers
 ========
@@ -338,10 +340,12 @@ Triggers
 A trigger is sampled on every ``core_clk`` edge at which ``trg_valid`` is 1 and
 the core is out of reset. It takes one of four request slots; a trigger that
 finds all four busy is refused, counted (``STS_REFUSED``) and reported in the
-next header block. A slot is busy from the edge after the one that sampled its
-trigger up to the edge that puts its frame's end block on ``ro_block``; a
-trigger sampled at the next edge finds the slot free. Accepted triggers are
-numbered from 0 after a core reset, modulo 256.
+first header block put on ``ro_block`` two or more core edges after the edge
+that sampled it. A header block put on at the next edge does not carry it. A
+slot is busy from the edge after the one that sampled its trigger up to the
+edge that puts its frame's end block on ``ro_block``; a trigger sampled at the
+next edge finds the slot free. Accepted triggers are numbered from 0 after a
+core reset, modulo 256.
 
 Let ``R`` be the newest readable crossing: the newest closed crossing whose
 index entry has been written and whose records have all been written to the
@@ -371,7 +375,10 @@ sent, and is counted in the end block.
 Frames leave in the order in which their triggers were accepted. The order of
 records within a frame is free. Without contention (the crossing is readable
 and every earlier frame has left), the header block leaves within 14 core
-cycles of the trigger, and the first data block within 14 cycles as well.
+cycles of the trigger. The first data block leaves within 14 cycles when the
+first entry read matches the mask and no bank write is waiting. Each entry
+read before the first match adds a cycle, and a wait behind the bank's write
+queue adds up to four.
 
 Readout stream
 ==============
@@ -403,7 +410,7 @@ block sent. Between frames the hub sends idle blocks (``0x78``).
        records sent, ``[63:52]`` entries found overwritten (saturating)
 
 Status bits: ``[0]`` expired, ``[1]`` not recorded, ``[2]`` a bank count of the
-crossing saturated. Lane flags and bit 2 are 0 in expired and not-recorded
+crossing reached 127. Lane flags and bit 2 are 0 in expired and not-recorded
 frames. The CRC is computed as for a lane frame.
 
 Configuration ring
@@ -451,10 +458,11 @@ Configuration registers are written over the ring into a held copy in the ring
 domain, and handed to their domain through a synchronized toggle. The domain
 loads the held copy on each toggle change, in its first cycle after its own
 reset, and in its first cycle after the ring's reset; it ignores the toggle
-while the ring is in reset. A read returns the held copy. Status registers
-return a snapshot of their domain that is at most 1 us old. From at most
-100 ns after their domain's reset input is asserted until it is released,
-they read as 0, and a read never returns a mix of two snapshots.
+while the ring is in reset. A read returns the held fields, and other bits
+read as 0. Status registers return a snapshot of their domain that is at most
+1 us old. From at most 100 ns after their domain's reset input is asserted
+until it is released, they read as 0, and a read never returns a mix of two
+snapshots.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +486,8 @@ they read as 0, and a read never returns a mix of two snapshots.
      - ``LANE_CFG0`` .. ``3``
      - lane N
      - rw
-     - ``[6:0]`` ``lock_good`` (64), ``[12:8]`` ``lock_bad`` (16)
+     - ``[6:0]`` ``lock_good`` (64), ``[12:8]`` ``lock_bad`` (16); a value of 0
+       acts as 1
    * - ``0x10``
      - ``STS_RECORDS``
      - core

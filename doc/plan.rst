@@ -283,8 +283,13 @@ trigger order, one block every second cycle.
    * - first data block at ``ro_block``
      - 11 to 12
 
-The budget leaves two cycles of the 14 allowed, one of which can be taken by
-the phase of ``ro_valid``.
+The requirement's 14 cycles bind the header block, which leaves by cycle 8.
+The rows of the first data block assume that the first entry read matches the
+mask and that no bank write is waiting. Each entry read before the first
+match adds a cycle, and a read can wait up to four cycles behind the bank's
+write queue, so the first data block has no fixed bound. With neither, the
+budget leaves two cycles of the 14, one of which can be taken by the phase of
+``ro_valid``.
 
 Configuration ring
 ------------------

@@ -93,8 +93,9 @@ Test plan
    * - ``workload``
      - 120 crossings on four lanes at line rate, per-lane counts from 14 to
        28 records with each lane within 8 records of its share, random
-       triggers for recent and old crossings, six latency triggers in a quiet
-       phase, ``STS_RECORDS`` read before and after
+       triggers for recent and old crossings, six latency triggers with the
+       full mask while the lanes are idle, ``STS_RECORDS`` read before and
+       after
      - Lane stream, Storage, Triggers, Readout stream
      - 1
      - ``records_per_kcycle``, ``header_latency_cycles``,

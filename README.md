@@ -227,7 +227,7 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R41, R44 |
 | static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R41, R44 |
 | records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R41's and R44's sign-off |
-| trigger latency | 14 cycles | header 7, first data block 13 | bench `workload` in R41's and R44's sign-off |
+| trigger latency | header block within 14 cycles | header 7; the first data block took 13, measured with the lanes idle and the full mask | bench `workload` in R41's and R44's sign-off |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
 
