@@ -11,12 +11,23 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
   --top-module roi_lane_tb --Mdir "$build" -o roi_lane_tb -Irtl \
   tb/unit/roi_lane_tb.sv rtl/roi_lane.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
+# The elastic buffer and the entry splitter alone, with the synchronizer skew
+# that RTL simulation does not have
+verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
+  --top-module roi_elastic_tb --Mdir "$build/elastic" -o roi_elastic_tb -Irtl \
+  tb/unit/roi_elastic_tb.sv rtl/roi_elastic_fifo.sv rtl/roi_entry_splitter.sv rtl/roi_sync.sv \
+  > "$build/elastic_build.log" 2>&1 || { tail -40 "$build/elastic_build.log"; exit 1; }
+
 # Runs that the sign-off takes
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
 
 # Short lane resets swept over the end of a core reset, run here only
 more_runs="test=reset_race"
+
+# Lane resets over the end of a core reset, with the write pointer's and the
+# lane reset level's synchronizers in step and a core cycle apart either way
+elastic_runs="test=aligned test=level_late test=pointer_late"
 
 # reset_order needs random power-up values, because the lane's reset ends
 # before the core's begins and only the power-up state of the elastic
@@ -26,9 +37,10 @@ order_seeds=$(seq 1 16)
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
   name=$1
+  bench=${2:-roi_lane_tb}
   log="$build/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
-  "$build/roi_lane_tb" $(echo "+$name" | sed 's/,/ +/g') +period_ns=0.998 > "$log" 2>&1 || true
+  "$build/$bench" $(echo "+$name" | sed 's/,/ +/g') +period_ns=0.998 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -1)
   seconds=$(printf '%.2f' "$(echo "$end - $start" | bc)")
@@ -37,9 +49,8 @@ run() {
 status=0
 passed=0
 failed=0
-for name in $runs $more_runs; do
-  run "$name"
-  printf '== +%s  %s s  %s\n' "$name" "$seconds" "$last"
+judge() {
+  printf '== %s+%s  %s s  %s\n' "$1" "$name" "$seconds" "$last"
   grep -E ' ERROR ' "$log" | head -4
   if [ "$last" = "BENCH PASS" ]; then
     passed=$((passed + 1))
@@ -47,6 +58,16 @@ for name in $runs $more_runs; do
     failed=$((failed + 1))
     status=1
   fi
+}
+
+for name in $runs $more_runs; do
+  run "$name"
+  judge ""
+done
+
+for name in $elastic_runs; do
+  run "$name" elastic/roi_elastic_tb
+  judge "roi_elastic_tb "
 done
 
 order_failed=0
