@@ -203,10 +203,22 @@ One side's reset never clears a pointer, because a Gray pointer that jumps
 from 0111 to 0000 changes three bits at once and can be captured half-way. The
 side in reset holds its pointer. While either side is in reset the core side
 copies the synchronized write pointer into its read pointer, so the buffer is
-empty when both sides run again. Both pointers are cleared only while both
-sides are in reset. Each side sees the other's reset as a level through a
-synchronizer, stretched so that a one-cycle core reset is seen by the slower
-lane clock.
+empty when both sides run again. Each side sees the other's reset as a level
+through a synchronizer. The core reset level is stretched so that a one-cycle
+core reset is seen by the slower lane clock, and the lane side therefore still
+sees a core reset for about 12 ns after the core side has left it.
+
+The write pointer is cleared only while the lane side is in reset and sees the
+core reset, and only while the core side copies it, so a pointer captured
+half-way is overwritten by the next copy and never read. Because the pointer
+and the lane reset level reach the core side through separate synchronizers
+that can resolve a cycle apart, the level is sent ahead of the clear and held
+after it. It rises one lane cycle after the lane reset does and falls two lane
+cycles after the reset ends, and the lane side clears the pointer only from
+the third lane cycle of its reset on. The core side therefore follows from two
+lane cycles before a clear until two lane cycles after it. A lane reset of
+fewer than three lane cycles clears nothing, and the read pointer is cleared
+by copying the cleared write pointer.
 
 Top
 ===
