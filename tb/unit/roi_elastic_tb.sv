@@ -209,13 +209,17 @@ module roi_elastic_tb;
 
   // Clears of a write pointer that has moved, made while the core side runs
   logic [3:0] write_gray_before = '0;
+  logic       lane_rst_before = 1'b0;
+  logic       core_rst_before = 1'b0;
   int         running_clears = 0;
 
   always @(posedge lane_clk) begin
-    if (u_fifo.write_gray == 4'd0 && write_gray_before != 4'd0 && !core_rst) begin
+    if (lane_rst_before && !core_rst_before && write_gray_before != 4'd0 && u_fifo.write_gray == 4'd0) begin
       running_clears++;
     end
     write_gray_before = u_fifo.write_gray;
+    lane_rst_before = lane_rst;
+    core_rst_before = core_rst;
   end
 
   task automatic wait_drained();
