@@ -3,7 +3,8 @@
 // never clears a pointer. The side in reset holds its pointer, and while
 // either side is in reset the read side follows the synchronized write
 // pointer, so the buffer is empty when both run again. The write pointer is
-// cleared only while the lane side is in reset and sees the core reset too.
+// cleared only while the lane side is in reset and sees the core reset too,
+// and only while the read side follows it.
 module roi_elastic_fifo #(
   parameter int WIDTH = 68
 ) (
@@ -27,6 +28,9 @@ module roi_elastic_fifo #(
   logic [3:0] write_gray;
   logic [3:0] read_gray_lane;
   logic       core_rst_lane;
+  logic       lane_rst_delayed;
+  logic       follow_request;
+  logic       write_clear;
 
   logic [3:0] read_binary;
   logic [3:0] read_next;
@@ -65,9 +69,21 @@ module roi_elastic_fifo #(
   roi_sync u_lane_rst_sync (
     .clk(core_clk),
     .rst(1'b0),
-    .d  (lane_rst_level),
+    .d  (follow_request),
     .q  (lane_rst_core)
   );
+
+  // Lane reset level to the read side
+  // The level rises two lane cycles before the first clear and falls two
+  // after the last. The write pointer and the level pass separate
+  // synchronizers that can resolve a core cycle apart, and a clear that
+  // reaches the read side outside the level is read as entries.
+  always_ff @(posedge lane_clk) begin
+    lane_rst_delayed <= lane_rst_level;
+    follow_request <= lane_rst | lane_rst_level;
+  end
+
+  assign write_clear = lane_rst && lane_rst_level && lane_rst_delayed && core_rst_lane;
 
   // Write side
   // The binary write pointer is decoded from the Gray one, so that the two
@@ -85,7 +101,7 @@ module roi_elastic_fifo #(
   // netlist then forms bit 3 as q & ~q, which four-state simulation keeps
   // unknown through the clear after power-up.
   always_ff @(posedge lane_clk) begin
-    if (lane_rst && core_rst_lane) begin
+    if (write_clear) begin
       write_gray <= '0;
     end else if (!lane_rst && write && !full) begin
       write_gray <= write_next ^ (write_next >> 1);
