@@ -297,13 +297,15 @@ in either order, and a core or lane reset alone in mid-traffic.
        while the core, already out of reset, copies the old pointer, reads
        12 entries from an 8-entry buffer and sends stale items.
      - serious
-     - None needed. The cleared pointer and the lane reset level reach the
-       core through identical synchronizers on the same edge, and the level
-       stays up a lane cycle after the clear, so the copy takes the cleared
-       pointer (176 cases pass). The run fails when the pointer's
-       synchronizer is made two cycles slower. A pointer half captured by a
-       metastable flop is not modelled by the simulation.
-     - ``reset_race`` (partition bench)
+     - The cleared pointer and the lane reset level cross through separate
+       synchronizers that can resolve a cycle apart, so the level must
+       cover the clear. The level that the read side follows rises two lane
+       cycles before the write pointer can be cleared and falls two lane
+       cycles after the lane reset ends, and the read side copies the
+       pointer in every cycle of it (plan, section "Elastic buffer and resets"). A
+       lane reset of fewer than three lane cycles clears nothing.
+     - ``level_late``, ``pointer_late`` (elastic buffer bench, 600 cases
+       each), ``reset_race`` (partition bench)
    * - 26
      - If the resets never overlap at power-up, nothing clears the Gray write
        pointer, and a four-state simulation keeps it unknown.

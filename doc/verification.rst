@@ -343,20 +343,50 @@ pointer is now decoded from the Gray one. Both runs pass on the present RTL,
 and ``status_reset`` is also in the partition's sign-off bench.
 
 The lane side sees a core reset for about six lane cycles after it ends,
-through the stretch and its synchronizer. A short lane reset in that time
-clears the write pointer while the read side already runs, and the read
-side then copies the cleared pointer only while it sees the lane reset.
-``reset_race`` puts the lane reset on every core edge of that window and on
-both sides of it (176 cases, the pointer is cleared with the core out of
-reset in 104 of them). It passes on the present RTL. The cleared pointer and
-the reset level leave the lane side on the same edge and pass identical
-synchronizers, and the level stays up for at least one lane cycle after the
-clear, so the read side always copies the cleared pointer. The run fails
-when the pointer's synchronizer is made two core cycles slower than the
-reset level's (a broken copy of the RTL, not kept). Like the two live
-mutants below, the hazard that remains needs synchronizer behaviour that
-RTL simulation does not have. The run is not in the sign-off's list, and
-the lane clock's phase is set by stretching one of its low phases.
+through the stretch and its synchronizer, so a lane reset in that time can
+clear the write pointer while the read side already runs. ``reset_race``
+puts a lane reset of one or two lane cycles on every core edge of that
+window and on both sides of it (176 cases). Resets that short never clear
+the pointer, and the run checks that nothing comes out of them. The lane
+clock's phase is set by stretching one of its low phases.
+
+Elastic buffer bench
+--------------------
+
+In RTL simulation the synchronizers of the write pointer and of the lane
+reset level always resolve on the same core edge, but in silicon either can
+take a cycle longer. The elastic buffer bench (``tb/unit/roi_elastic_tb.sv``,
+built and run by ``tb/unit/run_lane.sh``) therefore drives the elastic buffer
+and the entry splitter alone and can delay the read side's copy of either
+one by a core cycle. Because it reaches inside the buffer to do so, it is not
+part of the sign-off.
+
+Each run sweeps a lane reset of 1, 2, 3, 5 or 20 lane cycles that rises 0 to
+14 lane cycles after a ten-cycle core reset begins, at eight phases of the
+lane clock 125 ps apart (600 cases). Every case starts from a drained buffer
+whose write pointer is away from 0 and whose next entry holds an old start
+item, so a read made while the pointer is being cleared sends that start on.
+Any item into the deskew buffer before the two frames sent after the reset
+fails the run. In 144 cases the pointer is cleared after the core side has
+left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - copy delayed by one core cycle
+   * - ``aligned``
+     - none
+   * - ``level_late``
+     - lane reset level
+   * - ``pointer_late``
+     - write pointer
+
+All three pass. The runs also pass with a delay of two core cycles, which we
+tried by hand and did not keep. A pointer captured half-way is not
+modelled. The rule that the read side copies the pointer in every cycle of
+the level, from two lane cycles before the clear to two lane cycles after
+it, is what covers that case.
 
 Stopped and late lanes
 ----------------------
@@ -671,9 +701,8 @@ In the partition, the sign-off's draw with the partition's bench as an extra
 bench catches 30 of 30 and 19 of 20 (R20). One control mutant lives,
 ``stretch_count[0]`` stuck at 0 in the elastic buffer. On the frozen RTL,
 before the ``reset_race`` run, ``core_rst_level`` stuck at 1 lived too; we
-did not find out which of the changes catches it. Both change only the cycle in which the read side
-follows a write pointer cleared by a lane reset, and the read side learns of that
-reset through a synchronizer identical to the pointer's, so it follows in
-the same cycle either way and nothing at the ports changes. The rule
-guards against a Gray jump captured half-way, which needs synchronizer
-behaviour that RTL simulation does not have.
+did not find out which of the changes catches it. Both change only which
+lane resets clear the write pointer, and the read side follows the lane
+reset level through every clear, so nothing at the ports changes. The
+elastic buffer bench, which shows that the read side follows through the
+clear, is not part of the sign-off's draw.
