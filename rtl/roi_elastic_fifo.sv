@@ -74,7 +74,7 @@ module roi_elastic_fifo #(
   );
 
   // Lane reset level to the read side
-  // The level rises two lane cycles before the first clear and falls two
+  // The level rises at least two lane cycles before a clear and falls two
   // after the last. The write pointer and the level pass separate
   // synchronizers that can resolve a core cycle apart, and a clear that
   // reaches the read side outside the level is read as entries.
