@@ -215,10 +215,10 @@ and the lane reset level reach the core side through separate synchronizers
 that can resolve a cycle apart, the level is sent ahead of the clear and held
 after it. It rises one lane cycle after the lane reset does and falls two lane
 cycles after the reset ends, and the lane side clears the pointer only once
-its reset has lasted three lane cycles. The core side therefore follows from two
-lane cycles before a clear until two lane cycles after it. A lane reset of
-fewer than three lane cycles clears nothing, and the read pointer is cleared
-by copying the cleared write pointer.
+its reset has lasted three lane cycles. The core side therefore follows from
+at least two lane cycles before a clear until two lane cycles after it. A lane
+reset of fewer than three lane cycles clears nothing, and the read pointer is
+cleared by copying the cleared write pointer.
 
 Top
 ===
