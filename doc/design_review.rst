@@ -302,8 +302,9 @@ in either order, and a core or lane reset alone in mid-traffic.
        cover the clear. The level that the read side follows rises two lane
        cycles before the write pointer can be cleared and falls two lane
        cycles after the lane reset ends, and the read side copies the
-       pointer in every cycle of it (plan, section "Elastic buffer and resets"). A
-       lane reset of fewer than three lane cycles clears nothing.
+       pointer in every cycle of it (plan, section "Elastic buffer and
+       resets"). A lane reset of fewer than three lane cycles clears
+       nothing.
      - ``level_late``, ``pointer_late`` (elastic buffer bench, 600 cases
        each), ``reset_race`` (partition bench)
    * - 26
