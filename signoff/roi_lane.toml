@@ -80,9 +80,8 @@ from = ["u_elastic_fifo*write_gray*", "u_elastic_fifo*read_gray*", "u_elastic_fi
 modes = ["func"]
 reason = "Gray-coded write and read pointers, one bit changes at a time"
 
-# Reset levels passed between the two sides, and the live flag. The lane
-# reset level is merged with the configuration copy's equal register, so
-# it is named by its synchronizer.
+# Reset levels passed between the two sides, and the live flag. The level
+# that the core side follows is named by its synchronizer.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_elastic_fifo*core_rst_level*", "lane_live*"]

@@ -22,7 +22,7 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
 
-# Short lane resets swept over the end of a core reset, run here only
+# Short lane resets swept over the end of a core reset
 more_runs="test=reset_race"
 
 # Lane resets over the end of a core reset, with the write pointer's and the
