@@ -143,8 +143,11 @@ current word ``W_new`` joined as ``C = {W_new, W_old}``, the block at offset
 ``o`` is ``C[o+65:o]``.
 
 In an aligned block ``B``, ``B[1:0]`` is the sync header and ``B[65:2]`` is the
-scrambled payload ``P[63:0]``. A header of ``2'b01`` marks a data block and
-``2'b10`` a control block; ``2'b00`` and ``2'b11`` are invalid.
+scrambled payload ``P[63:0]``. A header of ``2'b10`` marks a data block and
+``2'b01`` a control block, while ``2'b00`` and ``2'b11`` are invalid. Since
+``B[0]`` is sent first, a data block starts with 0 and then 1 on the wire and a
+control block with 1 and then 0, as in IEEE 802.3, clause 49 (transmission
+order and block structure).
 
 The lane looks for lock at one offset at a time:
 
