@@ -156,6 +156,15 @@ module roi_hub_tb;
   localparam int MARK_START = 1;
   localparam int MARK_END = 2;
 
+  // Sync headers in the order IEEE 802.3 clause 49 sends them, first bit on the left.
+  // They are typed here and not taken from the model, so a reversal in both sides still fails.
+  localparam string WIRE_DATA = "01";
+  localparam string WIRE_CONTROL = "10";
+
+  function automatic logic [1:0] wire_header(string bits);
+    return {bits[1] == "1", bits[0] == "1"};
+  endfunction
+
   lane_item_t lane_queue[4][$];
 
   for (genvar lane = 0; lane < 4; lane++) begin : lane_tx
@@ -445,6 +454,10 @@ module roi_hub_tb;
       return;
     end
     kind = payload[7:0];
+    if (^sync && sync != wire_header((sync == SYNC_DATA) ? WIRE_DATA : WIRE_CONTROL)) begin
+      fail($sformatf("readout %s block starts with %b on the wire", (sync == SYNC_DATA) ? "data" : "control",
+                     line[0]));
+    end
     if (sync == SYNC_CONTROL && kind == TYPE_IDLE) begin
       if (payload[63:8] != 0) fail($sformatf("idle block with payload %016h", payload));
     end else if (sync == SYNC_CONTROL && kind == TYPE_START) begin
@@ -893,6 +906,36 @@ module roi_hub_tb;
     end
   endtask
   block_t prior_block;
+
+  // Sync order: lane frames carry the typed wire headers, and the readout is judged against them
+  task automatic test_sync_order();
+    int first_sequence;
+    bring_up();
+    wait_until(620.0);
+    first_sequence = next_sequence;
+    start_traffic(random_below(4096), $realtime + 20.0);
+    for (int k = 0; k < 12; k++) begin
+      lane_plan_t plans[4];
+      for (int lane = 0; lane < 4; lane++) begin
+        plans[lane] = default_plan(random_range(1, 12));
+      end
+      plan_crossing(plans, 12.5);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < lane_queue[lane].size(); i++) begin
+          if (lane_queue[lane][i].frame != null) begin
+            lane_queue[lane][i].block.sync = wire_header((lane_queue[lane][i].mark == MARK_NONE) ? WIRE_DATA :
+                                                                                                    WIRE_CONTROL);
+          end
+        end
+      end
+    end
+    wait_lanes_idle();
+    #200.0;
+    for (int sequence_number = first_sequence; sequence_number < next_sequence; sequence_number++) begin
+      trigger(sequence_bx[sequence_number], 32'hFFFF_FFFF);
+    end
+    wait_triggers_done();
+  endtask
 
   // Workload: four lanes at line rate, throughput and latency
   task automatic test_workload();
@@ -2979,6 +3022,7 @@ module roi_hub_tb;
       "stopped_lane": test_stopped_lane();
       "late_lane": test_late_lane();
       "drop_uneven": test_drop_uneven();
+      "sync_order": test_sync_order();
       "triggers": test_triggers();
       "banks": test_banks();
       "review": test_review();

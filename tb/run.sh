@@ -16,10 +16,11 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # The sign-off's runs, as in design.json, then the runs of a lane that stops or falls
-# 80 ns behind while the others run in step
+# 80 ns behind while the others run in step, and lane frames with sync headers typed in wire order
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age
-      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
+      test=sync_order"
 
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.

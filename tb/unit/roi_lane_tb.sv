@@ -9,6 +9,8 @@ module roi_lane_tb;
   localparam int RING_PERIOD = 10000;
   localparam int DRIVE_DELAY = 100;
   localparam logic [12:0] CFG_RESET = {5'd16, 1'b0, 7'd64};
+  localparam logic [1:0] SYNC_DATA = 2'b01;
+  localparam logic [1:0] SYNC_CONTROL = 2'b10;
   localparam longint WATCHDOG = 64'd1_000_000_000;
 
   // Clocks
@@ -154,7 +156,7 @@ module roi_lane_tb;
 
   function automatic void push_idles(input int count);
     for (int i = 0; i < count; i++) begin
-      push_block(2'b10, {56'd0, 8'h78}, 0);
+      push_block(SYNC_CONTROL, {56'd0, 8'h78}, 0);
     end
   endfunction
 
@@ -168,7 +170,7 @@ module roi_lane_tb;
       marker = marker_queue.pop_front();
       slip = slip_queue.pop_front();
     end else begin
-      block = {56'd0, 8'h78, 2'b10};
+      block = {56'd0, 8'h78, SYNC_CONTROL};
       marker = 0;
       slip = 0;
     end
@@ -303,7 +305,7 @@ module roi_lane_tb;
     frame_records[frame_number] = 0;
     payload = {44'd0, crossing, 8'h1E};
     crc = crc_update(32'hFFFF_FFFF, payload);
-    push_block(2'b10, payload, int'(crossing) + 1);
+    push_block(SYNC_CONTROL, payload, int'(crossing) + 1);
     expect_item(2'b01, {20'd0, crossing}, may_cut);
     blocks = (records + 1) / 2;
     for (int b = 0; b < blocks; b++) begin
@@ -320,10 +322,10 @@ module roi_lane_tb;
         break;
       end
       if (frame_kind == FRAME_BAD_TYPE && b == blocks / 2) begin
-        push_block(2'b10, {56'd0, 8'h55}, 0);
+        push_block(SYNC_CONTROL, {56'd0, 8'h55}, 0);
         break;
       end
-      push_block(2'b01, payload, 0);
+      push_block(SYNC_DATA, payload, 0);
       if (record_low[31:16] != 16'hFFFF) begin
         expect_item(2'b10, record_low, may_cut);
       end
@@ -333,18 +335,18 @@ module roi_lane_tb;
     end
     case (frame_kind)
       FRAME_GOOD: begin
-        push_block(2'b10, {24'd0, ~crc, 8'hE1}, 0);
+        push_block(SYNC_CONTROL, {24'd0, ~crc, 8'hE1}, 0);
         expect_item(2'b11, 32'd0, may_cut);
       end
       FRAME_BAD_CRC: begin
-        push_block(2'b10, {24'd0, ~crc ^ 32'h0000_0100, 8'hE1}, 0);
+        push_block(SYNC_CONTROL, {24'd0, ~crc ^ 32'h0000_0100, 8'hE1}, 0);
         expect_item(2'b11, 32'd1, may_cut);
       end
       default: begin
         // A broken frame is closed by the read side with a cut end, and
         // the parser ignores its end block
         if (frame_kind != FRAME_NO_END) begin
-          push_block(2'b10, {24'd0, ~crc, 8'hE1}, 0);
+          push_block(SYNC_CONTROL, {24'd0, ~crc, 8'hE1}, 0);
         end
         expect_item(2'b11, 32'd2, may_cut);
       end
@@ -670,6 +672,12 @@ module roi_lane_tb;
     wait_live();
   endtask
 
+  // Sync headers in the order IEEE 802.3 clause 49 sends them, first bit on the left.
+  // They are typed here and not taken from SYNC_DATA or SYNC_CONTROL, so a reversal in both still fails.
+  function automatic logic [1:0] wire_header(input string bits);
+    return {bits[1] == "1", bits[0] == "1"};
+  endfunction
+
   // Runs
 
   task automatic run_workload();
@@ -703,6 +711,23 @@ module roi_lane_tb;
     $display("%0t workload done, items %0d", $time, items_seen);
   endtask
 
+  // One frame typed as it goes on the wire before scrambling, its CRC from zlib.crc32
+  task automatic run_sync_order();
+    power_up(37);
+    frame_number++;
+    frame_records[frame_number] = 0;
+    push_block(wire_header("10"), 64'h0000_0000_0000_641E, 0);
+    push_block(wire_header("01"), 64'h1357_9BDF_8421_3A5C, 0);
+    push_block(wire_header("10"), 64'h0000_009A_650B_27E1, 0);
+    expect_item(2'b01, 32'h0000_0064, 1'b0);
+    expect_item(2'b10, 32'h8421_3A5C, 1'b0);
+    expect_item(2'b10, 32'h1357_9BDF, 1'b0);
+    expect_item(2'b11, 32'd0, 1'b0);
+    push_idles(4);
+    wait_drained();
+    check_status(0, 0, 0, 1'b1);
+  endtask
+
   task automatic run_lane_errors();
     power_up(37);
 
@@ -720,10 +745,10 @@ module roi_lane_tb;
     check_status(1, 3, 0, 1'b1);
 
     // Data and end blocks outside a frame are ignored
-    push_block(2'b01, {32'h0123_4567, 32'h89AB_CDEF}, 0);
-    push_block(2'b10, {24'd0, 32'h1234_5678, 8'hE1}, 0);
+    push_block(SYNC_DATA, {32'h0123_4567, 32'h89AB_CDEF}, 0);
+    push_block(SYNC_CONTROL, {24'd0, 32'h1234_5678, 8'hE1}, 0);
     push_idles(3);
-    push_block(2'b01, {32'h0000_1111, 32'h2222_3333}, 0);
+    push_block(SYNC_DATA, {32'h0000_1111, 32'h2222_3333}, 0);
     send_frames(2, 4, 1'b0, 0);
     wait_drained();
     check_status(1, 3, 0, 1'b1);
@@ -1277,6 +1302,7 @@ module roi_lane_tb;
       "status_reset": run_status_reset();
       "reset_order": run_reset_order();
       "reset_race": run_reset_race();
+      "sync_order": run_sync_order();
       default: fail($sformatf("no test %s", test_name));
     endcase
     if (flight_count != 0 && !judge_flight) begin

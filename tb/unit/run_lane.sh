@@ -15,8 +15,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
 
-# Short lane resets swept over the end of a core reset, run here only
-more_runs="test=reset_race"
+# Short lane resets swept over the end of a core reset, and a frame with its sync headers
+# typed in wire order, run here only
+more_runs="test=reset_race test=sync_order"
 
 # reset_order needs random power-up values, because the lane's reset ends
 # before the core's begins and only the power-up state of the elastic
