@@ -3,8 +3,8 @@
 package roi_model_pkg;
 
   // Line coding
-  localparam logic [1:0] SYNC_DATA = 2'b01;
-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
   localparam logic [7:0] TYPE_IDLE = 8'h78;
   localparam logic [7:0] TYPE_START = 8'h1E;
   localparam logic [7:0] TYPE_END = 8'hE1;

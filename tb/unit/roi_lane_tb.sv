@@ -9,8 +9,8 @@ module roi_lane_tb;
   localparam int RING_PERIOD = 10000;
   localparam int DRIVE_DELAY = 100;
   localparam logic [12:0] CFG_RESET = {5'd16, 1'b0, 7'd64};
-  localparam logic [1:0] SYNC_DATA = 2'b01;
-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
   localparam longint WATCHDOG = 64'd1_000_000_000;
 
   // Clocks

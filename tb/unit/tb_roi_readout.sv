@@ -520,7 +520,7 @@ module tb_roi_readout;
         last_valid_cycle = cycle;
         plain = descramble(ro_block[65:2]);
         history = ro_block[65:8];
-        if (ro_block[1:0] == 2'b01) begin
+        if (ro_block[1:0] == 2'b10) begin
           if (!in_frame) begin
             fail("data block outside a frame");
           end else begin
@@ -534,7 +534,7 @@ module tb_roi_readout;
             rx_record_total++;
             rx_crc = crc_payload(rx_crc, plain);
           end
-        end else if (ro_block[1:0] == 2'b10) begin
+        end else if (ro_block[1:0] == 2'b01) begin
           case (plain[7:0])
             8'h78: begin
               if (plain[63:8] != 56'd0) begin

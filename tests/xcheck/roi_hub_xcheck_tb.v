@@ -94,7 +94,7 @@ module roi_hub_xcheck_tb;
         scrambled[bit_index] = IDLE[bit_index] ^ scrambler[lane_index][38] ^ scrambler[lane_index][57];
         scrambler[lane_index] = {scrambler[lane_index][56:0], scrambled[bit_index]};
       end
-      lane_block[lane_index] <= {scrambled, 2'b10};
+      lane_block[lane_index] <= {scrambled, 2'b01};
     end
   endtask
 

@@ -70,7 +70,7 @@ module roi_lane_xcheck_tb;
       scrambled[bit_index] = IDLE[bit_index] ^ scrambler[38] ^ scrambler[57];
       scrambler = {scrambler[56:0], scrambled[bit_index]};
     end
-    lane_block <= {scrambled, 2'b10};
+    lane_block <= {scrambled, 2'b01};
   end
 
   // Resets
