@@ -18,6 +18,8 @@ module roi_frame_parser (
   output logic        cut
 );
 
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
   localparam logic [7:0] TYPE_IDLE = 8'h78;
   localparam logic [7:0] TYPE_START = 8'h1E;
   localparam logic [7:0] TYPE_END = 8'hE1;
@@ -46,8 +48,8 @@ module roi_frame_parser (
   logic        overflow;
 
   // Block decode
-  assign is_data = header == 2'b01;
-  assign is_control = header == 2'b10;
+  assign is_data = header == SYNC_DATA;
+  assign is_control = header == SYNC_CONTROL;
   assign block_type = payload[7:0];
   assign known_type = (block_type == TYPE_IDLE) | (block_type == TYPE_START) | (block_type == TYPE_END);
 

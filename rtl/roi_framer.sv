@@ -28,6 +28,9 @@ module roi_framer (
   output logic [65:0] ro_block
 );
 
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
+
   typedef enum logic [1:0] {
     NEXT_IDLE,
     NEXT_DATA,
@@ -78,16 +81,16 @@ module roi_framer (
   always_comb begin
     if (send_header) begin
       payload = {12'd0, refused_count, lane_absent, lane_error, 5'd0, status, number, bx, 8'h1E};
-      sync = 2'b10;
+      sync = SYNC_CONTROL;
     end else if (send_data) begin
       payload = {30'd0, queue_data};
-      sync = 2'b01;
+      sync = SYNC_DATA;
     end else if (send_end) begin
       payload = {2'd0, overwritten_count, 2'd0, record_count, ~crc, 8'hE1};
-      sync = 2'b10;
+      sync = SYNC_CONTROL;
     end else begin
       payload = {56'd0, 8'h78};
-      sync = 2'b10;
+      sync = SYNC_CONTROL;
     end
   end
 
