@@ -74,6 +74,10 @@ of it, whichever is later. A header that leaves later means that the slot was
 held back by something other than the output stream.
 
 The readout stream is descrambled from its second block after a core reset.
+The sync header of every block is compared with the headers of IEEE 802.3,
+clause 49, which the bench types in wire order itself, so a data block must
+start with 0 and a control block with 1 even if the model's constants were
+reversed.
 ``ro_valid`` must come every second cycle, and unused payload bits must be 0.
 The ring master compares ``ring_out_data`` and ``ring_out_frame`` with its
 own input 58 cycles earlier in every cycle, with the hop count decreased and
@@ -331,6 +335,10 @@ coverage and mutants) drives the partition's ports alone.
        the lane clock 125 ps apart, each from a buffer that has passed 4 to
        6 entries; no item comes out until the frames sent after relock
      - ``reset_race``
+   * - lane
+     - one frame typed block by block with its sync headers in wire order and
+       its CRC from ``zlib.crc32``, stored whole
+     - ``sync_order``
 
 Two of these failed on the frozen RTL. A lane reset during a ring capture of
 the lane's status word gave a capture with bits in flight (12 of 40 resets),
@@ -411,6 +419,17 @@ an elastic buffer in three of six seeds, so the hot bank alone comes close
 to what the buffers hold. ``tb/run.sh`` lists this run as a known miss. It
 is reported as MISS while it fails only with these symptoms, and any other
 failure or a pass fails the script.
+
+Sync header order
+-----------------
+
+``tb/run.sh`` also runs ``sync_order``, which is not in the sign-off's list.
+It sends 12 crossings of 1 to 12 records on every lane and asks for each of
+them. The sync header of every frame block comes from the wire order typed in
+the bench (a data block 0 then 1, a control block 1 then 0) and not from the
+model, so the lanes are checked against the standard as well as the readout.
+The partition bench's run of the same name, which sends one typed frame, is
+also run only by its own script.
 
 Readings of the specification
 =============================

@@ -935,6 +935,9 @@ module roi_hub_tb;
       trigger(sequence_bx[sequence_number], 32'hFFFF_FFFF);
     end
     wait_triggers_done();
+    foreach (answered_frames[i]) begin
+      if (answered_frames[i].records.size() == 0) fail($sformatf("no data block for crossing %0d", answered_frames[i].bx));
+    end
   endtask
 
   // Workload: four lanes at line rate, throughput and latency
