@@ -127,7 +127,8 @@
       "+test=review",
       "+test=gap",
       "+test=merge",
-      "+test=age"
+      "+test=age",
+      "+test=sync_order"
     ]
   },
   "spec": "doc/interface.rst",

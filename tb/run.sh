@@ -18,7 +18,7 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
 # The sign-off's runs, as in design.json, then the runs of a lane that stops or falls
 # 80 ns behind while the others run in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
-      test=banks test=review test=gap test=merge test=age
+      test=banks test=review test=gap test=merge test=age test=sync_order
       test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
 
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with

@@ -22,8 +22,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
 
-# Short lane resets swept over the end of a core reset
-more_runs="test=reset_race"
+# Short lane resets swept over the end of a core reset, and a frame with its sync headers
+# typed in wire order
+more_runs="test=reset_race test=sync_order"
 
 # Lane resets over the end of a core reset, with the write pointer's and the
 # lane reset level's synchronizers in step and a core cycle apart either way
