@@ -283,15 +283,24 @@ taken. A lane whose head shows a start item while its previous frame is still
 open has that frame cut: the lane gets its error flag in the open frame's
 crossing, and the start item is then judged as a new start.
 
-After a core reset, and after a re-seed, the hub has no last closed crossing.
-It waits until every participating lane shows a start item at its head (or
-has been dropped), then takes the oldest of these crossings as the first to
-release. From then on the start window applies.
+After a core reset the hub has no last closed crossing, and after a re-seed
+it has no start window. In both cases it waits until every participating lane
+shows a start item at its head (or has been dropped), then takes the oldest of
+these crossings as the next to release. From then on the start window applies,
+counted from the crossing before that one.
 
-A re-seed happens when every participating lane shows at its head a start item
-outside the window and one lane's last two rejected starts were consecutive
-crossings. The hub then forgets the last closed crossing, clears the index
-valid bits, and answers every waiting request as not recorded.
+A re-seed happens when the last two start items of every participating lane
+were rejected, whatever their crossings. Rejections are counted again from
+zero for a lane that has a start accepted or stops taking part, and for every
+lane at the re-seed. The re-seed keeps the last closed crossing for the index
+and the trigger age checks, so crossings stored before it stay readable and
+waiting requests wait on. The first close after the re-seed skips the
+crossings between the last closed crossing and its own, as a close in the
+window does. If its crossing is not 1 to 127 after the last closed one, every
+other index entry reads as not recorded. For example, with 1000 the last
+closed crossing, a first close of 1040 leaves 913 to 1000 readable and makes
+1001 to 1039 read as not recorded, while a first close of 1300 or of 700
+leaves no older crossing readable.
 
 Joining and dropping
 --------------------
@@ -352,7 +361,7 @@ banks. For a request for crossing ``B``:
 
    * - condition (modulo 4096)
      - answer
-   * - no crossing readable since core reset or re-seed, or ``B - R`` in 1..2047
+   * - no crossing readable since core reset, or ``B - R`` in 1..2047
      - the request waits
    * - ``R - B`` in 128..2048
      - empty frame, status expired

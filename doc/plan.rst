@@ -251,6 +251,17 @@ macro). A valid vector of 128 flops marks the written entries. A crossing
 becomes readable when its index entry is written and every bank queue has
 written its last record to the SRAM.
 
+A close sets the valid bit of its crossing and clears the bits of the
+crossings between the last closed crossing and it. In the window that is at
+most seven bits, but the first close after a re-seed can be anywhere. Its
+distance from the last closed crossing is therefore registered at the close
+with the two crossing numbers, and in the next cycle, the index write, the
+range between them is decoded into the vector. When the distance is not 1 to
+127 every other bit is cleared, because the index can no longer tell which of
+the older entries belong to the crossings that a request would name. A core
+reset clears the whole vector. A re-seed changes neither the vector nor the
+newest closed and newest readable crossings.
+
 Requests and readout
 --------------------
 
