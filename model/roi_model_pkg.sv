@@ -275,11 +275,14 @@ package roi_model_pkg;
   endclass
 
   // A trigger as the bench sent it
+  // ANSWER_EMPTY takes either empty answer, as for a crossing that a re-seed passed over or made
+  // ambiguous.
   typedef enum int {
     ANSWER_AUTO,
     ANSWER_EXPIRED,
     ANSWER_NOT_RECORDED,
-    ANSWER_AUTO_OR_EXPIRED
+    ANSWER_AUTO_OR_EXPIRED,
+    ANSWER_EMPTY
   } answer_e;
 
   class trigger_request;
@@ -430,6 +433,8 @@ package roi_model_pkg;
       return frame.records.size();
     endfunction
 
+    // Only a core reset makes the stored crossings unreadable. A re-seed keeps the epoch, so the
+    // bench starts a new one there only where crossing numbers repeat.
     function void new_epoch();
       epoch++;
     endfunction
@@ -497,8 +502,12 @@ package roi_model_pkg;
       end
 
       // Empty answers
-      if (answer == ANSWER_EXPIRED || answer == ANSWER_NOT_RECORDED ||
-          (answer == ANSWER_AUTO && !any_stored && !any_uncertain)) begin
+      if (answer == ANSWER_EMPTY) begin
+        if (frame.status != 8'h01 && frame.status != 8'h02) begin
+          return $sformatf("status %02h, expected 01 or 02", frame.status);
+        end
+      end else if (answer == ANSWER_EXPIRED || answer == ANSWER_NOT_RECORDED ||
+                   (answer == ANSWER_AUTO && !any_stored && !any_uncertain)) begin
         logic [7:0] wanted;
         wanted = (answer == ANSWER_EXPIRED) ? 8'h01 : 8'h02;
         if (frame.status != wanted) begin

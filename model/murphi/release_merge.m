@@ -48,7 +48,7 @@ type
   MergeLane: record
     mode: Mode;
     released: Count;
-    rejected: Bx;
+    refused: 0..2;   -- starts refused in a row, saturating
   end;
 
 var
@@ -142,9 +142,6 @@ begin
     if !isundefined(source[l].bx) then
       source[l].bx := (source[l].bx + MOD - offset) % MOD;
     end;
-    if !isundefined(merge[l].rejected) then
-      merge[l].rejected := (merge[l].rejected + MOD - offset) % MOD;
-    end;
   end;
   if !isundefined(current) then
     current := (current + MOD - offset) % MOD;
@@ -158,7 +155,7 @@ procedure leave(l: Lane);
 begin
   merge[l].mode := JOINING;
   undefine merge[l].released;
-  undefine merge[l].rejected;
+  merge[l].refused := 0;
 end;
 
 -- A lane has finished the open crossing when it left, has not joined,
@@ -190,12 +187,11 @@ begin
   return exists l: Lane do candidate(l) endexists;
 end;
 
+-- Every lane in the merge had its last two starts refused.
 function reseed_due(): boolean;
 begin
-  return exists l: Lane do
-    takes_part(l) & merge[l].mode = IDLE & head_is_start(l) & !isundefined(merge[l].rejected)
-    & head_bx(l) = (merge[l].rejected + 1) % MOD
-  endexists;
+  return (exists l: Lane do takes_part(l) endexists)
+    & (forall l: Lane do takes_part(l) -> merge[l].refused = 2 endforall);
 end;
 
 -- Start state
@@ -356,6 +352,7 @@ ruleset l: Lane do
     pop(l);
     merge[l].mode := INFRAME;
     merge[l].released := 0;
+    merge[l].refused := 0;
   end;
 
   rule "start older than the open crossing"
@@ -366,14 +363,13 @@ ruleset l: Lane do
     error "start in the window but older than the open crossing";
   end;
 
-  -- Out-of-window starts are refused at once while a crossing is open.
-  -- Without one they wait at the head for the re-seed decision.
   rule "refuse start outside the window"
     takes_part(l) & merge[l].mode = IDLE & head_is_start(l) & seeded & !in_window(head_bx(l))
-    & (open | (all_shown() & (any_candidate() | !reseed_due())))
   ==>
   begin
-    merge[l].rejected := head_bx(l);
+    if merge[l].refused < 2 then
+      merge[l].refused := merge[l].refused + 1;
+    end;
     pop(l);
     merge[l].mode := DISCARDING;
   end;
@@ -460,15 +456,19 @@ begin
   rebase(last);
 end;
 
+-- No lane can be in a frame here, since an accepted start clears the
+-- count, so an open crossing is simply given up.
 rule "re-seed"
-  seeded & !open & all_shown() & !any_candidate() & reseed_due()
+  seeded & reseed_due()
 ==>
 begin
   seeded := false;
+  open := false;
+  undefine current;
   undefine last;
   closed_any := false;
   for l: Lane do
-    undefine merge[l].rejected;
+    merge[l].refused := 0;
   end;
 end;
 
