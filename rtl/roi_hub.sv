@@ -95,7 +95,6 @@ module roi_hub (
   logic         idx_rsp_expired;
   logic         readable_any;
   logic [11:0]  readable_bx;
-  logic         reseed;
   logic [7:0]   bank_rd_req;
   logic [63:0]  bank_rd_addr;
   logic [95:0]  bank_rd_bx;
@@ -256,7 +255,6 @@ module roi_hub (
     .idx_rsp_expired     (idx_rsp_expired),
     .readable_any        (readable_any),
     .readable_bx         (readable_bx),
-    .reseed              (reseed),
     .bank_rd_req         (bank_rd_req),
     .bank_rd_addr        (bank_rd_addr),
     .bank_rd_bx          (bank_rd_bx),
@@ -301,7 +299,6 @@ module roi_hub (
     .idx_rsp_expired     (idx_rsp_expired),
     .readable_any        (readable_any),
     .readable_bx         (readable_bx),
-    .reseed              (reseed),
     .bank_rd_req         (bank_rd_req),
     .bank_rd_addr        (bank_rd_addr),
     .bank_rd_bx          (bank_rd_bx),

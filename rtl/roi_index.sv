@@ -9,14 +9,12 @@ module roi_index (
   // close from the merge
   input  logic         close,
   input  logic [11:0]  close_bx,
-  input  logic [2:0]   close_skip,   // crossings skipped just before close_bx
   input  logic [3:0]   close_error,
   input  logic [3:0]   close_absent,
   input  logic [63:0]  bank_start,
   input  logic [55:0]  bank_count,
   input  logic [23:0]  bank_outstanding,
   input  logic [7:0]   bank_write,
-  input  logic         reseed_now,
   input  logic         closed_any,
   input  logic [11:0]  closed_bx,
   // read port
@@ -32,15 +30,18 @@ module roi_index (
   output logic         idx_rsp_expired,
   // readable crossing
   output logic         readable_any,
-  output logic [11:0]  readable_bx,
-  output logic         reseed
+  output logic [11:0]  readable_bx
 );
 
   // close registered for the write
   logic        write_pending;
   logic [6:0]  write_bx;
-  logic [2:0]  write_skip;
+  logic [6:0]  previous_bx;
+  logic        write_far;
   logic [63:0] write_word [2];
+  logic [11:0] close_distance;
+
+  assign close_distance = close_bx - closed_bx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,7 +62,8 @@ module roi_index (
 
   always_ff @(posedge close_clk) begin
     write_bx <= close_bx[6:0];
-    write_skip <= close_skip;
+    previous_bx <= closed_bx[6:0];
+    write_far <= ~closed_any | (close_distance == 12'd0) | (close_distance[11:7] != 5'd0);
     for (int m = 0; m < 2; m++) begin
       for (int j = 0; j < 4; j++) begin
         write_word[m][15*j +: 8] <= bank_start[8*(4*m+j) +: 8];
@@ -89,37 +91,40 @@ module roi_index (
   end
 
   // valid vector
+  // The crossings skipped since the previous close lie strictly between previous_bx and
+  // write_bx. Each is a thermometer difference, inverted when the range wraps past 127.
   logic [127:0] valid;
   logic [127:0] write_onehot;
+  logic [127:0] from_first;
+  logic [127:0] from_write;
   logic [127:0] skipped;
-  logic [255:0] doubled;
+  logic [6:0]   first_skipped;
+
+  assign first_skipped = previous_bx + 7'd1;
 
   always_comb begin
     write_onehot = 128'd1 << write_bx;
-    doubled = {write_onehot, write_onehot};
-    skipped = '0;
-    for (int k = 1; k < 8; k++) begin
-      if (3'(k) <= write_skip) begin
-        skipped = skipped | doubled[k +: 128];
-      end
+    for (int i = 0; i < 128; i++) begin
+      from_first[i] = 7'(i) >= first_skipped;
+      from_write[i] = 7'(i) >= write_bx;
     end
+    skipped = from_first ^ from_write ^ {128{first_skipped > write_bx}};
   end
 
-  logic valid_clear;
   logic valid_clk;
-
-  assign valid_clear = rst | reseed_now;
 
   roi_clock_gate u_valid_gate (
     .clk        (clk),
-    .enable     (valid_clear | write_pending),
+    .enable     (rst | write_pending),
     .test_enable(scan_en),
     .gated_clk  (valid_clk)
   );
 
   always_ff @(posedge valid_clk) begin
-    if (valid_clear) begin
+    if (rst) begin
       valid <= '0;
+    end else if (write_far) begin
+      valid <= write_onehot;
     end else begin
       valid <= (valid & ~skipped) | write_onehot;
     end
@@ -186,7 +191,7 @@ module roi_index (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | reseed_now) begin
+    if (rst) begin
       track_valid <= 1'b0;
       readable_any <= 1'b0;
       for (int b = 0; b < 8; b++) begin
@@ -209,14 +214,6 @@ module roi_index (
         readable_any <= 1'b1;
         readable_bx <= track_bx;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reseed <= 1'b0;
-    end else begin
-      reseed <= reseed_now;
     end
   end
 

@@ -27,7 +27,6 @@ module roi_readout (
 
   input  logic         readable_any,
   input  logic [11:0]  readable_bx,
-  input  logic         reseed,
 
   output logic [7:0]   bank_rd_req,
   output logic [63:0]  bank_rd_addr,
@@ -158,7 +157,6 @@ module roi_readout (
       .release_slot     (release_head && head == 2'(s)),
       .readable_any     (readable_any),
       .readable_bx      (readable_bx),
-      .reseed           (reseed),
       .index_grant      (index_grant[s]),
       .index_response   (index_response[s]),
       .index_start      (idx_rsp_start),

@@ -63,9 +63,7 @@ module roi_release_merge (
   logic [3:0]  sent;
   logic [3:0]  error;
   logic [3:0]  rejecting;
-  logic [3:0]  reject_seen;
-  logic [3:0]  consecutive;
-  logic [11:0] reject_bx [4];
+  logic [3:0]  rejected_twice;
   logic [7:0]  rejoin_count [4];
 
   // head positions against the base of their cycle
@@ -290,8 +288,8 @@ module roi_release_merge (
   end
   assign close_absent = ~sent;
 
-  // re-seed when every lane rejects and one of them rejects a running sequence
-  assign reseed_now = seeded & (|part) & (&(rejecting | ~part)) & (|(consecutive & part));
+  // re-seed once the last two starts of every participating lane were rejected
+  assign reseed_now = seeded & (|part) & (&(rejected_twice | ~part));
 
   // seeding: the oldest start over all lanes, compared one cycle and taken the next
   logic [3:0]  seed_lanes;
@@ -355,7 +353,6 @@ module roi_release_merge (
     if (rst | reseed_now) begin
       seeded <= 1'b0;
       open <= 1'b0;
-      closed_any <= 1'b0;
     end else begin
       if (seed_now) begin
         seeded <= 1'b1;
@@ -365,9 +362,15 @@ module roi_release_merge (
       end else if (close) begin
         open <= 1'b0;
       end
-      if (close) begin
-        closed_any <= 1'b1;
-      end
+    end
+  end
+
+  // The last closed crossing outlives a re-seed, since the index and the age checks use it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_any <= 1'b0;
+    end else if (close) begin
+      closed_any <= 1'b1;
     end
   end
 
@@ -420,8 +423,7 @@ module roi_release_merge (
       done <= '0;
       error <= '0;
       rejecting <= '0;
-      reject_seen <= '0;
-      consecutive <= '0;
+      rejected_twice <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         logic [3:0] accepted_offset;
@@ -435,6 +437,8 @@ module roi_release_merge (
 
         if (~part[lane]) begin
           state[lane] <= LANE_JOIN;
+          rejecting[lane] <= 1'b0;
+          rejected_twice[lane] <= 1'b0;
         end else begin
           if (join_now[lane]) begin
             state[lane] <= LANE_IDLE;
@@ -464,15 +468,14 @@ module roi_release_merge (
             end
           end
 
-          // sequence tracking for the re-seed
+          // rejections in a row for the re-seed
           if (reject[lane]) begin
             rejecting[lane] <= 1'b1;
-            reject_seen[lane] <= 1'b1;
-            consecutive[lane] <= reject_seen[lane] & (head_data[64*lane +: 12] == reject_bx[lane] + 12'd1);
-            reject_bx[lane] <= head_data[64*lane +: 12];
+            rejected_twice[lane] <= rejecting[lane];
           end
           if (accept[lane]) begin
             rejecting[lane] <= 1'b0;
+            rejected_twice[lane] <= 1'b0;
           end
         end
 
@@ -480,8 +483,7 @@ module roi_release_merge (
           done[lane] <= 1'b0;
           error[lane] <= 1'b0;
           rejecting[lane] <= 1'b0;
-          reject_seen[lane] <= 1'b0;
-          consecutive[lane] <= 1'b0;
+          rejected_twice[lane] <= 1'b0;
           if (state[lane] == LANE_FRAME) begin
             state[lane] <= LANE_IDLE;
           end

@@ -17,7 +17,6 @@ module roi_request_slot #(
 
   input  logic        readable_any,
   input  logic [11:0] readable_bx,
-  input  logic        reseed,
 
   input  logic        index_grant,
   input  logic        index_response,
@@ -91,7 +90,7 @@ module roi_request_slot #(
   always_comb begin
     if (age_ready) begin
       age_state = READY;
-    end else if (age_wait && !reseed) begin
+    end else if (age_wait) begin
       age_state = WAIT;
     end else begin
       age_state = READ;
@@ -174,7 +173,7 @@ module roi_request_slot #(
 
   always_ff @(posedge clk) begin
     if (age_answer && age_state == READ) begin
-      status <= {1'b0, age_wait, age_expired};
+      status <= {2'b00, age_expired};
       lane_error <= 4'd0;
       lane_absent <= 4'd0;
       bank_pending <= 8'd0;

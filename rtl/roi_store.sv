@@ -29,7 +29,6 @@ module roi_store #(
   // readable crossing
   output logic         readable_any,
   output logic [11:0]  readable_bx,
-  output logic         reseed,
   // bank read ports
   input  logic [7:0]   bank_rd_req,
   input  logic [63:0]  bank_rd_addr,
@@ -143,10 +142,8 @@ module roi_store #(
   logic        crossing_open;
   logic        close;
   logic [11:0] close_bx;
-  logic [2:0]  close_skip;
   logic [3:0]  close_error;
   logic [3:0]  close_absent;
-  logic        reseed_now;
   logic        closed_any;
   logic [11:0] closed_bx;
   logic [3:0]  seq_error;
@@ -181,10 +178,10 @@ module roi_store #(
     .crossing_open(crossing_open),
     .close        (close),
     .close_bx     (close_bx),
-    .close_skip   (close_skip),
+    .close_skip   (),
     .close_error  (close_error),
     .close_absent (close_absent),
-    .reseed_now   (reseed_now),
+    .reseed_now   (),
     .closed_any   (closed_any),
     .closed_bx    (closed_bx),
     .seq_error    (seq_error),
@@ -259,14 +256,12 @@ module roi_store #(
     .scan_en         (scan_en),
     .close           (close),
     .close_bx        (close_bx),
-    .close_skip      (close_skip),
     .close_error     (close_error),
     .close_absent    (close_absent),
     .bank_start      (bank_start),
     .bank_count      (bank_count),
     .bank_outstanding(bank_outstanding),
     .bank_write      (bank_write),
-    .reseed_now      (reseed_now),
     .closed_any      (closed_any),
     .closed_bx       (closed_bx),
     .idx_req         (idx_req),
@@ -280,8 +275,7 @@ module roi_store #(
     .idx_rsp_recorded(idx_rsp_recorded),
     .idx_rsp_expired (idx_rsp_expired),
     .readable_any    (readable_any),
-    .readable_bx     (readable_bx),
-    .reseed          (reseed)
+    .readable_bx     (readable_bx)
   );
 
   // statistics

@@ -19,6 +19,12 @@ module roi_store_tb;
   localparam int SKIP_AT = FIRST + 140;
   localparam int LEAVE_AT = FIRST + 35;
   localparam int RESET_AT = FIRST + 40;
+  // Every lane's crossing numbers jump ahead by JUMP from JUMP_AT on, and in the sparse run
+  // only every other crossing has a frame. The last frame closes as LAST_AFTER_JUMP.
+  localparam int JUMP_AT = FIRST + 145;
+  localparam int JUMP = 40;
+  localparam int JUMP_CROSSINGS = CROSSINGS + 20;
+  localparam int LAST_AFTER_JUMP = FIRST + JUMP_CROSSINGS - 1 + JUMP;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -46,7 +52,6 @@ module roi_store_tb;
   logic         idx_rsp_expired;
   logic         readable_any;
   logic [11:0]  readable_bx;
-  logic         reseed;
   logic [7:0]   bank_rd_req;
   logic [63:0]  bank_rd_addr;
   logic [95:0]  bank_rd_bx;
@@ -119,16 +124,22 @@ module roi_store_tb;
     blocks[lane].push_back({2'b11, 30'd0, 2'(lane == 0 && bx == CRC_ERROR_AT)});
   endtask
 
+  bit jump = 1'b0;
+  bit sparse = 1'b0;
+
   // one block every two cycles; a data block carries two records
   task automatic lane_step(input int lane, input bit saturate);
-    if (blocks[lane].size() == 0 && next_bx[lane] < FIRST + CROSSINGS) begin
+    if (blocks[lane].size() == 0 && next_bx[lane] < FIRST + (jump ? JUMP_CROSSINGS : CROSSINGS)) begin
       int due;
+      bit jumped;
       due = 40 + 25 * (next_bx[lane] - FIRST) + 3 * lane;
+      jumped = jump && next_bx[lane] >= JUMP_AT;
       if (saturate || cycle >= due) begin
         if (!(lane == 1 && next_bx[lane] >= STALL_FROM && next_bx[lane] < STALL_TO)
             && !(next_bx[lane] == SKIP_AT)
-            && !(lane != 1 && next_bx[lane] == FIRST - 1)) begin
-          build_frame(lane, next_bx[lane]);
+            && !(lane != 1 && next_bx[lane] == FIRST - 1)
+            && !(jumped && sparse && (next_bx[lane] - JUMP_AT) % 2 == 1)) begin
+          build_frame(lane, jumped ? next_bx[lane] + JUMP : next_bx[lane]);
         end
         next_bx[lane]++;
       end
@@ -349,6 +360,8 @@ module roi_store_tb;
     end
     saturate = $test$plusargs("saturate");
     split_reset = $test$plusargs("core_reset");
+    sparse = $test$plusargs("jump_sparse");
+    jump = sparse || $test$plusargs("jump");
     dsk_live = 4'hF;
     lane_enable = saturate ? 4'hF : 4'b0111;
     merge_wait = 8'd4;
@@ -391,8 +404,29 @@ module roi_store_tb;
     window_cycles = cycle - window_start_cycle;
     window_records = records_total - window_start_records;
 
-    wait (sts_closed_any && int'(sts_closed_bx) == FIRST + CROSSINGS - 1);
+    if (jump) begin
+      wait (sts_closed_any && int'(sts_closed_bx) == LAST_AFTER_JUMP);
+    end else begin
+      wait (sts_closed_any && int'(sts_closed_bx) == FIRST + CROSSINGS - 1);
+    end
     repeat (50) @(posedge clk);
+
+    // After the jump the crossings before it stay readable, and the ones it passed over and
+    // those without a frame read as not recorded.
+    if (jump) begin
+      bx = JUMP_AT - 1;
+      read_index(bx, start, count, flags_error, flags_absent, recorded, expired);
+      for (int b = 0; b < 8; b++) begin
+        if (int'(start[8*b +: 8]) != close_start[bx][b] || int'(count[7*b +: 7]) != close_count[bx][b]) fail("index entry before the jump differs from its close");
+      end
+      if (!recorded || expired) fail("crossing before the jump not recorded or expired");
+      read_index(JUMP_AT + 10, start, count, flags_error, flags_absent, recorded, expired);
+      if (recorded || expired) fail("crossing passed over by the jump reads as recorded or expired");
+      if (sparse) begin
+        read_index(LAST_AFTER_JUMP - 1, start, count, flags_error, flags_absent, recorded, expired);
+        if (recorded || expired) fail("crossing without a frame after the jump reads as recorded or expired");
+      end
+    end
 
     // index: normal, skipped, expired
     bx = FIRST + 100;
@@ -407,7 +441,7 @@ module roi_store_tb;
     if (!expired) fail("old crossing not expired");
 
     // bank read of the newest crossing, right and wrong crossing
-    bx = FIRST + CROSSINGS - 1;
+    bx = jump ? LAST_AFTER_JUMP : FIRST + CROSSINGS - 1;
     read_bank(5, close_start[bx][5], bx, 32'hFFFF_FFFF, match, overwritten, record);
     if (!match || overwritten || record[2:0] != 3'd5) fail("bank read of a stored record does not match");
     read_bank(5, close_start[bx][5], bx - 1, 32'hFFFF_FFFF, match, overwritten, record);
@@ -433,6 +467,8 @@ module roi_store_tb;
         if (lane == 3 && expect_bx[key] < JOIN_AT) continue;
         if (lane == 2 && expect_bx[key] >= LEAVE_AT && expect_bx[key] <= LEAVE_AT + 2) continue;
         if (split_reset && expect_bx[key] >= RESET_AT - 4 && expect_bx[key] < RESET_AT - (lane == 1 ? 1 : 0)) continue;
+        // the starts rejected before the re-seed
+        if (jump && expect_bx[key] >= JUMP_AT + JUMP && expect_bx[key] <= JUMP_AT + JUMP + 3) continue;
         missing++;
         if (missing < 5) $display("missing lane %0d serial %0d crossing %0d", lane, key % 65536, expect_bx[key]);
       end
@@ -464,7 +500,12 @@ module roi_store_tb;
     if (close_error[CRC_ERROR_AT] != 4'b0001) fail($sformatf("error flags of the CRC crossing %b", close_error[CRC_ERROR_AT]));
     if (close_absent.exists(SKIP_AT)) fail("skipped crossing was closed");
     if (discards[3] == 0 && !saturate) fail("no discards before lane 3 joined");
-    if (seq_errors[2] != 1) fail($sformatf("lane 2 sequence errors %0d", seq_errors[2]));
+    // each lane's two starts after the jump are rejected before the re-seed
+    for (int lane = 0; lane < 4; lane++) begin
+      int wanted;
+      wanted = (lane == 2 ? 1 : 0) + (jump ? 2 : 0);
+      if (seq_errors[lane] != wanted) fail($sformatf("lane %0d sequence errors %0d, want %0d", lane, seq_errors[lane], wanted));
+    end
     if (drops[1] == 0 && !saturate) fail("stalled lane 1 never dropped");
     if (close_absent[FIRST + 100] != 0 || close_error[FIRST + 100] != 0) fail("flags in a clean crossing");
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the store unit testbench with Verilator and run its three modes
+# Build the store unit testbench with Verilator and run its modes
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-/var/cache/sandgrouse-build/store/tb}
@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/build.log"
 
 status=0
-for mode in line_rate saturate core_reset; do
+for mode in line_rate saturate core_reset jump jump_sparse; do
   "$build/roi_store_tb" "+$mode" > "$build/$mode.log"
   echo "== $mode: $(grep -E '^(PASS|FAIL)' "$build/$mode.log" | tail -1)"
   grep -E '^ERROR|FIGURE|capacity' "$build/$mode.log" | head -5

@@ -25,7 +25,6 @@ module tb_roi_readout;
   logic         idx_rsp_expired;
   logic         readable_any;
   logic [11:0]  readable_bx;
-  logic         reseed;
   logic [7:0]   bank_rd_req;
   logic [63:0]  bank_rd_addr;
   logic [95:0]  bank_rd_bx;
@@ -50,7 +49,7 @@ module tb_roi_readout;
     .idx_rsp_count(idx_rsp_count), .idx_rsp_error(idx_rsp_error),
     .idx_rsp_absent(idx_rsp_absent), .idx_rsp_recorded(idx_rsp_recorded),
     .idx_rsp_expired(idx_rsp_expired),
-    .readable_any(readable_any), .readable_bx(readable_bx), .reseed(reseed),
+    .readable_any(readable_any), .readable_bx(readable_bx),
     .bank_rd_req(bank_rd_req), .bank_rd_addr(bank_rd_addr), .bank_rd_bx(bank_rd_bx),
     .bank_rd_mask(bank_rd_mask), .bank_rd_tag(bank_rd_tag), .bank_rd_gnt(bank_rd_gnt),
     .bank_rsp_valid(bank_rsp_valid), .bank_rsp_tag(bank_rsp_tag),
@@ -367,9 +366,8 @@ module tb_roi_readout;
     logic [11:0] age;
     logic [11:0] closed_age;
     logic        saturated;
-    // in this testbench a frame with nothing readable can only come from a reseed
     if (!model_readable_any) begin
-      return 8'd2;
+      fail("frame sent with nothing readable");
     end
     age = model_readable - t.bx;
     if (age >= 128 && age <= 2048) begin
@@ -404,6 +402,7 @@ module tb_roi_readout;
   int          rx_records [logic [33:0]];
   int          rx_record_total;
   int          frames_done = 0;
+  int          frames_before_reseed;
   int          idle_blocks = 0;
   int          header_edge;
   int          first_data_edge;
@@ -625,7 +624,6 @@ module tb_roi_readout;
     trg_valid = 1'b0;
     trg_bx = '0;
     trg_mask = '0;
-    reseed = 1'b0;
     readable_any = 1'b0;
     readable_bx = '0;
     model_readable_any = 1'b0;
@@ -744,18 +742,18 @@ module tb_roi_readout;
       fail($sformatf("headers report %0d refused, %0d refused", refused_reported, refused_total));
     end
 
-    // reseed answers waiting requests as not recorded
-    $display("test: reseed");
+    // Waiting requests wait through a re-seed. Here the first close after it skips 310.
+    $display("test: waiting through a re-seed");
+    frames_before_reseed = frames_done;
     send_trigger(12'd310, 32'hFFFF_FFFF);
     send_trigger(12'd311, 32'hFFFF_FFFF);
-    repeat (6) @(negedge clk);
-    readable_any = 1'b0;
-    reseed = 1'b1;
-    model_readable_any = 1'b0;
+    repeat (30) @(negedge clk);
+    if (frames_done != frames_before_reseed) begin
+      fail("frame sent for a request that waits through a re-seed");
+    end
     index_valid[12'd310] = 1'b0;
-    index_valid[12'd311] = 1'b0;
-    @(negedge clk);
-    reseed = 1'b0;
+    store_crossing(12'd311, counts, 4'd0, 4'd0);
+    set_readable(1'b1, 12'd311);
     wait_idle(200);
 
     // saturated banks and overwritten entries
