@@ -147,11 +147,12 @@ Second reading
        is discarded as a sequence error until the crossing number wraps,
        about 100 us later.
      - serious
-     - Re-seed when every participating lane's head is a start outside the
-       window and one lane's last two rejected starts were consecutive; the
-       index valid bits are cleared and waiting requests are answered as not
-       recorded.
-     - ``gap``; merge model
+     - Re-seed once the last two starts of every participating lane were
+       rejected. The last closed and newest readable crossings and the valid
+       bits are kept, and the first close afterwards clears the valid bits
+       between the last closed crossing and its own, or every other bit when
+       it is not 1 to 127 after it.
+     - ``gap``; merge model; store unit runs ``jump`` and ``jump_sparse``
    * - 15
      - A hot bank stalls the crossbar until an elastic buffer overflows; if
        the overflow drops the end of N and the start of N+1, the records of
