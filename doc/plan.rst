@@ -228,6 +228,13 @@ crossing closes and its index entry is written. The start window, seeding,
 re-seeding, joining and dropping rules are given in the interface
 specification, section "Lane participation and release".
 
+The seed is compared in one cycle and taken in the next, on the lanes that
+showed their starts in the compare. A lane that is dropped or starts to take
+part in between does not hold the seed back. With a ``merge_wait`` of 0 or 1
+a lane that is dropped for holding up the seed rejoins after one empty cycle
+and is dropped again in the next, so the set of participating lanes may never
+stay the same over two cycles.
+
 The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free
 entries of the bank's write queue. A grant assigns the bank address and

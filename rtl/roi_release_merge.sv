@@ -333,8 +333,12 @@ module roi_release_merge (
     end
   end
 
+  // The seed is taken on the lanes that showed their starts in the compare, even if one of
+  // them has left or another has started to take part since. With merge_wait at 0 or 1 a lane
+  // dropped for holding the seed rejoins and is dropped again every second cycle, so the
+  // participation would never hold still over both cycles.
   always_comb begin
-    seed_now = seed_ready_q & ~seeded & (seed_mask_q == part);
+    seed_now = seed_ready_q & ~seeded;
     seed_base = '0;
     for (int lane = 3; lane >= 0; lane--) begin
       logic oldest;
