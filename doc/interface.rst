@@ -278,10 +278,11 @@ last closed one and the accepted one are skipped: their index entries read as
 not recorded.
 
 A crossing is opened for release when every participating lane that has
-joined shows a start item at its head, and the oldest of these crossings is
-taken. A lane whose head shows a start item while its previous frame is still
-open has that frame cut: the lane gets its error flag in the open frame's
-crossing, and the start item is then judged as a new start.
+joined, or that the merge waits for while it joins, shows a start item at its
+head, and the oldest of these crossings is taken. A lane whose head shows a
+start item while its previous frame is still open has that frame cut: the
+lane gets its error flag in the open frame's crossing, and the start item is
+then judged as a new start.
 
 After a core reset, and after a re-seed, the hub has no last closed crossing.
 It waits until every participating lane shows a start item at its head (or
@@ -298,7 +299,24 @@ Joining and dropping
 
 A lane that starts to take part (after lock, a lane reset, enabling or a drop)
 joins at its first start item whose crossing is after the last closed
-crossing; earlier items are discarded and counted.
+crossing. Earlier items are discarded and counted. The merge does not wait
+for a joining lane, so a lane that is silent holds up no crossing, until the
+lane shows a start item for the last closed crossing or an earlier one while
+no other lane's deskew buffer is full. Such a lane is running behind the
+others, and from then on the merge waits for it as for a lane that has
+joined, until it joins or is dropped.
+
+The wait is what lets a late lane back in. A lane that trails the others by
+more than their frame length (20 ns behind frames of 18 ns, for example)
+shows every start only after the others have closed that crossing, so it
+would never find a start after the last closed crossing. While the merge
+waits, the last closed crossing stays where it is, so the lane's starts soon
+come after it. Meanwhile the other lanes fill their deskew buffers as they
+do behind a joined lane that is late, so a lane within the tolerated offset
+joins before they reach their drop level, and a lane further behind is
+dropped by the rule below. The wait does not start while another lane's
+buffer is full, because that buffer may still be drawing on its reserve
+after the lane's last drop.
 
 A frame that the lane cuts is closed by an end item with the cut flag when
 the lane's next start block arrives. Until then its crossing stays open,

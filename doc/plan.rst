@@ -235,6 +235,14 @@ a lane that is dropped for holding up the seed rejoins after one empty cycle
 and is dropped again in the next, so the set of participating lanes may never
 stay the same over two cycles.
 
+A joining lane that has shown a start at or before the last closed crossing
+is marked as trailing, and the merge waits for it from the next cycle. The
+mark is registered beside the lane state, so the close and open logic sees
+one flop per lane in place of the decode of the joining state. A lane that
+has joined is dropped only with an empty head, but a joining lane can be
+dropped while it discards, because its items arrive about as fast as the
+merge takes them and its head may not empty before the reserve runs out.
+
 The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free
 entries of the bank's write queue. A grant assigns the bank address and
