@@ -43,7 +43,9 @@ type
     records: Count;
   end;
 
-  Mode: enum { JOINING, IDLE, INFRAME, DONE, DISCARDING };
+  -- TRAILING: joining, but has shown a start at or before the last closed
+  -- crossing, so the merge waits for it
+  Mode: enum { JOINING, TRAILING, IDLE, INFRAME, DONE, DISCARDING };
 
   MergeLane: record
     mode: Mode;
@@ -107,6 +109,12 @@ begin
   return true;
 end;
 
+-- A start at or before the last closed crossing, that is not after it
+function behind(c: Bx): boolean;
+begin
+  return seeded & (distance(last, c) = 0 | distance(last, c) >= HALF);
+end;
+
 procedure push(l: Lane; kind: Kind; bx: Bx);
 begin
   fifo[l].items[fifo[l].count].kind := kind;
@@ -161,8 +169,9 @@ begin
   undefine merge[l].rejected;
 end;
 
--- A lane has finished the open crossing when it left, has not joined,
--- delivered its end item, or shows a later start in the window.
+-- A lane has finished the open crossing when it left, is joining and has
+-- not fallen behind, delivered its end item, or shows a later start in the
+-- window.
 function finished(l: Lane): boolean;
 begin
   if !takes_part(l) | merge[l].mode = JOINING | merge[l].mode = DONE then
@@ -172,12 +181,18 @@ begin
 end;
 
 -- Every lane in the merge shows a start at its head. Before seeding
--- that includes lanes still joining.
+-- that includes lanes still joining, and after it the trailing ones.
 function all_shown(): boolean;
 begin
   return forall l: Lane do
     !takes_part(l) | (seeded & merge[l].mode = JOINING) | (merge[l].mode = IDLE & head_is_start(l))
   endforall;
+end;
+
+-- A full FIFO stands for a deskew buffer at its drop level
+function others_full(l: Lane): boolean;
+begin
+  return exists k: Lane do k != l & takes_part(k) & fifo[k].count = DEPTH endexists;
 end;
 
 function candidate(l: Lane): boolean;
@@ -289,10 +304,12 @@ end;
 -- Drop and rejoin
 
 ruleset l: Lane do
+  -- A trailing lane discards all it holds, so it is dropped whatever its
+  -- FIFO holds.
   rule "hub drops a lane"
-    takes_part(l) & fifo[l].count = 0 & merge[l].mode != JOINING
+    takes_part(l) & (fifo[l].count = 0 | merge[l].mode = TRAILING) & merge[l].mode != JOINING
     & (open -> !finished(l))
-    & exists k: Lane do k != l & takes_part(k) & fifo[k].count = DEPTH endexists
+    & others_full(l)
   ==>
   begin
     dropped[l] := true;
@@ -319,12 +336,16 @@ end;
 
 ruleset l: Lane do
   rule "joining lane"
-    takes_part(l) & merge[l].mode = JOINING & fifo[l].count > 0
+    takes_part(l) & (merge[l].mode = JOINING | merge[l].mode = TRAILING) & fifo[l].count > 0
   ==>
   begin
     if head_is_start(l) & in_window(head_bx(l)) then
       merge[l].mode := IDLE;
     else
+      -- the wait starts only while no other lane is full
+      if head_is_start(l) & behind(head_bx(l)) & !others_full(l) then
+        merge[l].mode := TRAILING;
+      end;
       pop(l);
     end;
   end;
@@ -469,6 +490,9 @@ begin
   closed_any := false;
   for l: Lane do
     undefine merge[l].rejected;
+    if merge[l].mode = TRAILING then
+      merge[l].mode := JOINING;
+    end;
   end;
 end;
 
