@@ -67,6 +67,8 @@ module roi_release_merge (
   logic [3:0]  consecutive;
   logic [11:0] reject_bx [4];
   logic [7:0]  rejoin_count [4];
+  logic [3:0]  passive;
+  logic [3:0]  others_full;
 
   // head positions against the base of their cycle
   logic [3:0] first_near;
@@ -123,6 +125,7 @@ module roi_release_merge (
   logic [3:0] accept;
   logic [3:0] reject;
   logic [3:0] join_now;
+  logic [3:0] behind_start;
   logic [3:0] skip_done;
   logic [3:0] end_taken;
   logic [3:0] end_start;
@@ -146,6 +149,7 @@ module roi_release_merge (
       accept[lane] = 1'b0;
       reject[lane] = 1'b0;
       join_now[lane] = 1'b0;
+      behind_start[lane] = 1'b0;
       skip_done[lane] = 1'b0;
       end_taken[lane] = 1'b0;
       end_start[lane] = 1'b0;
@@ -165,6 +169,7 @@ module roi_release_merge (
             end else if (h0_valid & (~h0_start | after_ok[lane])) begin
               take[lane] = 1'b1;
               discard[lane] = 1'b1;
+              behind_start[lane] = h0_start;
             end
           end
           LANE_SKIP: begin
@@ -205,13 +210,13 @@ module roi_release_merge (
       end
 
       // done with the open crossing, or able to name the next one
-      finished[lane] = ~part[lane] | seeded & (state[lane] == LANE_JOIN) | done[lane] | end_taken[lane]
+      finished[lane] = ~part[lane] | seeded & passive[lane] | done[lane] | end_taken[lane]
                        | (state[lane] == LANE_FRAME) & ~active[lane] & (frame_offset[lane] > current_offset)
                        | (state[lane] == LANE_IDLE) & h0_start & first_near[lane]
                          & (first_offset[lane] > 5'(current_offset));
       candidate[lane] = 5'd31;
       candidate_bx[lane] = head_data[64*lane +: 12];
-      ready[lane] = ~part[lane] | seeded & (state[lane] == LANE_JOIN);
+      ready[lane] = ~part[lane] | seeded & passive[lane];
       if (part[lane] & (state[lane] == LANE_FRAME) & ~active[lane]) begin
         candidate[lane] = 5'(frame_offset[lane]);
         candidate_bx[lane] = frame_bx[lane];
@@ -494,6 +499,29 @@ module roi_release_merge (
     end
   end
 
+  // Joining lanes that the merge does not wait for. A start at or before the last closed
+  // crossing shows that the lane is behind rather than absent, and from then on it is waited
+  // for. The flop stands in for the decode of LANE_JOIN in the finished and ready terms.
+  // The wait starts only while no other lane is full, because after a drop of this lane the
+  // others may still be drawing on their reserve, which a second wait would overrun.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passive <= '1;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (~part[lane]) begin
+          passive[lane] <= 1'b1;
+        end else if (join_now[lane]) begin
+          passive[lane] <= 1'b0;
+        end else if (reseed_now) begin
+          passive[lane] <= (state[lane] == LANE_JOIN);
+        end else if (behind_start[lane] & ~others_full[lane]) begin
+          passive[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Active from the open, or from a late start of the open crossing. The late open and close
   // are the last selects here.
   always_ff @(posedge clk) begin
@@ -521,11 +549,12 @@ module roi_release_merge (
 
   // drop and rejoin
   // A drop waits for at most WAIT_LIMIT full cycles, whatever merge_wait says, because the
-  // reserve of the deskew buffers above their drop level only covers a wait that long.
+  // reserve of the deskew buffers above their drop level only covers a wait that long. A
+  // joining lane is dropped with items at its head, since a trailing lane discards about as
+  // fast as it receives and its head may stay busy for a whole frame.
   localparam logic [8:0] WAIT_LIMIT = 9'd8;
 
   logic [3:0] waited;
-  logic [3:0] others_full;
   logic [7:0] wait_count [4];
 
   always_comb begin
@@ -540,7 +569,7 @@ module roi_release_merge (
       end
       waited[lane] = part[lane] & ~satisfied;
       others_full[lane] = |(part & full & ~(4'b1 << lane));
-      drop[lane] = waited[lane] & ~head_valid[2*lane] & others_full[lane]
+      drop[lane] = waited[lane] & (~head_valid[2*lane] | (state[lane] == LANE_JOIN)) & others_full[lane]
                    & (({1'b0, wait_count[lane]} + 9'd1 >= {1'b0, merge_wait})
                       | ({1'b0, wait_count[lane]} + 9'd1 >= WAIT_LIMIT));
     end
