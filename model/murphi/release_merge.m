@@ -485,14 +485,16 @@ rule "re-seed"
   seeded & !open & all_shown() & !any_candidate() & reseed_due()
 ==>
 begin
+  for l: Lane do
+    if merge[l].mode = TRAILING then
+      merge[l].mode := JOINING;
+    end;
+  end;
   seeded := false;
   undefine last;
   closed_any := false;
   for l: Lane do
     undefine merge[l].rejected;
-    if merge[l].mode = TRAILING then
-      merge[l].mode := JOINING;
-    end;
   end;
 end;
 
