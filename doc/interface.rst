@@ -252,7 +252,10 @@ Errors
    * - data or end block outside a frame
      - ignored
    * - start crossing not 1 to 8 after the last closed crossing
-     - the frame is discarded and counted as a sequence error of that lane
+     - the frame is discarded and counted as a sequence error of that lane;
+       the merge waits for the lane while it discards the frame, as for a
+       frame in progress, so a lane whose starts stay outside the window is
+       dropped by the drop rule, again after each rejoin
 
 A start block that ends a cut frame begins a new frame.
 
@@ -311,12 +314,14 @@ Joining and dropping
 
 A lane that starts to take part (after lock, a lane reset, enabling or a drop)
 joins at its first start item whose crossing is after the last closed
-crossing. Earlier items are discarded and counted. The merge does not wait
-for a joining lane, so a lane that is silent holds up no crossing, until the
-lane shows a start item for the last closed crossing or an earlier one while
-no other lane's deskew buffer is full. Such a lane is running behind the
-others, and from then on the merge waits for it as for a lane that has
-joined, until it joins or is dropped.
+crossing. Earlier items are discarded and counted in ``STS_DISCARDS``. If the
+lane joins in the cycle in which its start's crossing closes, that start is
+judged against the start window instead and counted as a sequence error. The
+merge does not wait for a joining lane, so a lane that is silent holds up no
+crossing, until the lane shows a start item for the last closed crossing or an
+earlier one while no other lane's deskew buffer is full. Such a lane is
+running behind the others, and from then on the merge waits for it as for a
+lane that has joined, until it joins or is dropped.
 
 The wait is what lets a late lane back in. A lane that trails the others by
 more than their frame length (20 ns behind frames of 18 ns, for example)
