@@ -766,6 +766,7 @@ module roi_hub_tb;
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
+      "merge_wait_low": customize_merge_wait_low(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -2790,6 +2791,73 @@ module roi_hub_tb;
     end
   endtask
 
+  // merge_wait 0 or 1 (+wait) with one lane 80 ns behind the others from the first crossing,
+  // after power-up and again after a core reset. The late lane is dropped before the first
+  // release, and the lanes in step must keep every frame.
+  function automatic void customize_merge_wait_low(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane].count = (k % 2 == 0) ? 20 : 22;
+  endfunction
+
+  // Every crossing of the traffic asked for with the full mask, once it is done
+  task automatic ask_crossings_full(int first_sequence, int last_sequence);
+    for (int s = first_sequence; s <= last_sequence; s++) begin
+      while (newest_done_sequence() < s) #10.0;
+      trigger(sequence_bx[s], 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic late_from_seeding(int late);
+    int first_sequence;
+    logic [7:0]  addresses[$];
+    logic [31:0] status_before[$];
+    logic [31:0] values[$];
+    for (int lane = 0; lane < 4; lane++) addresses.push_back(REG_LANE_STS0 + 8'(lane));
+    ring_read_many(addresses, status_before);
+
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    lane_delay_ns[late] = 80.0;
+    start_traffic(random_below(4096), $realtime + 100.0);
+    uncertain(1 << late, $realtime, 1.0e6);
+    $display("lane %0d 80 ns behind from crossing %0d", late, next_bx);
+    fork
+      run_traffic(50, 20);
+      ask_crossings_full(first_sequence, first_sequence + 49);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    addresses.push_back(REG_STS_DROPS);
+    ring_read_many(addresses, values);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != late && values[lane][23:16] != status_before[lane][23:16]) begin
+        fail($sformatf("LANE_STS%0d %08h after %08h: a lane in step cut a frame", lane, values[lane],
+                       status_before[lane]));
+      end
+    end
+    if (values[4][8*late +: 8] == 0) fail($sformatf("STS_DROPS %08h, lane %0d was not dropped", values[4], late));
+  endtask
+
+  task automatic test_merge_wait_low();
+    int merge_wait;
+    int late;
+    if (!$value$plusargs("wait=%d", merge_wait)) merge_wait = 0;
+    if (!$value$plusargs("lane=%d", late)) late = random_below(4);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, {20'd0, 8'(merge_wait), 4'hF});
+    late_from_seeding(late);
+
+    // Another lane late after a core reset, which keeps CORE_CTRL
+    core_reset(100.0);
+    late_from_seeding((late + 1 + random_below(3)) % 4);
+  endtask
+
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
   function automatic void customize_age(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) begin
@@ -2984,6 +3052,7 @@ module roi_hub_tb;
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
+      "merge_wait_low": test_merge_wait_low();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

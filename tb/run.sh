@@ -28,6 +28,10 @@ runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors t
 misses="test=drop_uneven,seed=1,bank=5"
 miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
 
+# Faults of the release merge. With merge_wait 0 or 1 a lane 80 ns behind from the first
+# crossing holds the first release, and the lanes in step cut a frame.
+misses="$misses test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=2"
+
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
   name=$1
