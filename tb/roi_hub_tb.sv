@@ -767,6 +767,7 @@ module roi_hub_tb;
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
       "merge_wait_low": customize_merge_wait_low(k, plans, slot);
+      "join_behind": customize_join_behind(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -2798,11 +2799,16 @@ module roi_hub_tb;
     for (int lane = 0; lane < 4; lane++) plans[lane].count = (k % 2 == 0) ? 20 : 22;
   endfunction
 
-  // Every crossing of the traffic asked for with the full mask, once it is done
-  task automatic ask_crossings_full(int first_sequence, int last_sequence);
+  // Every crossing of the traffic asked for once it is done: the first ones and every
+  // full_every-th with the full mask, the others for their lane flags only. The readout sends
+  // one record every two cycles, far less than four lanes deliver, so full masks on every
+  // crossing would ask for crossings already overwritten.
+  task automatic ask_crossings(int first_sequence, int last_sequence, int full_first, int full_every);
     for (int s = first_sequence; s <= last_sequence; s++) begin
+      bit full;
       while (newest_done_sequence() < s) #10.0;
-      trigger(sequence_bx[s], 32'hFFFF_FFFF);
+      full = (s - first_sequence < full_first) || ((s - first_sequence) % full_every == 0);
+      trigger(sequence_bx[s], full ? 32'hFFFF_FFFF : 32'h0);
     end
   endtask
 
@@ -2826,7 +2832,7 @@ module roi_hub_tb;
     $display("lane %0d 80 ns behind from crossing %0d", late, next_bx);
     fork
       run_traffic(50, 20);
-      ask_crossings_full(first_sequence, first_sequence + 49);
+      ask_crossings(first_sequence, first_sequence + 49, 4, 16);
     join
     wait_lanes_idle();
     #300.0;
@@ -2856,6 +2862,156 @@ module roi_hub_tb;
     // Another lane late after a core reset, which keeps CORE_CTRL
     core_reset(100.0);
     late_from_seeding((late + 1 + random_below(3)) % 4);
+  endtask
+
+  // A lane behind the others by more than their frame length comes back after a reset, a drop
+  // or a late reset release (+case, +lane). It must then take part as a lane in step does, so
+  // its frames get the window that timed_lane_reset gives: every frame that starts 800 ns
+  // (32 crossings) after the lane came back must be stored.
+  string   join_case;
+  int      join_lane;
+  int      join_count;
+  realtime join_silent_from;
+  realtime join_silent_to;
+
+  function automatic void customize_join_behind(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane].count = join_count;
+    if (schedule_ns >= join_silent_from && schedule_ns < join_silent_to) plans[join_lane].send = 1'b0;
+  endfunction
+
+  // Start-up as bring_up, with the given lane resets still held
+  task automatic bring_up_holding(logic [3:0] held);
+    #100.0;
+    @(posedge ring_clk);
+    ring_rst_n <= #(input_skew_ns) 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!held[lane]) lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
+    end
+    @(posedge core_clk);
+    core_rst_n <= #(input_skew_ns) 1'b1;
+    core_release_cycle = core_cycle + 1;
+    ro_blocks_skip = 1;
+    ro_judge = 1'b1;
+    triggers_enabled = 1'b1;
+  endtask
+
+  // An open-ended window of uncertain frames closed once its end is known
+  function automatic void end_uncertain(disturbance window, realtime to_ns);
+    window.none_from = to_ns;
+    window.none_to = to_ns - 1.0;
+    window.may_to = to_ns - 1.0;
+  endfunction
+
+  task automatic test_join_behind();
+    int first_sequence;
+    int crossings;
+    real behind;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    if (!$value$plusargs("case=%s", join_case)) join_case = "reset";
+    if (!$value$plusargs("lane=%d", join_lane)) join_lane = random_below(4);
+    join_silent_from = 1.0e12;
+    join_silent_to = 1.0e12;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = 1.5;
+    crossings = (join_case == "all_resets") ? 40 : 200;
+    case (join_case)
+      "reset": begin
+        join_count = 14;
+        lane_delay_ns[join_lane] = 20.0;
+      end
+      "reset_sparse": begin
+        join_count = 1;
+        lane_delay_ns[join_lane] = 8.0;
+      end
+      "drop": join_count = 14;
+      "power_up": begin
+        join_count = 1;
+        lane_delay_ns[join_lane] = 8.0;
+      end
+      "all_resets": begin
+        join_count = 4;
+        lane_delay_ns[join_lane] = 5.0;
+      end
+      default: fail($sformatf("unknown join case %s", join_case));
+    endcase
+    if ($value$plusargs("behind_ns=%f", behind)) lane_delay_ns[join_lane] = behind;
+    $display("join case %s, lane %0d %0.1f ns behind, %0d records a crossing", join_case, join_lane,
+             lane_delay_ns[join_lane], join_count);
+
+    if (join_case == "power_up") begin
+      bring_up_holding(4'(1 << join_lane));
+    end else begin
+      bring_up();
+    end
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    uncertain(4'hF, 0.0, 1300.0);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(crossings, join_count);
+      ask_crossings(first_sequence + 4, first_sequence + crossings - 1, 0, 8);
+      case (join_case)
+        "reset", "reset_sparse": begin
+          wait_until(2000.0);
+          timed_lane_reset(join_lane, 60.0);
+        end
+        "drop": begin
+          // 80 ns behind for 12 crossings, silent for two, then back 20 or 28 ns behind
+          wait_until(2000.0 - lead_ns);
+          uncertain(1 << join_lane, $realtime - 60.0, 1.0e6);
+          lane_delay_ns[join_lane] = 80.0;
+          wait_until(2000.0 + 12.0 * 12.5 * lane_period_ns - lead_ns);
+          join_silent_from = schedule_ns;
+          join_silent_to = schedule_ns + 2.0 * 12.5 * lane_period_ns;
+          lane_delay_ns[join_lane] = random_below(2) ? 28.0 : 20.0;
+          $display("lane %0d silent from %0.0f ns, then %0.1f ns behind", join_lane, join_silent_from,
+                   lane_delay_ns[join_lane]);
+          end_uncertain(board.disturbances[board.disturbances.size() - 1], join_silent_to + 800.0);
+        end
+        "power_up": begin
+          uncertain(1 << join_lane, 0.0, 2100.0 + 800.0);
+          wait_until(2100.0);
+          @(posedge lane_clk[join_lane]);
+          lane_rst_n[join_lane] <= #(input_skew_ns) 1'b1;
+        end
+        default: ;
+      endcase
+    join
+
+    // All four lane resets together while the lanes are quiet, then frames without records
+    if (join_case == "all_resets") begin
+      wait_lanes_idle();
+      #200.0;
+      board.disturb(4'hF, $realtime - 80.0, $realtime, $realtime + 180.0, $realtime + 860.0, 1'b0);
+      fork
+        lane_reset(0, 60.0);
+        lane_reset(1, 60.0);
+        lane_reset(2, 60.0);
+        lane_reset(3, 60.0);
+      join
+      join_count = 0;
+      first_sequence = next_sequence;
+      schedule_ns = $realtime + 300.0;
+      fork
+        run_traffic(160, 0);
+        ask_crossings(first_sequence, first_sequence + 159, 0, 8);
+      join
+    end
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_STS_LANES, REG_STS_DISCARDS};
+    ring_read_many(addresses, values);
+    $display("STS_DROPS %08h, STS_LANES %08h, STS_DISCARDS %08h", values[0], values[1], values[2]);
+    if (join_case == "drop" && values[0][8*join_lane +: 8] == 0) begin
+      fail($sformatf("STS_DROPS %08h, lane %0d 80 ns behind was not dropped", values[0], join_lane));
+    end
+    if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part", values[1]));
   endtask
 
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
@@ -3053,6 +3209,7 @@ module roi_hub_tb;
       "gap": test_gap();
       "merge": test_merge();
       "merge_wait_low": test_merge_wait_low();
+      "join_behind": test_join_behind();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

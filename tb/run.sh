@@ -30,7 +30,14 @@ miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
 
 # Faults of the release merge. With merge_wait 0 or 1 a lane 80 ns behind from the first
 # crossing holds the first release, and the lanes in step cut a frame.
-misses="$misses test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=2"
+misses="$misses test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=3"
+# A lane that comes back behind the others by more than their frame length never joins, and
+# is flagged absent in every later crossing.
+misses="$misses test=join_behind,case=reset,lane=0,seed=1 test=join_behind,case=reset,lane=3,seed=2
+        test=join_behind,case=reset_sparse,lane=1,seed=1 test=join_behind,case=reset_sparse,lane=2,seed=2
+        test=join_behind,case=drop,lane=2,seed=1 test=join_behind,case=drop,lane=0,seed=3
+        test=join_behind,case=power_up,lane=3,seed=1 test=join_behind,case=power_up,lane=1,seed=2
+        test=join_behind,case=all_resets,lane=1,seed=1 test=join_behind,case=all_resets,lane=3,seed=2"
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
