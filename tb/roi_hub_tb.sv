@@ -768,6 +768,7 @@ module roi_hub_tb;
       "merge": customize_merge(k, plans, slot);
       "merge_wait_low": customize_merge_wait_low(k, plans, slot);
       "join_behind": customize_join_behind(k, plans, slot);
+      "reseed_keep": customize_reseed_keep(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -3014,6 +3015,86 @@ module roi_hub_tb;
     if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part", values[1]));
   endtask
 
+  // One lane enabled (+lane) sends 0 to 5 records a crossing. It is taken out by a reset, a
+  // lock loss, and a disable and enable in turn, and comes back more than 8 crossings on. The
+  // crossings 3 and 20 before the newest one done before each of them must still be answered
+  // with their records.
+  int keep_lane;
+
+  function automatic void customize_reseed_keep(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane].send = (lane == keep_lane);
+      plans[lane].count = random_range(0, 5);
+    end
+  endfunction
+
+  task automatic ask_before(int newest, realtime when_ns);
+    wait_until(when_ns);
+    $display("crossings %0d and %0d asked for at %0.0f ns", sequence_bx[newest - 3], sequence_bx[newest - 20],
+             $realtime);
+    trigger(sequence_bx[newest - 3], 32'hFFFF_FFFF);
+    trigger(sequence_bx[newest - 20], 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_reseed_keep();
+    int first_sequence;
+    int newest;
+    realtime now;
+    if (!$value$plusargs("lane=%d", keep_lane)) keep_lane = random_below(4);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, 32'h0000_0040 | (1 << keep_lane));
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(360, 0);
+      begin
+        // Lane reset of 60 ns while the tile keeps sending
+        while (next_sequence < first_sequence + 120) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        timed_lane_reset(keep_lane, 60.0);
+        ask_before(newest, now + 700.0);
+
+        // Lock loss
+        while (next_sequence < first_sequence + 190) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        board.disturb(1 << keep_lane, now, now, now + 140.0, now + 1500.0, 1'b0);
+        for (int i = 0; i < 32; i++) begin
+          lane_item_t item;
+          item.block = '{payload: idle_payload(), sync: (i % 2) ? 2'b11 : 2'b00};
+          item.not_before = 0.0;
+          item.frame = null;
+          item.mark = MARK_NONE;
+          lane_queue[keep_lane].push_front(item);
+        end
+        ask_before(newest, now + 1500.0);
+
+        // Disable and enable over the ring, once the lock loss window has passed
+        while (next_sequence < first_sequence + 290) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        board.disturb(1 << keep_lane, now + 520.0, now + 650.0, 1.0e5, 1.0e5, 1'b1);
+        ring_write(REG_CORE_CTRL, 32'h0000_0040);
+        now = $realtime;
+        board.disturbances[board.disturbances.size() - 1].none_to = now + 520.0;
+        board.disturbances[board.disturbances.size() - 1].may_to = now + 1100.0;
+        ring_write(REG_CORE_CTRL, 32'h0000_0040 | (1 << keep_lane));
+        ask_before(newest, now + 1200.0);
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // The hub follows the lane after all three
+    for (int s = next_sequence - 4; s < next_sequence; s++) trigger(sequence_bx[s], 32'hFFFF_FFFF);
+    wait_triggers_done();
+  endtask
+
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
   function automatic void customize_age(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) begin
@@ -3210,6 +3291,7 @@ module roi_hub_tb;
       "merge": test_merge();
       "merge_wait_low": test_merge_wait_low();
       "join_behind": test_join_behind();
+      "reseed_keep": test_reseed_keep();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
