@@ -769,6 +769,7 @@ module roi_hub_tb;
       "merge_wait_low": customize_merge_wait_low(k, plans, slot);
       "join_behind": customize_join_behind(k, plans, slot);
       "reseed_keep": customize_reseed_keep(k, plans, slot);
+      "reseed_sparse": customize_reseed_sparse(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -3095,6 +3096,102 @@ module roi_hub_tb;
     wait_triggers_done();
   endtask
 
+  // Every lane's crossing numbers jump ahead by 300 to 1,300 at once, as after all lanes were
+  // out for some microseconds, and from then on the lanes send only every other crossing.
+  int jump_sequence;
+  int jump_size;
+
+  // The hub must follow the lanes from the 8th crossing after the jump on. The start window
+  // spans 8 crossings, so after 8 crossings in which every lane sent starts outside it the
+  // lanes have plainly moved on. That is four frames here, and the re-seed of consecutive
+  // crossings needs three.
+  localparam int JUMP_BOUND = 8;
+
+  function automatic void customize_reseed_sparse(int k, inout lane_plan_t plans[4], inout real slot);
+    int after;
+    after = k - (jump_sequence - custom_base);
+    if (after == 0) begin
+      next_bx = (next_bx + jump_size) % 4096;
+      uncertain(4'hF, schedule_ns - 1.0, schedule_ns + JUMP_BOUND * 12.5 * lane_period_ns - 1.0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane].count = 4;
+      if (after >= 0 && after % 2 == 1) plans[lane].send = 1'b0;
+    end
+  endfunction
+
+  task automatic test_reseed_sparse();
+    int first_sequence;
+    int follow_sequence;
+    int last_sequence;
+    int ahead;
+    int low;
+    int high;
+    logic [31:0] lanes;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = 1.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    jump_sequence = first_sequence + 40;
+    follow_sequence = jump_sequence + JUMP_BOUND;
+    last_sequence = first_sequence + 138;
+    jump_size = random_range(300, 1300);
+    uncertain(4'hF, 0.0, 1300.0);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(140, 4);
+      // Crossings before the jump are asked for well ahead of it, since they expire once the
+      // hub follows the lanes
+      ask_crossings(first_sequence + 4, jump_sequence - 9, 0, 4);
+      begin
+        while (next_sequence <= jump_sequence) #5.0;
+        $display("crossing numbers jump by %0d at %0.0f ns, from %0d to %0d", jump_size,
+                 sequence_ns[jump_sequence], sequence_bx[jump_sequence - 1], sequence_bx[jump_sequence]);
+
+        // A status snapshot at most 1 us old is past the bound 60 crossings after the jump
+        while (next_sequence < jump_sequence + 60) #5.0;
+        ring_read(REG_STS_LANES, lanes);
+        ahead = (int'(lanes[19:8]) - sequence_bx[follow_sequence] + 4096) % 4096;
+        if (!lanes[20] || ahead >= 2048) begin
+          fail($sformatf("STS_LANES %08h 60 crossings after the jump: last closed crossing %0d, not past %0d",
+                         lanes, lanes[19:8], sequence_bx[follow_sequence]));
+        end else begin
+          // Without that the requests would wait until the old crossing numbers come back
+          for (int s = follow_sequence; s <= last_sequence; s += 2) begin
+            while (newest_done_sequence() < s) #10.0;
+            trigger(sequence_bx[s], 32'hFFFF_FFFF);
+          end
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // The lanes' last crossing closed, and their records stored
+    low = 0;
+    high = 0;
+    foreach (board.frames[i]) begin
+      high += board.frames[i].records.size();
+      if (board.effective(board.frames[i]) == EXPECT_FULL) low += board.frames[i].records.size();
+    end
+    #700.0;
+    addresses = '{REG_STS_LANES, REG_STS_RECORDS};
+    ring_read_many(addresses, values);
+    if (!values[0][20] || values[0][19:8] != sequence_bx[last_sequence]) begin
+      fail($sformatf("STS_LANES %08h after the traffic: last closed crossing %0d, the lanes' last %0d", values[0],
+                     values[0][19:8], sequence_bx[last_sequence]));
+    end
+    if (values[1] < low || values[1] > high) begin
+      fail($sformatf("STS_RECORDS %0d, the lanes sent %0d of which %0d must be stored", values[1], high, low));
+    end
+  endtask
+
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
   function automatic void customize_age(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) begin
@@ -3292,6 +3389,7 @@ module roi_hub_tb;
       "merge_wait_low": test_merge_wait_low();
       "join_behind": test_join_behind();
       "reseed_keep": test_reseed_keep();
+      "reseed_sparse": test_reseed_sparse();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

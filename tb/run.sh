@@ -42,6 +42,10 @@ misses="$misses test=join_behind,case=reset,lane=0,seed=1 test=join_behind,case=
 # lock loss or disable are answered as not recorded.
 misses="$misses test=reseed_keep,lane=1,seed=1 test=reseed_keep,lane=3,seed=2"
 miss_symptom="$miss_symptom"'|status 02 for a crossing the lanes delivered$'
+# With a frame only every other crossing after a jump of the crossing numbers, no re-seed
+# happens, and the hub stays at the last crossing before the jump and stores nothing.
+misses="$misses test=reseed_sparse,seed=1 test=reseed_sparse,seed=3"
+miss_symptom="$miss_symptom"'|last closed crossing [0-9]+, (not past|the lanes. last) [0-9]+$|of which [0-9]+ must be stored$'
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
