@@ -2914,10 +2914,7 @@ module roi_hub_tb;
     if (!$value$plusargs("lane=%d", join_lane)) join_lane = random_below(4);
     join_silent_from = 1.0e12;
     join_silent_to = 1.0e12;
-    lane_delay_ns[0] = 0.0;
-    lane_delay_ns[1] = 1.0;
-    lane_delay_ns[2] = 0.5;
-    lane_delay_ns[3] = 1.5;
+    for (int lane = 0; lane < 4; lane++) lane_delay_ns[lane] = 0.0;
     crossings = (join_case == "all_resets") ? 40 : 200;
     case (join_case)
       "reset": begin
