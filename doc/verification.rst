@@ -358,6 +358,88 @@ mutants below, the hazard that remains needs synchronizer behaviour that
 RTL simulation does not have. The run is not in the sign-off's list, and
 the lane clock's phase is set by stretching one of its low phases.
 
+Joining, low merge_wait and re-seeds
+------------------------------------
+
+These runs show three faults of the present release merge. Each fails on the
+present RTL with the symptom given, and ``tb/run.sh`` lists it as a known miss,
+judged as described under "Stopped and late lanes" below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - present RTL
+   * - ``merge_wait_low +wait=0 +seed=1``, ``+wait=1 +seed=3``
+     - ``CORE_CTRL`` at ``0x00F`` or ``0x01F``, four lanes at line rate (20
+       and 22 records on alternate crossings) with one lane 80 ns behind from
+       the first crossing, after power-up and again after a core reset (lanes
+       3 and 0 at seed 1, lanes 1 and 2 at seed 3), and every crossing asked
+       for, the first four and every 16th with the full mask
+     - the late lane is dropped and rejoins every second cycle before the
+       first release, nothing is released meanwhile, and every lane in step
+       gets its error flag in one crossing and counts a cut frame in
+       ``LANE_STS``
+   * - ``join_behind +case=reset``
+     - 14 records a crossing, lane k 20 ns behind, its reset held 60 ns in
+       traffic while its tile keeps sending
+     - after its lock the lane is flagged absent in every crossing
+   * - ``join_behind +case=reset_sparse``
+     - the same with 1 record a crossing and lane k 8 ns behind
+     - as above
+   * - ``join_behind +case=drop``
+     - 14 records a crossing, lane k 80 ns behind for 12 crossings, silent for
+       two, then 20 or 28 ns behind
+     - as above, after the drop
+   * - ``join_behind +case=power_up``
+     - lane k's reset released 2 us after the others, its frames 8 ns behind
+       with 1 record a crossing
+     - as above
+   * - ``join_behind +case=all_resets``
+     - all four lane resets held 60 ns together while the lanes are quiet,
+       then frames of a start and an end block only, lane k 5 ns behind
+     - as above
+   * - ``reseed_keep +lane=1 +seed=1``, ``+lane=3 +seed=2``
+     - one lane enabled (``merge_wait`` 4) with 0 to 5 records a crossing, reset
+       for 60 ns, later out of lock, later disabled and enabled, and each time
+       the crossings 3 and 20 before the newest one done before it asked for
+       with the full mask
+     - the lane comes back more than 8 crossings on, the re-seed clears every
+       index valid bit, and all six requests are answered not recorded
+   * - ``reseed_sparse +seed=1``, ``+seed=3``
+     - four lanes at 4 records a crossing, and after 40 crossings every lane's
+       crossing numbers jump ahead by 300 to 1,300 and the lanes send only
+       every other crossing
+     - no lane has two consecutive rejected starts, so no re-seed happens, and
+       the hub stays at the last crossing before the jump and stores nothing
+
+``join_behind`` runs each case with two lanes (``+lane``), 0 and 3, 1 and 2,
+2 and 0, 3 and 1, and 1 and 3 in the order above. The lanes in step send at
+0 ns, so the late lane trails each of them by the whole offset. The joining
+lane gets the window that a lane in step gets after its own reset: its frames
+that start 800 ns (32 crossings) or more after it came back must be stored and
+must not be flagged absent. Over seeds 1 to 10 and lanes 0 to 3 the present
+RTL fails 199 of the 200 runs of the five cases. In the last one the lane is
+flagged absent in 14 crossings before it gets in. With only the clock phases between the lanes
+(at most 1.45 ns here, where the core period is exactly half the lane period)
+the trailing lane joins on the present RTL, so that variant is not a run.
+
+In ``reseed_sparse`` the hub must follow the lanes from the 8th crossing after
+the jump on. The start window spans 8 crossings, so after 8 crossings in which
+every lane sent starts outside it the lanes have plainly moved on. That allows
+four frames here, where the re-seed of consecutive crossings needs three.
+``STS_LANES`` read 60 crossings after the jump must show a last closed
+crossing past that bound, every frame sent from there on is asked for with the
+full mask, and ``STS_RECORDS`` must count their records. The requests are sent
+only when ``STS_LANES`` shows the hub past the bound, because otherwise they
+would wait until the old crossing numbers come back. Crossings before the jump
+are asked for at least 8 crossings ahead of it, because they expire once the
+hub follows. With a frame on every crossing after the jump (a trial build, not
+kept) the present re-seed follows the lanes and these checks pass.
+
+``merge_wait_low`` with ``+wait=2``, ``8`` or ``255`` passes on the present RTL.
+
 Stopped and late lanes
 ----------------------
 
