@@ -3158,7 +3158,8 @@ module roi_hub_tb;
           fail($sformatf("STS_LANES %08h 60 crossings after the jump: last closed crossing %0d, not past %0d",
                          lanes, lanes[19:8], sequence_bx[follow_sequence]));
         end else begin
-          // Without that the requests would wait until the old crossing numbers come back
+          // Only a hub that follows gets the requests, which would otherwise wait until the old
+          // crossing numbers come back
           for (int s = follow_sequence; s <= last_sequence; s += 2) begin
             while (newest_done_sequence() < s) #10.0;
             trigger(sequence_bx[s], 32'hFFFF_FFFF);
