@@ -779,6 +779,10 @@ module roi_hub_tb;
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
+      "merge_wait_low": customize_merge_wait_low(k, plans, slot);
+      "join_behind": customize_join_behind(k, plans, slot);
+      "reseed_keep": customize_reseed_keep(k, plans, slot);
+      "reseed_sparse": customize_reseed_sparse(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -2836,6 +2840,402 @@ module roi_hub_tb;
     end
   endtask
 
+  // merge_wait 0 or 1 (+wait) with one lane 80 ns behind the others from the first crossing,
+  // after power-up and again after a core reset. The late lane is dropped before the first
+  // release, and the lanes in step must keep every frame.
+  function automatic void customize_merge_wait_low(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane].count = (k % 2 == 0) ? 20 : 22;
+  endfunction
+
+  // Every crossing of the traffic asked for once it is done: the first ones and every
+  // full_every-th with the full mask, the others for their lane flags only. The readout sends
+  // one record every two cycles, far less than four lanes deliver, so full masks on every
+  // crossing would ask for crossings already overwritten.
+  task automatic ask_crossings(int first_sequence, int last_sequence, int full_first, int full_every);
+    for (int s = first_sequence; s <= last_sequence; s++) begin
+      bit full;
+      while (newest_done_sequence() < s) #10.0;
+      full = (s - first_sequence < full_first) || ((s - first_sequence) % full_every == 0);
+      trigger(sequence_bx[s], full ? 32'hFFFF_FFFF : 32'h0);
+    end
+  endtask
+
+  task automatic late_from_seeding(int late);
+    int first_sequence;
+    logic [7:0]  addresses[$];
+    logic [31:0] status_before[$];
+    logic [31:0] values[$];
+    for (int lane = 0; lane < 4; lane++) addresses.push_back(REG_LANE_STS0 + 8'(lane));
+    ring_read_many(addresses, status_before);
+
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    lane_delay_ns[late] = 80.0;
+    start_traffic(random_below(4096), $realtime + 100.0);
+    uncertain(1 << late, $realtime, 1.0e6);
+    $display("lane %0d 80 ns behind from crossing %0d", late, next_bx);
+    fork
+      run_traffic(50, 20);
+      ask_crossings(first_sequence, first_sequence + 49, 4, 16);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    addresses.push_back(REG_STS_DROPS);
+    ring_read_many(addresses, values);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != late && values[lane][23:16] != status_before[lane][23:16]) begin
+        fail($sformatf("LANE_STS%0d %08h after %08h: a lane in step cut a frame", lane, values[lane],
+                       status_before[lane]));
+      end
+    end
+    if (values[4][8*late +: 8] == 0) fail($sformatf("STS_DROPS %08h, lane %0d was not dropped", values[4], late));
+  endtask
+
+  task automatic test_merge_wait_low();
+    int merge_wait;
+    int late;
+    if (!$value$plusargs("wait=%d", merge_wait)) merge_wait = 0;
+    if (!$value$plusargs("lane=%d", late)) late = random_below(4);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, {20'd0, 8'(merge_wait), 4'hF});
+    late_from_seeding(late);
+
+    // Another lane late after a core reset, which keeps CORE_CTRL
+    core_reset(100.0);
+    late_from_seeding((late + 1 + random_below(3)) % 4);
+  endtask
+
+  // A lane behind the others by more than their frame length comes back after a reset, a drop
+  // or a late reset release (+case, +lane). It must then take part as a lane in step does, so
+  // its frames get the window that timed_lane_reset gives: every frame that starts 800 ns
+  // (32 crossings) after the lane came back must be stored.
+  string   join_case;
+  int      join_lane;
+  int      join_count;
+  realtime join_silent_from;
+  realtime join_silent_to;
+
+  function automatic void customize_join_behind(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane].count = join_count;
+    if (schedule_ns >= join_silent_from && schedule_ns < join_silent_to) plans[join_lane].send = 1'b0;
+  endfunction
+
+  // Start-up as bring_up, with the given lane resets still held
+  task automatic bring_up_holding(logic [3:0] held);
+    #100.0;
+    @(posedge ring_clk);
+    ring_rst_n <= #(input_skew_ns) 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!held[lane]) lane_rst_n[lane] <= #(input_skew_ns) 1'b1;
+    end
+    @(posedge core_clk);
+    core_rst_n <= #(input_skew_ns) 1'b1;
+    core_release_cycle = core_cycle + 1;
+    ro_blocks_skip = 1;
+    ro_judge = 1'b1;
+    triggers_enabled = 1'b1;
+  endtask
+
+  // An open-ended window of uncertain frames closed once its end is known
+  function automatic void end_uncertain(disturbance window, realtime to_ns);
+    window.none_from = to_ns;
+    window.none_to = to_ns - 1.0;
+    window.may_to = to_ns - 1.0;
+  endfunction
+
+  task automatic test_join_behind();
+    int first_sequence;
+    int crossings;
+    real behind;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    if (!$value$plusargs("case=%s", join_case)) join_case = "reset";
+    if (!$value$plusargs("lane=%d", join_lane)) join_lane = random_below(4);
+    join_silent_from = 1.0e12;
+    join_silent_to = 1.0e12;
+    for (int lane = 0; lane < 4; lane++) lane_delay_ns[lane] = 0.0;
+    crossings = (join_case == "all_resets") ? 40 : 200;
+    case (join_case)
+      "reset": begin
+        join_count = 14;
+        lane_delay_ns[join_lane] = 20.0;
+      end
+      "reset_sparse": begin
+        join_count = 1;
+        lane_delay_ns[join_lane] = 8.0;
+      end
+      "drop": join_count = 14;
+      "power_up": begin
+        join_count = 1;
+        lane_delay_ns[join_lane] = 8.0;
+      end
+      "all_resets": begin
+        join_count = 4;
+        lane_delay_ns[join_lane] = 5.0;
+      end
+      default: fail($sformatf("unknown join case %s", join_case));
+    endcase
+    if ($value$plusargs("behind_ns=%f", behind)) lane_delay_ns[join_lane] = behind;
+    $display("join case %s, lane %0d %0.1f ns behind, %0d records a crossing", join_case, join_lane,
+             lane_delay_ns[join_lane], join_count);
+
+    if (join_case == "power_up") begin
+      bring_up_holding(4'(1 << join_lane));
+    end else begin
+      bring_up();
+    end
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    uncertain(4'hF, 0.0, 1300.0);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(crossings, join_count);
+      ask_crossings(first_sequence + 4, first_sequence + crossings - 1, 0, 8);
+      case (join_case)
+        "reset", "reset_sparse": begin
+          wait_until(2000.0);
+          timed_lane_reset(join_lane, 60.0);
+        end
+        "drop": begin
+          // 80 ns behind for 12 crossings, silent for two, then back 20 or 28 ns behind
+          wait_until(2000.0 - lead_ns);
+          uncertain(1 << join_lane, $realtime - 60.0, 1.0e6);
+          lane_delay_ns[join_lane] = 80.0;
+          wait_until(2000.0 + 12.0 * 12.5 * lane_period_ns - lead_ns);
+          join_silent_from = schedule_ns;
+          join_silent_to = schedule_ns + 2.0 * 12.5 * lane_period_ns;
+          lane_delay_ns[join_lane] = random_below(2) ? 28.0 : 20.0;
+          $display("lane %0d silent from %0.0f ns, then %0.1f ns behind", join_lane, join_silent_from,
+                   lane_delay_ns[join_lane]);
+          end_uncertain(board.disturbances[board.disturbances.size() - 1], join_silent_to + 800.0);
+        end
+        "power_up": begin
+          uncertain(1 << join_lane, 0.0, 2100.0 + 800.0);
+          wait_until(2100.0);
+          @(posedge lane_clk[join_lane]);
+          lane_rst_n[join_lane] <= #(input_skew_ns) 1'b1;
+        end
+        default: ;
+      endcase
+    join
+
+    // All four lane resets together while the lanes are quiet, then frames without records
+    if (join_case == "all_resets") begin
+      wait_lanes_idle();
+      #200.0;
+      board.disturb(4'hF, $realtime - 80.0, $realtime, $realtime + 180.0, $realtime + 860.0, 1'b0);
+      fork
+        lane_reset(0, 60.0);
+        lane_reset(1, 60.0);
+        lane_reset(2, 60.0);
+        lane_reset(3, 60.0);
+      join
+      join_count = 0;
+      first_sequence = next_sequence;
+      schedule_ns = $realtime + 300.0;
+      fork
+        run_traffic(160, 0);
+        ask_crossings(first_sequence, first_sequence + 159, 0, 8);
+      join
+    end
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_STS_LANES, REG_STS_DISCARDS};
+    ring_read_many(addresses, values);
+    $display("STS_DROPS %08h, STS_LANES %08h, STS_DISCARDS %08h", values[0], values[1], values[2]);
+    if (join_case == "drop" && values[0][8*join_lane +: 8] == 0) begin
+      fail($sformatf("STS_DROPS %08h, lane %0d 80 ns behind was not dropped", values[0], join_lane));
+    end
+    if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part", values[1]));
+  endtask
+
+  // One lane enabled (+lane) sends 0 to 5 records a crossing. It is taken out by a reset, a
+  // lock loss, and a disable and enable in turn, and comes back more than 8 crossings on. The
+  // crossings 3 and 20 before the newest one done before each of them must still be answered
+  // with their records.
+  int keep_lane;
+
+  function automatic void customize_reseed_keep(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane].send = (lane == keep_lane);
+      plans[lane].count = random_range(0, 5);
+    end
+  endfunction
+
+  task automatic ask_before(int newest, realtime when_ns);
+    wait_until(when_ns);
+    $display("crossings %0d and %0d asked for at %0.0f ns", sequence_bx[newest - 3], sequence_bx[newest - 20],
+             $realtime);
+    trigger(sequence_bx[newest - 3], 32'hFFFF_FFFF);
+    trigger(sequence_bx[newest - 20], 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_reseed_keep();
+    int first_sequence;
+    int newest;
+    realtime now;
+    if (!$value$plusargs("lane=%d", keep_lane)) keep_lane = random_below(4);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, 32'h0000_0040 | (1 << keep_lane));
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(360, 0);
+      begin
+        // Lane reset of 60 ns while the tile keeps sending
+        while (next_sequence < first_sequence + 120) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        timed_lane_reset(keep_lane, 60.0);
+        ask_before(newest, now + 700.0);
+
+        // Lock loss
+        while (next_sequence < first_sequence + 190) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        board.disturb(1 << keep_lane, now, now, now + 140.0, now + 1500.0, 1'b0);
+        for (int i = 0; i < 32; i++) begin
+          lane_item_t item;
+          item.block = '{payload: idle_payload(), sync: (i % 2) ? 2'b11 : 2'b00};
+          item.not_before = 0.0;
+          item.frame = null;
+          item.mark = MARK_NONE;
+          lane_queue[keep_lane].push_front(item);
+        end
+        ask_before(newest, now + 1500.0);
+
+        // Disable and enable over the ring, once the lock loss window has passed
+        while (next_sequence < first_sequence + 290) #5.0;
+        newest = newest_done_sequence();
+        now = $realtime;
+        board.disturb(1 << keep_lane, now + 520.0, now + 650.0, 1.0e5, 1.0e5, 1'b1);
+        ring_write(REG_CORE_CTRL, 32'h0000_0040);
+        now = $realtime;
+        board.disturbances[board.disturbances.size() - 1].none_to = now + 520.0;
+        board.disturbances[board.disturbances.size() - 1].may_to = now + 1100.0;
+        ring_write(REG_CORE_CTRL, 32'h0000_0040 | (1 << keep_lane));
+        ask_before(newest, now + 1200.0);
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // The hub follows the lane after all three
+    for (int s = next_sequence - 4; s < next_sequence; s++) trigger(sequence_bx[s], 32'hFFFF_FFFF);
+    wait_triggers_done();
+  endtask
+
+  // Every lane's crossing numbers jump ahead by 300 to 1,300 at once, as after all lanes were
+  // out for some microseconds, and from then on the lanes send only every other crossing.
+  int jump_sequence;
+  int jump_size;
+
+  // The hub must follow the lanes from the 8th crossing after the jump on. The start window
+  // spans 8 crossings, so after 8 crossings in which every lane sent starts outside it the
+  // lanes have plainly moved on. That is four frames here, and the re-seed of consecutive
+  // crossings needs three.
+  localparam int JUMP_BOUND = 8;
+
+  function automatic void customize_reseed_sparse(int k, inout lane_plan_t plans[4], inout real slot);
+    int after;
+    after = k - (jump_sequence - custom_base);
+    if (after == 0) begin
+      next_bx = (next_bx + jump_size) % 4096;
+      uncertain(4'hF, schedule_ns - 1.0, schedule_ns + JUMP_BOUND * 12.5 * lane_period_ns - 1.0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane].count = 4;
+      if (after >= 0 && after % 2 == 1) plans[lane].send = 1'b0;
+    end
+  endfunction
+
+  task automatic test_reseed_sparse();
+    int first_sequence;
+    int follow_sequence;
+    int last_sequence;
+    int ahead;
+    int low;
+    int high;
+    logic [31:0] lanes;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = 1.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    jump_sequence = first_sequence + 40;
+    follow_sequence = jump_sequence + JUMP_BOUND;
+    last_sequence = first_sequence + 138;
+    jump_size = random_range(300, 1300);
+    uncertain(4'hF, 0.0, 1300.0);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(140, 4);
+      // Crossings before the jump are asked for well ahead of it, since they expire once the
+      // hub follows the lanes
+      ask_crossings(first_sequence + 4, jump_sequence - 9, 0, 4);
+      begin
+        while (next_sequence <= jump_sequence) #5.0;
+        $display("crossing numbers jump by %0d at %0.0f ns, from %0d to %0d", jump_size,
+                 sequence_ns[jump_sequence], sequence_bx[jump_sequence - 1], sequence_bx[jump_sequence]);
+
+        // A status snapshot at most 1 us old is past the bound 60 crossings after the jump
+        while (next_sequence < jump_sequence + 60) #5.0;
+        ring_read(REG_STS_LANES, lanes);
+        ahead = (int'(lanes[19:8]) - sequence_bx[follow_sequence] + 4096) % 4096;
+        if (!lanes[20] || ahead >= 2048) begin
+          fail($sformatf("STS_LANES %08h 60 crossings after the jump: last closed crossing %0d, not past %0d",
+                         lanes, lanes[19:8], sequence_bx[follow_sequence]));
+        end else begin
+          // Only a hub that follows gets the requests, which would otherwise wait until the old
+          // crossing numbers come back
+          for (int s = follow_sequence; s <= last_sequence; s += 2) begin
+            while (newest_done_sequence() < s) #10.0;
+            trigger(sequence_bx[s], 32'hFFFF_FFFF);
+          end
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // The lanes' last crossing closed, and their records stored
+    low = 0;
+    high = 0;
+    foreach (board.frames[i]) begin
+      high += board.frames[i].records.size();
+      if (board.effective(board.frames[i]) == EXPECT_FULL) low += board.frames[i].records.size();
+    end
+    #700.0;
+    addresses = '{REG_STS_LANES, REG_STS_RECORDS};
+    ring_read_many(addresses, values);
+    if (!values[0][20] || values[0][19:8] != sequence_bx[last_sequence]) begin
+      fail($sformatf("STS_LANES %08h after the traffic: last closed crossing %0d, the lanes' last %0d", values[0],
+                     values[0][19:8], sequence_bx[last_sequence]));
+    end
+    if (values[1] < low || values[1] > high) begin
+      fail($sformatf("STS_RECORDS %0d, the lanes sent %0d of which %0d must be stored", values[1], high, low));
+    end
+  endtask
+
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
   function automatic void customize_age(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) begin
@@ -3031,6 +3431,10 @@ module roi_hub_tb;
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
+      "merge_wait_low": test_merge_wait_low();
+      "join_behind": test_join_behind();
+      "reseed_keep": test_reseed_keep();
+      "reseed_sparse": test_reseed_sparse();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
