@@ -21,31 +21,24 @@ runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors t
       test=banks test=review test=gap test=merge test=age test=sync_order
       test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
 
+# A lane 80 ns behind from the first crossing with merge_wait 0 or 1, lanes that come back
+# behind the others by more than their frame length, and re-seeds after a lane's reset,
+# lock loss or disable and after a jump of the crossing numbers with sparse frames
+runs="$runs test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=3
+      test=join_behind,case=reset,lane=0,seed=1 test=join_behind,case=reset,lane=3,seed=2
+      test=join_behind,case=reset_sparse,lane=1,seed=1 test=join_behind,case=reset_sparse,lane=2,seed=2
+      test=join_behind,case=drop,lane=2,seed=1 test=join_behind,case=drop,lane=0,seed=3
+      test=join_behind,case=power_up,lane=3,seed=1 test=join_behind,case=power_up,lane=1,seed=2
+      test=join_behind,case=all_resets,lane=1,seed=1 test=join_behind,case=all_resets,lane=3,seed=2
+      test=reseed_keep,lane=1,seed=1 test=reseed_keep,lane=3,seed=2
+      test=reseed_sparse,seed=1 test=reseed_sparse,seed=3"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 # With the long frames in one bank right after a drop, an in-step lane's elastic buffer
 # overflows and its frame is cut or lost.
 misses="test=drop_uneven,seed=1,bank=5"
 miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
-
-# Faults of the release merge. With merge_wait 0 or 1 a lane 80 ns behind from the first
-# crossing holds the first release, and the lanes in step cut a frame.
-misses="$misses test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=3"
-# A lane that comes back behind the others by more than their frame length never joins, and
-# is flagged absent in every later crossing.
-misses="$misses test=join_behind,case=reset,lane=0,seed=1 test=join_behind,case=reset,lane=3,seed=2
-        test=join_behind,case=reset_sparse,lane=1,seed=1 test=join_behind,case=reset_sparse,lane=2,seed=2
-        test=join_behind,case=drop,lane=2,seed=1 test=join_behind,case=drop,lane=0,seed=3
-        test=join_behind,case=power_up,lane=3,seed=1 test=join_behind,case=power_up,lane=1,seed=2
-        test=join_behind,case=all_resets,lane=1,seed=1 test=join_behind,case=all_resets,lane=3,seed=2"
-# A re-seed clears every index valid bit, so crossings stored before the only lane's reset,
-# lock loss or disable are answered as not recorded.
-misses="$misses test=reseed_keep,lane=1,seed=1 test=reseed_keep,lane=3,seed=2"
-miss_symptom="$miss_symptom"'|status 02 for a crossing the lanes delivered$'
-# With a frame only every other crossing after a jump of the crossing numbers, no re-seed
-# happens, and the hub stays at the last crossing before the jump and stores nothing.
-misses="$misses test=reseed_sparse,seed=1 test=reseed_sparse,seed=3"
-miss_symptom="$miss_symptom"'|last closed crossing [0-9]+, (not past|the lanes. last) [0-9]+$|of which [0-9]+ must be stored$'
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {

@@ -178,17 +178,6 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   writes at most one record a cycle, and the same frames overflowed a buffer
   in 3 of 6 seeds without any drop, so the hot bank is at least part of the
   cause. A deeper elastic buffer would cover it; it is not changed.
-* Listed misses of the present release merge (`tb/run.sh`, hub testbench,
-  "Joining, low merge_wait and re-seeds"). With `merge_wait` 0 or 1 a lane
-  80 ns behind from the first crossing holds the first release,
-  and the lanes in step cut a frame (`merge_wait_low`). A lane that comes
-  back behind the others by more than their frame length, after a reset, a
-  drop or a late reset release, never joins and is flagged absent
-  (`join_behind`, five cases). A re-seed clears every index valid bit, so
-  crossings stored before the only lane's reset, lock loss or disable read
-  not recorded (`reseed_keep`), and with a frame only every other crossing
-  after a jump of the crossing numbers no re-seed happens and nothing is
-  stored (`reseed_sparse`).
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
