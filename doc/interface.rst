@@ -332,6 +332,43 @@ and frames of that crossing carry the saturation status bit.
 A bank is written in a ring, so a crossing's entries are overwritten once 256
 newer records have gone into that bank. The index holds 128 crossings.
 
+Bank load
+---------
+
+A bank writes one record in every core cycle in which its port does not serve
+a read, which is 25 records in the 25 cycles of a crossing. One lane at line
+rate sends 21 records a crossing. Crossings are released in order, so a
+crossing is released no faster than its busiest bank writes its records and
+serves the reads granted to it meanwhile, and a bank that falls behind holds
+back every lane.
+
+A bank is overloaded in a cycle when all of the following held in the cycle
+before:
+
+* a lane taking part had its deskew buffer at the drop level,
+* the bank's write queue had no free entry,
+* the bank had taken at least 16 records of the open crossing,
+* the crossing had been open for at least 21 cycles.
+
+The records that the crossbar takes for an overloaded bank are dropped instead
+of written, up to two a cycle. They leave the release FIFOs as written records
+do, they are counted in ``STS_LOST``, the bank's count in the index covers only
+the records written, and every frame of the crossing carries status bit 2.
+Dropping touches no other bank and no lane flag, and no lane's frame is cut
+because of a bank's load. It follows that:
+
+* no record is dropped while no lane taking part is at its drop level,
+* a crossing with at most 21 records in every bank loses none, even with every
+  lane at its drop level, as long as no read of those banks is granted while
+  the crossing is released (each such read takes the place of one record),
+* a bank never drops any of the first 16 records that it takes of a crossing.
+
+The crossbar takes at most two records a cycle for one bank, dropped or not.
+The backlog of the lanes therefore shrinks as long as the records for one bank
+arrive at fewer than two a cycle, 50 a crossing, which is more than two lanes
+at line rate. Traffic above that for longer than the deskew and elastic
+buffers absorb still overflows an elastic buffer and cuts a frame.
+
 Triggers
 ========
 
@@ -402,9 +439,10 @@ block sent. Between frames the hub sends idle blocks (``0x78``).
      - ``[39:8]`` CRC-32 over the header and data payloads, ``[51:40]``
        records sent, ``[63:52]`` entries found overwritten (saturating)
 
-Status bits: ``[0]`` expired, ``[1]`` not recorded, ``[2]`` a bank count of the
-crossing saturated. Lane flags and bit 2 are 0 in expired and not-recorded
-frames. The CRC is computed as for a lane frame.
+Status bits: ``[0]`` expired, ``[1]`` not recorded, ``[2]`` records of the
+crossing were lost at a bank, because a bank count saturated or an overloaded
+bank dropped records (see "Bank load"). Lane flags and bit 2 are 0 in expired
+and not-recorded frames. The CRC is computed as for a lane frame.
 
 Configuration ring
 ==================
@@ -517,6 +555,12 @@ they read as 0, and a read never returns a mix of two snapshots.
      - ro
      - ``[3:0]`` lanes taking part, ``[7:4]`` lanes dropped, ``[19:8]`` last
        closed crossing, ``[20]`` a closed crossing exists
+   * - ``0x17``
+     - ``STS_LOST``
+     - core
+     - ro
+     - ``[15:0]`` records dropped at overloaded banks since core reset,
+       saturating
    * - ``0x18`` .. ``0x1B``
      - ``LANE_STS0`` .. ``3``
      - lane N
@@ -539,6 +583,9 @@ Outcomes where requests meet
    * - two or more records for one bank in a cycle
      - at most two are granted to one bank, in lane priority order that
        rotates every cycle; the rest wait at their release FIFO heads
+   * - records for an overloaded bank
+     - granted as for any bank and dropped instead of written (see "Bank
+       load")
    * - records of one lane
      - are stored in the order received
    * - a bank read against its write queue

@@ -232,7 +232,8 @@ The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free
 entries of the bank's write queue. A grant assigns the bank address and
 counts the record in that bank's count for the crossing, so the records of one
-crossing are contiguous in every bank.
+crossing are contiguous in every bank. A bank that is overloaded drops the
+records granted to it instead (see "Bank load" below).
 
 Banks and index
 ---------------
@@ -242,14 +243,66 @@ bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
 waited four cycles wins. The crossbar grants only into free queue entries, so
-no record is dropped at a bank.
+a record is dropped at a bank only when the bank is overloaded.
 
 The index is two 128x64 SRAMs addressed by the crossing modulo 128. Each word
 holds, for four banks, an 8-bit start address and a 7-bit count; the four
 spare bits hold the lanes' error flags (first macro) and absent flags (second
-macro). A valid vector of 128 flops marks the written entries. A crossing
+macro). A valid vector of 128 flops marks the written entries, and a lost
+vector of 128 flops beside it marks the crossings of which a bank dropped
+records. A crossing
 becomes readable when its index entry is written and every bank queue has
 written its last record to the SRAM.
+
+Bank load
+---------
+
+A bank writes at most one record a cycle, and its queue keeps it writing. A
+grant fills an entry in the next cycle, the entry is written at the earliest
+in the cycle after, and the freed entry reaches the crossbar one cycle later,
+so four entries cover the three-cycle loop. The merge opens the next crossing
+in the cycle in which it closes one, and the new crossing's first grant
+follows one cycle later, a gap that the queue also covers. In the bench, a
+crossing with K records in one bank and R reads of that bank granted while it
+was open took K + R cycles from its open to its close, within one cycle, with
+no other cost per crossing. We measured K = 84 and 92 without reads, K = 84
+with R = 14, and K = 24 to 28 with R = 4 to 9.
+
+At line rate a lane sends 21 records in the 25 cycles of a crossing, so a
+bank fed by one lane has four cycles a crossing to spare, and these are what
+works off a backlog after a drop. Reads of that bank take them first. Each
+read takes one port cycle, and since a read that has waited four cycles wins,
+reads can take a fifth of the port. For example, when one lane sends 21 to
+25 records a crossing into one bank right after a drop, another lane adds two
+or three and the triggers read the bank 4 to 9 times a crossing, each of
+these crossings takes 30 to 36 cycles. Without dropping, the backlog at the
+drop level then grows instead of shrinking until the elastic buffer of a lane
+in step overflows.
+
+The hub therefore drops records at a bank that cannot keep up, rather than
+let the lanes' buffers overflow. Each bank registers an overloaded flag from
+the four conditions of the interface specification, section "Bank load". The
+deskew buffers' full flags tell that the lanes are out of their reserve, and
+the full write queue tells that this bank is the one holding them back. The
+21 cycles let a bank fed by one lane at line rate take a whole crossing
+first, and the 16 records keep a bank that only saw a short burst from
+dropping anything. While its flag is set, the bank reports free entries to
+the crossbar and discards what is granted to it, so the crossbar and the
+merge work as before and the release loop keeps its timing. The dropped
+records advance neither the bank's write address nor its count for the
+crossing, so the written records stay contiguous. The bank sets a lost flag
+for the crossing, the index keeps it in its lost vector, and the readout
+reports it in status bit 2.
+
+The crossbar takes at most two records a cycle for one bank, while a lane
+delivers 0.92 items a cycle at line rate, so an overloaded bank takes one
+lane's records faster than they arrive and the backlog shrinks. This holds
+while the records for one bank arrive at fewer than two a cycle, 50 a
+crossing, which is more than two lanes at line rate. Beyond that the
+crossbar's limit sets the rate, and a load that lasts longer than the deskew
+and elastic buffers absorb still cuts a frame. Lifting the limit for an
+overloaded bank would lengthen the crossbar's allocation, which is on the
+release loop with about 5 ps of setup slack.
 
 Requests and readout
 --------------------
