@@ -15,13 +15,17 @@ package roi_model_pkg;
     logic [1:0]  sync;
   } block_t;
 
-  // Readout status bits
+  // Readout status bits; bit 2 is a saturated count or records dropped at an overloaded bank
   localparam int STATUS_EXPIRED = 0;
   localparam int STATUS_NOT_RECORDED = 1;
   localparam int STATUS_SATURATED = 2;
+  localparam int STATUS_LOST = 2;
 
   localparam int BANK_DEPTH = 256;
   localparam int BANK_COUNT_MAX = 127;
+
+  // An overloaded bank keeps at least this many records of each crossing
+  localparam int BANK_KEEP = 16;
 
   // Ring status codes
   localparam logic [2:0] RING_DONE = 3'b001;
@@ -40,6 +44,7 @@ package roi_model_pkg;
   localparam logic [7:0] REG_STS_DROPS = 8'h14;
   localparam logic [7:0] REG_STS_DISCARDS = 8'h15;
   localparam logic [7:0] REG_STS_LANES = 8'h16;
+  localparam logic [7:0] REG_STS_LOST = 8'h17;
   localparam logic [7:0] REG_LANE_STS0 = 8'h18;
   localparam logic [31:0] ID_VALUE = 32'h524F_4901;
   localparam logic [31:0] CORE_CTRL_RESET = 32'h0000_004F;
@@ -449,10 +454,14 @@ package roi_model_pkg;
       int overwritten_high[8];
       int single_lane[8];
       int sent_per_bank[8];
+      int kept_low[8];
+      int later_kept[int];
       int total_low;
       int total_high;
       bit expect_saturated;
       bit maybe_saturated;
+      bit maybe_dropped;
+      bit dropping[8];
       logic [31:0] seen[logic [33:0]];
       answer_e answer;
 
@@ -637,12 +646,31 @@ package roi_model_pkg;
                 later_high[bank]++;
               end
               if (k < required && later.ended && later.end_ns < request.issued_ns - write_latency_ns) begin
-                later_low[bank]++;
+                if (later_kept.exists(8 * later.index + bank)) begin
+                  later_kept[8 * later.index + bank]++;
+                end else begin
+                  later_kept[8 * later.index + bank] = 1;
+                end
               end
             end
           end
         end
       end
+
+      // A later crossing may have lost its records beyond the first BANK_KEEP of a bank
+      foreach (later_kept[key]) begin
+        later_low[key % 8] += (later_kept[key] > BANK_KEEP) ? BANK_KEEP : later_kept[key];
+      end
+
+      // Status bit 2 allows a drop in every bank that took more than BANK_KEEP records
+      maybe_dropped = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        dropping[bank] = frame.status[STATUS_LOST] && count_high[bank] > BANK_KEEP;
+        maybe_dropped |= count_high[bank] > BANK_KEEP;
+        kept_low[bank] = count_low[bank];
+        if (dropping[bank] && kept_low[bank] > BANK_KEEP) kept_low[bank] = BANK_KEEP;
+      end
+
       total_low = 0;
       total_high = 0;
       expect_saturated = 0;
@@ -650,9 +678,9 @@ package roi_model_pkg;
       for (int bank = 0; bank < 8; bank++) begin
         int readable_low;
         int readable_high;
-        readable_low = (count_low[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : count_low[bank];
+        readable_low = (kept_low[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : kept_low[bank];
         readable_high = (count_high[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : count_high[bank];
-        overwritten_low[bank] = count_low[bank] + later_low[bank] - BANK_DEPTH;
+        overwritten_low[bank] = kept_low[bank] + later_low[bank] - BANK_DEPTH;
         if (overwritten_low[bank] < 0) overwritten_low[bank] = 0;
         if (overwritten_low[bank] > readable_low) overwritten_low[bank] = readable_low;
         overwritten_high[bank] = count_high[bank] + later_high[bank] - BANK_DEPTH;
@@ -670,8 +698,8 @@ package roi_model_pkg;
       if (expect_saturated && !frame.status[STATUS_SATURATED]) begin
         return "a bank count saturated but status bit 2 is clear";
       end
-      if (!maybe_saturated && frame.status[STATUS_SATURATED]) begin
-        return "status bit 2 set but no bank count saturated";
+      if (!maybe_saturated && !maybe_dropped && frame.status[STATUS_LOST]) begin
+        return $sformatf("status bit 2 set but no bank count saturated or took more than %0d records", BANK_KEEP);
       end
 
       // Every stored record of the mask that was not overwritten
@@ -685,7 +713,7 @@ package roi_model_pkg;
           return $sformatf("bank %0d sent %0d records, at most %0d are readable", bank,
                            sent_per_bank[bank], readable - overwritten_low[bank]);
         end
-        if (overwritten_high[bank] == 0 && single_lane[bank] != -2) begin
+        if (overwritten_high[bank] == 0 && single_lane[bank] != -2 && !dropping[bank]) begin
           for (int lane = 0; lane < 4; lane++) begin
             foreach (lane_frames[lane][i]) begin
               lane_frame source;
@@ -711,13 +739,17 @@ package roi_model_pkg;
       end
       if (request.mask == 32'hFFFF_FFFF && !any_uncertain) begin
         int readable_total;
+        int kept_total;
         readable_total = 0;
+        kept_total = 0;
         for (int bank = 0; bank < 8; bank++) begin
           readable_total += (count_low[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : count_low[bank];
+          kept_total += (kept_low[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : kept_low[bank];
         end
-        if (frame.records.size() + frame.overwritten != readable_total) begin
-          return $sformatf("%0d sent and %0d overwritten, %0d stored", frame.records.size(),
-                           frame.overwritten, readable_total);
+        if (frame.records.size() + frame.overwritten > readable_total ||
+            frame.records.size() + frame.overwritten < kept_total) begin
+          return $sformatf("%0d sent and %0d overwritten, %0d to %0d stored", frame.records.size(),
+                           frame.overwritten, kept_total, readable_total);
         end
       end
       return "";
