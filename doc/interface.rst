@@ -346,7 +346,7 @@ A bank is overloaded in a cycle when all of the following held in the cycle
 before:
 
 * a lane taking part had its deskew buffer at the drop level,
-* the bank's write queue had no free entry,
+* the bank's write queue had at most one free entry,
 * the bank had taken at least 16 records of the open crossing,
 * the crossing had been open for at least 21 cycles.
 
@@ -590,7 +590,8 @@ Outcomes where requests meet
      - are stored in the order received
    * - a bank read against its write queue
      - a read is granted while the queue holds fewer than two records; a
-       read that has waited four cycles is granted in any case; otherwise the
+       read that has waited four cycles is granted in any case, or sixteen
+       cycles while a lane taking part is at its drop level; otherwise the
        queue writes
    * - an index write against an index read
      - the write (a crossing closing) goes first; the read waits one cycle

@@ -242,8 +242,9 @@ Each of the eight banks is a 256x64 SRAM with a write queue of four entries. A
 bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
-waited four cycles wins. The crossbar grants only into free queue entries, so
-a record is dropped at a bank only when the bank is overloaded.
+waited four cycles wins, or sixteen cycles while a lane is at its drop level.
+The crossbar grants only into free queue entries, so a record is dropped at a
+bank only when the bank is overloaded.
 
 The index is two 128x64 SRAMs addressed by the crossing modulo 128. Each word
 holds, for four banks, an 8-bit start address and a 7-bit count; the four
@@ -279,20 +280,24 @@ these crossings takes 30 to 36 cycles. Without dropping, the backlog at the
 drop level then grows instead of shrinking until the elastic buffer of a lane
 in step overflows.
 
-The hub therefore drops records at a bank that cannot keep up, rather than
-let the lanes' buffers overflow. Each bank registers an overloaded flag from
-the four conditions of the interface specification, section "Bank load". The
-deskew buffers' full flags tell that the lanes are out of their reserve, and
-the full write queue tells that this bank is the one holding them back. The
-21 cycles let a bank fed by one lane at line rate take a whole crossing
-first, and the 16 records keep a bank that only saw a short burst from
-dropping anything. While its flag is set, the bank reports free entries to
-the crossbar and discards what is granted to it, so the crossbar and the
-merge work as before and the release loop keeps its timing. The dropped
-records advance neither the bank's write address nor its count for the
-crossing, so the written records stay contiguous. The bank sets a lost flag
-for the crossing, the index keeps it in its lost vector, and the readout
-reports it in status bit 2.
+The hub therefore drops records at a bank that cannot keep up, rather than let
+the lanes' buffers overflow, and while a lane is at its drop level a read
+waits up to sixteen cycles instead of four, so that reads take at most one
+cycle in seventeen from a bank that is writing. They are not held off further,
+because the records that an overloaded bank drops leave its port free for
+them. Each bank registers an overloaded flag from the four conditions of the
+interface specification, section "Bank load". The deskew buffers' full flags
+tell that the lanes are out of their reserve, and a write queue with at most
+one free entry tells that this bank is the one holding them back. The 21
+cycles let a bank fed by one lane at line rate take a whole crossing first,
+and the 16 records keep a bank that only saw a short burst from dropping
+anything. While its flag is set, the bank reports free entries to the crossbar
+and discards what is granted to it, so the crossbar and the merge work as
+before and the release loop keeps its timing. The dropped records advance
+neither the bank's write address nor its count for the crossing, so the
+written records stay contiguous. The bank sets a lost flag for the crossing,
+the index keeps it in its lost vector, and the readout reports it in status
+bit 2.
 
 The crossbar takes at most two records a cycle for one bank, while a lane
 delivers 0.92 items a cycle at line rate, so an overloaded bank takes one
