@@ -251,14 +251,13 @@ in either order, and a core or lane reset alone in mid-traffic.
        21 records of the long lane all in one bank the overflow is about 10
        items.
      - serious
-     - None in the RTL. The bench shows the case with the long frames in one
-       bank (19 of 20 seeds fail) and not with them spread over the banks
-       (20 of 20 pass). The same frames overflow a buffer in 3 of 6 seeds
-       without a drop, so the one-bank case exceeds what a bank can write
-       (one record a cycle) as in finding 15. A 16-entry elastic buffer
-       would cover the reviewer's 28 items; it is listed, not made.
-     - ``drop_uneven`` (seed 1, passes), ``drop_uneven`` (seed 1, bank 5,
-       listed miss)
+     - The case with the long frames spread over the banks passes. With
+       them all in one bank the bank is the cause, as it writes one record a
+       cycle. While a lane is at its drop level, a bank that cannot keep up
+       drops records, counts them in ``STS_LOST`` and flags the crossing in
+       status bit 2, and reads of a bank wait up to sixteen cycles
+       (interface specification, "Bank load").
+     - ``drop_uneven`` (seed 1, and seed 1 with bank 5, both pass)
    * - 21
      - The stated tolerance of 32 ns is lower than what the design keeps:
        an early lane also holds the release FIFO's 16 items before its flag

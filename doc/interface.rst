@@ -326,8 +326,8 @@ Records are stored in eight banks of 256 entries, bank ``b`` holding the
 records whose region address has ``[2:0] == b``. Each bank holds the records of
 one crossing contiguously. Each crossing's index entry holds, for each bank,
 the start address and a 7-bit count of its records. The count saturates at 127:
-a bank that received more records for a crossing returns only the first 127,
-and frames of that crossing carry the saturation status bit.
+a bank that wrote more records for a crossing returns only the first 127, and
+frames of that crossing carry status bit 2.
 
 A bank is written in a ring, so a crossing's entries are overwritten once 256
 newer records have gone into that bank. The index holds 128 crossings.

@@ -41,8 +41,8 @@ become "never stored", "cut" or "uncertain" according to the rules below.
      - records in the answer
      - lane flags
    * - stored whole
-     - all records in the mask, unless the bank count saturated or the entry
-       was overwritten
+     - all records in the mask, unless the bank count saturated, the bank
+       dropped records of the crossing, or the entry was overwritten
      - absent 0, error set only for a bad frame CRC
    * - cut
      - the records before the cut, or a subset when the cut came from outside
@@ -396,21 +396,15 @@ with short frames goes back to line rate afterwards, and the lane with long
 frames sends less in the next crossings until it is back at its share.
 Seeds 1 to 20 of ``drop_uneven`` pass.
 
-``drop_uneven +seed=1 +bank=5`` fails on the present RTL, and so do 19 of
-seeds 1 to 20 with ``+bank=5`` (seed 17 passes). One bank takes one record
-a cycle, so a crossing whose long frame has 25 records in one bank is
-released in no less than 25 cycles, while the lanes in step still hold a
-backlog near the drop level. Every lane in step then waits on that bank
-while it receives, its deskew buffer reaches its depth of 48, its elastic
-buffer overflows, and a frame of that lane is cut or lost (lane flags and
-``LANE_STS`` cut counts). The plan's reserve covers the drop and a first
-grant that waits one cycle, and leaves 12 items of the elastic buffer for
-longer waits, which a hot bank exceeds. With lane 3 left running, so that
-no lane is dropped and four lanes load the bank, the same frames overflowed
-an elastic buffer in three of six seeds, so the hot bank alone comes close
-to what the buffers hold. ``tb/run.sh`` lists this run as a known miss. It
-is reported as MISS while it fails only with these symptoms, and any other
-failure or a pass fails the script.
+``drop_uneven +seed=1 +bank=5`` passes, and so do seeds 1 to 20 with
+``+bank=5``. One bank takes one record a cycle, so a crossing whose long frame
+has 25 records in one bank, with the reads of the triggers that ask for every
+crossing, takes more than the 25 cycles of a crossing while the lanes in step
+still hold a backlog at the drop level. The bank then drops the records that
+it cannot write (interface specification, "Bank load"). The reference model
+accepts such a loss in a bank that took more than 16 records of a crossing
+whose frames carry status bit 2, and still asks for every record of the other
+banks and for the lane flags of the lanes in step.
 
 Readings of the specification
 =============================

@@ -1,7 +1,9 @@
 // One latency bank: a four-entry write queue in front of a 256x64 SRAM with one port.
 // The queue writes whenever no read is granted. A read is granted while the queue holds
-// fewer than two records, or once it has waited four cycles. The bank also hands out the
-// write addresses of the crossbar grants and keeps the start and count of the crossing.
+// fewer than two records, or once it has waited four cycles (sixteen while a lane is at its
+// drop level). The bank also hands out the write addresses of the crossbar grants and keeps
+// the start and count of the crossing. An overloaded bank reports free entries and drops
+// what the crossbar grants to it.
 module roi_bank (
   input  logic        clk,
   input  logic        rst,
@@ -18,6 +20,12 @@ module roi_bank (
   output logic [6:0]  crossing_count,
   output logic [2:0]  outstanding,
   output logic        sram_write,
+  // overload
+  input  logic        backlog,
+  input  logic        late,
+  output logic        overloaded,
+  output logic [1:0]  dropped,
+  output logic        crossing_lost,
   // read port
   input  logic        rd_req,
   input  logic [7:0]  rd_addr,
@@ -36,8 +44,12 @@ module roi_bank (
   // free entries, counting grants still in the crossbar register
   logic [2:0] space;
   logic [2:0] space_kept;
+  logic [2:0] space_after_one;
+  logic [2:0] space_after_two;
 
   assign space_kept = space + 3'(sram_write);
+  assign space_after_one = overloaded ? space_kept : space_kept - 3'd1;
+  assign space_after_two = overloaded ? space_kept : space_kept - 3'd2;
 
   // The grant count selects with and-or terms, so that synthesis does not merge the
   // precomputed sums into one adder behind the late count.
@@ -53,14 +65,34 @@ module roi_bank (
     if (rst) begin
       space <= 3'd4;
     end else begin
-      space <= {3{grant_none}} & space_kept | {3{grant_one}} & (space_kept - 3'd1)
-               | {3{grant_two}} & (space_kept - 3'd2);
+      space <= {3{grant_none}} & space_kept | {3{grant_one}} & space_after_one
+               | {3{grant_two}} & space_after_two;
     end
   end
 
-  assign space_one = space != 3'd0;
-  assign space_two = space > 3'd1;
+  assign space_one = (space != 3'd0) | overloaded;
+  assign space_two = (space > 3'd1) | overloaded;
   assign outstanding = 3'd4 - space;
+
+  // Overload is decided a cycle ahead from registers only, and never for the first cycle of a
+  // crossing, whose records the flag of the previous crossing must not drop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overloaded <= 1'b0;
+    end else begin
+      overloaded <= backlog & late & (space < 3'd2) & (crossing_count[6:4] != 3'd0) & ~crossing_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= '0;
+      crossing_lost <= 1'b0;
+    end else begin
+      dropped <= {2{overloaded}} & grant_count;
+      crossing_lost <= ~crossing_open & (crossing_lost | overloaded & ~grant_none);
+    end
+  end
 
   // write address and crossing count
   logic [7:0] allocate;
@@ -69,10 +101,19 @@ module roi_bank (
   logic [6:0] count_one;
   logic [6:0] count_two;
 
-  assign allocate_one = allocate + 8'd1;
-  assign allocate_two = allocate + 8'd2;
-  assign count_one = (crossing_count == 7'd127) ? 7'd127 : crossing_count + 7'd1;
-  assign count_two = (crossing_count >= 7'd126) ? 7'd127 : crossing_count + 7'd2;
+  always_comb begin
+    if (overloaded) begin
+      allocate_one = allocate;
+      allocate_two = allocate;
+      count_one = crossing_count;
+      count_two = crossing_count;
+    end else begin
+      allocate_one = allocate + 8'd1;
+      allocate_two = allocate + 8'd2;
+      count_one = (crossing_count == 7'd127) ? 7'd127 : crossing_count + 7'd1;
+      count_two = (crossing_count >= 7'd126) ? 7'd127 : crossing_count + 7'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,8 +179,8 @@ module roi_bank (
 
   // port arbitration
   logic       read_allowed;
-  logic [2:0] read_wait;
-  logic [2:0] read_wait_next;
+  logic [4:0] read_wait;
+  logic [4:0] read_wait_next;
 
   assign rd_gnt = rd_req & read_allowed;
   assign sram_write = (queue_count != 3'd0) & ~rd_gnt;
@@ -147,10 +188,10 @@ module roi_bank (
   always_comb begin
     if (rd_gnt | ~rd_req) begin
       read_wait_next = '0;
-    end else if (read_wait == 3'd4) begin
+    end else if (read_wait == 5'd16) begin
       read_wait_next = read_wait;
     end else begin
-      read_wait_next = read_wait + 3'd1;
+      read_wait_next = read_wait + 5'd1;
     end
   end
 
@@ -160,7 +201,7 @@ module roi_bank (
       read_allowed <= 1'b1;
     end else begin
       read_wait <= read_wait_next;
-      read_allowed <= (queue_count_next < 3'd2) | (read_wait_next == 3'd4);
+      read_allowed <= (queue_count_next < 3'd2) | (read_wait_next >= 5'd4) & ~backlog | (read_wait_next == 5'd16);
     end
   end
 

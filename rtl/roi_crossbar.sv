@@ -2,7 +2,8 @@
 // Up to four records a cycle are granted, two per lane at most (the second head only behind
 // the first) and two per bank at most, within the free queue entries, with the lane order
 // rotating every cycle. Grants are registered together with a copy of the head records, and
-// the bank slots are filled from those registers in the next cycle.
+// the bank slots are filled from those registers in the next cycle. A record granted to an
+// overloaded bank is popped like any other but fills no slot, so it is dropped.
 module roi_crossbar (
   input  logic          clk,
   input  logic          rst,
@@ -11,6 +12,7 @@ module roi_crossbar (
   input  logic [63:0]   bank_onehot,  // [8c+7:8c]
   input  logic [7:0]    space_one,    // bank can take one more record
   input  logic [7:0]    space_two,    // bank can take two more records
+  input  logic [7:0]    overloaded,   // bank drops what it is granted
   input  logic [11:0]   crossing,
   output logic [7:0]    grant,
   output logic [15:0]   bank_grants,  // [2b+1:2b] records granted to bank b in this cycle
@@ -123,14 +125,17 @@ module roi_crossbar (
 
   // granted records, registered
   logic [7:0]  granted;
+  logic [7:0]  granted_drop;
   logic [31:0] granted_record [8];
   logic [11:0] granted_crossing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       granted <= '0;
+      granted_drop <= '0;
     end else begin
       granted <= grant;
+      granted_drop <= overloaded;
     end
   end
 
@@ -172,12 +177,13 @@ module roi_crossbar (
     end
   end
 
-  // bank slots, candidate order within a bank
+  // Bank slots, candidate order within a bank. The drop flag is a register beside the bank
+  // compare, so that it adds no level to the slot enables.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [3:0] match;
       for (int g = 0; g < 4; g++) begin
-        match[g] = packed_valid[g] & (packed_item[g][2:0] == 3'(b));
+        match[g] = packed_valid[g] & (packed_item[g][2:0] == 3'(b)) & ~granted_drop[b];
       end
       push_valid[2*b] = |match;
       push_valid[2*b+1] = match[0] & (|match[3:1]) | match[1] & (|match[3:2]) | match[2] & match[3];

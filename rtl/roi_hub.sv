@@ -63,8 +63,8 @@ module roi_hub (
   logic [11:0]  core_ctrl_held;
   logic         core_ctrl_toggle;
   logic [11:0]  core_ctrl;
-  logic [212:0] core_sts_snapshot;
-  logic [212:0] core_sts_held;
+  logic [228:0] core_sts_snapshot;
+  logic [228:0] core_sts_held;
   logic         core_sts_toggle;
   logic         core_sts_ack;
   logic [51:0]  lane_cfg;
@@ -93,6 +93,7 @@ module roi_hub (
   logic [3:0]   idx_rsp_absent;
   logic         idx_rsp_recorded;
   logic         idx_rsp_expired;
+  logic         idx_rsp_lost;
   logic         readable_any;
   logic [11:0]  readable_bx;
   logic         reseed;
@@ -114,6 +115,7 @@ module roi_hub (
   logic [3:0]   stat_seq_error;
   logic [3:0]   stat_drop;
   logic [3:0]   stat_discard;
+  logic [2:0]   stat_lost;
   logic         stat_trigger;
   logic         stat_refused;
   logic [3:0]   sts_taking_part;
@@ -254,6 +256,7 @@ module roi_hub (
     .idx_rsp_absent      (idx_rsp_absent),
     .idx_rsp_recorded    (idx_rsp_recorded),
     .idx_rsp_expired     (idx_rsp_expired),
+    .idx_rsp_lost        (idx_rsp_lost),
     .readable_any        (readable_any),
     .readable_bx         (readable_bx),
     .reseed              (reseed),
@@ -273,6 +276,7 @@ module roi_hub (
     .stat_seq_error      (stat_seq_error),
     .stat_drop           (stat_drop),
     .stat_discard        (stat_discard),
+    .stat_lost           (stat_lost),
     .sts_taking_part     (sts_taking_part),
     .sts_dropped         (sts_dropped),
     .sts_closed_bx       (sts_closed_bx),
@@ -299,6 +303,7 @@ module roi_hub (
     .idx_rsp_absent      (idx_rsp_absent),
     .idx_rsp_recorded    (idx_rsp_recorded),
     .idx_rsp_expired     (idx_rsp_expired),
+    .idx_rsp_lost        (idx_rsp_lost),
     .readable_any        (readable_any),
     .readable_bx         (readable_bx),
     .reseed              (reseed),
@@ -341,6 +346,7 @@ module roi_hub (
     .stat_seq_error (stat_seq_error),
     .stat_drop      (stat_drop),
     .stat_discard   (stat_discard),
+    .stat_lost      (stat_lost),
     .sts_taking_part(sts_taking_part),
     .sts_dropped    (sts_dropped),
     .sts_closed_bx  (sts_closed_bx),
@@ -349,7 +355,7 @@ module roi_hub (
   );
 
   roi_gated_status_tx #(
-    .WIDTH(213)
+    .WIDTH(229)
   ) u_core_sts (
     .clk     (core_clk),
     .rst     (rst_local),

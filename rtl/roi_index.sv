@@ -12,6 +12,7 @@ module roi_index (
   input  logic [2:0]   close_skip,   // crossings skipped just before close_bx
   input  logic [3:0]   close_error,
   input  logic [3:0]   close_absent,
+  input  logic         close_lost,
   input  logic [63:0]  bank_start,
   input  logic [55:0]  bank_count,
   input  logic [23:0]  bank_outstanding,
@@ -30,6 +31,7 @@ module roi_index (
   output logic [3:0]   idx_rsp_absent,
   output logic         idx_rsp_recorded,
   output logic         idx_rsp_expired,
+  output logic         idx_rsp_lost,
   // readable crossing
   output logic         readable_any,
   output logic [11:0]  readable_bx,
@@ -40,6 +42,7 @@ module roi_index (
   logic        write_pending;
   logic [6:0]  write_bx;
   logic [2:0]  write_skip;
+  logic        write_lost;
   logic [63:0] write_word [2];
 
   always_ff @(posedge clk) begin
@@ -62,6 +65,7 @@ module roi_index (
   always_ff @(posedge close_clk) begin
     write_bx <= close_bx[6:0];
     write_skip <= close_skip;
+    write_lost <= close_lost;
     for (int m = 0; m < 2; m++) begin
       for (int j = 0; j < 4; j++) begin
         write_word[m][15*j +: 8] <= bank_start[8*(4*m+j) +: 8];
@@ -88,8 +92,9 @@ module roi_index (
     );
   end
 
-  // valid vector
+  // valid and lost vectors
   logic [127:0] valid;
+  logic [127:0] lost;
   logic [127:0] write_onehot;
   logic [127:0] skipped;
   logic [255:0] doubled;
@@ -120,8 +125,10 @@ module roi_index (
   always_ff @(posedge valid_clk) begin
     if (valid_clear) begin
       valid <= '0;
+      lost <= '0;
     end else begin
       valid <= (valid & ~skipped) | write_onehot;
+      lost <= (lost & ~write_onehot) | {128{write_lost}} & write_onehot;
     end
   end
 
@@ -129,6 +136,7 @@ module roi_index (
   logic read_pending;
   logic read_recorded;
   logic read_expired;
+  logic read_lost;
   logic [11:0] age;
 
   assign age = closed_bx - idx_bx;
@@ -146,6 +154,7 @@ module roi_index (
   always_ff @(posedge clk) begin
     if (idx_gnt) begin
       read_recorded <= valid[idx_bx[6:0]];
+      read_lost <= lost[idx_bx[6:0]];
       read_expired <= closed_any & (age >= 12'd128);
     end
   end
@@ -167,6 +176,7 @@ module roi_index (
     idx_rsp_error <= read_word[0][63:60];
     idx_rsp_absent <= read_word[1][63:60];
     idx_rsp_recorded <= read_recorded;
+    idx_rsp_lost <= read_lost;
     idx_rsp_expired <= read_expired;
   end
 

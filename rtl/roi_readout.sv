@@ -24,6 +24,7 @@ module roi_readout (
   input  logic [3:0]   idx_rsp_absent,
   input  logic         idx_rsp_recorded,
   input  logic         idx_rsp_expired,
+  input  logic         idx_rsp_lost,
 
   input  logic         readable_any,
   input  logic [11:0]  readable_bx,
@@ -141,7 +142,8 @@ module roi_readout (
     end
   end
 
-  assign index_status = {index_good & index_saturated, ~idx_rsp_expired & ~idx_rsp_recorded, idx_rsp_expired};
+  assign index_status = {index_good & (index_saturated | idx_rsp_lost), ~idx_rsp_expired & ~idx_rsp_recorded,
+                         idx_rsp_expired};
   assign index_error = index_good ? idx_rsp_error : 4'd0;
   assign index_absent = index_good ? idx_rsp_absent : 4'd0;
 

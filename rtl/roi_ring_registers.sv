@@ -22,7 +22,7 @@ module roi_ring_registers (
   output logic [11:0]  core_ctrl,
   output logic         core_ctrl_toggle,
   input  logic         core_rst_level,
-  input  logic [212:0] core_sts_held,
+  input  logic [228:0] core_sts_held,
   input  logic         core_sts_toggle,
   output logic         core_sts_ack,
   // lane domains, lane n at [13n+12:13n] and [32n+31:32n]
@@ -45,7 +45,7 @@ module roi_ring_registers (
 
   logic         core_in_reset;
   logic [3:0]   lane_in_reset;
-  logic [212:0] core_sts;
+  logic [228:0] core_sts;
   logic [127:0] lane_sts;
   logic         core_ctrl_write;
   logic [3:0]   lane_cfg_write;
@@ -74,7 +74,7 @@ module roi_ring_registers (
 
   // Status snapshots
   roi_status_rx #(
-    .WIDTH(213)
+    .WIDTH(229)
   ) u_core_sts (
     .clk       (clk),
     .rst       (rst),
@@ -140,6 +140,12 @@ module roi_ring_registers (
       end
       8'h16: begin
         reply_data = {11'd0, core_sts[212:192]};
+        if (access_write) begin
+          reply_status = STATUS_READ_ONLY;
+        end
+      end
+      8'h17: begin
+        reply_data = {16'd0, core_sts[228:213]};
         if (access_write) begin
           reply_status = STATUS_READ_ONLY;
         end

@@ -9,11 +9,12 @@ module roi_statistics (
   input  logic [3:0]   stat_seq_error,
   input  logic [3:0]   stat_drop,
   input  logic [3:0]   stat_discard,
+  input  logic [2:0]   stat_lost,
   input  logic [3:0]   sts_taking_part,
   input  logic [3:0]   sts_dropped,
   input  logic [11:0]  sts_closed_bx,
   input  logic         sts_closed_any,
-  output logic [212:0] snapshot
+  output logic [228:0] snapshot
 );
 
   logic [3:0]  records_q;
@@ -22,6 +23,7 @@ module roi_statistics (
   logic [3:0]  seq_error_q;
   logic [3:0]  drop_q;
   logic [3:0]  discard_q;
+  logic [2:0]  lost_q;
   logic [31:0] records;
   logic [31:0] triggers;
   logic [31:0] refused;
@@ -38,6 +40,7 @@ module roi_statistics (
       seq_error_q <= '0;
       drop_q <= '0;
       discard_q <= '0;
+      lost_q <= '0;
     end else begin
       records_q <= stat_records;
       trigger_q <= stat_trigger;
@@ -45,6 +48,7 @@ module roi_statistics (
       seq_error_q <= stat_seq_error;
       drop_q <= stat_drop;
       discard_q <= stat_discard;
+      lost_q <= stat_lost;
     end
   end
 
@@ -91,7 +95,22 @@ module roi_statistics (
 
   assign {discards, drops, seq_errors} = count;
 
+  // Records dropped at overloaded banks, saturating
+  logic [16:0] lost_sum;
+  logic [15:0] lost;
+
+  assign lost_sum = {1'b0, lost} + 17'(lost_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost <= '0;
+    end else begin
+      lost <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+    end
+  end
+
   assign snapshot = {
+    lost,
     sts_closed_any,
     sts_closed_bx,
     sts_dropped,

@@ -26,6 +26,7 @@ module roi_store #(
   output logic [3:0]   idx_rsp_absent,
   output logic         idx_rsp_recorded,
   output logic         idx_rsp_expired,
+  output logic         idx_rsp_lost,
   // readable crossing
   output logic         readable_any,
   output logic [11:0]  readable_bx,
@@ -48,6 +49,7 @@ module roi_store #(
   output logic [3:0]   stat_seq_error,
   output logic [3:0]   stat_drop,
   output logic [3:0]   stat_discard,
+  output logic [2:0]   stat_lost,
   output logic [3:0]   sts_taking_part,
   output logic [3:0]   sts_dropped,
   output logic [11:0]  sts_closed_bx,
@@ -194,9 +196,32 @@ module roi_store #(
     .dropped      (sts_dropped)
   );
 
+  // Bank overload inputs: a lane taking part at its drop level, and the open crossing 21 cycles
+  // old, both registered so that the banks decide from registers only
+  logic       backlog;
+  logic [4:0] open_cycles;
+  logic       late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= 1'b0;
+      open_cycles <= '0;
+    end else begin
+      backlog <= |(in_full & taking_part);
+      if (crossing_open) begin
+        open_cycles <= 5'd1;
+      end else if (open_cycles != 5'd31) begin
+        open_cycles <= open_cycles + 5'd1;
+      end
+    end
+  end
+
+  assign late = open_cycles >= 5'd21;
+
   // crossbar
   logic [7:0]   space_one;
   logic [7:0]   space_two;
+  logic [7:0]   overloaded;
   logic [15:0]  bank_grants;
   logic [15:0]  push_valid;
   logic [735:0] push_entry;
@@ -209,6 +234,7 @@ module roi_store #(
     .bank_onehot(head_bank),
     .space_one  (space_one),
     .space_two  (space_two),
+    .overloaded (overloaded),
     .crossing   (crossing),
     .grant      (grant),
     .bank_grants(bank_grants),
@@ -221,6 +247,8 @@ module roi_store #(
   logic [55:0] bank_count;
   logic [23:0] bank_outstanding;
   logic [7:0]  bank_write;
+  logic [15:0] bank_dropped;
+  logic [7:0]  bank_lost;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     roi_bank u_bank (
@@ -237,6 +265,11 @@ module roi_store #(
       .crossing_count (bank_count[7*b +: 7]),
       .outstanding    (bank_outstanding[3*b +: 3]),
       .sram_write     (bank_write[b]),
+      .backlog        (backlog),
+      .late           (late),
+      .overloaded     (overloaded[b]),
+      .dropped        (bank_dropped[2*b +: 2]),
+      .crossing_lost  (bank_lost[b]),
       .rd_req         (bank_rd_req[b]),
       .rd_addr        (bank_rd_addr[8*b +: 8]),
       .rd_bx          (bank_rd_bx[12*b +: 12]),
@@ -262,6 +295,7 @@ module roi_store #(
     .close_skip      (close_skip),
     .close_error     (close_error),
     .close_absent    (close_absent),
+    .close_lost      (|bank_lost),
     .bank_start      (bank_start),
     .bank_count      (bank_count),
     .bank_outstanding(bank_outstanding),
@@ -279,6 +313,7 @@ module roi_store #(
     .idx_rsp_absent  (idx_rsp_absent),
     .idx_rsp_recorded(idx_rsp_recorded),
     .idx_rsp_expired (idx_rsp_expired),
+    .idx_rsp_lost    (idx_rsp_lost),
     .readable_any    (readable_any),
     .readable_bx     (readable_bx),
     .reseed          (reseed)
@@ -286,11 +321,14 @@ module roi_store #(
 
   // statistics
   logic [3:0] records_written;
+  logic [2:0] records_dropped;
 
   always_comb begin
     records_written = '0;
+    records_dropped = '0;
     for (int b = 0; b < 8; b++) begin
       records_written = records_written + 4'(bank_write[b]);
+      records_dropped = records_dropped + 3'(bank_dropped[2*b +: 2]);
     end
   end
 
@@ -300,12 +338,14 @@ module roi_store #(
       stat_seq_error <= '0;
       stat_drop <= '0;
       stat_discard <= '0;
+      stat_lost <= '0;
       sts_taking_part <= '0;
     end else begin
       stat_records <= records_written;
       stat_seq_error <= seq_error;
       stat_drop <= drop;
       stat_discard <= discard;
+      stat_lost <= records_dropped;
       sts_taking_part <= taking_part;
     end
   end

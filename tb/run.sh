@@ -19,13 +19,12 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
 # 80 ns behind while the others run in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age
-      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
+      test=drop_uneven,seed=1,bank=5"
 
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
-# With the long frames in one bank right after a drop, an in-step lane's elastic buffer
-# overflows and its frame is cut or lost.
-misses="test=drop_uneven,seed=1,bank=5"
+misses=""
 miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict

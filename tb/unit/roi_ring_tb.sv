@@ -37,7 +37,7 @@ module roi_ring_tb;
   logic [31:0]  reply_data;
   logic [11:0]  core_ctrl_held;
   logic         core_ctrl_toggle;
-  logic [212:0] core_sts_held;
+  logic [228:0] core_sts_held;
   logic         core_sts_toggle;
   logic         core_sts_ack;
   logic [51:0]  lane_cfg;
@@ -103,13 +103,14 @@ module roi_ring_tb;
   logic         rst_local;
   logic [3:0]   rst_lane;
   logic [11:0]  core_ctrl;
-  logic [212:0] core_snapshot;
+  logic [228:0] core_snapshot;
   logic [3:0]   stat_records = '0;
   logic         stat_trigger = 1'b0;
   logic         stat_refused = 1'b0;
   logic [3:0]   stat_seq_error = '0;
   logic [3:0]   stat_drop = '0;
   logic [3:0]   stat_discard = '0;
+  logic [2:0]   stat_lost = '0;
 
   roi_core_reset u_core_reset (
     .clk        (core_clk),
@@ -140,6 +141,7 @@ module roi_ring_tb;
     .stat_seq_error (stat_seq_error),
     .stat_drop      (stat_drop),
     .stat_discard   (stat_discard),
+    .stat_lost      (stat_lost),
     .sts_taking_part(4'b1011),
     .sts_dropped    (4'b0100),
     .sts_closed_bx  (12'hABC),
@@ -147,7 +149,7 @@ module roi_ring_tb;
     .snapshot       (core_snapshot)
   );
 
-  roi_gated_status_tx #(.WIDTH(213)) u_core_sts (
+  roi_gated_status_tx #(.WIDTH(229)) u_core_sts (
     .clk     (core_clk),
     .rst     (rst_local),
     .scan_en (1'b0),
@@ -326,7 +328,8 @@ module roi_ring_tb;
     access(1'b1, 8'h10, 32'h1, READ_ONLY, 32'h0);
     access(1'b1, 8'h1A, 32'h1, READ_ONLY, 32'h0);
     access(1'b0, 8'h06, 32'h0, NO_REGISTER, 32'h0);
-    access(1'b1, 8'h17, 32'h0, NO_REGISTER, 32'h0);
+    access(1'b1, 8'h17, 32'h0, READ_ONLY, 32'h0);
+    access(1'b1, 8'h1C, 32'h0, NO_REGISTER, 32'h0);
     access(1'b0, 8'hFF, 32'h0, NO_REGISTER, 32'h0);
 
     // Back-to-back frames and a short run
@@ -349,6 +352,7 @@ module roi_ring_tb;
       stat_drop = (i < 7) ? 4'b1000 : 4'b0000;
       stat_refused = (i < 3);
       stat_discard = 4'b0100;
+      stat_lost = 3'd3;
     end
     @(negedge core_clk);
     stat_trigger = 1'b0;
@@ -357,6 +361,7 @@ module roi_ring_tb;
     stat_drop = '0;
     stat_refused = 1'b0;
     stat_discard = '0;
+    stat_lost = '0;
     idle(20);
     access(1'b0, 8'h10, 32'h0, DONE, 32'd2400);
     access(1'b0, 8'h11, 32'h0, DONE, 32'd300);
@@ -365,6 +370,7 @@ module roi_ring_tb;
     access(1'b0, 8'h14, 32'h0, DONE, 32'h0700_0000);
     access(1'b0, 8'h15, 32'h0, DONE, 32'h00FF_0000);
     access(1'b0, 8'h16, 32'h0, DONE, 32'h001A_BC4B);
+    access(1'b0, 8'h17, 32'h0, DONE, 32'd900);
     access(1'b0, 8'h18, 32'h0, DONE, 32'hC0DE_0000);
     access(1'b0, 8'h1B, 32'h0, DONE, 32'hC0DE_0003);
 

@@ -23,6 +23,7 @@ module tb_roi_readout;
   logic [3:0]   idx_rsp_absent;
   logic         idx_rsp_recorded;
   logic         idx_rsp_expired;
+  logic         idx_rsp_lost;
   logic         readable_any;
   logic [11:0]  readable_bx;
   logic         reseed;
@@ -49,7 +50,7 @@ module tb_roi_readout;
     .idx_rsp_valid(idx_rsp_valid), .idx_rsp_start(idx_rsp_start),
     .idx_rsp_count(idx_rsp_count), .idx_rsp_error(idx_rsp_error),
     .idx_rsp_absent(idx_rsp_absent), .idx_rsp_recorded(idx_rsp_recorded),
-    .idx_rsp_expired(idx_rsp_expired),
+    .idx_rsp_expired(idx_rsp_expired), .idx_rsp_lost(idx_rsp_lost),
     .readable_any(readable_any), .readable_bx(readable_bx), .reseed(reseed),
     .bank_rd_req(bank_rd_req), .bank_rd_addr(bank_rd_addr), .bank_rd_bx(bank_rd_bx),
     .bank_rd_mask(bank_rd_mask), .bank_rd_tag(bank_rd_tag), .bank_rd_gnt(bank_rd_gnt),
@@ -122,6 +123,7 @@ module tb_roi_readout;
     idx_rsp_absent <= 'x;
     idx_rsp_recorded <= 'x;
     idx_rsp_expired <= 'x;
+    idx_rsp_lost <= 'x;
     if (index_stage) begin
       for (int b = 0; b < 8; b++) begin
         idx_rsp_start[8*b +: 8] <= index_start[index_stage_bx][b];
@@ -131,6 +133,7 @@ module tb_roi_readout;
       idx_rsp_absent <= index_absent[index_stage_bx];
       idx_rsp_recorded <= index_valid[index_stage_bx];
       idx_rsp_expired <= ((newest_closed - index_stage_bx) & 12'hFFF) >= 128;
+      idx_rsp_lost <= 1'b0;
     end
     for (int b = 0; b < 8; b++) begin
       bank_stage[b] <= bank_rd_req[b] & bank_rd_gnt[b];

@@ -74,8 +74,8 @@ Closed:
 * Testbench: twelve sign-off runs pass, with every domain's reset alone in
   traffic and an access just after it, and status captures swept across a
   sender's reset (every read is the whole old word or the reset word, and
-  never sooner than the synchronizers allow); four more runs of stopped,
-  late and uneven lanes pass beside them, and one is a listed miss (Open).
+  never sooner than the synchronizers allow); five more runs of stopped,
+  late and uneven lanes pass beside them, one of them with a hot bank.
   The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
   18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
   partition with its own bench beside the top's. Coverage and mutants run
@@ -169,15 +169,16 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
 * A review of those changes by a reviewer with no part in them reported
   seven cases, findings 20 to 26 of the design review, each with its run or
   reason.
-* A listed miss of the present RTL (`tb/run.sh`, `drop_uneven +seed=1
-  +bank=5`): right after a lane is dropped, when one lane in step sends
-  short crossings and another sends 21 to 25 records a crossing all into one
-  bank, an in-step lane's 8-entry elastic buffer overflows and a frame is cut
-  and flagged (19 of seeds 1 to 20). With the records spread over the banks
-  the same run passes (`drop_uneven +seed=1`, seeds 1 to 20). One bank
-  writes at most one record a cycle, and the same frames overflowed a buffer
-  in 3 of 6 seeds without any drop, so the hot bank is at least part of the
-  cause. A deeper elastic buffer would cover it; it is not changed.
+* One bank writes one record a cycle. While a lane taking part is at its
+  drop level, a bank that cannot keep up drops records instead of holding
+  back the lanes (interface specification, "Bank load"). They are counted in
+  `STS_LOST` and flagged in status bit 2, and no frame of a lane in step is
+  cut: `drop_uneven +seed=1 +bank=5`, one lane sending 21 to 25 records a
+  crossing into one bank right after a drop, passes for seeds 1 to 20. The
+  crossbar still takes at most two records a cycle for one bank, so traffic
+  that sends more than 50 records a crossing into one bank for longer than
+  the buffers absorb still cuts a frame. The runs at the edges of this rule
+  are not yet in the bench.
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
