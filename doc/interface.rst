@@ -342,20 +342,20 @@ crossing is released no faster than its busiest bank writes its records and
 serves the reads granted to it meanwhile, and a bank that falls behind holds
 back every lane.
 
-A bank is overloaded in a cycle when all of the following held in the cycle
-before:
+A bank becomes overloaded when all of the following held in the cycle before:
 
 * a lane taking part had its deskew buffer at the drop level,
 * the bank's write queue had at most one free entry,
 * the bank had taken at least 16 records of the open crossing,
 * the crossing had been open for at least 21 cycles.
 
-The records that the crossbar takes for an overloaded bank are dropped instead
-of written, up to two a cycle. They leave the release FIFOs as written records
-do, they are counted in ``STS_LOST``, the bank's count in the index covers only
-the records written, and every frame of the crossing carries status bit 2.
-Dropping touches no other bank and no lane flag, and no lane's frame is cut
-because of a bank's load. It follows that:
+It stays overloaded until the next crossing opens or no lane taking part is at
+its drop level. The records that the crossbar takes for an overloaded bank are
+dropped instead of written, up to two a cycle. They leave the release FIFOs as
+written records do, they are counted in ``STS_LOST``, the bank's count in the
+index covers only the records written, and every frame of the crossing carries
+status bit 2. Dropping touches no other bank and no lane flag. It follows
+that:
 
 * no record is dropped while no lane taking part is at its drop level,
 * a crossing with at most 21 records in every bank loses none, even with every
@@ -363,11 +363,17 @@ because of a bank's load. It follows that:
   the crossing is released (each such read takes the place of one record),
 * a bank never drops any of the first 16 records that it takes of a crossing.
 
-The crossbar takes at most two records a cycle for one bank, dropped or not.
-The backlog of the lanes therefore shrinks as long as the records for one bank
-arrive at fewer than two a cycle, 50 a crossing, which is more than two lanes
-at line rate. Traffic above that for longer than the deskew and elastic
-buffers absorb still overflows an elastic buffer and cuts a frame.
+With the lanes at their drop level, a crossing whose busiest bank takes K
+records (K above 21) is thus released in about 21 + (K - 21) / 2 cycles. That
+is within the 25 cycles of a crossing up to K = 29, so the lanes in step keep
+up with crossings of up to 29 records in one bank. A heavier crossing takes
+longer, and the lanes then catch up on lighter crossings after it. For
+example, 135 records in one bank every fourth crossing, with 8 records spread
+over the banks in each crossing between, take about 78 + 3 x 4 cycles of the
+100, so records are lost but no frame is cut. A load that lasts longer than
+the deskew and elastic buffers absorb still overflows an elastic buffer and
+cuts a frame, for instance two lanes at line rate into one bank for many
+crossings.
 
 Triggers
 ========

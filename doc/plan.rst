@@ -299,15 +299,22 @@ written records stay contiguous. The bank sets a lost flag for the crossing,
 the index keeps it in its lost vector, and the readout reports it in status
 bit 2.
 
-The crossbar takes at most two records a cycle for one bank, while a lane
-delivers 0.92 items a cycle at line rate, so an overloaded bank takes one
-lane's records faster than they arrive and the backlog shrinks. This holds
-while the records for one bank arrive at fewer than two a cycle, 50 a
-crossing, which is more than two lanes at line rate. Beyond that the
-crossbar's limit sets the rate, and a load that lasts longer than the deskew
-and elastic buffers absorb still cuts a frame. Lifting the limit for an
-overloaded bank would lengthen the crossbar's allocation, which is on the
-release loop with about 5 ps of setup slack.
+The flag holds until the next open or until the backlog clears. A flag that
+followed the queue from cycle to cycle would let the bank write a record or
+two between drops, and the bank would take the rest of a hot crossing at
+about 1.5 records a cycle instead of two. The held flag takes a crossing of
+135 records in one bank (32, 31 or 32, 40 and 32 from the four lanes) in about
+21 + (135 - 21) / 2 = 78 cycles, which leaves the lanes time to catch up on
+light crossings after it, at the price of more records lost from the
+crossings that overload a bank.
+
+The crossbar takes at most two records a cycle for one bank, so a crossing
+with K records in its busiest bank takes about 21 + (K - 21) / 2 cycles under
+backlog, 25 cycles at K = 29. Heavier crossings are absorbed by the deskew
+and elastic buffers only as long as lighter ones follow, and a sustained load
+such as two lanes at line rate into one bank still cuts a frame. Lifting the
+limit for an overloaded bank would lengthen the crossbar's allocation, which
+is on the release loop with about 5 ps of setup slack.
 
 Requests and readout
 --------------------
