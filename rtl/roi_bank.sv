@@ -74,13 +74,16 @@ module roi_bank (
   assign space_two = (space > 3'd1) | overloaded;
   assign outstanding = 3'd4 - space;
 
-  // Overload is decided a cycle ahead from registers only, and never for the first cycle of a
-  // crossing, whose records the flag of the previous crossing must not drop.
+  // Overload is decided a cycle ahead from registers only. It holds for the rest of the
+  // crossing while the backlog lasts, because a bank that alternates between writing and
+  // dropping sheds too slowly to keep the lanes' buffers from overflowing. An open clears it,
+  // because the flag of the previous crossing must not drop the records of the new one.
   always_ff @(posedge clk) begin
     if (rst) begin
       overloaded <= 1'b0;
     end else begin
-      overloaded <= backlog & late & (space < 3'd2) & (crossing_count[6:4] != 3'd0) & ~crossing_open;
+      overloaded <= backlog & ~crossing_open
+                    & (overloaded | late & (space < 3'd2) & (crossing_count[6:4] != 3'd0));
     end
   end
 
