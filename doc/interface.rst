@@ -346,8 +346,7 @@ A bank becomes overloaded when all of the following held in the cycle before:
 
 * a lane taking part had its deskew buffer at the drop level,
 * the bank's write queue had at most one free entry,
-* the bank had taken at least 16 records of the open crossing,
-* the crossing had been open for at least 21 cycles.
+* the bank had taken at least 21 records of the open crossing.
 
 It stays overloaded until the next crossing opens or no lane taking part is at
 its drop level. The records that the crossbar takes for an overloaded bank are
@@ -358,16 +357,18 @@ status bit 2. Dropping touches no other bank and no lane flag. It follows
 that:
 
 * no record is dropped while no lane taking part is at its drop level,
-* a crossing with at most 21 records in every bank loses none, even with every
-  lane at its drop level, as long as no read of those banks is granted while
-  the crossing is released (each such read takes the place of one record),
-* a bank never drops any of the first 16 records that it takes of a crossing.
+* a bank never drops any of the first 21 records that it takes of a crossing,
+  so a crossing with at most 21 records in every bank, one lane's line rate,
+  loses none with any backlog and any reads.
 
 With the lanes at their drop level, a crossing whose busiest bank takes K
-records (K above 21) is thus released in about 21 + (K - 21) / 2 cycles. That
-is within the 25 cycles of a crossing up to K = 29, so the lanes in step keep
-up with crossings of up to 29 records in one bank. A heavier crossing takes
-longer, and the lanes then catch up on lighter crossings after it. For
+records (K above 21) is released in about 21 + (K - 21) / 2 cycles, plus one
+cycle for each read of that bank granted meanwhile. Reads of a bank that is
+writing wait up to sixteen cycles while a lane is at its drop level (see
+"Outcomes where requests meet"), so they add at most two cycles here. The
+release thus stays within the 25 cycles of a crossing up to K = 29 without
+reads of the bank and up to K = 25 with two, and the lanes in step keep up
+with crossings of that size. A heavier crossing takes longer, and the lanes then catch up on lighter crossings after it. For
 example, 135 records in one bank every fourth crossing, with 8 records spread
 over the banks in each crossing between, take about 78 + 3 x 4 cycles of the
 100, so records are lost but no frame is cut. A load that lasts longer than

@@ -285,13 +285,13 @@ the lanes' buffers overflow, and while a lane is at its drop level a read
 waits up to sixteen cycles instead of four, so that reads take at most one
 cycle in seventeen from a bank that is writing. They are not held off further,
 because the records that an overloaded bank drops leave its port free for
-them. Each bank registers an overloaded flag from the four conditions of the
+them. Each bank registers an overloaded flag from the three conditions of the
 interface specification, section "Bank load". The deskew buffers' full flags
 tell that the lanes are out of their reserve, and a write queue with at most
 one free entry tells that this bank is the one holding them back. The 21
-cycles let a bank fed by one lane at line rate take a whole crossing first,
-and the 16 records keep a bank that only saw a short burst from dropping
-anything. While its flag is set, the bank reports free entries to the crossbar
+records let a bank fed by one lane at line rate write its whole crossing,
+whatever the reads and the crossbar's rotation cost it, and keep a bank that
+only saw a short burst from dropping anything. While its flag is set, the bank reports free entries to the crossbar
 and discards what is granted to it, so the crossbar and the merge work as
 before and the release loop keeps its timing. The dropped records advance
 neither the bank's write address nor its count for the crossing, so the
@@ -310,7 +310,10 @@ crossings that overload a bank.
 
 The crossbar takes at most two records a cycle for one bank, so a crossing
 with K records in its busiest bank takes about 21 + (K - 21) / 2 cycles under
-backlog, 25 cycles at K = 29. Heavier crossings are absorbed by the deskew
+backlog, plus its reads of that bank, 25 cycles at K = 29 without reads.
+With three lanes sending 21 records each into a bank of its own, the
+crossbar's rotation alone stretches the 21 grants of a bank over up to 24
+cycles, so the threshold counts records and not cycles. Heavier crossings are absorbed by the deskew
 and elastic buffers only as long as lighter ones follow, and a sustained load
 such as two lanes at line rate into one bank still cuts a frame. Lifting the
 limit for an overloaded bank would lengthen the crossbar's allocation, which

@@ -402,7 +402,7 @@ has 25 records in one bank, with the reads of the triggers that ask for every
 crossing, takes more than the 25 cycles of a crossing while the lanes in step
 still hold a backlog at the drop level. The bank then drops the records that
 it cannot write (interface specification, "Bank load"). The reference model
-accepts such a loss in a bank that took more than 16 records of a crossing
+accepts such a loss in a bank that took more than 21 records of a crossing
 whose frames carry status bit 2, and still asks for every record of the other
 banks and for the lane flags of the lanes in step.
 

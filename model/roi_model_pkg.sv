@@ -25,7 +25,7 @@ package roi_model_pkg;
   localparam int BANK_COUNT_MAX = 127;
 
   // An overloaded bank keeps at least this many records of each crossing
-  localparam int BANK_KEEP = 16;
+  localparam int BANK_KEEP = 21;
 
   // Ring status codes
   localparam logic [2:0] RING_DONE = 3'b001;

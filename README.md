@@ -177,9 +177,9 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   crossing into one bank right after a drop, passes for seeds 1 to 20. The
   crossbar still takes at most two records a cycle for one bank, so a
   crossing with K records in one bank takes about 21 + (K - 21) / 2 cycles
-  under backlog, and a sustained load above 29 records a crossing in one
-  bank, such as two lanes at line rate, still cuts a frame. The runs at the
-  edges of this rule are not yet in the bench.
+  under backlog, and a sustained load above about 25 to 29 records a
+  crossing in one bank, such as two lanes at line rate, still cuts a frame. The runs at
+  the edges of this rule are not yet in the bench.
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
