@@ -22,7 +22,6 @@ module roi_bank (
   output logic        sram_write,
   // overload
   input  logic        backlog,
-  input  logic        late,
   output logic        overloaded,
   output logic [1:0]  dropped,
   output logic        crossing_lost,
@@ -83,7 +82,7 @@ module roi_bank (
       overloaded <= 1'b0;
     end else begin
       overloaded <= backlog & ~crossing_open
-                    & (overloaded | late & (space < 3'd2) & (crossing_count[6:4] != 3'd0));
+                    & (overloaded | (space < 3'd2) & (crossing_count >= 7'd21));
     end
   end
 

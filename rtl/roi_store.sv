@@ -196,27 +196,17 @@ module roi_store #(
     .dropped      (sts_dropped)
   );
 
-  // Bank overload inputs: a lane taking part at its drop level, and the open crossing 21 cycles
-  // old, both registered so that the banks decide from registers only
-  logic       backlog;
-  logic [4:0] open_cycles;
-  logic       late;
+  // A lane taking part at its drop level, registered again so that the banks decide from
+  // registers only
+  logic backlog;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       backlog <= 1'b0;
-      open_cycles <= '0;
     end else begin
       backlog <= |(in_full & taking_part);
-      if (crossing_open) begin
-        open_cycles <= 5'd1;
-      end else if (open_cycles != 5'd31) begin
-        open_cycles <= open_cycles + 5'd1;
-      end
     end
   end
-
-  assign late = open_cycles >= 5'd21;
 
   // crossbar
   logic [7:0]   space_one;
@@ -266,7 +256,6 @@ module roi_store #(
       .outstanding    (bank_outstanding[3*b +: 3]),
       .sram_write     (bank_write[b]),
       .backlog        (backlog),
-      .late           (late),
       .overloaded     (overloaded[b]),
       .dropped        (bank_dropped[2*b +: 2]),
       .crossing_lost  (bank_lost[b]),
