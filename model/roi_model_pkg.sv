@@ -713,7 +713,8 @@ package roi_model_pkg;
           return $sformatf("bank %0d sent %0d records, at most %0d are readable", bank,
                            sent_per_bank[bank], readable - overwritten_low[bank]);
         end
-        if (overwritten_high[bank] == 0 && single_lane[bank] != -2 && !dropping[bank]) begin
+        // A bank with one lane's records keeps that lane's first BANK_KEEP of them when it drops
+        if (overwritten_high[bank] == 0 && single_lane[bank] != -2) begin
           for (int lane = 0; lane < 4; lane++) begin
             foreach (lane_frames[lane][i]) begin
               lane_frame source;
@@ -727,8 +728,8 @@ package roi_model_pkg;
                 record = source.records[k];
                 if (record_bank(record) == bank) begin
                   taken++;
-                  if (taken <= BANK_COUNT_MAX && request.mask[record_group(record)] &&
-                      !seen.exists({lane[1:0], record})) begin
+                  if (taken <= (dropping[bank] ? BANK_KEEP : BANK_COUNT_MAX) &&
+                      request.mask[record_group(record)] && !seen.exists({lane[1:0], record})) begin
                     return $sformatf("record %08h of lane %0d (bank %0d) is missing", record, lane, bank);
                   end
                 end
