@@ -368,13 +368,13 @@ writing wait up to sixteen cycles while a lane is at its drop level (see
 "Outcomes where requests meet"), so they add at most two cycles here. The
 release thus stays within the 25 cycles of a crossing up to K = 29 without
 reads of the bank and up to K = 25 with two, and the lanes in step keep up
-with crossings of that size. A heavier crossing takes longer, and the lanes then catch up on lighter crossings after it. For
-example, 135 records in one bank every fourth crossing, with 8 records spread
-over the banks in each crossing between, take about 78 + 3 x 4 cycles of the
-100, so records are lost but no frame is cut. A load that lasts longer than
-the deskew and elastic buffers absorb still overflows an elastic buffer and
-cuts a frame, for instance two lanes at line rate into one bank for many
-crossings.
+with crossings of that size. A heavier crossing takes longer, and the lanes
+then catch up on lighter crossings after it. For example, 135 records in one
+bank every fourth crossing, with 8 records spread over the banks in each
+crossing between, take about 78 + 3 x 4 cycles of the 100, so records are lost
+but no frame is cut. A load that lasts longer than the deskew and elastic
+buffers absorb still overflows an elastic buffer and cuts a frame, for
+instance two lanes at line rate into one bank for many crossings.
 
 Triggers
 ========
