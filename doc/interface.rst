@@ -361,13 +361,57 @@ Records are stored in eight banks of 256 entries, bank ``b`` holding the
 records whose region address has ``[2:0] == b``. Each bank holds the records of
 one crossing contiguously. Each crossing's index entry holds, for each bank,
 the start address and a 7-bit count of its records. The count saturates at 127:
-a bank that received 127 or more records for a crossing returns only the first
-127, and frames of that crossing carry the saturation status bit.
+a bank that wrote 127 or more records for a crossing returns only the first
+127, and frames of that crossing carry status bit 2.
 
 A bank is written in a ring, so a crossing's entries are overwritten once 256
 newer records have gone into that bank. A crossing that puts more than 256
 records into one bank overwrites its own first entries, and which 127 of its
 records are returned is then free. The index holds 128 crossings.
+
+Bank load
+---------
+
+A bank writes one record in every core cycle in which its port does not serve
+a read, which is 25 records in the 25 cycles of a crossing. One lane at line
+rate sends 21 records a crossing. Crossings are released in order, so a
+crossing is released no faster than its busiest bank writes its records and
+serves the reads granted to it meanwhile, and a bank that falls behind holds
+back every lane.
+
+A bank becomes overloaded when all of the following held in the cycle before:
+
+* a lane taking part had its deskew buffer at the drop level,
+* the bank's write queue had at most one free entry,
+* the bank had taken at least 21 records of the open crossing.
+
+It stays overloaded until the next crossing opens or no lane taking part is at
+its drop level. The records that the crossbar takes for an overloaded bank are
+dropped instead of written, up to two a cycle. They leave the release FIFOs as
+written records do, they are counted in ``STS_LOST``, the bank's count in the
+index covers only the records written, and every frame of the crossing carries
+status bit 2. Dropping touches no other bank and no lane flag. It follows
+that:
+
+* no record is dropped while no lane taking part is at its drop level,
+* a bank never drops any of the first 21 records that it takes of a crossing,
+  so a crossing with at most 21 records in every bank, one lane's line rate,
+  loses none with any backlog and any reads.
+
+With the lanes at their drop level, a crossing whose busiest bank takes K
+records (K above 21) is released in about 21 + (K - 21) / 2 cycles, plus one
+cycle for each read of that bank granted meanwhile. Reads of a bank that is
+writing wait up to sixteen cycles while a lane is at its drop level (see
+"Outcomes where requests meet"), so they add at most two cycles here. The
+release thus stays within the 25 cycles of a crossing up to K = 29 without
+reads of the bank and up to K = 25 with two, and the lanes in step keep up
+with crossings of that size. A heavier crossing takes longer, and the lanes
+then catch up on lighter crossings after it. For example, 135 records in one
+bank every fourth crossing, with 8 records spread over the banks in each
+crossing between, take about 78 + 3 x 4 cycles of the 100, so records are lost
+but no frame is cut. A load that lasts longer than the deskew and elastic
+buffers absorb still overflows an elastic buffer and cuts a frame, for
+instance two lanes at line rate into one bank for many crossings.
 
 Triggers
 ========
@@ -413,7 +457,8 @@ and every earlier frame has left), the header block leaves within 14 core
 cycles of the trigger. The first data block leaves within 14 cycles when the
 first entry read matches the mask and no bank write is waiting. Each entry
 read before the first match adds a cycle, and a wait behind the bank's write
-queue adds up to four.
+queue adds up to four, or up to sixteen while a lane taking part is at its
+drop level.
 
 Readout stream
 ==============
@@ -445,7 +490,8 @@ block sent. Between frames the hub sends idle blocks (``0x78``).
        records sent, ``[63:52]`` entries found overwritten (saturating)
 
 Status bits: ``[0]`` expired, ``[1]`` not recorded, ``[2]`` a bank count of the
-crossing reached 127. Lane flags and bit 2 are 0 in expired and not-recorded
+crossing reached 127, or an overloaded bank dropped records of the crossing
+(see "Bank load"). Lane flags and bit 2 are 0 in expired and not-recorded
 frames. The CRC is computed as for a lane frame.
 
 Configuration ring
@@ -561,6 +607,12 @@ snapshots.
      - ro
      - ``[3:0]`` lanes taking part, ``[7:4]`` lanes dropped, ``[19:8]`` last
        closed crossing, ``[20]`` a closed crossing exists
+   * - ``0x17``
+     - ``STS_LOST``
+     - core
+     - ro
+     - ``[15:0]`` records dropped at overloaded banks since core reset,
+       saturating
    * - ``0x18`` .. ``0x1B``
      - ``LANE_STS0`` .. ``3``
      - lane N
@@ -583,11 +635,15 @@ Outcomes where requests meet
    * - two or more records for one bank in a cycle
      - at most two are granted to one bank, in lane priority order that
        rotates every cycle; the rest wait at their release FIFO heads
+   * - records for an overloaded bank
+     - granted as for any bank and dropped instead of written (see "Bank
+       load")
    * - records of one lane
      - are stored in the order received
    * - a bank read against its write queue
      - a read is granted while the queue holds fewer than two records; a
-       read that has waited four cycles is granted in any case; otherwise the
+       read that has waited four cycles is granted in any case, or sixteen
+       cycles while a lane taking part is at its drop level; otherwise the
        queue writes
    * - an index write against an index read
      - the write (a crossing closing) goes first; the read waits one cycle

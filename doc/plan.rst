@@ -259,7 +259,8 @@ The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free
 entries of the bank's write queue. A grant assigns the bank address and
 counts the record in that bank's count for the crossing, so the records of one
-crossing are contiguous in every bank.
+crossing are contiguous in every bank. A bank that is overloaded drops the
+records granted to it instead (see "Bank load" below).
 
 Banks and index
 ---------------
@@ -268,13 +269,16 @@ Each of the eight banks is a 256x64 SRAM with a write queue of four entries. A
 bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
-waited four cycles wins. The crossbar grants only into free queue entries, so
-no record is dropped at a bank.
+waited four cycles wins, or sixteen cycles while a lane is at its drop level.
+The crossbar grants only into free queue entries, so a record is dropped at a
+bank only when the bank is overloaded.
 
 The index is two 128x64 SRAMs addressed by the crossing modulo 128. Each word
 holds, for four banks, an 8-bit start address and a 7-bit count; the four
 spare bits hold the lanes' error flags (first macro) and absent flags (second
-macro). A valid vector of 128 flops marks the written entries. A crossing
+macro). A valid vector of 128 flops marks the written entries, and a lost
+vector of 128 flops beside it marks the crossings of which a bank dropped
+records. A crossing
 becomes readable when its index entry is written and every bank queue has
 written its last record to the SRAM.
 
@@ -288,6 +292,70 @@ range between them is decoded into the vector. When the distance is not 1 to
 the older entries belong to the crossings that a request would name. A core
 reset clears the whole vector. A re-seed changes neither the vector nor the
 newest closed and newest readable crossings.
+
+Bank load
+---------
+
+A bank writes at most one record a cycle, and its queue keeps it writing. A
+grant fills an entry in the next cycle, the entry is written at the earliest
+in the cycle after, and the freed entry reaches the crossbar one cycle later,
+so four entries cover the three-cycle loop. The merge opens the next crossing
+in the cycle in which it closes one, and the new crossing's first grant
+follows one cycle later, a gap that the queue also covers. In the bench, a
+crossing with K records in one bank and R reads of that bank granted while it
+was open took K + R cycles from its open to its close, within one cycle, with
+no other cost per crossing. We measured K = 84 and 92 without reads, K = 84
+with R = 14, and K = 24 to 28 with R = 4 to 9.
+
+At line rate a lane sends 21 records in the 25 cycles of a crossing, so a
+bank fed by one lane has four cycles a crossing to spare, and these are what
+works off a backlog after a drop. Reads of that bank take them first. Each
+read takes one port cycle, and since a read that has waited four cycles wins,
+reads can take a fifth of the port. For example, when one lane sends 21 to
+25 records a crossing into one bank right after a drop, another lane adds two
+or three and the triggers read the bank 4 to 9 times a crossing, each of
+these crossings takes 30 to 36 cycles. Without dropping, the backlog at the
+drop level then grows instead of shrinking until the elastic buffer of a lane
+in step overflows.
+
+The hub therefore drops records at a bank that cannot keep up, rather than let
+the lanes' buffers overflow, and while a lane is at its drop level a read
+waits up to sixteen cycles instead of four, so that reads take at most one
+cycle in seventeen from a bank that is writing. They are not held off further,
+because the records that an overloaded bank drops leave its port free for
+them. Each bank registers an overloaded flag from the three conditions of the
+interface specification, section "Bank load". The deskew buffers' full flags
+tell that the lanes are out of their reserve, and a write queue with at most
+one free entry tells that this bank is the one holding them back. The 21
+records let a bank fed by one lane at line rate write its whole crossing,
+whatever the reads and the crossbar's rotation cost it, and keep a bank that
+only saw a short burst from dropping anything. While its flag is set, the bank reports free entries to the crossbar
+and discards what is granted to it, so the crossbar and the merge work as
+before and the release loop keeps its timing. The dropped records advance
+neither the bank's write address nor its count for the crossing, so the
+written records stay contiguous. The bank sets a lost flag for the crossing,
+the index keeps it in its lost vector, and the readout reports it in status
+bit 2.
+
+The flag holds until the next open or until the backlog clears. A flag that
+followed the queue from cycle to cycle would let the bank write a record or
+two between drops, and the bank would take the rest of a hot crossing at
+about 1.5 records a cycle instead of two. The held flag takes a crossing of
+135 records in one bank (32, 31 or 32, 40 and 32 from the four lanes) in about
+21 + (135 - 21) / 2 = 78 cycles, which leaves the lanes time to catch up on
+light crossings after it, at the price of more records lost from the
+crossings that overload a bank.
+
+The crossbar takes at most two records a cycle for one bank, so a crossing
+with K records in its busiest bank takes about 21 + (K - 21) / 2 cycles under
+backlog, plus its reads of that bank, 25 cycles at K = 29 without reads.
+With three lanes sending 21 records each into a bank of its own, the
+crossbar's rotation alone stretches the 21 grants of a bank over up to 24
+cycles, so the threshold counts records and not cycles. Heavier crossings are absorbed by the deskew
+and elastic buffers only as long as lighter ones follow, and a sustained load
+such as two lanes at line rate into one bank still cuts a frame. Lifting the
+limit for an overloaded bank would lengthen the crossbar's allocation, which
+is on the release loop with about 5 ps of setup slack.
 
 Requests and readout
 --------------------
@@ -325,7 +393,8 @@ The requirement's 14 cycles bind the header block, which leaves by cycle 8.
 The rows of the first data block assume that the first entry read matches the
 mask and that no bank write is waiting. Each entry read before the first
 match adds a cycle, and a read can wait up to four cycles behind the bank's
-write queue, so the first data block has no fixed bound. With neither, the
+write queue (sixteen while a lane is at its drop level), so the first data
+block has no fixed bound. With neither, the
 budget leaves two cycles of the 14, one of which can be taken by the phase of
 ``ro_valid``.
 

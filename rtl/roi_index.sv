@@ -11,6 +11,7 @@ module roi_index (
   input  logic [11:0]  close_bx,
   input  logic [3:0]   close_error,
   input  logic [3:0]   close_absent,
+  input  logic         close_lost,
   input  logic [63:0]  bank_start,
   input  logic [55:0]  bank_count,
   input  logic [23:0]  bank_outstanding,
@@ -28,6 +29,7 @@ module roi_index (
   output logic [3:0]   idx_rsp_absent,
   output logic         idx_rsp_recorded,
   output logic         idx_rsp_expired,
+  output logic         idx_rsp_lost,
   // readable crossing
   output logic         readable_any,
   output logic [11:0]  readable_bx
@@ -38,6 +40,7 @@ module roi_index (
   logic [6:0]  write_bx;
   logic [6:0]  previous_bx;
   logic        write_far;
+  logic        write_lost;
   logic [63:0] write_word [2];
   logic [11:0] close_distance;
 
@@ -64,6 +67,7 @@ module roi_index (
     write_bx <= close_bx[6:0];
     previous_bx <= closed_bx[6:0];
     write_far <= ~closed_any | (close_distance == 12'd0) | (close_distance[11:7] != 5'd0);
+    write_lost <= close_lost;
     for (int m = 0; m < 2; m++) begin
       for (int j = 0; j < 4; j++) begin
         write_word[m][15*j +: 8] <= bank_start[8*(4*m+j) +: 8];
@@ -90,10 +94,11 @@ module roi_index (
     );
   end
 
-  // valid vector
+  // valid and lost vectors
   // The crossings skipped since the previous close lie strictly between previous_bx and
   // write_bx. Each is a thermometer difference, inverted when the range wraps past 127.
   logic [127:0] valid;
+  logic [127:0] lost;
   logic [127:0] write_onehot;
   logic [127:0] from_first;
   logic [127:0] from_write;
@@ -123,10 +128,14 @@ module roi_index (
   always_ff @(posedge valid_clk) begin
     if (rst) begin
       valid <= '0;
-    end else if (write_far) begin
-      valid <= write_onehot;
+      lost <= '0;
     end else begin
-      valid <= (valid & ~skipped) | write_onehot;
+      if (write_far) begin
+        valid <= write_onehot;
+      end else begin
+        valid <= (valid & ~skipped) | write_onehot;
+      end
+      lost <= (lost & ~write_onehot) | {128{write_lost}} & write_onehot;
     end
   end
 
@@ -134,6 +143,7 @@ module roi_index (
   logic read_pending;
   logic read_recorded;
   logic read_expired;
+  logic read_lost;
   logic [11:0] age;
 
   assign age = closed_bx - idx_bx;
@@ -151,6 +161,7 @@ module roi_index (
   always_ff @(posedge clk) begin
     if (idx_gnt) begin
       read_recorded <= valid[idx_bx[6:0]];
+      read_lost <= lost[idx_bx[6:0]];
       read_expired <= closed_any & (age >= 12'd128);
     end
   end
@@ -172,6 +183,7 @@ module roi_index (
     idx_rsp_error <= read_word[0][63:60];
     idx_rsp_absent <= read_word[1][63:60];
     idx_rsp_recorded <= read_recorded;
+    idx_rsp_lost <= read_lost;
     idx_rsp_expired <= read_expired;
   end
 
