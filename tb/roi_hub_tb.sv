@@ -763,6 +763,7 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
+      "hot_burst": customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
@@ -2553,6 +2554,182 @@ module roi_hub_tb;
     wait_triggers_done();
   endtask
 
+  // Hot-bank lane plans. A share puts one lane's records into one bank on every n-th
+  // crossing of a time window, and gives the lane its quiet count on the others.
+  localparam int HOT_BANK_PICK = -1;
+  localparam int HOT_BANK_OTHER = -2;
+  localparam int HOT_BANK_TURN = -3;
+
+  typedef struct {
+    int      lane;
+    int      low;
+    int      high;
+    int      bank;
+    int      every;
+    int      quiet;
+    realtime from_ns;
+    realtime to_ns;
+    int      phase;
+  } hot_share_t;
+
+  hot_share_t hot_shares[$];
+  int         hot_banks_of[int];
+  int         hot_turn;
+  real        hot_slot;
+
+  function automatic void hot_share(int lane, int low, int high, int bank, int every, int quiet,
+                                    realtime from_ns, realtime to_ns);
+    hot_share_t share;
+    share.lane = lane;
+    share.low = low;
+    share.high = high;
+    share.bank = bank;
+    share.every = every;
+    share.quiet = quiet;
+    share.from_ns = from_ns;
+    share.to_ns = to_ns;
+    share.phase = -1;
+    hot_shares.push_back(share);
+  endfunction
+
+  // Counts drawn by line_rate_count keep their balance, so a lane repays a hot excess later
+  function automatic void hot_count(int lane, inout lane_plan_t plan, input int count, input int bank);
+    pairs_ahead[lane] += count - plan.count;
+    plan = default_plan(count);
+    plan.bank = bank;
+  endfunction
+
+  function automatic void customize_hot(int k, inout lane_plan_t plans[4], inout real slot);
+    int slot_number;
+    int picked[2];
+    slot_number = k + custom_base;
+    picked[0] = random_below(8);
+    picked[1] = (picked[0] + random_range(1, 7)) % 8;
+    if (hot_slot > 0.0) slot = hot_slot;
+    if (hot_banks_of.exists(slot_number - 1)) hot_turn++;
+    foreach (hot_shares[i]) begin
+      if (schedule_ns >= hot_shares[i].from_ns && schedule_ns < hot_shares[i].to_ns) begin
+        int lane;
+        lane = hot_shares[i].lane;
+        if (hot_shares[i].phase < 0) hot_shares[i].phase = slot_number;
+        if ((slot_number - hot_shares[i].phase) % hot_shares[i].every == 0) begin
+          int bank;
+          bank = hot_shares[i].bank;
+          if (bank == HOT_BANK_PICK) bank = picked[0];
+          if (bank == HOT_BANK_OTHER) bank = picked[1];
+          if (bank == HOT_BANK_TURN) bank = hot_turn % 8;
+          hot_count(lane, plans[lane], random_range(hot_shares[i].low, hot_shares[i].high), bank);
+          if (!hot_banks_of.exists(slot_number)) hot_banks_of[slot_number] = 0;
+          hot_banks_of[slot_number] |= 1 << bank;
+        end else if (hot_shares[i].quiet >= 0) begin
+          hot_count(lane, plans[lane], hot_shares[i].quiet, -1);
+        end
+      end
+    end
+  endfunction
+
+  // Every crossing asked for, the hot ones with the full mask
+  task automatic ask_hot(int first_sequence, int count);
+    for (int s = first_sequence; s < first_sequence + count; s++) begin
+      while (newest_done_sequence() < s) #10.0;
+      trigger(sequence_bx[s], hot_banks_of.exists(s) ? 32'hFFFF_FFFF : sparse_mask());
+    end
+  endtask
+
+  // A stopped lane clock: the lane is dropped and leaves the lanes in step at the drop level
+  task automatic stop_lane(int lane, realtime at_ns);
+    wait_until(at_ns);
+    uncertain(1 << lane, $realtime - 60.0, $realtime + 1300.0);
+    lane_clock_run[lane] = 1'b0;
+    #300.0;
+    lane_flush(lane);
+    lane_clock_run[lane] = 1'b1;
+  endtask
+
+  // Counters after a hot-bank run. Lanes in step cut no frame and are never dropped, lanes
+  // named in dropped are dropped at least once, and a record may be missing from STS_RECORDS
+  // only where a bank count of its crossing went past 127 or its frame was not sure to be stored.
+  task automatic check_hot_counters(int in_step, int dropped);
+    int sure[int][8];
+    int records_low;
+    int records_high;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    records_high = 0;
+    foreach (board.frames[i]) begin
+      lane_frame frame;
+      lane_expect_e outcome;
+      int required;
+      frame = board.frames[i];
+      if (!frame.started || frame.epoch != board.epoch) continue;
+      outcome = board.effective(frame);
+      required = board.stored_count(frame, outcome);
+      if (outcome != EXPECT_NONE) records_high += frame.records.size();
+      if (!sure.exists(frame.index)) begin
+        for (int bank = 0; bank < 8; bank++) sure[frame.index][bank] = 0;
+      end
+      for (int r = 0; r < required; r++) sure[frame.index][record_bank(frame.records[r])]++;
+    end
+    records_low = 0;
+    foreach (sure[s]) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        records_low += (sure[s][bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : sure[s][bank];
+      end
+    end
+
+    addresses = '{REG_STS_RECORDS, REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2,
+                  REG_LANE_STS0 + 8'd3};
+    ring_read_many(addresses, values);
+    $display("STS_RECORDS %0d, %0d to %0d expected", values[0], records_low, records_high);
+    if (values[0] < records_low || values[0] > records_high) begin
+      fail($sformatf("STS_RECORDS %0d, between %0d and %0d expected", values[0], records_low, records_high));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] drops;
+      drops = values[1][8 * lane +: 8];
+      if (in_step[lane] && drops != 0) fail($sformatf("STS_DROPS %08h: lane %0d in step was dropped", values[1], lane));
+      if (dropped[lane] && drops == 0) fail($sformatf("STS_DROPS %08h: lane %0d was not dropped", values[1], lane));
+      if (in_step[lane] && values[2 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[2 + lane]));
+      end
+    end
+  endtask
+
+  // Hot bursts: on every fourth crossing the four lanes send 32, 31 or 32, 40 and 32 records
+  // into one bank, the next bank each time unless +bank names one, and two records a crossing
+  // in between. Crossings are 17 lane cycles apart, so the burst takes about as many core
+  // cycles to write as its four crossings last. A bank count past 127 is the only loss that
+  // the specification allows.
+  task automatic test_hot_burst();
+    int first_sequence;
+    int bank;
+    if (!$value$plusargs("bank=%d", bank)) bank = HOT_BANK_TURN;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    hot_slot = 17.0;
+    hot_turn = random_below(8);
+    uncertain(4'hF, 0.0, 1000.0);
+    hot_share(0, 32, 32, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(1, 31, 32, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(2, 40, 40, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(3, 32, 32, bank, 4, 2, 1100.0, 1.0e9);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(52, 2);
+      ask_hot(first_sequence + 1, 51);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_counters(4'hF, 4'h0);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -2981,6 +3158,7 @@ module roi_hub_tb;
       "drop_uneven": test_drop_uneven();
       "triggers": test_triggers();
       "banks": test_banks();
+      "hot_burst": test_hot_burst();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
