@@ -763,7 +763,7 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
-      "hot_burst": customize_hot(k, plans, slot);
+      "hot_burst", "hot_sustained": customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
@@ -2554,8 +2554,8 @@ module roi_hub_tb;
     wait_triggers_done();
   endtask
 
-  // Hot-bank lane plans. A share puts one lane's records into one bank on every n-th
-  // crossing of a time window, and gives the lane its quiet count on the others.
+  // Hot-bank lane plans. A share gives one lane a count of records in one bank on every n-th
+  // crossing of a time window, and its quiet count on the others (every 0 makes it all quiet).
   localparam int HOT_BANK_PICK = -1;
   localparam int HOT_BANK_OTHER = -2;
   localparam int HOT_BANK_TURN = -3;
@@ -2592,9 +2592,17 @@ module roi_hub_tb;
     hot_shares.push_back(share);
   endfunction
 
-  // Counts drawn by line_rate_count keep their balance, so a lane repays a hot excess later
+  function automatic void hot_quiet(int count, realtime from_ns, realtime to_ns);
+    for (int lane = 0; lane < 4; lane++) hot_share(lane, 0, 0, 0, 0, count, from_ns, to_ns);
+  endfunction
+
+  // As in drop_uneven, a lane on line_rate_count repays an excess later and forgets a shortfall
   function automatic void hot_count(int lane, inout lane_plan_t plan, input int count, input int bank);
-    pairs_ahead[lane] += count - plan.count;
+    if (count >= plan.count) begin
+      pairs_ahead[lane] += count - plan.count;
+    end else begin
+      pairs_ahead[lane] -= plan.count - 21;
+    end
     plan = default_plan(count);
     plan.bank = bank;
   endfunction
@@ -2612,7 +2620,7 @@ module roi_hub_tb;
         int lane;
         lane = hot_shares[i].lane;
         if (hot_shares[i].phase < 0) hot_shares[i].phase = slot_number;
-        if ((slot_number - hot_shares[i].phase) % hot_shares[i].every == 0) begin
+        if (hot_shares[i].every > 0 && (slot_number - hot_shares[i].phase) % hot_shares[i].every == 0) begin
           int bank;
           bank = hot_shares[i].bank;
           if (bank == HOT_BANK_PICK) bank = picked[0];
@@ -2646,60 +2654,137 @@ module roi_hub_tb;
     lane_clock_run[lane] = 1'b1;
   endtask
 
-  // Counters after a hot-bank run. Lanes in step cut no frame and are never dropped, lanes
-  // named in dropped are dropped at least once, and a record may be missing from STS_RECORDS
-  // only where a bank count of its crossing went past 127 or its frame was not sure to be stored.
-  task automatic check_hot_counters(int in_step, int dropped);
-    int sure[int][8];
-    int records_low;
-    int records_high;
-    logic [7:0]  addresses[$];
-    logic [31:0] values[$];
-    records_high = 0;
+  // Loss after a hot-bank run, from the full-mask answers that saw every record of their
+  // crossing. A bank with at most 16 records of a crossing must return them all. Below a
+  // count of 127 a bank's shortfall is its dropped records, which STS_LOST must match; a
+  // crossing that no such answer covers widens the range by what its banks could drop.
+  localparam int LOSS_NONE = 0;
+  localparam int LOSS_ALLOWED = 1;
+  localparam int LOSS_SEEN = 2;
+
+  function automatic bit hot_sent(int sequence_number, output int sent[8], output int sure[8]);
+    bit certain;
+    certain = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      sent[bank] = 0;
+      sure[bank] = 0;
+    end
     foreach (board.frames[i]) begin
       lane_frame frame;
       lane_expect_e outcome;
       int required;
       frame = board.frames[i];
-      if (!frame.started || frame.epoch != board.epoch) continue;
+      if (frame.index != sequence_number || !frame.started || frame.epoch != board.epoch) continue;
       outcome = board.effective(frame);
       required = board.stored_count(frame, outcome);
-      if (outcome != EXPECT_NONE) records_high += frame.records.size();
-      if (!sure.exists(frame.index)) begin
-        for (int bank = 0; bank < 8; bank++) sure[frame.index][bank] = 0;
+      if (outcome == EXPECT_MAY || (outcome == EXPECT_CUT && frame.outcome != EXPECT_CUT)) certain = 1'b0;
+      if (outcome != EXPECT_NONE) begin
+        foreach (frame.records[r]) sent[record_bank(frame.records[r])]++;
       end
-      for (int r = 0; r < required; r++) sure[frame.index][record_bank(frame.records[r])]++;
+      for (int r = 0; r < required; r++) sure[record_bank(frame.records[r])]++;
     end
-    records_low = 0;
-    foreach (sure[s]) begin
+    return certain;
+  endfunction
+
+  task automatic check_hot_run(int in_step, int dropped, int loss);
+    int lost_low;
+    int lost_high;
+    int records_low;
+    int records_high;
+    int covered;
+    int flagged;
+    bit counted[int];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+
+    // Crossings seen whole in a full-mask answer
+    lost_low = 0;
+    lost_high = 0;
+    covered = 0;
+    flagged = 0;
+    foreach (answered_frames[i]) begin
+      readout_frame frame;
+      int s;
+      int sent[8];
+      int sure[8];
+      int returned[8];
+      frame = answered_frames[i];
+      s = board.sequence_of(answered_requests[i].bx);
+      if (frame.status[STATUS_LOST]) flagged++;
+      if (s < 0 || counted.exists(s) || answered_requests[i].mask != 32'hFFFF_FFFF) continue;
+      if (frame.status[STATUS_EXPIRED] || frame.status[STATUS_NOT_RECORDED] || frame.overwritten != 0) continue;
+      if (!hot_sent(s, sent, sure)) continue;
+      counted[s] = 1'b1;
+      covered++;
+      for (int bank = 0; bank < 8; bank++) returned[bank] = 0;
+      foreach (frame.records[r]) returned[record_bank(frame.records[r])]++;
       for (int bank = 0; bank < 8; bank++) begin
-        records_low += (sure[s][bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : sure[s][bank];
+        if (sent[bank] <= BANK_KEEP && returned[bank] != sent[bank]) begin
+          fail($sformatf("bank %0d of crossing %0d returned %0d of its %0d records, and may lose none", bank,
+                         answered_requests[i].bx, returned[bank], sent[bank]));
+        end else if (returned[bank] < BANK_COUNT_MAX) begin
+          lost_low += sent[bank] - returned[bank];
+          lost_high += sent[bank] - returned[bank];
+        end else begin
+          lost_high += sent[bank] - BANK_COUNT_MAX;
+        end
       end
     end
 
-    addresses = '{REG_STS_RECORDS, REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2,
-                  REG_LANE_STS0 + 8'd3};
+    // Crossings that no such answer covers, and the records that the banks took
+    records_low = 0;
+    records_high = 0;
+    foreach (sequence_bx[s]) begin
+      int sent[8];
+      int sure[8];
+      void'(hot_sent(s, sent, sure));
+      for (int bank = 0; bank < 8; bank++) begin
+        records_high += sent[bank];
+        records_low += (sure[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : sure[bank];
+        if (!counted.exists(s) && sent[bank] > BANK_KEEP) lost_high += sent[bank] - BANK_KEEP;
+      end
+    end
+
+    addresses = '{REG_STS_LOST, REG_STS_RECORDS, REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1,
+                  REG_LANE_STS0 + 8'd2, REG_LANE_STS0 + 8'd3};
     ring_read_many(addresses, values);
-    $display("STS_RECORDS %0d, %0d to %0d expected", values[0], records_low, records_high);
-    if (values[0] < records_low || values[0] > records_high) begin
-      fail($sformatf("STS_RECORDS %0d, between %0d and %0d expected", values[0], records_low, records_high));
+    $display("STS_LOST %0d, answers show %0d to %0d lost over %0d whole crossings, %0d frames with status bit 2",
+             values[0], lost_low, lost_high, covered, flagged);
+    $display("STS_RECORDS %0d, with STS_LOST %0d to %0d expected", values[1], records_low, records_high);
+    if (values[0] < lost_low || values[0] > lost_high) begin
+      fail($sformatf("STS_LOST %0d, the answers show %0d to %0d lost", values[0], lost_low, lost_high));
+    end
+    if (loss == LOSS_NONE && (values[0] != 0 || flagged != 0)) begin
+      fail($sformatf("STS_LOST %0d and %0d frames with status bit 2 within the sustained load", values[0], flagged));
+    end
+    if (loss == LOSS_SEEN && values[0] == 0) begin
+      fail("STS_LOST 0, the run never overloaded a bank");
+    end
+    if (values[1] + values[0] < records_low || values[1] + values[0] > records_high) begin
+      fail($sformatf("STS_RECORDS %0d and STS_LOST %0d, %0d to %0d records taken", values[1], values[0],
+                     records_low, records_high));
     end
     for (int lane = 0; lane < 4; lane++) begin
       logic [7:0] drops;
-      drops = values[1][8 * lane +: 8];
-      if (in_step[lane] && drops != 0) fail($sformatf("STS_DROPS %08h: lane %0d in step was dropped", values[1], lane));
-      if (dropped[lane] && drops == 0) fail($sformatf("STS_DROPS %08h: lane %0d was not dropped", values[1], lane));
-      if (in_step[lane] && values[2 + lane][23:16] != 0) begin
-        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[2 + lane]));
+      drops = values[2][8 * lane +: 8];
+      if (in_step[lane] && drops != 0) fail($sformatf("STS_DROPS %08h: lane %0d in step was dropped", values[2], lane));
+      if (dropped[lane] && drops == 0) fail($sformatf("STS_DROPS %08h: lane %0d was not dropped", values[2], lane));
+      if (in_step[lane] && values[3 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[3 + lane]));
       end
     end
   endtask
 
+  function automatic int hot_bank_choice();
+    int bank;
+    if (!$value$plusargs("bank=%d", bank)) bank = random_below(8);
+    return bank;
+  endfunction
+
   // Hot bursts: on every fourth crossing the four lanes send 32, 31 or 32, 40 and 32 records
   // into one bank, the next bank each time unless +bank names one, and two records a crossing
   // in between. Crossings are 17 lane cycles apart, so the burst takes about as many core
-  // cycles to write as its four crossings last. A bank count past 127 is the only loss that
-  // the specification allows.
+  // cycles to write as its four crossings last.
   task automatic test_hot_burst();
     int first_sequence;
     int bank;
@@ -2727,7 +2812,47 @@ module roi_hub_tb;
     #300.0;
     wait_triggers_done();
     #700.0;
-    check_hot_counters(4'hF, 4'h0);
+    check_hot_run(4'hF, 4'h0, LOSS_ALLOWED);
+  endtask
+
+  // Start of the runs after a drop, with the longest wait before a drop
+  task automatic hot_bring_up(output realtime begin_ns);
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, 32'h0000_008F);
+    begin_ns = $realtime;
+    custom_base = next_sequence;
+    uncertain(4'hF, 0.0, begin_ns + 600.0);
+  endtask
+
+  // Sustained load: every lane sends 21 records a crossing into a bank of its own, back to
+  // back at line rate (13 lane cycles a frame), and lane 3 stops, so lanes 0 to 2 are at the
+  // drop level when it is dropped. No trigger reads a bank until the traffic is over, and
+  // then only the crossings that no newer record can have overwritten.
+  task automatic test_hot_sustained();
+    realtime begin_ns;
+    int bank;
+    int first_asked;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    hot_slot = 13.0;
+    for (int lane = 0; lane < 4; lane++) hot_share(lane, 21, 21, (bank + lane) % 8, 1, -1, 0.0, 1.0e9);
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(44, 2);
+      stop_lane(3, begin_ns + 925.0);
+    join
+    wait_lanes_idle();
+    #300.0;
+    first_asked = next_sequence - BANK_DEPTH / 21;
+    for (int s = first_asked; s < next_sequence; s++) trigger(sequence_bx[s], 32'hFFFF_FFFF);
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_NONE);
   endtask
 
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
@@ -3159,6 +3284,7 @@ module roi_hub_tb;
       "triggers": test_triggers();
       "banks": test_banks();
       "hot_burst": test_hot_burst();
+      "hot_sustained": test_hot_sustained();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();

@@ -16,20 +16,21 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # The sign-off's runs, as in design.json, then the runs of a lane that stops or falls
-# 80 ns behind while the others run in step, and bursts of every lane into one bank
+# 80 ns behind while the others run in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age
-      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
-      test=hot_burst,seed=1"
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1"
 
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 # With the long frames in one bank right after a drop, an in-step lane's elastic buffer
 # overflows and its frame is cut or lost. Hot bursts of every lane into one bank do the same
-# without a drop on some seeds.
+# without a drop on some seeds. The hot-bank runs read STS_LOST, which the present RTL lacks,
+# and a frame cut by the overflow shows as records missing from banks that may lose none.
 misses="test=drop_uneven,seed=1,bank=5
-        test=hot_burst,seed=3 test=hot_burst,seed=7 test=hot_burst,seed=8 test=hot_burst,seed=18"
-miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$'
+        test=hot_burst,seed=1 test=hot_burst,seed=3 test=hot_burst,seed=7 test=hot_burst,seed=8
+        test=hot_burst,seed=18 test=hot_sustained,seed=1 test=hot_sustained,seed=2"
+miss_symptom='(error|absent) flag 1, expected 0$|a lane in step cut a frame$|ring read of 17: status 011$|STS_LOST 0, the (run never overloaded a bank|answers show [0-9]+ to [0-9]+ lost)$|records, and may lose none$'
 
 # Verilator's own closing report lines start with "- " and are left out of the verdict
 run() {
