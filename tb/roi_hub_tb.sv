@@ -763,7 +763,8 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
-      "hot_burst", "hot_sustained": customize_hot(k, plans, slot);
+      "hot_burst", "hot_sustained", "hot_overload":
+        customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
@@ -2855,6 +2856,47 @@ module roi_hub_tb;
     check_hot_run(4'h7, 4'h8, LOSS_NONE);
   endtask
 
+  // Overload episode: lane 3 stops at at_ns and is dropped, and over the next six crossings
+  // one lane sends low to high records a crossing into one bank and a partner lane two or
+  // three. Short crossings follow, so that the hot crossings are read whole before newer
+  // records overwrite them, and line rate resumes 400 ns before the next episode.
+  function automatic void hot_episode(realtime at_ns, int hot_lane, int partner, int bank, int low, int high);
+    realtime hot_to_ns;
+    hot_to_ns = at_ns + 6.0 * 12.5 * lane_period_ns;
+    hot_share(hot_lane, low, high, bank, 1, -1, at_ns, hot_to_ns);
+    if (partner >= 0) hot_share(partner, 2, 3, bank, 1, -1, at_ns, hot_to_ns);
+    hot_quiet(2, hot_to_ns, at_ns + 1100.0);
+    $display("lane 3 stops at %0.0f ns; up to %0.0f ns lane %0d sends %0d to %0d records a crossing into %s",
+             at_ns, hot_to_ns, hot_lane, low, high, (bank >= 0) ? $sformatf("bank %0d", bank) : "one bank");
+  endfunction
+
+  // Above the sustained load: 23 to 25 records a crossing into one bank from one lane and
+  // two or three from another, read by triggers meanwhile
+  task automatic test_hot_overload();
+    realtime begin_ns;
+    realtime marks[2];
+    int bank;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    for (int i = 0; i < 2; i++) begin
+      int hot_lane;
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      hot_lane = random_range(0, 2);
+      hot_episode(marks[i], hot_lane, (hot_lane + random_range(1, 2)) % 3, bank, 23, 25);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -3285,6 +3327,7 @@ module roi_hub_tb;
       "banks": test_banks();
       "hot_burst": test_hot_burst();
       "hot_sustained": test_hot_sustained();
+      "hot_overload": test_hot_overload();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
