@@ -763,7 +763,7 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
-      "hot_burst", "hot_sustained", "hot_overload":
+      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks":
         customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
@@ -2897,6 +2897,34 @@ module roi_hub_tb;
     check_hot_run(4'h7, 4'h8, LOSS_SEEN);
   endtask
 
+  // Two hot banks at once: two lanes send 23 to 25 records a crossing, each into a bank of its own
+  task automatic test_hot_two_banks();
+    realtime begin_ns;
+    realtime marks[2];
+    hot_bring_up(begin_ns);
+    for (int i = 0; i < 2; i++) begin
+      int first_lane;
+      int second_lane;
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      first_lane = random_range(0, 2);
+      second_lane = (first_lane + random_range(1, 2)) % 3;
+      hot_episode(marks[i], first_lane, -1, HOT_BANK_PICK, 23, 25);
+      hot_share(second_lane, 23, 25, HOT_BANK_OTHER, 1, -1, marks[i], marks[i] + 6.0 * 12.5 * lane_period_ns);
+      $display("lane %0d sends as many into another bank", second_lane);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -3328,6 +3356,7 @@ module roi_hub_tb;
       "hot_burst": test_hot_burst();
       "hot_sustained": test_hot_sustained();
       "hot_overload": test_hot_overload();
+      "hot_two_banks": test_hot_two_banks();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
