@@ -763,7 +763,7 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
-      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks":
+      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks", "hot_lane_reset":
         customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
@@ -2925,6 +2925,44 @@ module roi_hub_tb;
     check_hot_run(4'h7, 4'h8, LOSS_SEEN);
   endtask
 
+  // A lane reset in the middle of an overload, of the hot lane in the first episode and of
+  // the third lane in step in the second. Only the lane never reset is held to no cut count,
+  // since a reset clears the counters; the frames hold the others to their flags.
+  task automatic test_hot_lane_reset();
+    realtime begin_ns;
+    realtime marks[2];
+    int reset_lane[2];
+    int bank;
+    int kept;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    reset_lane[0] = random_range(0, 2);
+    reset_lane[1] = (reset_lane[0] + random_range(1, 2)) % 3;
+    kept = 3 - reset_lane[0] - reset_lane[1];
+    marks[0] = begin_ns + 1100.0;
+    marks[1] = begin_ns + 2600.0;
+    hot_episode(marks[0], reset_lane[0], reset_lane[1], bank, 23, 25);
+    hot_episode(marks[1], kept, reset_lane[0], bank, 23, 25);
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) begin
+        stop_lane(3, marks[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_until(marks[i] + 90.0 + random_range(0, 40));
+        $display("lane %0d reset at %0.0f ns", reset_lane[i], $realtime);
+        timed_lane_reset(reset_lane[i], 50.0);
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(1 << kept, 4'h8, LOSS_ALLOWED);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -3357,6 +3395,7 @@ module roi_hub_tb;
       "hot_sustained": test_hot_sustained();
       "hot_overload": test_hot_overload();
       "hot_two_banks": test_hot_two_banks();
+      "hot_lane_reset": test_hot_lane_reset();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
