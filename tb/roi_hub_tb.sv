@@ -763,7 +763,7 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
-      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks", "hot_lane_reset":
+      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks", "hot_lane_reset", "hot_read":
         customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
@@ -2963,6 +2963,42 @@ module roi_hub_tb;
     check_hot_run(1 << kept, 4'h8, LOSS_ALLOWED);
   endtask
 
+  // Requests with an empty mask for the crossing two behind the newest, four at a time, so
+  // that every slot reads the hot bank while the crossings after it are written there
+  task automatic hot_reader(realtime from_ns, realtime to_ns);
+    wait_until(from_ns);
+    while ($realtime < to_ns) begin
+      if (trigger_queue.size() == 0 && outstanding < 4) trigger(sequence_bx[next_sequence - 2], 32'h0);
+      core_cycles(3);
+    end
+  endtask
+
+  // Reads of the hot bank at the sustained load: one lane sends 21 records a crossing into
+  // one bank right after a drop, which loses nothing without reads, and the triggers read it
+  task automatic test_hot_read();
+    realtime begin_ns;
+    realtime marks[2];
+    int bank;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    for (int i = 0; i < 2; i++) begin
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      hot_episode(marks[i], random_range(0, 2), -1, bank, 21, 21);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+      for (int i = 0; i < 2; i++) hot_reader(marks[i], marks[i] + 6.0 * 12.5 * lane_period_ns);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -3396,6 +3432,7 @@ module roi_hub_tb;
       "hot_overload": test_hot_overload();
       "hot_two_banks": test_hot_two_banks();
       "hot_lane_reset": test_hot_lane_reset();
+      "hot_read": test_hot_read();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();
