@@ -776,6 +776,8 @@ module roi_hub_tb;
       "lane_errors": customize_lane_errors(k, plans, slot);
       "ring": customize_ring(k, plans, slot);
       "banks": customize_banks(k, plans, slot);
+      "hot_burst", "hot_sustained", "hot_overload", "hot_two_banks", "hot_lane_reset", "hot_read":
+        customize_hot(k, plans, slot);
       "triggers": customize_triggers(k, plans, slot);
       "lane_reset": customize_lane_reset(k, plans, slot);
       "merge": customize_merge(k, plans, slot);
@@ -2603,6 +2605,450 @@ module roi_hub_tb;
     wait_triggers_done();
   endtask
 
+  // Hot-bank lane plans. A share gives one lane a count of records in one bank on every n-th
+  // crossing of a time window, and its quiet count on the others (every 0 makes it all quiet).
+  localparam int HOT_BANK_PICK = -1;
+  localparam int HOT_BANK_OTHER = -2;
+  localparam int HOT_BANK_TURN = -3;
+
+  typedef struct {
+    int      lane;
+    int      low;
+    int      high;
+    int      bank;
+    int      every;
+    int      quiet;
+    realtime from_ns;
+    realtime to_ns;
+    int      phase;
+  } hot_share_t;
+
+  hot_share_t hot_shares[$];
+  int         hot_banks_of[int];
+  int         hot_turn;
+  real        hot_slot;
+
+  function automatic void hot_share(int lane, int low, int high, int bank, int every, int quiet,
+                                    realtime from_ns, realtime to_ns);
+    hot_share_t share;
+    share.lane = lane;
+    share.low = low;
+    share.high = high;
+    share.bank = bank;
+    share.every = every;
+    share.quiet = quiet;
+    share.from_ns = from_ns;
+    share.to_ns = to_ns;
+    share.phase = -1;
+    hot_shares.push_back(share);
+  endfunction
+
+  function automatic void hot_quiet(int count, realtime from_ns, realtime to_ns);
+    for (int lane = 0; lane < 4; lane++) hot_share(lane, 0, 0, 0, 0, count, from_ns, to_ns);
+  endfunction
+
+  // As in drop_uneven, a lane on line_rate_count repays an excess later and forgets a shortfall
+  function automatic void hot_count(int lane, inout lane_plan_t plan, input int count, input int bank);
+    if (count >= plan.count) begin
+      pairs_ahead[lane] += count - plan.count;
+    end else begin
+      pairs_ahead[lane] -= plan.count - 21;
+    end
+    plan = default_plan(count);
+    plan.bank = bank;
+  endfunction
+
+  function automatic void customize_hot(int k, inout lane_plan_t plans[4], inout real slot);
+    int slot_number;
+    int picked[2];
+    slot_number = k + custom_base;
+    picked[0] = random_below(8);
+    picked[1] = (picked[0] + random_range(1, 7)) % 8;
+    if (hot_slot > 0.0) slot = hot_slot;
+    if (hot_banks_of.exists(slot_number - 1)) hot_turn++;
+    foreach (hot_shares[i]) begin
+      if (schedule_ns >= hot_shares[i].from_ns && schedule_ns < hot_shares[i].to_ns) begin
+        int lane;
+        lane = hot_shares[i].lane;
+        if (hot_shares[i].phase < 0) hot_shares[i].phase = slot_number;
+        if (hot_shares[i].every > 0 && (slot_number - hot_shares[i].phase) % hot_shares[i].every == 0) begin
+          int bank;
+          bank = hot_shares[i].bank;
+          if (bank == HOT_BANK_PICK) bank = picked[0];
+          if (bank == HOT_BANK_OTHER) bank = picked[1];
+          if (bank == HOT_BANK_TURN) bank = hot_turn % 8;
+          hot_count(lane, plans[lane], random_range(hot_shares[i].low, hot_shares[i].high), bank);
+          if (!hot_banks_of.exists(slot_number)) hot_banks_of[slot_number] = 0;
+          hot_banks_of[slot_number] |= 1 << bank;
+        end else if (hot_shares[i].quiet >= 0) begin
+          hot_count(lane, plans[lane], hot_shares[i].quiet, -1);
+        end
+      end
+    end
+  endfunction
+
+  // Every crossing asked for, the hot ones with the full mask
+  task automatic ask_hot(int first_sequence, int count);
+    for (int s = first_sequence; s < first_sequence + count; s++) begin
+      while (newest_done_sequence() < s) #10.0;
+      trigger(sequence_bx[s], hot_banks_of.exists(s) ? 32'hFFFF_FFFF : sparse_mask());
+    end
+  endtask
+
+  // A stopped lane clock: the lane is dropped and leaves the lanes in step at the drop level
+  task automatic stop_lane(int lane, realtime at_ns);
+    wait_until(at_ns);
+    uncertain(1 << lane, $realtime - 60.0, $realtime + 1300.0);
+    lane_clock_run[lane] = 1'b0;
+    #300.0;
+    lane_flush(lane);
+    lane_clock_run[lane] = 1'b1;
+  endtask
+
+  // Loss after a hot-bank run, from the full-mask answers that saw every record of their
+  // crossing. A bank with at most 16 records of a crossing must return them all. Below a
+  // count of 127 a bank's shortfall is its dropped records, which STS_LOST must match; a
+  // crossing that no such answer covers widens the range by what its banks could drop.
+  localparam int LOSS_NONE = 0;
+  localparam int LOSS_ALLOWED = 1;
+  localparam int LOSS_SEEN = 2;
+
+  function automatic bit hot_sent(int sequence_number, output int sent[8], output int sure[8]);
+    bit certain;
+    certain = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      sent[bank] = 0;
+      sure[bank] = 0;
+    end
+    foreach (board.frames[i]) begin
+      lane_frame frame;
+      lane_expect_e outcome;
+      int required;
+      frame = board.frames[i];
+      if (frame.index != sequence_number || !frame.started || frame.epoch != board.epoch) continue;
+      outcome = board.effective(frame);
+      required = board.stored_count(frame, outcome);
+      if (outcome == EXPECT_MAY || (outcome == EXPECT_CUT && frame.outcome != EXPECT_CUT)) certain = 1'b0;
+      if (outcome != EXPECT_NONE) begin
+        foreach (frame.records[r]) sent[record_bank(frame.records[r])]++;
+      end
+      for (int r = 0; r < required; r++) sure[record_bank(frame.records[r])]++;
+    end
+    return certain;
+  endfunction
+
+  task automatic check_hot_run(int in_step, int dropped, int loss);
+    int lost_low;
+    int lost_high;
+    int records_low;
+    int records_high;
+    int covered;
+    int flagged;
+    bit counted[int];
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+
+    // Crossings seen whole in a full-mask answer
+    lost_low = 0;
+    lost_high = 0;
+    covered = 0;
+    flagged = 0;
+    foreach (answered_frames[i]) begin
+      readout_frame frame;
+      int s;
+      int sent[8];
+      int sure[8];
+      int returned[8];
+      frame = answered_frames[i];
+      s = board.sequence_of(answered_requests[i].bx);
+      if (frame.status[STATUS_LOST]) flagged++;
+      if (s < 0 || counted.exists(s) || answered_requests[i].mask != 32'hFFFF_FFFF) continue;
+      if (frame.status[STATUS_EXPIRED] || frame.status[STATUS_NOT_RECORDED] || frame.overwritten != 0) continue;
+      if (!hot_sent(s, sent, sure)) continue;
+      counted[s] = 1'b1;
+      covered++;
+      for (int bank = 0; bank < 8; bank++) returned[bank] = 0;
+      foreach (frame.records[r]) returned[record_bank(frame.records[r])]++;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (sent[bank] <= BANK_KEEP && returned[bank] != sent[bank]) begin
+          fail($sformatf("bank %0d of crossing %0d returned %0d of its %0d records, and may lose none", bank,
+                         answered_requests[i].bx, returned[bank], sent[bank]));
+        end else if (returned[bank] < BANK_COUNT_MAX) begin
+          lost_low += sent[bank] - returned[bank];
+          lost_high += sent[bank] - returned[bank];
+        end else begin
+          lost_high += sent[bank] - BANK_COUNT_MAX;
+        end
+      end
+    end
+
+    // Crossings that no such answer covers, and the records that the banks took
+    records_low = 0;
+    records_high = 0;
+    foreach (sequence_bx[s]) begin
+      int sent[8];
+      int sure[8];
+      void'(hot_sent(s, sent, sure));
+      for (int bank = 0; bank < 8; bank++) begin
+        records_high += sent[bank];
+        records_low += (sure[bank] > BANK_COUNT_MAX) ? BANK_COUNT_MAX : sure[bank];
+        if (!counted.exists(s) && sent[bank] > BANK_KEEP) lost_high += sent[bank] - BANK_KEEP;
+      end
+    end
+
+    addresses = '{REG_STS_LOST, REG_STS_RECORDS, REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1,
+                  REG_LANE_STS0 + 8'd2, REG_LANE_STS0 + 8'd3};
+    ring_read_many(addresses, values);
+    $display("STS_LOST %0d, answers show %0d to %0d lost over %0d whole crossings, %0d frames with status bit 2",
+             values[0], lost_low, lost_high, covered, flagged);
+    $display("STS_RECORDS %0d, with STS_LOST %0d to %0d expected", values[1], records_low, records_high);
+    if (values[0] < lost_low || values[0] > lost_high) begin
+      fail($sformatf("STS_LOST %0d, the answers show %0d to %0d lost", values[0], lost_low, lost_high));
+    end
+    if (loss == LOSS_NONE && (values[0] != 0 || flagged != 0)) begin
+      fail($sformatf("STS_LOST %0d and %0d frames with status bit 2 within the sustained load", values[0], flagged));
+    end
+    if (loss == LOSS_SEEN && values[0] == 0) begin
+      fail("STS_LOST 0, the run never overloaded a bank");
+    end
+    if (values[1] + values[0] < records_low || values[1] + values[0] > records_high) begin
+      fail($sformatf("STS_RECORDS %0d and STS_LOST %0d, %0d to %0d records taken", values[1], values[0],
+                     records_low, records_high));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] drops;
+      drops = values[2][8 * lane +: 8];
+      if (in_step[lane] && drops != 0) fail($sformatf("STS_DROPS %08h: lane %0d in step was dropped", values[2], lane));
+      if (dropped[lane] && drops == 0) fail($sformatf("STS_DROPS %08h: lane %0d was not dropped", values[2], lane));
+      if (in_step[lane] && values[3 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[3 + lane]));
+      end
+    end
+  endtask
+
+  function automatic int hot_bank_choice();
+    int bank;
+    if (!$value$plusargs("bank=%d", bank)) bank = random_below(8);
+    return bank;
+  endfunction
+
+  // Hot bursts: on every fourth crossing the four lanes send 32, 31 or 32, 40 and 32 records
+  // into one bank, the next bank each time unless +bank names one, and two records a crossing
+  // in between. Crossings are 17 lane cycles apart, so the burst takes about as many core
+  // cycles to write as its four crossings last.
+  task automatic test_hot_burst();
+    int first_sequence;
+    int bank;
+    if (!$value$plusargs("bank=%d", bank)) bank = HOT_BANK_TURN;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    hot_slot = 17.0;
+    hot_turn = random_below(8);
+    uncertain(4'hF, 0.0, 1000.0);
+    hot_share(0, 32, 32, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(1, 31, 32, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(2, 40, 40, bank, 4, 2, 1100.0, 1.0e9);
+    hot_share(3, 32, 32, bank, 4, 2, 1100.0, 1.0e9);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(52, 2);
+      ask_hot(first_sequence + 1, 51);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'hF, 4'h0, LOSS_ALLOWED);
+  endtask
+
+  // Start of the runs after a drop, with the longest wait before a drop
+  task automatic hot_bring_up(output realtime begin_ns);
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, 32'h0000_008F);
+    begin_ns = $realtime;
+    custom_base = next_sequence;
+    uncertain(4'hF, 0.0, begin_ns + 600.0);
+  endtask
+
+  // Sustained load: every lane sends 21 records a crossing into a bank of its own, back to
+  // back at line rate (13 lane cycles a frame), and lane 3 stops, so lanes 0 to 2 are at the
+  // drop level when it is dropped. No trigger reads a bank until the traffic is over, and
+  // then only the crossings that no newer record can have overwritten.
+  task automatic test_hot_sustained();
+    realtime begin_ns;
+    int bank;
+    int first_asked;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    hot_slot = 13.0;
+    for (int lane = 0; lane < 4; lane++) hot_share(lane, 21, 21, (bank + lane) % 8, 1, -1, 0.0, 1.0e9);
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(44, 2);
+      stop_lane(3, begin_ns + 925.0);
+    join
+    wait_lanes_idle();
+    #300.0;
+    first_asked = next_sequence - BANK_DEPTH / 21;
+    for (int s = first_asked; s < next_sequence; s++) trigger(sequence_bx[s], 32'hFFFF_FFFF);
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_NONE);
+  endtask
+
+  // Overload episode: lane 3 stops at at_ns and is dropped, and over the next six crossings
+  // one lane sends low to high records a crossing into one bank and a partner lane two or
+  // three. Short crossings follow, so that the hot crossings are read whole before newer
+  // records overwrite them, and line rate resumes 400 ns before the next episode.
+  function automatic void hot_episode(realtime at_ns, int hot_lane, int partner, int bank, int low, int high);
+    realtime hot_to_ns;
+    hot_to_ns = at_ns + 6.0 * 12.5 * lane_period_ns;
+    hot_share(hot_lane, low, high, bank, 1, -1, at_ns, hot_to_ns);
+    if (partner >= 0) hot_share(partner, 2, 3, bank, 1, -1, at_ns, hot_to_ns);
+    hot_quiet(2, hot_to_ns, at_ns + 1100.0);
+    $display("lane 3 stops at %0.0f ns; up to %0.0f ns lane %0d sends %0d to %0d records a crossing into %s",
+             at_ns, hot_to_ns, hot_lane, low, high, (bank >= 0) ? $sformatf("bank %0d", bank) : "one bank");
+  endfunction
+
+  // Above the sustained load: 23 to 25 records a crossing into one bank from one lane and
+  // two or three from another, read by triggers meanwhile
+  task automatic test_hot_overload();
+    realtime begin_ns;
+    realtime marks[2];
+    int bank;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    for (int i = 0; i < 2; i++) begin
+      int hot_lane;
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      hot_lane = random_range(0, 2);
+      hot_episode(marks[i], hot_lane, (hot_lane + random_range(1, 2)) % 3, bank, 23, 25);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
+  // Two hot banks at once: two lanes send 23 to 25 records a crossing, each into a bank of its own
+  task automatic test_hot_two_banks();
+    realtime begin_ns;
+    realtime marks[2];
+    hot_bring_up(begin_ns);
+    for (int i = 0; i < 2; i++) begin
+      int first_lane;
+      int second_lane;
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      first_lane = random_range(0, 2);
+      second_lane = (first_lane + random_range(1, 2)) % 3;
+      hot_episode(marks[i], first_lane, -1, HOT_BANK_PICK, 23, 25);
+      hot_share(second_lane, 23, 25, HOT_BANK_OTHER, 1, -1, marks[i], marks[i] + 6.0 * 12.5 * lane_period_ns);
+      $display("lane %0d sends as many into another bank", second_lane);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
+  // A lane reset in the middle of an overload, of the hot lane in the first episode and of
+  // the third lane in step in the second. Only the lane never reset is held to no cut count,
+  // since a reset clears the counters; the frames hold the others to their flags.
+  task automatic test_hot_lane_reset();
+    realtime begin_ns;
+    realtime marks[2];
+    int reset_lane[2];
+    int bank;
+    int kept;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    reset_lane[0] = random_range(0, 2);
+    reset_lane[1] = (reset_lane[0] + random_range(1, 2)) % 3;
+    kept = 3 - reset_lane[0] - reset_lane[1];
+    marks[0] = begin_ns + 1100.0;
+    marks[1] = begin_ns + 2600.0;
+    hot_episode(marks[0], reset_lane[0], reset_lane[1], bank, 23, 25);
+    hot_episode(marks[1], kept, reset_lane[0], bank, 23, 25);
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) begin
+        stop_lane(3, marks[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_until(marks[i] + 90.0 + random_range(0, 40));
+        $display("lane %0d reset at %0.0f ns", reset_lane[i], $realtime);
+        timed_lane_reset(reset_lane[i], 50.0);
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(1 << kept, 4'h8, LOSS_ALLOWED);
+  endtask
+
+  // Requests with an empty mask for the crossing two behind the newest, four at a time, so
+  // that every slot reads the hot bank while the crossings after it are written there
+  task automatic hot_reader(realtime from_ns, realtime to_ns);
+    wait_until(from_ns);
+    while ($realtime < to_ns) begin
+      if (trigger_queue.size() == 0 && outstanding < 4) trigger(sequence_bx[next_sequence - 2], 32'h0);
+      core_cycles(3);
+    end
+  endtask
+
+  // Reads of the hot bank at the sustained load: one lane sends 21 records a crossing into
+  // one bank right after a drop, which loses nothing without reads, and the triggers read it
+  task automatic test_hot_read();
+    realtime begin_ns;
+    realtime marks[2];
+    int bank;
+    hot_bring_up(begin_ns);
+    bank = hot_bank_choice();
+    for (int i = 0; i < 2; i++) begin
+      marks[i] = begin_ns + 1100.0 + 1500.0 * i;
+      hot_episode(marks[i], random_range(0, 2), -1, bank, 21, 21);
+    end
+    start_traffic(random_below(4096), begin_ns + 100.0);
+    fork
+      run_traffic(150, 0);
+      ask_hot(custom_base + 4, 146);
+      for (int i = 0; i < 2; i++) stop_lane(3, marks[i]);
+      for (int i = 0; i < 2; i++) hot_reader(marks[i], marks[i] + 6.0 * 12.5 * lane_period_ns);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'h7, 4'h8, LOSS_SEEN);
+  endtask
+
   // Review findings: joining lanes never reopen a closed crossing, seeding after a core reset
   int split_sequence;
 
@@ -3428,6 +3874,12 @@ module roi_hub_tb;
       "sync_order": test_sync_order();
       "triggers": test_triggers();
       "banks": test_banks();
+      "hot_burst": test_hot_burst();
+      "hot_sustained": test_hot_sustained();
+      "hot_overload": test_hot_overload();
+      "hot_two_banks": test_hot_two_banks();
+      "hot_lane_reset": test_hot_lane_reset();
+      "hot_read": test_hot_read();
       "review": test_review();
       "gap": test_gap();
       "merge": test_merge();

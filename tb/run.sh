@@ -34,6 +34,15 @@ runs="$runs test=merge_wait_low,wait=0,seed=1 test=merge_wait_low,wait=1,seed=3
       test=reseed_keep,lane=1,seed=1 test=reseed_keep,lane=3,seed=2
       test=reseed_sparse,seed=1 test=reseed_sparse,seed=3"
 
+# Hot banks: every lane's records of one crossing in four into one bank, one lane's line rate
+# into one bank with the backlog at the drop level, one or two banks above it, a hot bank
+# while a lane is reset, and triggers reading the hot bank while it is loaded
+runs="$runs test=hot_burst,seed=1 test=hot_burst,seed=3 test=hot_burst,seed=7 test=hot_burst,seed=8
+      test=hot_burst,seed=18 test=hot_sustained,seed=1 test=hot_sustained,seed=2
+      test=hot_overload,seed=1 test=hot_overload,seed=5 test=hot_overload,seed=7
+      test=hot_two_banks,seed=1 test=hot_two_banks,seed=7 test=hot_lane_reset,seed=9
+      test=hot_lane_reset,seed=12 test=hot_read,seed=3 test=hot_read,seed=5 test=hot_read,seed=10"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 misses=""
