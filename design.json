@@ -128,7 +128,13 @@
       "+test=gap",
       "+test=merge",
       "+test=age",
-      "+test=sync_order"
+      "+test=sync_order",
+      "+test=merge_wait_low +wait=0 +seed=1",
+      "+test=join_behind +case=reset +lane=0 +seed=1",
+      "+test=reseed_keep +lane=1 +seed=1",
+      "+test=reseed_sparse +seed=1",
+      "+test=hot_sustained +seed=1",
+      "+test=hot_overload +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
