@@ -78,6 +78,18 @@ LANE_PLACED ?= $(BUILD)/roi_lane/3_place.odb
 bench:
 	signoff run signoff/roi_hub.toml --only lock,design,bench
 
+# The hub testbench with its runs beyond the sign-off's list, and the unit
+# benches of the partition, the store, the readout and the ring
+.PHONY: bench-runs unit-benches
+bench-runs:
+	BUILD_DIR=$(CURDIR)/$(BUILD)/bench/roi_hub_tb BUILD_JOBS=$(NUM_CORES) tb/run.sh
+
+unit-benches:
+	BUILD_DIR=$(CURDIR)/$(BUILD)/unit_lane BUILD_JOBS=$(NUM_CORES) tb/unit/run_lane.sh
+	BUILD_DIR=$(CURDIR)/$(BUILD)/unit_store BUILD_JOBS=$(NUM_CORES) tb/unit/run_store.sh
+	BUILD_DIR=$(CURDIR)/$(BUILD)/unit_readout BUILD_JOBS=$(NUM_CORES) tb/unit/run_readout.sh
+	BUILD_DIR=$(CURDIR)/$(BUILD)/unit_ring BUILD_JOBS=$(NUM_CORES) tb/unit/run_ring.sh
+
 early-lane: place-lane
 	signoff run signoff/roi_lane.toml --early $(LANE_PLACED)
 
@@ -142,12 +154,14 @@ xcheck-bad:
 xcheck-bad-hub: $(HUB_NETLIST)
 	tests/xcheck/run.sh --bad-hub $(HUB_NETLIST) $(LANE_NETLIST)
 
-# CI steps, in three groups that run side by side: the sign-off command's
-# function checks, the partition through placement, and the top's synthesis
+# CI steps, in four groups that run side by side: the sign-off command's
+# function checks, the partition through placement, the top's synthesis, and
+# the testbench runs beyond the sign-off's with the unit benches
 CI_SIGNOFF_STEPS := bench-mutants lane-mutants
 CI_LANE_STEPS := synth-lane place-lane placed-gate-lane early-lane check-floorplan check-floorplan-bad \
   placed-gate-bad shift-enable-lane shift-enable-bad xcheck-lane xcheck-bad scan-lane
 CI_HUB_STEPS := synth-hub early-hub xcheck-hub xcheck-bad-hub
+CI_UNIT_STEPS := bench-runs unit-benches
 
 .PHONY: bench-mutants lane-mutants
 bench-mutants:
@@ -158,5 +172,5 @@ lane-mutants:
 
 .PHONY: help
 help:
-	@echo "targets: synth-lane synth-hub bench model early-lane early-hub ci signoff"
+	@echo "targets: synth-lane synth-hub bench bench-runs unit-benches model early-lane early-hub ci signoff"
 	@echo "physical stages: see flow/physical.mk"

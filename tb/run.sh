@@ -2,7 +2,7 @@
 # Builds the hub testbench as the sign-off tool does, then runs every run
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD_DIR:-/var/cache/sandgrouse-build/bench/roi_hub_tb}
+build=${BUILD_DIR:-$root/build/bench/roi_hub_tb}
 jobs=${BUILD_JOBS:-4}
 mkdir -p "$build"
 cd "$root"

@@ -2,9 +2,9 @@
 # Build and run the readout unit testbench with Verilator
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/sandgrouse-build/readout/tb}
+build=${BUILD_DIR:-$root/build/unit_readout}
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN --timescale 1ns/1ps \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module tb_roi_readout -Mdir "$build" \
   "$root/sim/fakeram_256x64.sv" \
   "$root/rtl/roi_sram_256x64.sv" \
@@ -20,4 +20,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN --timesca
   "$root/rtl/roi_framer.sv" \
   "$root/rtl/roi_readout.sv" \
   "$root/tb/unit/tb_roi_readout.sv" > "$build/build.log"
-"$build/Vtb_roi_readout" "$@"
+"$build/Vtb_roi_readout" "$@" | tee "$build/run.log"
+grep -qx PASS "$build/run.log"

@@ -6,7 +6,7 @@ build=${BUILD_DIR:-$root/build/unit_ring}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps \
   --top-module roi_ring_tb -Mdir "$build/ring" \
   "$root/tb/unit/roi_ring_tb.sv" \
   "$root/rtl/roi_clock_gate.sv" \
@@ -20,9 +20,13 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps 
   "$root/rtl/roi_status_tx.sv" \
   "$root/rtl/roi_config_rx.sv" \
   "$root/rtl/roi_statistics.sv" "$cells" > "$build/ring.log"
-"$build/ring/Vroi_ring_tb"
+"$build/ring/Vroi_ring_tb" | tee "$build/ring_run.log"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal -Wno-SPECIFYIGN --timescale 1ps/1ps \
   --top-module roi_hub_ring_tb -Mdir "$build/hub" -y "$root/rtl" -y "$root/sim" \
   "$root/tb/unit/roi_hub_ring_tb.sv" "$cells" > "$build/hub.log"
-"$build/hub/Vroi_hub_ring_tb"
+"$build/hub/Vroi_hub_ring_tb" | tee "$build/hub_run.log"
+
+# The benches report their verdict on a line of its own
+grep -qx PASS "$build/ring_run.log"
+grep -qx PASS "$build/hub_run.log"

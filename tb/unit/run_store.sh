@@ -2,9 +2,9 @@
 # Build the store unit testbench with Verilator and run its modes
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/sandgrouse-build/store/tb}
+build=${BUILD_DIR:-$root/build/unit_store}
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-SPECIFYIGN \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-SPECIFYIGN \
   --top-module roi_store_tb -Mdir "$build" -o roi_store_tb \
   "$root/tb/unit/roi_store_tb.sv" \
   "$root/rtl/roi_store.sv" "$root/rtl/roi_release_fifo.sv" "$root/rtl/roi_release_merge.sv" \
