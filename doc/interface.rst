@@ -316,12 +316,15 @@ A lane that starts to take part (after lock, a lane reset, enabling or a drop)
 joins at its first start item whose crossing is after the last closed
 crossing. Earlier items are discarded and counted in ``STS_DISCARDS``. If the
 lane joins in the cycle in which its start's crossing closes, that start is
-judged against the start window instead and counted as a sequence error. The
-merge does not wait for a joining lane, so a lane that is silent holds up no
-crossing, until the lane shows a start item for the last closed crossing or an
-earlier one while no other lane's deskew buffer is full. Such a lane is
-running behind the others, and from then on the merge waits for it as for a
-lane that has joined, until it joins or is dropped.
+judged against the start window instead and counted as a sequence error.
+Between a re-seed and its seed a lane joins at its first start, and from the
+seed to the next close the crossing before the one taken at the seed stands
+for the last closed crossing in this rule and in the one below. The merge does
+not wait for a joining lane, so a lane that is silent holds up no crossing,
+until the lane shows a start item for the last closed crossing or an earlier
+one while no other lane's deskew buffer is full. Such a lane is running behind
+the others, and from then on the merge waits for it as for a lane that has
+joined, until it joins or is dropped.
 
 The wait is what lets a late lane back in. A lane that trails the others by
 more than their frame length (20 ns behind frames of 18 ns, for example)

@@ -204,7 +204,9 @@ from 0111 to 0000 changes three bits at once and can be captured half-way. The
 side in reset holds its pointer. While either side is in reset the core side
 copies the synchronized write pointer into its read pointer, so the buffer is
 empty when both sides run again. Each side sees the other's reset as a level
-through a synchronizer. The core reset level is stretched so that a one-cycle
+through a synchronizer. The four synchronizers (both pointers and both reset
+levels) have no reset, so that they keep tracking the other side through a
+reset of their own side. The core reset level is stretched so that a one-cycle
 core reset is seen by the slower lane clock, and the lane side therefore still
 sees a core reset for about 12 ns after the core side has left it.
 
@@ -270,8 +272,10 @@ bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
 waited four cycles wins, or sixteen cycles while a lane is at its drop level.
-The crossbar grants only into free queue entries, so a record is dropped at a
-bank only when the bank is overloaded.
+Each bank has one wait counter, which restarts at every granted read, so the
+slots that wait on one bank are served one at a time. The crossbar grants only
+into free queue entries, so a record is dropped at a bank only when the bank
+is overloaded. A bank's count for a crossing saturates at 127.
 
 The index is two 128x64 SRAMs addressed by the crossing modulo 128. Each word
 holds, for four banks, an 8-bit start address and a 7-bit count; the four
@@ -329,13 +333,15 @@ tell that the lanes are out of their reserve, and a write queue with at most
 one free entry tells that this bank is the one holding them back. The 21
 records let a bank fed by one lane at line rate write its whole crossing,
 whatever the reads and the crossbar's rotation cost it, and keep a bank that
-only saw a short burst from dropping anything. While its flag is set, the bank reports free entries to the crossbar
-and discards what is granted to it, so the crossbar and the merge work as
-before and the release loop keeps its timing. The dropped records advance
-neither the bank's write address nor its count for the crossing, so the
-written records stay contiguous. The bank sets a lost flag for the crossing,
-the index keeps it in its lost vector, and the readout reports it in status
-bit 2.
+only saw a short burst from dropping anything. While its flag is set, the bank
+reports free entries to the crossbar and discards what is granted to it, so
+the crossbar and the merge work as before and the release loop keeps its
+timing. The crossbar registers the flag with each grant, so a record is
+dropped or written as the flag stood when it was granted, never by a flag that
+rose before its entry was filled. The dropped records advance neither the
+bank's write address nor its count for the crossing, so the written records
+stay contiguous. The bank sets a lost flag for the crossing, the index keeps
+it in its lost vector, and the readout reports it in status bit 2.
 
 The flag holds until the next open or until the backlog clears. A flag that
 followed the queue from cycle to cycle would let the bank write a record or
