@@ -19,10 +19,29 @@ Every run uses the nominal clocks: ``core_clk`` at the period given by
 ``+period_ns`` (0.998 ns), the four lane clocks at 1.996 ns with phases of
 0.137, 0.611, 1.173 and 1.589 ns, and ``ring_clk`` at 10 ns. The lane clocks
 share one period because the tiles share a reference. Resets are held low from
-time zero for 100 ns. The bench is built and run by ``tb/run.sh`` exactly as
-the sign-off tool does it. The build takes about 25 s and the twelve runs
-about 20 s together. The script then runs the three runs of stopped and late
-lanes listed below.
+time zero for 100 ns.
+
+The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
+it. The script runs every run below and fails unless each ends with
+``BENCH PASS``. The sign-off takes only the first list. With two build jobs
+the build takes about 3.5 minutes, the sign-off's 19 runs about 25 s and all
+51 runs about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - taken by
+   * - the twelve runs of the test plan and ``sync_order``, at the default
+       seed, then ``merge_wait_low +wait=0 +seed=1``,
+       ``join_behind +case=reset +lane=0 +seed=1``,
+       ``reseed_keep +lane=1 +seed=1``, ``reseed_sparse +seed=1``,
+       ``hot_sustained +seed=1`` and ``hot_overload +seed=1``
+     - the sign-off, with coverage and mutants, and ``tb/run.sh``
+   * - the five runs of stopped and late lanes, the other twelve runs of
+       joining, low ``merge_wait`` and re-seeds, and the other fifteen
+       hot-bank runs
+     - ``tb/run.sh`` only
 
 How a frame is judged
 =====================
@@ -63,8 +82,18 @@ counts records of later crossings whose lane frames ended more than 200 ns
 before the trigger, the upper bound every record sent before the end block.
 The lower bound is taken at the trigger and not at the header block because a
 slot can read its banks long before its header leaves, while the framer is
-still sending the frames of earlier triggers. With the full mask and no uncertain lane, records sent plus entries
-overwritten must equal the readable count of the crossing.
+still sending the frames of earlier triggers.
+
+Status bit 2 must be set when a bank count of the crossing saturated, and may
+be set only when some bank took more than 21 records of it. In a frame with
+bit 2 set, a bank that took more than 21 records may lack any of them after
+its first 21 (interface specification, "Bank load"), so the bench then asks
+such a bank for its first 21 only, and only when one lane wrote it. With the
+full mask and no uncertain lane, records sent plus entries overwritten must
+lie between the count that the banks must have kept (all records of a bank
+that took at most 21, and with bit 2 set 21 of one that took more) and the
+readable count of
+the crossing.
 
 A request is called settled when every lane frame of its crossing in the
 current epoch ended more than 600 ns before the trigger. Such a crossing is
@@ -178,15 +207,16 @@ Test plan
      -
    * - ``banks``
      - 84 records into bank 5 in one crossing, 130 records into bank 3 from
-       one lane, 140 into bank 6 from two lanes; then slot 1 reads 120
-       records (90 in bank 2, mask 0) while a crossing sends 120 records to
-       bank 2, slot 2 waits for that crossing, slot 3 holds a finished empty
-       answer and slot 0 waits for the empty crossing that closes right
-       after it, so that both waiting slots ask for the index together; 84
-       records into bank 2 in one crossing and 120 in the next, the first
-       asked for with the full mask while the second keeps bank 2 busy
-     - Storage, Outcomes where requests meet
-     -
+       one lane, 140 into bank 6 from two lanes; then slot 1 reads a
+       crossing of 120 records, 90 of them sent to bank 2, with mask 0 while
+       a crossing sends 120 records to bank 2, slot 2 waits for that
+       crossing, slot 3 holds a finished empty answer and slot 0 waits for
+       the empty crossing that closes right after it, so that both waiting
+       slots ask for the index together; 84 records into bank 2 in one
+       crossing and 120 in the next, the first asked for with the full mask
+       while the second keeps bank 2 busy
+     - Storage, Bank load, Outcomes where requests meet
+     - 15, 17
      -
    * - ``review``
      - lane 1 16 ns behind rejoins after its reset and after a disable and
@@ -196,10 +226,13 @@ Test plan
      - 2, 7
      -
    * - ``gap``
-     - every lane disabled for 40 crossings, requests for the gap waiting
-       through it, a crossing from before the gap asked for afterwards
+     - every lane disabled for 40 crossings, two requests for crossings in
+       the gap waiting through it and answered not recorded, a crossing sent
+       while the lanes were disabled asked for afterwards and answered not
+       recorded, a sequence error counted, and ``STS_LANES`` at the lanes'
+       last crossing
      - Start window and seeding
-     -
+     - 14
      -
    * - ``merge``
      - lane 1 16 ns behind; twice, after crossing N closes, lanes 0, 2 and 3
@@ -223,6 +256,17 @@ Test plan
      -
 
 Every run also checks that ``ro_valid`` is 0 while the core is in reset.
+
+In ``banks`` the lanes in step reach their drop level behind the large
+crossings, so the hot banks drop records. At the sign-off's seed bank 5 drops
+13 of its 84 records and bank 6 drops 72 of its 140, so the crossing from two
+lanes does not reach the saturated count. The run checks the rules of "How a
+frame is judged" on every answer, which for the 130 records of bank 3 means
+at most 127 records, each once, status bit 2 and the lane's first 21 records.
+A count that wraps (review finding 17) therefore still fails the run. Because
+status bit 2 is set both for a saturated count and for dropped records, and
+the run does not read ``STS_LOST``, the bench asks for only those 21 even when
+the bank dropped nothing. That the first 127 are returned is thus not checked.
 
 Resets by domain
 ----------------
@@ -291,9 +335,11 @@ apply with ``git apply`` to a copy of the checkout.
 Partition bench
 ---------------
 
-The partition's own bench (``tb/unit/roi_lane_tb.sv``, run by
-``tb/unit/run_lane.sh`` and by the sign-off command as an extra bench for
-coverage and mutants) drives the partition's ports alone.
+The partition's own bench (``tb/unit/roi_lane_tb.sv``) drives the
+partition's ports alone. ``tb/unit/run_lane.sh`` builds it and runs
+``workload`` and every run in the table, ``reset_order`` from 16 random
+power-up states. The partition's sign-off takes the same runs except
+``reset_order``, as an extra bench for coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -341,16 +387,6 @@ coverage and mutants) drives the partition's ports alone.
        its CRC from ``zlib.crc32``, stored whole
      - ``sync_order``
 
-Two of these failed on the frozen RTL. A lane reset during a ring capture of
-the lane's status word gave a capture with bits in flight (12 of 40 resets),
-because the sender cleared its held word at once. The sender now changes the
-word only on the ring's acknowledge, and its reset makes the next word 0.
-When the lane reset ended before the core reset started at power-up, the
-elastic buffer's binary and Gray write pointers kept unrelated power-up
-values and stale entries were read (8 of 64 random power-ups). The binary
-pointer is now decoded from the Gray one. Both runs pass on the present RTL,
-and ``status_reset`` is also in the partition's sign-off bench.
-
 The lane side sees a core reset for about six lane cycles after it ends,
 through the stretch and its synchronizer, so a lane reset in that time can
 clear the write pointer while the read side already runs. ``reset_race``
@@ -391,46 +427,84 @@ left reset.
    * - ``pointer_late``
      - write pointer
 
-All three pass. The runs also pass with a delay of two core cycles, which we
-tried by hand and did not keep. A pointer captured half-way is not
-modelled. The rule that the read side copies the pointer in every cycle of
-the level, from two lane cycles before the clear to two lane cycles after
-it, is what covers that case.
+The runs check the fix of review finding 25 (plan, "Elastic buffer and
+resets"). A pointer captured half-way is not modelled. The rule that the read
+side copies the pointer in every cycle of the level, from two lane cycles
+before the clear to two lane cycles after it, is what covers that case.
+
+Store, readout and ring benches
+-------------------------------
+
+Three more unit benches drive a block of the core at its own ports. Each has
+its script in ``tb/unit``, and the sign-off does not take them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bench
+     - runs
+   * - ``run_store.sh``
+     - ``roi_store_tb``, the store (release FIFOs and merge, crossbar, banks
+       and index) with lane models at line rate
+     - ``+line_rate``, ``+saturate``, ``+core_reset``, ``+jump``,
+       ``+jump_sparse``
+   * - ``run_readout.sh``
+     - ``tb_roi_readout``, the readout with a behavioural store
+     - a single run through every request outcome, a wait through a
+       re-seed, saturated and overwritten entries, a core reset and random
+       traffic
+   * - ``run_ring.sh``
+     - ``roi_ring_tb``, the ring node and registers with their domain copies,
+       then ``roi_hub_ring_tb``, ring access through the whole hub
+     - one run each
+
+In ``+jump`` every lane's crossing numbers jump 40 ahead near the end of the
+traffic, and ``+jump_sparse`` then sends a frame only on every other crossing
+(review finding 14). Each lane's two starts after the jump must be rejected
+before the re-seed, the crossings before the jump must keep their index
+entries, and those passed over and those without a frame must read as not
+recorded (interface specification, "Start window and seeding").
+
+No make target or CI step runs these scripts, ``tb/unit/run_lane.sh`` or
+``tb/run.sh``. CI runs the sign-off's bench runs of both levels, with coverage
+and mutants, in its ``bench-mutants`` and ``lane-mutants`` steps.
 
 Joining, low merge_wait and re-seeds
 ------------------------------------
 
-These runs show three faults of the present release merge. Each fails on the
-present RTL with the symptom given, and ``tb/run.sh`` lists it as a known miss,
-judged as described under "Stopped and late lanes" below.
+These runs check how the release merge treats a lane that runs behind the
+others, from seeding on and when it comes back, and how it follows the lanes
+to new crossing numbers.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it does
-     - present RTL
+     - what it checks
    * - ``merge_wait_low +wait=0 +seed=1``, ``+wait=1 +seed=3``
      - ``CORE_CTRL`` at ``0x00F`` or ``0x01F``, four lanes at line rate (20
        and 22 records on alternate crossings) with one lane 80 ns behind from
        the first crossing, after power-up and again after a core reset (lanes
        3 and 0 at seed 1, lanes 1 and 2 at seed 3), and every crossing asked
        for, the first four and every 16th with the full mask
-     - the late lane is dropped and rejoins every second cycle before the
-       first release, nothing is released meanwhile, and every lane in step
-       gets its error flag in one crossing and counts a cut frame in
-       ``LANE_STS``
+     - the late lane is dropped and counted in ``STS_DROPS``, and the lanes
+       in step keep every frame and count no cut frame in ``LANE_STS``
+       ("Joining and dropping", "Start window and seeding")
    * - ``join_behind +case=reset``
      - 14 records a crossing, lane k 20 ns behind, its reset held 60 ns in
        traffic while its tile keeps sending
-     - after its lock the lane is flagged absent in every crossing
+     - the joining lane's frames are stored from 800 ns after it came back,
+       and ``STS_LANES`` shows every lane taking part at the end ("Joining
+       and dropping")
    * - ``join_behind +case=reset_sparse``
      - the same with 1 record a crossing and lane k 8 ns behind
      - as above
    * - ``join_behind +case=drop``
      - 14 records a crossing, lane k 80 ns behind for 12 crossings, silent for
        two, then 20 or 28 ns behind
-     - as above, after the drop
+     - as above, and the lane is counted in ``STS_DROPS``
    * - ``join_behind +case=power_up``
      - lane k's reset released 2 us after the others, its frames 8 ns behind
        with 1 record a crossing
@@ -440,29 +514,25 @@ judged as described under "Stopped and late lanes" below.
        then frames of a start and an end block only, lane k 5 ns behind
      - as above
    * - ``reseed_keep +lane=1 +seed=1``, ``+lane=3 +seed=2``
-     - one lane enabled (``merge_wait`` 4) with 0 to 5 records a crossing, reset
-       for 60 ns, later out of lock, later disabled and enabled, and each time
-       the crossings 3 and 20 before the newest one done before it asked for
-       with the full mask
-     - the lane comes back more than 8 crossings on, the re-seed clears every
-       index valid bit, and all six requests are answered not recorded
+     - one lane enabled (``merge_wait`` 4) with 0 to 5 records a crossing,
+       reset for 60 ns, later out of lock, later disabled and enabled, each
+       time coming back more than 8 crossings on
+     - after each re-seed the crossings 3 and 20 before the newest one done
+       before it are answered with their records, and the last four
+       crossings of the lane are stored ("Start window and seeding")
    * - ``reseed_sparse +seed=1``, ``+seed=3``
      - four lanes at 4 records a crossing, and after 40 crossings every lane's
        crossing numbers jump ahead by 300 to 1,300 and the lanes send only
        every other crossing
-     - no lane has two consecutive rejected starts, so no re-seed happens, and
-       the hub stays at the last crossing before the jump and stores nothing
+     - the hub follows the lanes from the 8th crossing after the jump and
+       stores their records ("Start window and seeding")
 
 ``join_behind`` runs each case with two lanes (``+lane``), 0 and 3, 1 and 2,
 2 and 0, 3 and 1, and 1 and 3 in the order above. The lanes in step send at
-0 ns, so the late lane trails each of them by the whole offset. The joining
-lane gets the window that a lane in step gets after its own reset: its frames
-that start 800 ns (32 crossings) or more after it came back must be stored and
-must not be flagged absent. Over seeds 1 to 10 and lanes 0 to 3 the present
-RTL fails 199 of the 200 runs of the five cases. In the last one the lane is
-flagged absent in 14 crossings before it gets in. With only the clock phases between the lanes
-(at most 1.45 ns here, where the core period is exactly half the lane period)
-the trailing lane joins on the present RTL, so that variant is not a run.
+0 ns, so the late lane trails each of them by more than their frame length.
+The joining lane gets the window that a lane in step gets after its own
+reset, so its frames that start 800 ns (32 crossings) or more after it came
+back must be stored and must not be flagged absent.
 
 In ``reseed_sparse`` the hub must follow the lanes from the 8th crossing after
 the jump on. The start window spans 8 crossings, so after 8 crossings in which
@@ -474,18 +544,13 @@ full mask, and ``STS_RECORDS`` must count their records. The requests are sent
 only when ``STS_LANES`` shows the hub past the bound, because otherwise they
 would wait until the old crossing numbers come back. Crossings before the jump
 are asked for at least 8 crossings ahead of it, because they expire once the
-hub follows. With a frame on every crossing after the jump (a trial build, not
-kept) the present re-seed follows the lanes and these checks pass.
-
-``merge_wait_low`` with ``+wait=2``, ``8`` or ``255`` passes on the present RTL.
+hub follows.
 
 Stopped and late lanes
 ----------------------
 
-``tb/run.sh`` runs these after the sign-off's twelve, whose list holds
-no more. They check that the lanes in step keep every frame when another lane
-stops or falls 80 ns behind (design review, section "Bench findings"). At
-the seeds of the first three the frozen RTL cut a frame of a lane in step.
+These runs check that the lanes in step keep every frame when another lane
+stops or falls 80 ns behind (review findings 19 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -511,30 +576,79 @@ the seeds of the first three the frozen RTL cut a frame of a lane in step.
    * - ``drop_uneven +seed=1 +bank=5``
      - the same with every record of the long frames in bank 5
 
-The first four pass, and so do seeds 0 to 100 of ``stopped_lane`` and
-``late_lane`` and seeds 1 to 200 of ``deskew``. In ``drop_uneven`` the lane
-with short frames goes back to line rate afterwards, and the lane with long
-frames sends less in the next crossings until it is back at its share.
-Seeds 1 to 20 of ``drop_uneven`` pass.
+In ``drop_uneven`` the lane with short frames goes back to line rate
+afterwards, and the lane with long frames sends less in the next crossings
+until it is back at its share. With ``+bank=5`` a long frame puts up to 25
+records into one bank while the lanes in step are at their drop level, and
+with the reads of the triggers the bank can fall behind. It may then drop
+records after its first 21, as "How a frame is judged" allows, while the lane
+flags of the lanes in step are judged in full.
 
-``drop_uneven +seed=1 +bank=5`` passes, and so do seeds 1 to 20 with
-``+bank=5``. One bank takes one record a cycle, so a crossing whose long frame
-has 25 records in one bank, with the reads of the triggers that ask for every
-crossing, takes more than the 25 cycles of a crossing while the lanes in step
-still hold a backlog at the drop level. The bank then drops the records that
-it cannot write (interface specification, "Bank load"). The reference model
-accepts such a loss in a bank that took more than 21 records of a crossing
-whose frames carry status bit 2, and still asks for every record of the other
-banks and for the lane flags of the lanes in step.
+Hot banks
+---------
+
+These runs load one or two banks at and above what a bank writes in a
+crossing, mostly right after lane 3 is stopped and dropped, so that lanes 0
+to 2 sit at their drop level (interface specification, "Bank load", and
+review findings 15 and 20). Except in ``hot_sustained`` every crossing is asked
+for, a crossing with a hot bank with the full mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - loss
+   * - ``hot_burst``, seeds 1, 3, 7, 8 and 18
+     - on every fourth crossing the four lanes send 32, 31 or 32, 40 and 32
+       records into one bank, another bank each time, and 2 records a
+       crossing in between, with crossings 17 lane cycles apart
+     - allowed
+   * - ``hot_sustained``, seeds 1 and 2
+     - every lane sends 21 records a crossing into a bank of its own at line
+       rate and lane 3 stops, and the last 12 crossings are asked for after
+       the traffic
+     - none, and no frame with status bit 2
+   * - ``hot_overload``, seeds 1, 5 and 7
+     - twice, lane 3 stops and over the next six crossings one lane sends 23
+       to 25 records a crossing into one bank and another lane 2 or 3
+     - required
+   * - ``hot_two_banks``, seeds 1 and 7
+     - as ``hot_overload``, but two lanes send 23 to 25 records a crossing,
+       each into a bank of its own
+     - required
+   * - ``hot_lane_reset``, seeds 9 and 12
+     - ``hot_overload`` with a lane reset of 50 ns in each overload, of the
+       hot lane in the first and of the lane that is neither hot nor partner
+       in the second
+     - allowed
+   * - ``hot_read``, seeds 3, 5 and 10
+     - twice, one lane sends 21 records a crossing into one bank after lane 3
+       stops, while requests with an empty mask keep all four slots reading
+       that bank
+     - required
+
+At the end each run reads ``STS_LOST``, ``STS_RECORDS``, ``STS_DROPS`` and
+``LANE_STS``. The full-mask answers that saw every record of their crossing
+give a bank's loss as its shortfall below a count of 127, and ``STS_LOST``
+must lie between the loss that they show and that loss plus what the other
+crossings could drop. ``STS_RECORDS`` plus ``STS_LOST`` must lie within the
+range of records that the banks can have taken. A bank that took at most 21
+records of a crossing must return them all. No lane in step may be dropped or
+count a cut frame, and lane 3 must be counted in ``STS_DROPS`` (in
+``hot_burst`` no lane is dropped). In ``hot_lane_reset`` only the lane that is
+never reset is held to no cut frame, because a lane reset clears the
+counters.
 
 Sync header order
 -----------------
 
-The sign-off's runs include ``sync_order`` at both levels. At the top it sends 12 crossings of 1 to 12 records on every lane and asks for each of
-them. The sync header of every frame block comes from the wire order typed in
-the bench (a data block 0 then 1, a control block 1 then 0) and not from the
-model, so the lanes are checked against the standard as well as the readout.
-The partition bench's run of the same name sends one typed frame.
+The sign-off's runs include ``sync_order`` at both levels. At the top it sends
+12 crossings of 1 to 12 records on every lane and asks for each of them. The
+sync header of every frame block comes from the wire order typed in the bench
+(a data block 0 then 1, a control block 1 then 0) and not from the model, so
+the lanes are checked against the standard as well as the readout. The
+partition bench's run of the same name sends one typed frame.
 
 Readings of the specification
 =============================
@@ -590,8 +704,8 @@ The bench takes these readings where the interface specification leaves room.
   in a reset held 300 ns, must be refused. Around the end of the reset it may
   be refused or done, but a write done at some offset means that every later
   offset is done too, and a done value must then be in force in the lane. The
-  present RTL refuses the writes acted on up to 17 ns after the input rises
-  and does those from 22 ns on.
+  RTL refuses the writes acted on up to 17 ns after the input rises and does
+  those from 22 ns on.
 * The readout stream stands still in a core reset. ``ro_valid`` must be 0
   from the seventh cycle of a core reset until the reset input rises.
 * A status read acted on in the first 50 ns of its sender's reset may return
@@ -611,10 +725,7 @@ window is a few ns of a handshake period of about 60 ns, so a single reset
 usually misses it. A ring reset leaves the handshake in a known phase, and
 the bench sweeps the domain's reset over the first handshake after it: lane 0
 from 52 to 84 ns after the ring reset in ``lane_reset``, the core from 54 to
-86 ns in ``ring``, both in steps of 4 ns. With the status copies of the
-previous RTL, the lane reads ``80000000`` at 64, 68 and 72 ns and the core
-``STS_LANES`` reads ``0000000F`` at 66, 70 and 74 ns. The long resets in
-mid-traffic read 0 with both versions.
+86 ns in ``ring``, both in steps of 4 ns.
 
 A sender's held word changes only on the ring's acknowledge, and its own
 reset makes the next word 0. Three sweeps put the reset input's fall ahead of
@@ -649,10 +760,6 @@ two words.
    * - ``STS_DISCARDS`` (``core_reset``)
      - up to 24 ns into the reset
      - from 27 ns
-
-On the previous RTL the core's sender cleared its held word as soon as its
-reset arrived. Its sweep then read 0 at 7 and 17 ns, so 2 of the 24
-reads failed.
 
 Checks beside sign-off
 ======================
@@ -717,8 +824,9 @@ does not judge this reset-domain crossing.
 
 Frames inside a marked window are judged loosely, as the table shows. The
 order of records in a frame is not checked, because the specification leaves
-it free. Which 127 records a saturated bank returns is checked only when one
-lane wrote that bank in the crossing. Entries of a crossing that are half
+it free. Which records a saturated bank returns is checked only when one
+lane wrote that bank in the crossing, and then only for the lane's first 21
+(see ``banks`` under "Test plan"). Entries of a crossing that are half
 overwritten are checked against a range, not record by record.
 
 Mutants left alive
@@ -747,7 +855,7 @@ can show.
      - The same enumeration shows that the queue never holds four records,
        and holds three with the write pointer at 1 only in a cycle in which
        the SRAM writes entry 2, so the entry is never overwritten before it
-       is written. The ``banks`` run now makes reads to bank 2 wait four cycles
+       is written. The ``banks`` run makes reads to bank 2 wait four cycles
        while a crossing keeps its queue busy, and finds no difference.
    * - ``roi_frame_parser`` ``payload_locked`` stuck at 1 for data blocks
      - A frame opens only on a start block seen with ``payload_locked``, and
@@ -779,12 +887,11 @@ can show.
        before the first toggle that the ring can see, so no capture ever
        takes the cleared word.
 
-The inverted capture condition of ``LANE_STS0``'s ring-side copy, which
-survived the earlier draw, is now caught. The copy then follows the held
-word outside the handshake, and in the ``lane_reset`` run's sweep over lane
-0 it read 0 23.2 ns after the lane's reset began, sooner than the lane's
-reset synchronizer and two ring flops allow (26 ns at the earliest; the run
-fails below 24 ns).
+The mutant that inverts the capture condition of ``LANE_STS0``'s ring-side
+copy is caught. With it the copy follows the held word outside the handshake,
+and in the ``lane_reset`` run's sweep over lane 0 it reads 0 23.2 ns after
+the lane's reset began, sooner than the lane's reset synchronizer and two ring
+flops allow (26 ns at the earliest, and the run fails below 24 ns).
 
 The partition's own bench catches the ``item_count[5]`` mutant in its
 ``overflow`` run, which drains a full deskew buffer and expects two items in
@@ -793,9 +900,7 @@ top's mutants are drawn against the top's bench alone.
 
 In the partition, the sign-off's draw with the partition's bench as an extra
 bench catches 30 of 30 and 19 of 20 (R20). One control mutant lives,
-``stretch_count[0]`` stuck at 0 in the elastic buffer. On the frozen RTL,
-before the ``reset_race`` run, ``core_rst_level`` stuck at 1 lived too; we
-did not find out which of the changes catches it. Both change only which
+``stretch_count[0]`` stuck at 0 in the elastic buffer. It changes only which
 lane resets clear the write pointer, and the read side follows the lane
 reset level through every clear, so nothing at the ports changes. The
 elastic buffer bench, which shows that the read side follows through the
