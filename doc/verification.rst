@@ -466,9 +466,10 @@ before the re-seed, the crossings before the jump must keep their index
 entries, and those passed over and those without a frame must read as not
 recorded (interface specification, "Start window and seeding").
 
-No make target or CI step runs these scripts, ``tb/unit/run_lane.sh`` or
-``tb/run.sh``. CI runs the sign-off's bench runs of both levels, with coverage
-and mutants, in its ``bench-mutants`` and ``lane-mutants`` steps.
+``make unit-benches`` runs these scripts and ``tb/unit/run_lane.sh``, and
+``make bench-runs`` runs ``tb/run.sh``. CI runs both in a group of their own,
+beside the sign-off's bench runs of both levels with coverage and mutants in
+its ``bench-mutants`` and ``lane-mutants`` steps.
 
 Joining, low merge_wait and re-seeds
 ------------------------------------

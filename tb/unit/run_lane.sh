@@ -18,12 +18,10 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --assert --timescale 1ns/1ps \
   tb/unit/roi_elastic_tb.sv rtl/roi_elastic_fifo.sv rtl/roi_entry_splitter.sv rtl/roi_sync.sv \
   > "$build/elastic_build.log" 2>&1 || { tail -40 "$build/elastic_build.log"; exit 1; }
 
-# Runs that the sign-off takes
+# Runs that the sign-off takes, the last two being short lane resets swept over the end of a
+# core reset and a frame with its sync headers typed in wire order
 runs="test=workload test=lane_errors test=overflow test=lane_reset test=core_reset test=ring_reset test=counters
 test=status_reset"
-
-# Short lane resets swept over the end of a core reset, and a frame with its sync headers
-# typed in wire order
 more_runs="test=reset_race test=sync_order"
 
 # Lane resets over the end of a core reset, with the write pointer's and the
