@@ -127,14 +127,7 @@
       "+test=review",
       "+test=gap",
       "+test=merge",
-      "+test=age",
-      "+test=sync_order",
-      "+test=merge_wait_low +wait=0 +seed=1",
-      "+test=join_behind +case=reset +lane=0 +seed=1",
-      "+test=reseed_keep +lane=1 +seed=1",
-      "+test=reseed_sparse +seed=1",
-      "+test=hot_sustained +seed=1",
-      "+test=hot_overload +seed=1"
+      "+test=age"
     ]
   },
   "spec": "doc/interface.rst",

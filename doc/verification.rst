@@ -23,25 +23,21 @@ time zero for 100 ns.
 
 The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
-``BENCH PASS``. The sign-off takes only the first list. With two build jobs
-the build takes about 3.5 minutes, the sign-off's 19 runs about 25 s and all
-51 runs about a minute.
+``BENCH PASS``. The sign-off takes only the first list, because it takes at
+most twelve runs. With two build jobs the build takes about 3.5 minutes, and
+all 51 runs about a minute.
 
 .. list-table::
    :header-rows: 1
 
    * - runs
      - taken by
-   * - the twelve runs of the test plan and ``sync_order``, at the default
-       seed, then ``merge_wait_low +wait=0 +seed=1``,
-       ``join_behind +case=reset +lane=0 +seed=1``,
-       ``reseed_keep +lane=1 +seed=1``, ``reseed_sparse +seed=1``,
-       ``hot_sustained +seed=1`` and ``hot_overload +seed=1``
+   * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
-   * - the five runs of stopped and late lanes, the other twelve runs of
-       joining, low ``merge_wait`` and re-seeds, and the other fifteen
+   * - ``sync_order``, the five runs of stopped and late lanes, the sixteen
+       runs of joining, low ``merge_wait`` and re-seeds, and the seventeen
        hot-bank runs
-     - ``tb/run.sh`` only
+     - ``tb/run.sh`` only (``make bench-runs``, in CI)
 
 How a frame is judged
 =====================
@@ -644,8 +640,10 @@ counters.
 Sync header order
 -----------------
 
-The sign-off's runs include ``sync_order`` at both levels. At the top it sends
-12 crossings of 1 to 12 records on every lane and asks for each of them. The
+The partition's sign-off takes its ``sync_order`` run, and the top's runs it
+through ``tb/run.sh``, since the top's sign-off list is full. Every run of the
+top checks the readout's sync headers against the typed wire order. At the
+top ``sync_order`` sends 12 crossings of 1 to 12 records on every lane and asks for each of them. The
 sync header of every frame block comes from the wire order typed in the bench
 (a data block 0 then 1, a control block 1 then 0) and not from the model, so
 the lanes are checked against the standard as well as the readout. The

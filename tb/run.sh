@@ -15,9 +15,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
   model/roi_model_pkg.sv tb/roi_ring_master.sv tb/roi_hub_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-# The sign-off's first thirteen runs, as in design.json, then the runs of a lane that stops or
-# falls 80 ns behind while the others run in step. The sign-off also takes the first run of
-# merge_wait_low, join_behind, reseed_keep, reseed_sparse, hot_sustained and hot_overload.
+# The sign-off's twelve runs, as in design.json (the sign-off takes at most twelve), then
+# sync_order and the runs of a lane that stops or falls 80 ns behind while the others run
+# in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age test=sync_order
       test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
