@@ -2706,7 +2706,7 @@ module roi_hub_tb;
   endtask
 
   // Loss after a hot-bank run, from the full-mask answers that saw every record of their
-  // crossing. A bank with at most 16 records of a crossing must return them all. Below a
+  // crossing. A bank with at most 21 records of a crossing must return them all. Below a
   // count of 127 a bank's shortfall is its dropped records, which STS_LOST must match; a
   // crossing that no such answer covers widens the range by what its banks could drop.
   localparam int LOSS_NONE = 0;
@@ -3141,7 +3141,7 @@ module roi_hub_tb;
         trigger(bx_after(last_before, 6), 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
         trigger(bx_after(last_before, 20), 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
         wait_until(now + 1000.0);
-        // Re-seeding clears the valid bits, so crossings from here on start a new epoch
+        // Crossings from the re-enable on start a new epoch of the model
         now = $realtime;
         board.disturbances[board.disturbances.size() - 1].none_to = now + 540.0;
         board.disturbances[board.disturbances.size() - 1].may_to = now + 900.0;
@@ -3152,7 +3152,7 @@ module roi_hub_tb;
         if (u_ring.read_status(enable_id) != RING_DONE) fail("CORE_CTRL write not done");
         wait_triggers_done();
 
-        // Crossings from before the gap lost their valid bits
+        // A crossing sent while the lanes were disabled reads not recorded
         trigger(sequence_bx[last_before - 2], 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
         background_pause = 0;
       end
