@@ -315,3 +315,99 @@ in either order, and a core or lane reset alone in mid-traffic.
        any power-up state in silicon. The project's four-state reset check
        asserts every reset together, so it does not cover this order.
      - ``reset_order`` (16 random power-ups, two-state)
+
+Review of the joining, re-seed, bank load and elastic buffer changes
+====================================================================
+
+Four later changes altered the plan: the elastic buffer's follow level, the
+seed and the wait for a trailing lane, the re-seed that keeps the index, and
+the bank load rule with its lost vector and sixteen-cycle read wait. A
+reviewer with no part in them read only the requirements and the plan and
+worked cases through the four changes. The reviewer recomputed the bank load
+bound (135 records in 78 cycles, 25 cycles at 29 records), the read share of
+one cycle in seventeen, the reserve of 16 items over a drop level of 32, the
+header block's 8 cycles, and the follow level's lead of two core cycles over
+a clear, and found them correct. Five of the seven cases below rest on text
+that the plan left out and the RTL already had. The plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A core reset in mid-traffic with the write pointer at 5 (Gray 0111):
+       if the core reset cleared the write pointer's synchronizer, the read
+       side would copy 0000 and then, with neither side in reset, read the
+       five entries a second time.
+     - serious on the plan's text
+     - None needed in the RTL. The pointer and reset-level synchronizers
+       of the elastic buffer have no reset. The plan now says so.
+     - ``core_reset`` (hub and partition benches), ``aligned``,
+       ``level_late``, ``pointer_late`` (elastic buffer bench)
+   * - 28
+     - Lane 3 runs a constant 60 ns behind the others, beyond the tolerated
+       offset. After each drop it rejoins, shows a start at or before the
+       last closed crossing, is trailing again and holds the next crossing
+       until it is dropped again, in every crossing. The lanes in step stay
+       near their drop level, and a bank that takes more than 21 records of
+       a crossing drops the rest by the bank load rule.
+     - serious
+     - TRAIL_FIX
+     - TRAIL_RUN
+   * - 29
+     - The crossing numbers jump back and the hub re-seeds at 7 with 2000
+       as the last closed crossing. A lane that rejoins a cycle later would
+       find its start of 7 before 2000 and be held as trailing.
+     - serious on the plan's text
+     - None needed in the RTL, which compares a joining lane's start with
+       the start window's base: before the seed a joining lane joins at its
+       first start, and after it the base is the crossing before the seed.
+       The interface specification now says so in "Joining and dropping".
+     - No bench run makes this case (a backward jump with a lane rejoining
+       between the seed's compare and its close); the RTL was read
+   * - 30
+     - Four slots read one bank that takes one lane's 21 records a
+       crossing. With one wait counter per read they would win in four
+       cycles running, and the bank's writes would fall behind without
+       reaching the overload rule.
+     - serious on the plan's text
+     - None needed in the RTL. Each bank has one wait counter, which
+       restarts at every granted read. The plan now says so.
+     - ``hot_read`` (four requests keep reading the loaded bank)
+   * - 31
+     - Lane 0 sends 30 records of a crossing to bank b while lanes 1 and 2
+       are at their drop level behind lane 3, which holds the close. Bank
+       b becomes overloaded and drops 9 records, although it would have
+       written them before lane 3 finished.
+     - minor
+     - No change. Above one lane's line rate in one bank (21 records) the
+       interface specification keeps records only while no lane is at its
+       drop level. Telling which bank holds the close would bring the
+       merge's finished state into the bank's decision, on the release
+       loop's path.
+     - ``hot_overload``, ``hot_two_banks`` (loss only in the hot bank,
+       flagged and counted)
+   * - 32
+     - 150 records of one crossing in one bank with no lane at its drop
+       level: a 7-bit count would hold 22, and a trigger would get 22 of
+       them with no status bit.
+     - serious on the plan's text
+     - None needed in the RTL. The count saturates at 127 and sets status
+       bit 2, as the interface specification says in "Storage". The plan
+       now says so.
+     - ``banks``, and ``saturate`` (store unit bench)
+   * - 33
+     - The overload flag rises between a grant and the fill of its queue
+       entry. A record counted at the grant but dropped at the fill would
+       leave a stale entry inside the crossing.
+     - minor on the plan's text
+     - None needed in the RTL. The crossbar registers the flag with each
+       grant, so a record is dropped or written as the flag stood at its
+       grant. The plan now says so.
+     - ``hot_overload``, ``hot_two_banks`` (``STS_LOST`` equal to the
+       records missing from the answers)

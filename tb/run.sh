@@ -23,6 +23,11 @@ runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors t
       test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
       test=drop_uneven,seed=1,bank=5"
 
+# The hot-bank case of drop_uneven over twenty seeds
+for seed in $(seq 2 20); do
+  runs="$runs test=drop_uneven,seed=$seed,bank=5"
+done
+
 # A lane 80 ns behind from the first crossing with merge_wait 0 or 1, lanes that come back
 # behind the others by more than their frame length, and re-seeds after a lane's reset,
 # lock loss or disable and after a jump of the crossing numbers with sparse frames
