@@ -357,8 +357,15 @@ that the plan left out and the RTL already had. The plan now states it.
        near their drop level, and a bank that takes more than 21 records of
        a crossing drops the rest by the bank load rule.
      - serious
-     - TRAIL_FIX
-     - TRAIL_RUN
+     - Open, not changed in this RTL. A bar on the mark for a lane dropped
+       while it trails (cleared when it joins, leaves the merge or stays
+       empty for 25 cycles) brings a lane 80 ns behind with gaps in its
+       traffic down to two drops. It does not help a lane about 60 ns
+       behind, which after each drop reaches its next start before the
+       delayed close, joins as a lane in step does and is dropped again
+       (34 drops in 40 crossings). That lane lies between the tolerated
+       offset and the drop, where the specification promises neither.
+     - No run in this RTL's lists
    * - 29
      - The crossing numbers jump back and the hub re-seeds at 7 with 2000
        as the last closed crossing. A lane that rejoins a cycle later would
