@@ -151,7 +151,7 @@ is the standard-cell area (taps included, fill left out).
      - repaired on the global route's parasitics, global route again, detailed route stopped in its first pass
      - -283.7 to -41.5 ps in repair (estimate); -196.8 / -31,644.9 ps at the fresh global route
      - -30.5 ps (FF, global route)
-     - none reported
+     - not in the stage logs
      - not reached
      - not recorded
    * - R15
@@ -178,7 +178,7 @@ is the standard-cell area (taps included, fill left out).
      - tree with split clock gates on R15's placement, repair on the global routes, three router passes, ECO on the routed database, finished, GDS, whole sign-off run
      - -84.5 ps after the tree (estimate); -99.9 ps in repair, -225.2 / -51,855.4 ps at the fresh global route; -236.8 ps extracted before the ECO; -78.8 ps in the ECO's repair (estimate for changed nets); -227.0 ps at sign-off (SS, 658 endpoints)
      - -74.8 ps (FF, sign-off)
-     - none reported
+     - not in the stage logs
      - 0 (router); drc and lvs pass
      - 8,910.3 um2 of cells (sign-off)
    * - R18
@@ -415,6 +415,15 @@ is the standard-cell area (taps included, fill left out).
      - none
      - 0 (router and sign-off deck)
      - top 67,096 um2 die, 8,948 um2 of cells, 660 changed in the ECO
+   * - R45
+     - ``9715abd``
+     - both
+     - release run of the release 1.4 RTL: partition SIGNOFF PASS; top placed, tree, global route and repair, stopped before the detailed route; four scratch placements of the release 1.3 top RTL with one change each (bank overload rule -167.7 ps)
+     - partition +22.2 ps; top -116.8 / -43,616.2 ps placed, -185.2 ps after the tree (estimate), -49.3 / -3,592.3 ps at global route, -105.5 / -4,530.4 ps after repair
+     - partition +6.8 ps; top +9.5 ps (FF, repair stage)
+     - not in the stage logs
+     - not routed
+     - top 35,088.1 um2 placed, 52,006 synthesized cells
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -520,3 +529,7 @@ with the SDC's derates and a 10 ps margin.
      - 4,123
      - 883 and 89, then 46 in shift mode
      - 67
+   * - R45
+     - 3,838
+     - 430 (repair stage), then stopped
+     - not run

@@ -20,16 +20,16 @@ roi_lane,bench_cycles,3007
 roi_lane,bench_data_latency_cycles,13
 roi_lane,bench_header_latency_cycles,7
 roi_lane,bench_records_per_kcycle,3357
-roi_lane,cell_area_um2,2720.54
-roi_lane,core_area_um2,4600.05
-roi_lane,die_area_um2,4970.26
+roi_lane,cell_area_um2,2758.29
+roi_lane,core_area_um2,4598.21
+roi_lane,die_area_um2,4968.31
 roi_lane,excepted_endpoints,390
 roi_lane,exceptions,18
-roi_lane,hold_slack_ns,0.005288
+roi_lane,hold_slack_ns,0.006817
 roi_lane,max_delays_ns,7.594
 roi_lane,period_ns,0.998
-roi_lane,power_mw,6.87102
-roi_lane,setup_slack_ns,0.015981
-roi_lane,synth_cells,19835
-roi_lane,timed_endpoints,11600
-roi_lane,wire_length_um,97544.7
+roi_lane,power_mw,6.89425
+roi_lane,setup_slack_ns,0.022207
+roi_lane,synth_cells,19793
+roi_lane,timed_endpoints,11608
+roi_lane,wire_length_um,99723.9

@@ -6,25 +6,44 @@ hit streams on recovered 501 MHz clocks. The top (`roi_hub`) merges them by
 bunch crossing on a 1.002 GHz core clock into eight latency banks and a
 128-crossing index, answers coarse triggers with the matching hits through
 four request slots, and frames them in 64b/66b. Configuration is a
-bit-serial register ring. Release run R44 signs off both levels: SIGNOFF
-PASS for the partition and the top, and in the same run every project
-check and the boundary check pass on the same layouts, core_clk skew
-across the levels at 97.9 ps against 100. `signoff/pending` is empty.
+bit-serial register ring. Release 1.3 (run R44) signs off both levels:
+SIGNOFF PASS for the partition and the top, and in the same run every
+project check and the boundary check pass on the same layouts. The RTL on
+`main` has since changed for release 1.4 (six faults mended, listed below)
+and is **not signed off**: its first layout, R45, misses setup at the top.
 
 ![top, run R44](runs/pictures/roi_hub_final_R44.png)
 
 ## Status
 
+**Release 1.4, not signed off.** Six faults of the signed-off RTL were
+mended in the specification, the reference model, the Murphi model of the
+release merge and the RTL, each with bench runs that failed before the
+change and pass after it: a late lane with `merge_wait` 0 or 1 held the
+first release and cut frames of the lanes in step; a lane that trailed the
+others by more than their frame length never took part again; a re-seed
+cleared the index and never happened with sparse frames; a hot bank cut
+frames of lanes in step (now an overloaded bank drops records, counted in
+`STS_LOST` and flagged in status bit 2); the elastic buffer's write pointer
+could be cleared outside the read side's follow level; and the 64b/66b sync
+header was the reverse of IEEE 802.3 clause 49. The changes were reviewed
+(design review, findings 27 to 33). All 70 runs of `tb/run.sh` pass and its
+list of misses is empty. Release run R45 (`make signoff
+SIGNOFF_FLAGS=--record` on commit `9715abd`) signs off the partition
+(SIGNOFF PASS, 27 checks, setup +22.2 ps, hold +6.8 ps), and the top misses
+setup: -105.5 ps after the repair on global routes, where release 1.3 had
++4.6 ps at sign-off, so the run was stopped before the detailed route. With
+release 1.3's top RTL the same flow places the top at +3.0 ps, and with
+the bank overload rule alone at -167.7 ps (R45's record). Retiming that
+rule is the next work. `signoff/pending` lists the top's misses.
+
 Release 1.3 (tag `v1.3` on commit `7a7ab35`) is release run R44, `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `9c90192` with
 an empty build folder, brought to commit `7a7ab35` during the partition's
-placement (that commit adds the four-state check to `make checks` and
-corrects one log line). It took 2 hours 58 minutes and ended without an
-error. Every database it built has the hash of R41's, so R41's figures
-are R44's; the figures in this file come from R41 and R44 unless another
-run is named. Release 1.2 (R41, tag `v1.2`) had SIGNOFF PASS at both
-levels and every project check, but its boundary check failed in shift
-mode. Release 1.1 (R31, tag `v1.1`) missed the clock report's skew.
+placement. It took 2 hours 58 minutes and ended without an error. Every
+database it built has the hash of R41's, so R41's figures are R44's. The
+rest of this section and the targets table describe release 1.3 unless
+R45 is named.
 
 The partition `roi_lane` is **signed off**: SIGNOFF PASS in R41 and R44 with 27
 checks, setup +16.0 ps and hold +5.3 ps over both modes and corners,
@@ -71,17 +90,23 @@ Closed:
   specification.
 * RTL at full size: four partitions with 48 deskew entries, eight banks, two
   index macros and the output queue at the top.
-* Testbench: twelve sign-off runs pass, with every domain's reset alone in
-  traffic and an access just after it, and status captures swept across a
-  sender's reset (every read is the whole old word or the reset word, and
-  never sooner than the synchronizers allow); five more runs of stopped,
-  late and uneven lanes pass beside them, one of them with a hot bank.
-  The workload stores 3,357 records per 1,000 cycles. Mutants 26 of 30 and
-  18 of 20 at the top (bar 26 and 14), 30 of 30 and 19 of 20 in the
-  partition with its own bench beside the top's. Coverage and mutants run
-  in CI, which passed 18 of 18 steps in 6 min 55 s on a fresh clone of
-  commit `68e0692` with an empty HOME, and passed in 5 min 43 s on the
-  landing of commit `faa930d`.
+* Testbench: the sign-off's twelve runs pass, with every domain's reset
+  alone in traffic and an access just after it, and status captures swept
+  across a sender's reset (every read is the whole old word or the reset
+  word, and never sooner than the synchronizers allow). `tb/run.sh` runs
+  58 more, all passing: the sync header order typed from the standard,
+  stopped, late and uneven lanes, `drop_uneven` with a hot bank over seeds
+  1 to 20, sixteen runs of a late lane with `merge_wait` 0 or 1, lanes that
+  come back behind the others and re-seeds, and seventeen hot-bank runs at
+  and above the sustained bank load. The unit benches (partition, elastic
+  buffer, store, readout, ring) pass. The workload stores 3,357 records per
+  1,000 cycles. Mutants at the top 26 of 30 and 16 of 20 (bar 26 and 14),
+  in the partition 30 of 30 and 19 of 20 with its own bench (R45). CI runs the
+  sign-off's bench, coverage and mutants of both levels, `tb/run.sh` and
+  the unit benches; it passed 20 of 20 steps in 10 min 39 s on a fresh
+  clone of commit `da55b69` with an empty HOME.
+* The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45
+  (setup +22.2 ps, hold +6.8 ps over both modes and corners).
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
@@ -148,38 +173,40 @@ Closed:
   lane registers had pulled the shift-mode mean early and made the trigger
   inputs miss hold (R31, -33.3 ps), which sign-off passed.
 
-Open (`signoff/pending` is empty, so none of these is a pending row):
+Open:
 
+* The top of release 1.4 misses setup (R45, the row in `signoff/pending`).
+  The bank overload rule alone took the placed top from +3.0 ps to
+  -167.7 ps (R45's record): the banks' overload flags are cleared by the
+  merge's open of the next crossing, which is decided late in the release
+  loop's cycle and now crosses the band to all eight banks in that cycle.
+  The next change clears the flag from a registered copy of the open. The
+  re-seed and merge changes cost 21.6 and 11.1 ps in their own placements.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 kept the loop's registers in one box of the band; the FIFOs' read
   buses running along the band to the box overflowed its global route.
-  With resistance-aware global routes and the ECO the loop closes (R31,
-  R41), and it is not changed. Its launchers hold the earliest clock
-  arrival, so the skew has 2.1 ps of margin (R41).
-* Faults of the frozen RTL, found by the benches and fixed in the RTL: an
-  in-step lane lost a frame when another lane stopped or fell 80 ns behind
-  (the drop level is now 32 items and the wait at most 8 cycles, so the hub
-  tolerates at least 32 ns of lane offset instead of 48, and 46 ns at 18
-  records a crossing); a reset of a lane or of the core during a ring
-  capture of its status word could give a changing word; non-overlapping
-  resets at power-up left the elastic buffer's write pointers apart. The
-  partition's R20 and the top since R27 have the fixes. Not a pending
-  row: the benches pass.
-* A review of those changes by a reviewer with no part in them reported
-  seven cases, findings 20 to 26 of the design review, each with its run or
-  reason.
-* One bank writes one record a cycle. While a lane taking part is at its
-  drop level, a bank that cannot keep up drops records instead of holding
-  back the lanes (interface specification, "Bank load"). They are counted in
-  `STS_LOST` and flagged in status bit 2, and no frame of a lane in step is
-  cut: `drop_uneven +seed=1 +bank=5`, one lane sending 21 to 25 records a
-  crossing into one bank right after a drop, passes for seeds 1 to 20. The
-  crossbar still takes at most two records a cycle for one bank, so a
-  crossing with K records in one bank takes about 21 + (K - 21) / 2 cycles
-  under backlog, and a sustained load above about 25 to 29 records a
-  crossing in one bank, such as two lanes at line rate, still cuts a frame. The runs at
-  the edges of this rule are not yet in the bench.
+  With resistance-aware global routes and the ECO the loop closed in
+  release 1.3 (R31, R41), with 2.1 ps of skew margin.
+* Design review finding 28: a lane about 60 ns behind the others, beyond
+  the tolerated offset but short of the 80 ns that the specification says
+  is dropped, is held again at every crossing and dropped again, so the
+  lanes in step stay near their drop level and a bank that takes more than
+  21 records of a crossing drops the rest. A rule that bars the trailing
+  mark after a drop while trailing brings a lane 80 ns behind with gaps
+  down to two drops, but does not help at 60 ns; it is not in this RTL.
+* The bank load rule: one bank writes one record a cycle, and the crossbar
+  takes at most two records a cycle for one bank, so a sustained load above
+  about 25 to 29 records a crossing in one bank (two lanes at line rate
+  into one bank) still overflows an elastic buffer and cuts a frame. The
+  `banks` run's crossing of 140 records from two lanes now loses records at
+  the overloaded bank, so the check that the first 127 records are returned
+  (review finding 17) is no longer made by any run. The Murphi model of the
+  bank pipeline leaves out dropping and the sixteen-cycle read wait.
+* The re-seed follows forward jumps of the crossing numbers. After a jump
+  back, lanes that are joining discard their starts as before the last
+  closed crossing, which never counts as a rejection, so no re-seed happens
+  until the numbers come round again.
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
@@ -187,12 +214,16 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
   than they are. It is not changed, because every layout after the tree
   stage would change with it; the ECO and the clock report work from the
   measured arrival.
-* Mutant survivors (not a pending row, the bars are met): six at the top,
-  four of them shown unreachable in the test plan, one that only changes
-  timing the specification leaves free, and one that clears a register no
-  output can show (the core sender's held word in a ring reset); one in the
-  partition, whose own bench runs beside the top's and catches 30 of 30 and
-  19 of 20.
+* Mutant survivors (the bars are met): eight at the top. Four were there
+  in release 1.3 (two shown unreachable in the test plan, one that only
+  changes timing the specification leaves free, one that clears a register
+  no output can show), and four are new
+  with the release 1.4 RTL: the bank entry's second push held at 1, the
+  read wait's backlog term and its request term, and the frame parser's
+  data-block lock term. The hot-bank and read runs that bear on the bank
+  mutants are in `tb/run.sh` but not in the sign-off's list, which takes at
+  most twelve runs. They need better tests in the sign-off's runs. One
+  survivor in the partition (`stretch_count[0]`), as before.
 * CI's partition mutant step failed once on this machine, while a
   release run shared it, with the sign-off command's own error `prlimit:
   failed to execute .../bench1/test=core_reset.sh: Text file busy`. The
@@ -208,11 +239,12 @@ Open (`signoff/pending` is empty, so none of these is a pending row):
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd`; its top was not routed.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41, R44 |
+| core_clk, release 1.4 | 998 ps at SS with OCV | partition: +22.2 ps setup, +6.8 ps hold (sign-off); top: -105.5 ps setup after the repair stage, not routed | R45 |
 | lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41, R44 |
 | ring_clk | 10 ns | top: met in sign-off | R41, R44 |
 | modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41, R44 |
@@ -228,16 +260,19 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | channels between partitions | at most 10 um | 7.78 to 8.21 um | project utilization check on R41 and R44 |
 | routing layers | M1 to M5, top M1 to M7 | partition: no signal above M5 (sign-off routing check); top: routed on M2 to M7, routing check passes | R41, R44 |
 | static IR drop | 0.5% partition, 1.5% top | partition: 0.16% on each rail with ideal supplies on its M5 pins; top: 0.78% on VDD, 0.76% on VSS | R41, R44 |
-| records stored | at least 3,300 per 1,000 cycles | 3,357 | bench `workload` in R41's and R44's sign-off |
-| trigger latency | header block within 14 cycles | header 7; the first data block took 13, measured with the lanes idle and the full mask | bench `workload` in R41's and R44's sign-off |
+| records stored | at least 3,300 per 1,000 cycles | 3,357 (release 1.3 and 1.4) | bench `workload` in R41's and R44's sign-off, and in CI on `da55b69` |
+| trigger latency | header block within 14 cycles | header 7; the first data block took 13, measured with the lanes idle and the full mask (release 1.3 and 1.4) | bench `workload` in R41's and R44's sign-off, and in CI on `da55b69` |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
+| cells, release 1.4 | the same, with the locked ratio of 1.5 (54,000 at the top) | partition 19,793; top 52,006 in the synthesized netlist | R45 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
+| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: not run, the top is not routed | R45 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command, which CI runs on every landing: bench, coverage and mutants of both levels, the partition through placement with its checks, the top's synthesis with its early sign-off and four-state check, each check with its bad case |
+| `.ci/run` | the test command, which CI runs on every landing: bench, coverage and mutants of both levels, the partition through placement with its checks, the top's synthesis with its early sign-off and four-state check, each check with its bad case, and `make bench-runs` and `make unit-benches` |
+| `make bench-runs`, `make unit-benches` | every run of the hub testbench (`tb/run.sh`, which fails if a listed miss passes), and the unit benches of the partition, the elastic buffer, the store, the readout and the ring |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth-lane`, `make synth-hub` | ORFS synthesis of each level |
 | `make place-lane`, `make finish-lane`, `make abstract-lane`, `make cts-hub`, `make repair-hub`, `make route-hub`, `make finish-hub`, `make eco-repair-hub`, `make eco-hub` | our own physical stages, ECO included (`flow/physical.mk` lists them all) |
