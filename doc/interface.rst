@@ -272,7 +272,9 @@ participating lane has delivered its end item for ``N``, or shows the start of
 a later crossing at its head, or has stopped taking part. A lane that
 delivered nothing for ``N`` is flagged absent in ``N``, whether or not it took
 part, so a disabled or unlocked lane shows as absent. A lane that stops taking
-part during ``N`` after delivering some of it gets its error flag for ``N``.
+part during ``N`` after delivering some of it gets its error flag for ``N``,
+also when it takes part again before ``N`` closes, because what it delivered
+of ``N`` while it was out is discarded.
 
 Start window and seeding
 ------------------------
@@ -297,9 +299,12 @@ these crossings as the next to release. From then on the start window applies,
 counted from the crossing before that one.
 
 A re-seed happens when the last two start items of every participating lane
-were rejected, whatever their crossings. Rejections are counted again from
-zero for a lane that has a start accepted or stops taking part, and for every
-lane at the re-seed. The re-seed keeps the last closed crossing for the index
+were rejected, whatever their crossings. For a lane that is joining, a start
+at or before the last closed crossing, which it discards, counts as rejected
+here. So the hub also re-seeds when every lane comes back behind the last
+closed crossing, as after the tiles' crossing numbers went back while no lane
+took part. Rejections are counted again from zero for a lane that has a start
+accepted, joins or stops taking part, and for every lane at the re-seed. The re-seed keeps the last closed crossing for the index
 and the trigger age checks, so crossings stored before it stay readable and
 waiting requests wait on. The first close after the re-seed skips the
 crossings between the last closed crossing and its own, as a close in the
@@ -346,8 +351,12 @@ Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design.
 It counts as full once it holds 32 items, its drop level, which keeps 16 in
 reserve. A lane is dropped, flagged and counted when another participating
 lane's deskew buffer has been full for ``merge_wait`` core cycles
-(``CORE_CTRL``, default 4) while the merge waits for this lane. For the drop,
-a ``merge_wait`` above 8 counts as 8. The reserve takes what the other lanes
+(``CORE_CTRL``, default 4) while the merge waits for this lane, in a cycle in
+which this lane is joining, or holds at most one item in its release FIFO and
+had none of its records refused by the crossbar in the cycle before. A lane
+that is behind the others holds only what has just arrived, while a lane
+whose records wait for a bank holds a backlog behind them or has one refused,
+and is not dropped. For the drop, a ``merge_wait`` above 8 counts as 8. The reserve takes what the other lanes
 receive until the drop takes effect, so a lane in step loses no frame when
 another lane is dropped. A dropped lane rejoins by the joining rule once it
 has been empty (no item at the head of its release FIFO and none arriving)

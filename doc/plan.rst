@@ -252,10 +252,18 @@ stay the same over two cycles.
 A joining lane that has shown a start at or before the last closed crossing
 is marked as trailing, and the merge waits for it from the next cycle. The
 mark is registered beside the lane state, so the close and open logic sees
-one flop per lane in place of the decode of the joining state. A lane that
-has joined is dropped only with an empty head, but a joining lane can be
-dropped while it discards, because its items arrive about as fast as the
-merge takes them and its head may not empty before the reserve runs out.
+one flop per lane in place of the decode of the joining state. A joining lane
+can be dropped while it discards, because its items arrive about as fast as
+the merge takes them and its head may not empty before the reserve runs out.
+A lane that has joined is dropped only in a cycle in which its release FIFO
+holds at most one item and the crossbar refused none of its records in the
+cycle before. That tells a lane that is behind from one whose records wait
+for a bank. A lane 60 ns behind the others at 14 records a crossing shows the
+records that have just arrived at its head in almost every cycle of the wait,
+so an empty head would keep it in while the lanes in step overrun their
+reserve. A lane in step whose records wait for a bank holds its backlog behind
+them, or had one refused, and is kept. The refusal is registered from the
+crossbar's grant, so it adds nothing to the release loop.
 
 The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free
