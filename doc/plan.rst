@@ -263,7 +263,13 @@ records that have just arrived at its head in almost every cycle of the wait,
 so an empty head would keep it in while the lanes in step overrun their
 reserve. A lane in step whose records wait for a bank holds its backlog behind
 them, or had one refused, and is kept. The refusal is registered from the
-crossbar's grant, so it adds nothing to the release loop.
+crossbar's grant, so it adds nothing to the release loop. Every full lane counts
+toward a drop, also one whose own records wait for a bank. Counting only the
+lanes that have finished the open crossing would keep a lane within the
+tolerated offset in while an overloaded bank holds the others, but a lane
+whose records wait for a bank is often already above its drop level when it
+finishes, and the wait for a lane 80 ns behind would then overrun its
+reserve.
 
 The crossbar grants up to four records per cycle, up to two from one lane and
 up to two into one bank, with rotating lane priority, and only into free

@@ -293,8 +293,10 @@ module roi_release_merge (
   end
   assign close_absent = ~sent;
 
-  // re-seed once the last two starts of every participating lane were rejected
-  assign reseed_now = seeded & (|part) & (&(rejected_twice | ~part));
+  // Re-seed once the last two starts of every participating lane were rejected. A joining
+  // lane that has shown nothing the merge waits for does not hold it back, so a silent lane
+  // cannot keep the others stuck.
+  assign reseed_now = seeded & (|(part & rejected_twice)) & (&(rejected_twice | ~part | passive));
 
   // seeding: the oldest start over all lanes, compared one cycle and taken the next
   logic [3:0]  seed_lanes;
@@ -448,6 +450,12 @@ module roi_release_merge (
           state[lane] <= LANE_JOIN;
           rejecting[lane] <= 1'b0;
           rejected_twice[lane] <= 1'b0;
+
+          // A lane that leaves inside the open crossing keeps its error flag for it, even if it
+          // takes part again before the close.
+          if (sent[lane] & ~done[lane] & ~close) begin
+            error[lane] <= 1'b1;
+          end
         end else begin
           if (join_now[lane]) begin
             state[lane] <= LANE_IDLE;
@@ -477,12 +485,13 @@ module roi_release_merge (
             end
           end
 
-          // rejections in a row for the re-seed
-          if (reject[lane]) begin
+          // Rejections in a row for the re-seed. A joining lane's start at or before the last
+          // closed crossing counts as one, so lanes that all come back behind it re-seed.
+          if (reject[lane] | behind_start[lane]) begin
             rejecting[lane] <= 1'b1;
             rejected_twice[lane] <= rejecting[lane];
           end
-          if (accept[lane]) begin
+          if (accept[lane] | join_now[lane]) begin
             rejecting[lane] <= 1'b0;
             rejected_twice[lane] <= 1'b0;
           end
@@ -551,13 +560,27 @@ module roi_release_merge (
 
   // drop and rejoin
   // A drop waits for at most WAIT_LIMIT full cycles, whatever merge_wait says, because the
-  // reserve of the deskew buffers above their drop level only covers a wait that long. A
-  // joining lane is dropped with items at its head, since a trailing lane discards about as
-  // fast as it receives and its head may stay busy for a whole frame.
+  // reserve of the deskew buffers above their drop level only covers a wait that long. A lane
+  // that is behind holds only what has just arrived, so it is dropped while it holds at most
+  // one item and the crossbar refused none of its records in the cycle before. A lane whose
+  // records wait for a bank holds a backlog or has one refused, and is kept. A joining lane
+  // is dropped with items at its head, since a trailing lane discards about as fast as it
+  // receives and its head may stay busy for a whole frame.
   localparam logic [8:0] WAIT_LIMIT = 9'd8;
 
   logic [3:0] waited;
   logic [7:0] wait_count [4];
+  logic [3:0] refused;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        refused[lane] <= |(request[2*lane +: 2] & ~grant[2*lane +: 2]);
+      end
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -571,7 +594,8 @@ module roi_release_merge (
       end
       waited[lane] = part[lane] & ~satisfied;
       others_full[lane] = |(part & full & ~(4'b1 << lane));
-      drop[lane] = waited[lane] & (~head_valid[2*lane] | (state[lane] == LANE_JOIN)) & others_full[lane]
+      drop[lane] = waited[lane] & others_full[lane]
+                   & (~head_valid[2*lane+1] & ~refused[lane] | (state[lane] == LANE_JOIN))
                    & (({1'b0, wait_count[lane]} + 9'd1 >= {1'b0, merge_wait})
                       | ({1'b0, wait_count[lane]} + 9'd1 >= WAIT_LIMIT));
     end
