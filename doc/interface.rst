@@ -660,10 +660,11 @@ Outcomes where requests meet
    * - records of one lane
      - are stored in the order received
    * - a bank read against its write queue
-     - a read is granted while the queue holds fewer than two records; a
-       read that has waited four cycles is granted in any case, or sixteen
-       cycles while a lane taking part is at its drop level; otherwise the
-       queue writes
+     - while no lane taking part is at its drop level, a read is granted
+       while the queue holds fewer than two records or once it has waited
+       four cycles; while one is, a read is granted only while the queue is
+       empty or once it has waited sixteen cycles; otherwise the queue
+       writes
    * - an index write against an index read
      - the write (a crossing closing) goes first; the read waits one cycle
    * - a request for a crossing being closed

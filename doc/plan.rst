@@ -285,7 +285,8 @@ Each of the eight banks is a 256x64 SRAM with a write queue of four entries. A
 bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
-waited four cycles wins, or sixteen cycles while a lane is at its drop level.
+waited four cycles wins. While a lane is at its drop level a read is granted
+only while the queue is empty or once it has waited sixteen cycles.
 Each bank has one wait counter, which restarts at every granted read, so the
 slots that wait on one bank are served one at a time. The crossbar grants only
 into free queue entries, so a record is dropped at a bank only when the bank
@@ -339,9 +340,12 @@ in step overflows.
 The hub therefore drops records at a bank that cannot keep up, rather than let
 the lanes' buffers overflow, and while a lane is at its drop level a read
 waits up to sixteen cycles instead of four, so that reads take at most one
-cycle in seventeen from a bank that is writing. They are not held off further,
-because the records that an overloaded bank drops leave its port free for
-them. Each bank registers an overloaded flag from the three conditions of the
+cycle in seventeen from a bank that is writing. It then also loses the
+grant that a queue of fewer than two records gives it, because a bank fed
+at one lane's line rate holds fewer than two records in most cycles, and
+reads granted that way took about one port cycle in six from it. They are
+not held off further, because the records that an overloaded bank drops
+leave its port free for them. Each bank registers an overloaded flag from the three conditions of the
 interface specification, section "Bank load". The deskew buffers' full flags
 tell that the lanes are out of their reserve, and a write queue with at most
 one free entry tells that this bank is the one holding them back. The 21

@@ -25,7 +25,7 @@ The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
 ``BENCH PASS``. The sign-off takes only the first list, because it takes at
 most twelve runs. With two build jobs the build takes about 3.5 minutes, and
-all 51 runs about a minute.
+all 79 runs about a minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +34,9 @@ all 51 runs about a minute.
      - taken by
    * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
-   * - ``sync_order``, the five runs of stopped and late lanes, the sixteen
-       runs of joining, low ``merge_wait`` and re-seeds, and the seventeen
-       hot-bank runs
+   * - ``sync_order``, the 28 runs of stopped and late lanes, the 21 runs
+       of joining, low ``merge_wait`` and re-seeds, and the seventeen hot-bank
+       runs
      - ``tb/run.sh`` only (``make bench-runs``, in CI)
 
 How a frame is judged
@@ -523,6 +523,24 @@ to new crossing numbers.
        every other crossing
      - the hub follows the lanes from the 8th crossing after the jump and
        stores their records ("Start window and seeding")
+   * - ``leave_rejoin +seed=1``, ``+seed=2``, ``+wait=2 +seed=1``
+     - ``CORE_CTRL`` at ``0x00F`` or ``0x02F``, lanes 0 to 2 at line rate (20
+       and 22 records on alternate crossings) over all banks, and lane 3 at
+       14 records a crossing 50 ns behind them (``+lag``), so that it is
+       dropped and rejoins again and again. Over 600 crossings a full-mask
+       request goes to one of the four newest crossings done every 60 to 120
+       cycles while fewer than two are outstanding.
+     - every lane's records in an answer agree with its flags (see below),
+       and lanes 0 to 2 are never dropped and count no cut frame ("Lane
+       participation and release")
+   * - ``jump_back +seed=1``, ``+seed=2``
+     - four lanes at 4 records a crossing, ``CORE_CTRL`` written to 0 before
+       crossing 40, the lanes' crossing numbers 300 to 1,300 back
+       (``+jump``) from crossing 60 while no lane takes part, and
+       ``CORE_CTRL`` written to ``0x04F`` before crossing 64
+     - the hub follows the lanes from the 8th crossing after the enable and
+       stores their records ("Start window and seeding", "Joining and
+       dropping")
 
 ``join_behind`` runs each case with two lanes (``+lane``), 0 and 3, 1 and 2,
 2 and 0, 3 and 1, and 1 and 3 in the order above. The lanes in step send at
@@ -543,11 +561,36 @@ would wait until the old crossing numbers come back. Crossings before the jump
 are asked for at least 8 crossings ahead of it, because they expire once the
 hub follows.
 
+``jump_back`` asks for the same after a jump back. When the lanes are enabled
+again, every one of them shows starts at or before the last closed crossing,
+as a lane that trails the others does. The two ``CORE_CTRL`` writes are posted
+with fixed start cycles, so that they are acted on half a crossing before
+crossings 40 and 64, which is about as close together as two ring frames can
+be (56 ring cycles). ``STS_LANES`` read 60 crossings after the jump must show
+a last closed crossing between the 8th crossing after the enable and the
+newest one sent, since a hub that stayed at the old numbers would still be
+past the bound modulo 4096. Crossings before the pause are asked for before it, because
+once the hub follows the lanes a request for them would wait for crossing
+numbers that do not come back.
+
+The model leaves lane 3 of ``leave_rejoin`` uncertain, so the run adds a check
+of its own to every answer without an overwritten entry or status bit 2. For
+each lane it counts the records of the mask that the lane sent for the
+crossing and those in the answer. A lane flagged neither absent nor error
+must return all of them, and an absent lane none. A lane that stops taking
+part during a crossing keeps what it delivered before the stop, and a lane's
+records are stored in the order received, so every lane must also return
+each record of the mask that it sent before the last one returned. The check
+covers lanes 0 to 2 as well, because the model does not count the records of
+a full-mask answer while any lane is uncertain. With lane 3 50 ns behind,
+about half of the answers lack some of its records.
+
 Stopped and late lanes
 ----------------------
 
 These runs check that the lanes in step keep every frame when another lane
-stops or falls 80 ns behind (review findings 19 and 20).
+stops, falls 80 ns behind or trails them by 55 to 65 ns (review findings 19,
+20 and 28).
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +613,17 @@ stops or falls 80 ns behind (review findings 19 and 20).
        to 2 records a crossing and another 21 to 25, every crossing asked
        for, only lane 3 counted in ``STS_DROPS``, and no cut frame in
        ``LANE_STS`` of lanes 0 to 2
-   * - ``drop_uneven +seed=1 +bank=5``
+   * - ``drop_uneven +bank=5``, seeds 1 to 20
      - the same with every record of the long frames in bank 5
+   * - ``late_hot``, four settings (below)
+     - lane k at 14 records a crossing, 55 to 65 ns behind the others, lane h
+       at 21 and 20 records on alternate crossings, all into bank b, and the
+       two other lanes at 20 and 22 records. Lane k and the two other lanes
+       use the other seven banks. ``merge_wait`` is 0 to 9, and over 420
+       crossings a request with a mixed mask goes to one of the five newest
+       crossings done about every 125 cycles. The lanes in step keep every
+       record with neither flag, are never dropped and count no cut frame,
+       while lane k may be dropped.
 
 In ``drop_uneven`` the lane with short frames goes back to line rate
 afterwards, and the lane with long frames sends less in the next crossings
@@ -580,6 +632,49 @@ records into one bank while the lanes in step are at their drop level, and
 with the reads of the triggers the bank can fall behind. It may then drop
 records after its first 21, as "How a frame is judged" allows, while the lane
 flags of the lanes in step are judged in full.
+
+The four settings of ``late_hot`` are these, and a setting left out is drawn
+from the seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+lane`` (k)
+     - ``+hot`` (h)
+     - ``+bank`` (b)
+     - ``+lag``
+     - ``+wait``
+     - ``+seed``
+   * - 2
+     - 0
+     - 1
+     - 60
+     - 1
+     - 1
+   * - 1
+     - 2
+     - 0
+     - 55
+     - 2
+     - 2
+   * - 0
+     - 3
+     - 1
+     - 64
+     - 7
+     - 15
+   * - 3
+     - 1
+     - 2
+     - 55
+     - 8
+     - 4
+
+Lane h alone fills bank b at one lane's line rate, which leaves the bank
+about four cycles a crossing for the reads of the triggers, and lane k lies
+between the tolerated offset and the 80 ns at which a lane is surely dropped.
+Besides the model, the record check of ``leave_rejoin`` judges the lanes in
+step.
 
 Hot banks
 ---------
@@ -663,10 +758,10 @@ The bench takes these readings where the interface specification leaves room.
   traffic a lane 46 ns late was kept and one 48 ns late was not (trial
   builds of the bench with that offset), and the bench asks for a drop at
   80 ns.
-* When a lane stops or falls 80 ns behind, the lanes in step keep every
-  frame, with any ``merge_wait``. The specification lists an elastic buffer
-  overflow among the causes of a cut, but the drop rule is there so that
-  lanes in step never reach it.
+* When a lane stops or trails the others (by 55 to 65 ns or by 80 ns in the
+  runs), the lanes in step keep every frame, with any ``merge_wait``. The
+  specification lists an elastic buffer overflow among the causes of a cut,
+  but the drop rule is there so that lanes in step never reach it.
 * Runs of ``ring_in_frame`` longer than 56 bits are cut into frames from
   their start; the bench sends only whole frames and shorter runs.
 * The first readable answer after a core reset tells which trigger met the

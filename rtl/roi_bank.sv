@@ -179,7 +179,9 @@ module roi_bank (
     end
   end
 
-  // port arbitration
+  // Port arbitration. While a lane is at its drop level a read takes the port from the queue
+  // only when the queue is empty or the read has waited sixteen cycles, because a bank that
+  // takes one lane's line rate has fewer than two records queued in most cycles.
   logic       read_allowed;
   logic [4:0] read_wait;
   logic [4:0] read_wait_next;
@@ -203,7 +205,9 @@ module roi_bank (
       read_allowed <= 1'b1;
     end else begin
       read_wait <= read_wait_next;
-      read_allowed <= (queue_count_next < 3'd2) | (read_wait_next >= 5'd4) & ~backlog | (read_wait_next == 5'd16);
+      read_allowed <= (queue_count_next == 3'd0)
+                      | ((queue_count_next < 3'd2) | (read_wait_next >= 5'd4)) & ~backlog
+                      | (read_wait_next == 5'd16);
     end
   end
 

@@ -194,6 +194,7 @@ module roi_hub_tb;
     bit           send;
     int           count;
     int           bank;
+    int           avoid_bank;
     int           group;
     bit           bad_crc;
     int           start_bx;
@@ -226,6 +227,7 @@ module roi_hub_tb;
     plan.send = 1'b1;
     plan.count = count;
     plan.bank = -1;
+    plan.avoid_bank = -1;
     plan.group = -1;
     plan.bad_crc = 1'b0;
     plan.start_bx = -1;
@@ -238,11 +240,14 @@ module roi_hub_tb;
     return plan;
   endfunction
 
-  function automatic logic [31:0] make_record(int bx, int index, int bank, int group);
+  function automatic logic [31:0] make_record(int bx, int index, int bank, int group, int avoid_bank = -1);
     logic [15:0] address;
     logic [15:0] tot;
     address = random_below(65536);
     if (bank >= 0) address[2:0] = bank[2:0];
+    if (bank < 0 && avoid_bank >= 0 && address[2:0] == avoid_bank[2:0]) begin
+      address[2:0] = avoid_bank[2:0] + 3'(random_range(1, 7));
+    end
     if (group >= 0) address[15:11] = group[4:0];
     tot = {bx[6:0], index[8:0]};
     return {tot, address};
@@ -274,7 +279,7 @@ module roi_hub_tb;
     frame.crc_bad = plan.bad_crc;
     frame.outcome = plan.outcome;
     for (int i = 0; i < plan.count; i++) begin
-      frame.records.push_back(make_record(start_bx, i, plan.bank, plan.group));
+      frame.records.push_back(make_record(start_bx, i, plan.bank, plan.group, plan.avoid_bank));
     end
     build_lane_frame(start_bx[11:0], frame.records, plan.bad_crc, blocks, plan.fillers);
     data_blocks = blocks.size() - 2;
@@ -525,6 +530,68 @@ module roi_hub_tb;
     end
   endfunction
 
+  // Records of the counted lanes against their flags, also in an uncertain window. A lane
+  // flagged neither absent nor error must return every record of the mask that it sent, an
+  // absent lane none, and every lane a leading part of them, because a lane that stops taking
+  // part keeps what it delivered before the stop. Answers with an overwritten entry or status
+  // bit 2 are left to the model.
+  logic [3:0] counted_lanes;
+  int         counted_answers[4];
+  int         short_answers[4];
+
+  function automatic string check_lane_records(trigger_request request, readout_frame frame);
+    if (frame.status[STATUS_EXPIRED] || frame.status[STATUS_NOT_RECORDED] || frame.status[STATUS_LOST] ||
+        frame.overwritten != 0) begin
+      return "";
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_frame sources[$];
+      lane_frame source;
+      int returned;
+      int wanted;
+      int last;
+      int leading;
+      if (!counted_lanes[lane]) continue;
+      board.frames_of(request.bx, lane, sources);
+      if (sources.size() != 1 || !sources[0].ended) continue;
+      source = sources[0];
+
+      returned = 0;
+      last = -1;
+      foreach (frame.records[i]) begin
+        if (frame.lanes[i] == lane) begin
+          returned++;
+          foreach (source.records[k]) begin
+            if (source.records[k] == frame.records[i] && k > last) last = k;
+          end
+        end
+      end
+      wanted = 0;
+      leading = 0;
+      foreach (source.records[k]) begin
+        if (request.mask[record_group(source.records[k])]) begin
+          wanted++;
+          if (k <= last) leading++;
+        end
+      end
+      counted_answers[lane]++;
+      if (returned < wanted) short_answers[lane]++;
+
+      if (frame.absent_flags[lane] && returned != 0) begin
+        return $sformatf("lane %0d absent, with %0d of its records", lane, returned);
+      end
+      if (returned != leading) begin
+        return $sformatf("lane %0d returned %0d records of the mask, and sent %0d up to the last of them", lane,
+                         returned, leading);
+      end
+      if (!frame.absent_flags[lane] && !frame.error_flags[lane] && returned != wanted) begin
+        return $sformatf("lane %0d returned %0d of its %0d records of the mask, flagged neither absent nor error",
+                         lane, returned, wanted);
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void finish_frame(readout_frame frame);
     trigger_request request;
     string message;
@@ -541,6 +608,7 @@ module roi_hub_tb;
     answered_requests.push_back(request);
     answered_frames.push_back(frame);
     message = board.check(request, frame);
+    if (message == "" && counted_lanes != 0) message = check_lane_records(request, frame);
     frames_checked++;
     if (message != "") begin
       fail($sformatf("trigger %0d for crossing %0d: %s", request.number, request.bx, message));
@@ -785,6 +853,9 @@ module roi_hub_tb;
       "join_behind": customize_join_behind(k, plans, slot);
       "reseed_keep": customize_reseed_keep(k, plans, slot);
       "reseed_sparse": customize_reseed_sparse(k, plans, slot);
+      "leave_rejoin": customize_leave_rejoin(k, plans, slot);
+      "late_hot": customize_late_hot(k, plans, slot);
+      "jump_back": customize_jump_back(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -3682,6 +3753,258 @@ module roi_hub_tb;
     end
   endtask
 
+  // Lane 3 at 14 records a crossing trails the other lanes, at 20 and 22 records on alternate
+  // crossings, by +lag ns (50 by default), with merge_wait +wait (0 by default). It is dropped
+  // and rejoins again and again, often inside a crossing whose frame it has begun.
+  function automatic void customize_leave_rejoin(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 3; lane++) plans[lane].count = (k % 2 == 0) ? 20 : 22;
+    plans[3].count = 14;
+  endfunction
+
+  // Full-mask requests for crossings a few behind the newest one done, at most two outstanding
+  task automatic ask_recent_full(int first_sequence, int gap_low, int gap_high, int depth);
+    while (traffic_on) begin
+      int newest;
+      core_cycles(random_range(gap_low, gap_high));
+      newest = newest_done_sequence();
+      if (trigger_queue.size() == 0 && outstanding < 2 && newest - depth >= first_sequence) begin
+        trigger(sequence_bx[newest - random_range(0, depth)], 32'hFFFF_FFFF);
+      end
+    end
+  endtask
+
+  task automatic test_leave_rejoin();
+    int merge_wait;
+    real lag;
+    int first_sequence;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    if (!$value$plusargs("wait=%d", merge_wait)) merge_wait = 0;
+    if (!$value$plusargs("lag=%f", lag)) lag = 50.0;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = lag;
+    $display("lane 3 %0.1f ns behind, merge_wait %0d", lag, merge_wait);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, {20'd0, 8'(merge_wait), 4'hF});
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    counted_lanes = 4'hF;
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    uncertain(4'h8, 0.0, 1.0e9);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(600, 14);
+      ask_recent_full(first_sequence + 4, 60, 120, 3);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2};
+    ring_read_many(addresses, values);
+    $display("STS_DROPS %08h, lane 3 counted in %0d answers, %0d of them without some of its records",
+             values[0], counted_answers[3], short_answers[3]);
+    if (values[0][23:0] != 0) fail($sformatf("STS_DROPS %08h, only lane 3 may be dropped", values[0]));
+    for (int lane = 0; lane < 3; lane++) begin
+      if (values[1 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[1 + lane]));
+      end
+    end
+    if (counted_answers[3] == 0) fail("no answer counted the records of lane 3");
+  endtask
+
+  // Lane k (+lane) at 14 records a crossing trails the others by +lag ns (55 to 65). Lane h
+  // (+hot) sends 21 and 20 records on alternate crossings, all into bank b (+bank), and the two
+  // other lanes 20 and 22 into the other seven banks, as lane k does. merge_wait is +wait (0 to
+  // 9). Lane k may be dropped, but the lanes in step must keep every record.
+  int trailing_lane;
+  int single_bank_lane;
+  int single_bank;
+
+  function automatic void customize_late_hot(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == trailing_lane) begin
+        plans[lane].count = 14;
+        plans[lane].avoid_bank = single_bank;
+      end else if (lane == single_bank_lane) begin
+        plans[lane].count = (k % 2 == 0) ? 21 : 20;
+        plans[lane].bank = single_bank;
+      end else begin
+        plans[lane].count = (k % 2 == 0) ? 20 : 22;
+        plans[lane].avoid_bank = single_bank;
+      end
+    end
+  endfunction
+
+  task automatic test_late_hot();
+    int merge_wait;
+    real lag;
+    int first_sequence;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    if (!$value$plusargs("wait=%d", merge_wait)) merge_wait = random_range(0, 9);
+    if (!$value$plusargs("lane=%d", trailing_lane)) trailing_lane = random_below(4);
+    if (!$value$plusargs("hot=%d", single_bank_lane)) single_bank_lane = (trailing_lane + random_range(1, 3)) % 4;
+    if (!$value$plusargs("bank=%d", single_bank)) single_bank = random_below(8);
+    if (!$value$plusargs("lag=%f", lag)) lag = random_range(55, 65);
+    if (single_bank_lane == trailing_lane) fail($sformatf("lane %0d cannot both trail and fill a bank", trailing_lane));
+    for (int lane = 0; lane < 4; lane++) lane_delay_ns[lane] = 0.5 * lane;
+    lane_delay_ns[trailing_lane] = lag;
+    $display("lane %0d %0.1f ns behind, lane %0d alone in bank %0d, merge_wait %0d", trailing_lane, lag,
+             single_bank_lane, single_bank, merge_wait);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, {20'd0, 8'(merge_wait), 4'hF});
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    counted_lanes = ~(4'h1 << trailing_lane);
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    uncertain(1 << trailing_lane, 0.0, 1.0e9);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(420, 20);
+      background_triggers(first_sequence + 4, 110, 140, 4, 0, 0, 1'b0);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    #700.0;
+    addresses = '{REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2,
+                  REG_LANE_STS0 + 8'd3};
+    ring_read_many(addresses, values);
+    $display("STS_DROPS %08h, LANE_STS %08h %08h %08h %08h", values[0], values[1], values[2], values[3],
+             values[4]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == trailing_lane) continue;
+      if (values[0][8 * lane +: 8] != 0) begin
+        fail($sformatf("STS_DROPS %08h: lane %0d in step was dropped", values[0], lane));
+      end
+      if (values[1 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[1 + lane]));
+      end
+    end
+  endtask
+
+  // The lanes are disabled, their crossing numbers go back by 300 to 1,300 (+jump) while no lane
+  // takes part, and four crossings after the jump they are enabled again with merge_wait 4. The
+  // hub must follow them by the 8th crossing after the enable, as after a jump ahead.
+  int jump_back_sequence;
+  int jump_back_size;
+
+  function automatic void customize_jump_back(int k, inout lane_plan_t plans[4], inout real slot);
+    if (k + custom_base == jump_back_sequence) next_bx = (next_bx + 4096 - jump_back_size) % 4096;
+  endfunction
+
+  function automatic longint ring_start_for(realtime action_ns);
+    return longint'($floor((action_ns - 5.01) / 10.0)) - RING_ACTION_CYCLES;
+  endfunction
+
+  task automatic test_jump_back();
+    int first_sequence;
+    int disable_sequence;
+    int enable_sequence;
+    int follow_sequence;
+    int last_sequence;
+    int ahead;
+    int low;
+    int high;
+    realtime slot_ns;
+    realtime start_ns;
+    realtime disable_ns;
+    realtime enable_ns;
+    longint disable_cycle;
+    longint enable_cycle;
+    int disable_id;
+    int enable_id;
+    logic [31:0] lanes;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = 1.5;
+    bring_up();
+    wait_until(620.0);
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    disable_sequence = first_sequence + 40;
+    jump_back_sequence = disable_sequence + 20;
+    enable_sequence = jump_back_sequence + 4;
+    follow_sequence = enable_sequence + JUMP_BOUND;
+    last_sequence = first_sequence + 159;
+    if (!$value$plusargs("jump=%d", jump_back_size)) jump_back_size = random_range(300, 1300);
+
+    // Both writes are acted on half a crossing before their crossing starts. Two ring frames
+    // are at least 56 ring cycles apart, so the lanes stay disabled for 24 crossings.
+    slot_ns = 12.5 * lane_period_ns;
+    start_ns = 700.0;
+    disable_cycle = ring_start_for(start_ns + (disable_sequence - first_sequence - 0.5) * slot_ns);
+    enable_cycle = ring_start_for(start_ns + (enable_sequence - first_sequence - 0.5) * slot_ns);
+    disable_ns = ring_edge_ns(disable_cycle + RING_ACTION_CYCLES);
+    enable_ns = ring_edge_ns(enable_cycle + RING_ACTION_CYCLES);
+    disable_id = u_ring.post_frame(0, 1'b1, REG_CORE_CTRL, 32'h0000_0000, 8'h00, disable_cycle);
+    enable_id = u_ring.post_frame(0, 1'b1, REG_CORE_CTRL, 32'h0000_004F, 8'h00, enable_cycle);
+    uncertain(4'hF, 0.0, start_ns + 600.0);
+    uncertain(4'hF, disable_ns - 60.0, start_ns + (follow_sequence - first_sequence) * slot_ns - 1.0);
+    start_traffic(random_below(4096), start_ns);
+    fork
+      run_traffic(160, 4);
+      // Crossings before the pause are asked for well ahead of it, since a hub that follows
+      // the lanes makes them wait for crossing numbers that do not come back
+      ask_crossings(first_sequence + 4, disable_sequence - 8, 0, 4);
+      begin
+        while (next_sequence <= jump_back_sequence) #5.0;
+        $display("lanes disabled at %0.0f ns, crossing numbers %0d back at %0.0f ns (%0d to %0d), enabled at %0.0f ns",
+                 disable_ns, jump_back_size, sequence_ns[jump_back_sequence],
+                 sequence_bx[jump_back_sequence - 1], sequence_bx[jump_back_sequence], enable_ns);
+        u_ring.wait_done(enable_id);
+        if (u_ring.read_status(disable_id) != RING_DONE || u_ring.read_status(enable_id) != RING_DONE) begin
+          fail("CORE_CTRL writes around the jump not done");
+        end
+
+        // The last closed crossing must lie among the new numbers, from the bound on
+        while (next_sequence < jump_back_sequence + 60) #5.0;
+        ring_read(REG_STS_LANES, lanes);
+        ahead = (int'(lanes[19:8]) - sequence_bx[follow_sequence] + 4096) % 4096;
+        if (!lanes[20] || ahead > next_sequence - 1 - follow_sequence) begin
+          fail($sformatf("STS_LANES %08h 60 crossings after the jump: last closed crossing %0d, not in %0d to %0d",
+                         lanes, lanes[19:8], sequence_bx[follow_sequence], sequence_bx[next_sequence - 1]));
+        end else begin
+          for (int s = follow_sequence; s <= last_sequence; s++) begin
+            while (newest_done_sequence() < s) #10.0;
+            trigger(sequence_bx[s], 32'hFFFF_FFFF);
+          end
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // The lanes' last crossing closed, and their records stored
+    low = 0;
+    high = 0;
+    foreach (board.frames[i]) begin
+      high += board.frames[i].records.size();
+      if (board.effective(board.frames[i]) == EXPECT_FULL) low += board.frames[i].records.size();
+    end
+    #700.0;
+    addresses = '{REG_STS_LANES, REG_STS_RECORDS};
+    ring_read_many(addresses, values);
+    if (!values[0][20] || values[0][19:8] != sequence_bx[last_sequence]) begin
+      fail($sformatf("STS_LANES %08h after the traffic: last closed crossing %0d, the lanes' last %0d", values[0],
+                     values[0][19:8], sequence_bx[last_sequence]));
+    end
+    if (values[1] < low || values[1] > high) begin
+      fail($sformatf("STS_RECORDS %0d, the lanes sent %0d of which %0d must be stored", values[1], high, low));
+    end
+  endtask
+
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
   function automatic void customize_age(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) begin
@@ -3797,7 +4120,10 @@ module roi_hub_tb;
       lane_block[lane] = '0;
       lane_delay_ns[lane] = 0.0;
       pairs_ahead[lane] = 0;
+      counted_answers[lane] = 0;
+      short_answers[lane] = 0;
     end
+    counted_lanes = 4'h0;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trg_valid = 1'b0;
@@ -3887,6 +4213,9 @@ module roi_hub_tb;
       "join_behind": test_join_behind();
       "reseed_keep": test_reseed_keep();
       "reseed_sparse": test_reseed_sparse();
+      "leave_rejoin": test_leave_rejoin();
+      "late_hot": test_late_hot();
+      "jump_back": test_jump_back();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -49,6 +49,14 @@ runs="$runs test=hot_burst,seed=1 test=hot_burst,seed=3 test=hot_burst,seed=7 te
       test=hot_two_banks,seed=1 test=hot_two_banks,seed=7 test=hot_lane_reset,seed=9
       test=hot_lane_reset,seed=12 test=hot_read,seed=3 test=hot_read,seed=5 test=hot_read,seed=10"
 
+# A lane 50 ns behind that is dropped and rejoins inside its crossings, a lane 55 to 65 ns
+# behind while another lane fills one bank alone, and crossing numbers that go back while
+# every lane is disabled
+runs="$runs test=leave_rejoin,seed=1 test=leave_rejoin,seed=2 test=leave_rejoin,wait=2,seed=1
+      test=late_hot,lane=2,hot=0,bank=1,lag=60,wait=1,seed=1 test=late_hot,lane=1,hot=2,bank=0,lag=55,wait=2,seed=2
+      test=late_hot,lane=0,hot=3,bank=1,lag=64,wait=7,seed=15 test=late_hot,lane=3,hot=1,bank=2,lag=55,wait=8,seed=4
+      test=jump_back,seed=1 test=jump_back,seed=2"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 misses=""

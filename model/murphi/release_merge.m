@@ -18,8 +18,13 @@ const
   -- its end item.
   CUT_ON_START: true;
 
+  -- true: a joining or trailing lane's start at or before the last closed
+  -- crossing counts as refused for the re-seed. false: it is discarded and
+  -- not counted, and the hub cannot re-seed when every lane rejoins behind.
+  COUNT_BEHIND: true;
+
 type
-  Lane: 0..LANES-1;
+  Lane: scalarset(LANES);
   Bx: 0..MOD-1;
   Distance: 0..MOD-1;
   Count: 0..RECORDS;
@@ -56,6 +61,7 @@ type
 var
   fifo: array [Lane] of Fifo;
   source: array [Lane] of Source;
+  jumped_back: boolean;   -- source starts are behind the last closed crossing
   enabled: array [Lane] of boolean;
   dropped: array [Lane] of boolean;
   merge: array [Lane] of MergeLane;
@@ -202,11 +208,15 @@ begin
   return exists l: Lane do candidate(l) endexists;
 end;
 
--- Every lane in the merge had its last two starts refused.
+-- Every lane in the merge had its last two starts refused. A joining lane
+-- that the merge does not wait for (not trailing) does not hold the re-seed
+-- back, so that a silent lane cannot keep the others stuck.
 function reseed_due(): boolean;
 begin
-  return (exists l: Lane do takes_part(l) endexists)
-    & (forall l: Lane do takes_part(l) -> merge[l].refused = 2 endforall);
+  return (exists l: Lane do takes_part(l) & merge[l].refused = 2 endexists)
+    & (forall l: Lane do
+         takes_part(l) -> merge[l].refused = 2 | merge[l].mode = JOINING
+       endforall);
 end;
 
 -- Start state
@@ -230,6 +240,7 @@ begin
   undefine current;
   closed_any := false;
   calm := quiet;
+  jumped_back := false;
   progressed := false;
 end;
 end;
@@ -241,11 +252,14 @@ end;
 -- late lanes are both reached. Before seeding only differences between
 -- lanes matter, and starts 0..HALF give every difference including the
 -- tie at half the range. A lane may repeat or go back, as after a bit
--- error in the crossing number.
+-- error in the crossing number. Once the numbers have jumped back during a
+-- pause, every start is at or before the last closed crossing until the
+-- hub re-seeds, because coming round would take thousands of crossings.
 ruleset l: Lane; c: Bx do
   rule "lane sends start"
     !source[l].inside & fifo[l].count < DEPTH
-    & (seeded -> (distance(last, c) >= 1 & distance(last, c) <= WINDOW + 1))
+    & (seeded & !jumped_back -> (distance(last, c) >= 1 & distance(last, c) <= WINDOW + 1))
+    & (seeded & jumped_back -> behind(c))
     & (!seeded -> c <= HALF)
   ==>
   begin
@@ -297,13 +311,37 @@ ruleset l: Lane do
   end;
 end;
 
+-- Pause of every lane
+
+-- The lanes come back only after the hub has closed the crossing they left
+-- open. A close after the jump would move the jumped starts, which are
+-- kept modulo 8, ahead of the last closed crossing.
+ruleset jump: boolean do
+  rule "lanes come back"
+    seeded & !open & !calm & forall l: Lane do !enabled[l] & fifo[l].count = 0 endforall
+  ==>
+  begin
+    for l: Lane do
+      enabled[l] := true;
+      leave(l);
+      source[l].inside := false;
+      undefine source[l].bx;
+      undefine source[l].records;
+    end;
+    jumped_back := jump;
+    calm := true;
+  end;
+end;
+
 -- Drop and rejoin
 
 ruleset l: Lane do
-  -- A trailing lane discards all it holds, so it is dropped whatever its
-  -- FIFO holds.
+  -- A lane with at most one item holds only what has just arrived, while a
+  -- lane whose items wait for the crossbar has a backlog behind its head. A
+  -- trailing lane discards all it holds, so it is dropped whatever its FIFO
+  -- holds.
   rule "hub drops a lane"
-    takes_part(l) & (fifo[l].count = 0 | merge[l].mode = TRAILING) & merge[l].mode != JOINING
+    takes_part(l) & (fifo[l].count <= 1 | merge[l].mode = TRAILING) & merge[l].mode != JOINING
     & (open -> !finished(l))
     & others_full(l)
   ==>
@@ -337,10 +375,16 @@ ruleset l: Lane do
   begin
     if head_is_start(l) & in_window(head_bx(l)) then
       merge[l].mode := IDLE;
+      merge[l].refused := 0;
     else
-      -- the wait starts only while no other lane is full
-      if head_is_start(l) & behind(head_bx(l)) & !others_full(l) then
-        merge[l].mode := TRAILING;
+      if head_is_start(l) & behind(head_bx(l)) then
+        -- the wait starts only while no other lane is full
+        if !others_full(l) then
+          merge[l].mode := TRAILING;
+        end;
+        if COUNT_BEHIND & merge[l].refused < 2 then
+          merge[l].refused := merge[l].refused + 1;
+        end;
       end;
       pop(l);
     end;
@@ -447,34 +491,21 @@ begin
 end;
 
 -- The seed is the oldest start shown, that is the one that no other shown
--- start precedes within half the number range. A tie at exactly half goes
--- to the lowest lane.
-rule "seed"
-  !seeded & !open & all_shown() & any_candidate()
-==>
-var chosen: boolean;
-begin
-  chosen := false;
-  for l: Lane do
-    if !chosen & candidate(l) then
-      if forall k: Lane do !candidate(k) | distance(head_bx(l), head_bx(k)) < HALF endforall then
-        current := head_bx(l);
-        chosen := true;
-      end;
-    end;
+-- start precedes within half the number range. The hub gives a tie at
+-- exactly half to the lowest lane. The model lets either lane win a tie,
+-- which keeps the lanes symmetric for the reduction.
+ruleset l: Lane do
+  rule "seed"
+    !seeded & !open & all_shown() & candidate(l)
+    & forall k: Lane do !candidate(k) | distance(head_bx(l), head_bx(k)) <= HALF endforall
+  ==>
+  begin
+    current := head_bx(l);
+    seeded := true;
+    open := true;
+    last := (current + MOD - 1) % MOD;
+    rebase(last);
   end;
-  if !chosen then
-    for l: Lane do
-      if !chosen & candidate(l) then
-        current := head_bx(l);
-        chosen := true;
-      end;
-    end;
-  end;
-  seeded := true;
-  open := true;
-  last := (current + MOD - 1) % MOD;
-  rebase(last);
 end;
 
 -- No lane can be in a frame here, since an accepted start clears the
@@ -493,6 +524,7 @@ begin
   undefine current;
   undefine last;
   closed_any := false;
+  jumped_back := false;
   for l: Lane do
     merge[l].refused := 0;
   end;
@@ -519,9 +551,9 @@ begin
   end;
 end;
 
--- Progress check. A calm run starts with every lane enabled and keeps
--- it so, and only the hub drops or rejoins lanes. From every calm state a
--- close must be reachable.
+-- Progress check. A calm run starts at reset or when every lane comes back
+-- after a pause, and from then on only the hub drops or rejoins lanes. From
+-- every calm state a close must be reachable.
 
 rule "re-arm progress"
   calm & progressed
