@@ -357,15 +357,16 @@ that the plan left out and the RTL already had. The plan now states it.
        near their drop level, and a bank that takes more than 21 records of
        a crossing drops the rest by the bank load rule.
      - serious
-     - Open, not changed in this RTL. A bar on the mark for a lane dropped
-       while it trails (cleared when it joins, leaves the merge or stays
-       empty for 25 cycles) brings a lane 80 ns behind with gaps in its
-       traffic down to two drops. It does not help a lane about 60 ns
-       behind, which after each drop reaches its next start before the
-       delayed close, joins as a lane in step does and is dropped again
-       (34 drops in 40 crossings). That lane lies between the tolerated
-       offset and the drop, where the specification promises neither.
-     - No run in this RTL's lists
+     - A joined lane is dropped while it holds at most one item in its
+       release FIFO and had none of its records refused by the crossbar in
+       the cycle before, where an empty head was needed before, so a lane
+       that streams its frame far behind the others is dropped. A bank
+       read no longer takes the port from a queue of fewer than two
+       records while a lane is at its drop level, so a bank fed at one
+       lane's line rate keeps up. The lane still rejoins and is dropped
+       again in most crossings, and the lanes in step lose nothing.
+     - ``late_hot`` (four settings, lane k 55 to 65 ns behind, one lane's
+       line rate into one bank)
    * - 29
      - The crossing numbers jump back and the hub re-seeds at 7 with 2000
        as the last closed crossing. A lane that rejoins a cycle later would
@@ -418,3 +419,113 @@ that the plan left out and the RTL already had. The plan now states it.
        grant. The plan now says so.
      - ``hot_overload``, ``hot_two_banks`` (``STS_LOST`` equal to the
        records missing from the answers)
+
+Review of the release 1.4 merge changes
+=======================================
+
+Three later changes altered the release merge's rules: a lane that leaves
+inside a crossing keeps its error flag when it rejoins before the close, a
+joined lane is dropped only while it holds at most one item and had no
+record refused by the crossbar, and a joining lane's start at or before the
+last closed crossing counts toward the re-seed. A reviewer with no part in
+them read only the requirements, the plan and the interface specification,
+and worked cases through the three changes with a cycle model of the merge
+as the documents describe it. The three findings below came out of that
+reading. Finding 28 above is the case that the new drop rule mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - Lanes 0 to 2 each send 40 records of crossing N into bank 0, and
+       lane 3, 30 ns behind and inside the tolerated offset, sends 32
+       records of N into bank 4. Lanes 0 to 2 reach their drop level while
+       bank 0 works through their records, and lane 3, whose record pairs
+       are granted as they arrive, holds no item every other cycle and is
+       dropped before its end item arrives, although dropping it lets
+       nothing close sooner.
+     - serious
+     - No change in the RTL. The interface specification now says that
+       the tolerated offset holds while no bank is overloaded. Counting
+       toward a drop only the full lanes that have finished the open
+       crossing (tried) kept lane 3 in, but in ``drop_uneven +bank=5`` the
+       hot lane was already above its drop level when it finished, and
+       seeds 1, 2 and 8 of 20 cut a frame of a lane in step.
+     - ``overload_tolerated`` (lanes 0 to 2 lose no frame, bank 0's losses
+       counted and flagged, lane 3 may be dropped)
+   * - 35
+     - A lane in step delivers its whole frame of N, end item included,
+       and is reset between frames while N is still held open by the other
+       lanes. The text "stops taking part during N after delivering some
+       of it" would give it the error flag in N.
+     - minor
+     - The text now says "some of it but not its end item", as the RTL
+       already did.
+     - ``reset_after_end``
+   * - 36
+     - The crossing numbers go back while lanes 0 to 2 are out, and lane 3
+       takes part, locked, with only idle blocks. Lanes 0 to 2 have their
+       last two starts rejected, but lane 3 has shown no start, so no
+       re-seed happens and lanes 0 to 2 lose their frames until the numbers
+       come round.
+     - minor
+     - A joining lane that the merge does not wait for (it has shown no
+       start at or before the last closed crossing) does not hold the
+       re-seed back, provided one participating lane had its last two
+       starts rejected.
+     - ``jump_back +silent``
+
+The bank's read rule changed in the same release: while a lane taking part
+is at its drop level, a read is granted only while the write queue is empty
+or once it has waited sixteen cycles. A second reading with the same
+starting point worked cases through it. It recomputed the bank load figures
+of the interface specification (21 + 2 cycles for a bank at one lane's line
+rate with reads, 78 + 12 of 100 cycles for the 135-record example) and found
+them correct, and it found the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - Trigger A's records all lie in bank 3, and triggers B, C and D,
+       accepted in the next three cycles, read 60 entries each in bank 3.
+       Nothing written said which waiting slot a bank serves first, and if
+       B went first, A's first data block would leave at about cycle 72.
+     - serious on the plan's text
+     - None needed in the RTL, whose bank port takes the read of the slot
+       with the oldest trigger. The interface specification now says so in
+       "Outcomes where requests meet".
+     - ``oldest_first`` (readout unit bench)
+   * - 38
+     - Bank 5's queue holds the last record of crossing 700, and three slots
+       read 120 entries each of an older crossing in bank 5. Below the drop
+       level each of their reads is granted on a queue of fewer than two
+       records, so the record waits about 360 cycles and crossing 700 becomes
+       readable only then.
+     - minor
+     - No change. No record is lost and no figure of the specification is
+       broken, and the interface specification now states the wait in
+       "Outcomes where requests meet". Giving a queued record that has
+       waited four cycles the port would add a second wait counter to every
+       bank.
+     - No run
+   * - 39
+     - The plan said "a lane at its drop level" where the interface
+       specification says "a lane taking part". A lane being disabled with
+       40 items in its buffer is at its drop level for a few cycles while
+       its items are discarded.
+     - minor
+     - The plan now says "a lane taking part", as the RTL has it.
+     - No run (text only)

@@ -665,6 +665,13 @@ Outcomes where requests meet
        four cycles; while one is, a read is granted only while the queue is
        empty or once it has waited sixteen cycles; otherwise the queue
        writes
+   * - reads of two or more slots for one bank
+     - the slot with the oldest trigger reads first; the others wait, and
+       the bank's wait counter restarts at every granted read
+   * - a bank's queued record while reads keep coming
+     - below the drop level a read on a queue of fewer than two records goes
+       first, so a last queued record can wait as long as other slots keep
+       reading the bank, and its crossing becomes readable only then
    * - an index write against an index read
      - the write (a crossing closing) goes first; the read waits one cycle
    * - a request for a crossing being closed

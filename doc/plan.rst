@@ -285,8 +285,8 @@ Each of the eight banks is a 256x64 SRAM with a write queue of four entries. A
 bank entry holds the record, its lane and its 12-bit crossing. The single port
 is shared: the queue writes in every cycle in which no read is granted, a read
 is granted while the queue holds fewer than two records, and a read that has
-waited four cycles wins. While a lane is at its drop level a read is granted
-only while the queue is empty or once it has waited sixteen cycles.
+waited four cycles wins. While a lane taking part is at its drop level a read
+is granted only while the queue is empty or once it has waited sixteen cycles.
 Each bank has one wait counter, which restarts at every granted read, so the
 slots that wait on one bank are served one at a time. The crossbar grants only
 into free queue entries, so a record is dropped at a bank only when the bank
@@ -338,28 +338,29 @@ drop level then grows instead of shrinking until the elastic buffer of a lane
 in step overflows.
 
 The hub therefore drops records at a bank that cannot keep up, rather than let
-the lanes' buffers overflow, and while a lane is at its drop level a read
-waits up to sixteen cycles instead of four, so that reads take at most one
-cycle in seventeen from a bank that is writing. It then also loses the
-grant that a queue of fewer than two records gives it, because a bank fed
-at one lane's line rate holds fewer than two records in most cycles, and
-reads granted that way took about one port cycle in six from it. They are
-not held off further, because the records that an overloaded bank drops
-leave its port free for them. Each bank registers an overloaded flag from the three conditions of the
-interface specification, section "Bank load". The deskew buffers' full flags
-tell that the lanes are out of their reserve, and a write queue with at most
-one free entry tells that this bank is the one holding them back. The 21
-records let a bank fed by one lane at line rate write its whole crossing,
-whatever the reads and the crossbar's rotation cost it, and keep a bank that
-only saw a short burst from dropping anything. While its flag is set, the bank
-reports free entries to the crossbar and discards what is granted to it, so
-the crossbar and the merge work as before and the release loop keeps its
-timing. The crossbar registers the flag with each grant, so a record is
-dropped or written as the flag stood when it was granted, never by a flag that
-rose before its entry was filled. The dropped records advance neither the
-bank's write address nor its count for the crossing, so the written records
-stay contiguous. The bank sets a lost flag for the crossing, the index keeps
-it in its lost vector, and the readout reports it in status bit 2.
+the lanes' buffers overflow, and while a lane taking part is at its drop level
+a read waits up to sixteen cycles instead of four, so that reads take at most
+one cycle in seventeen from a bank that is writing. It then also loses the
+grant that a queue of fewer than two records gives it, because a bank fed at
+one lane's line rate holds fewer than two records in most cycles, and reads
+granted that way took about one port cycle in six from it. They are not held
+off further, because the records that an overloaded bank drops leave its port
+free for them. Each bank registers an overloaded flag from the three
+conditions of the interface specification, section "Bank load". The deskew
+buffers' full flags tell that the lanes are out of their reserve, and a write
+queue with at most one free entry tells that this bank is the one holding them
+back. The 21 records let a bank fed by one lane at line rate write its whole
+crossing, whatever the reads and the crossbar's rotation cost it, and keep a
+bank that only saw a short burst from dropping anything. While its flag is
+set, the bank reports free entries to the crossbar and discards what is
+granted to it, so the crossbar and the merge work as before and the release
+loop keeps its timing. The crossbar registers the flag with each grant, so a
+record is dropped or written as the flag stood when it was granted, never by a
+flag that rose before its entry was filled. The dropped records advance
+neither the bank's write address nor its count for the crossing, so the
+written records stay contiguous. The bank sets a lost flag for the crossing,
+the index keeps it in its lost vector, and the readout reports it in status
+bit 2.
 
 The flag holds until the next open or until the backlog clears. A flag that
 followed the queue from cycle to cycle would let the bank write a record or
@@ -415,12 +416,11 @@ trigger order, one block every second cycle.
 
 The requirement's 14 cycles bind the header block, which leaves by cycle 8.
 The rows of the first data block assume that the first entry read matches the
-mask and that no bank write is waiting. Each entry read before the first
-match adds a cycle, and a read can wait up to four cycles behind the bank's
-write queue (sixteen while a lane is at its drop level), so the first data
-block has no fixed bound. With neither, the
-budget leaves two cycles of the 14, one of which can be taken by the phase of
-``ro_valid``.
+mask and that no bank write is waiting. Each entry read before the first match
+adds a cycle, and a read can wait up to four cycles behind the bank's write
+queue (sixteen while a lane taking part is at its drop level), so the first
+data block has no fixed bound. With neither, the budget leaves two cycles of
+the 14, one of which can be taken by the phase of ``ro_valid``.
 
 Configuration ring
 ------------------

@@ -448,8 +448,13 @@ its script in ``tb/unit``, and the sign-off does not take them.
    * - ``run_readout.sh``
      - ``tb_roi_readout``, the readout with a behavioural store
      - a single run through every request outcome, a wait through a
-       re-seed, saturated and overwritten entries, a core reset and random
-       traffic
+       re-seed, saturated and overwritten entries, a core reset, four slots
+       reading one bank and random traffic. In the shared bank case triggers
+       A to D arrive on consecutive edges for crossings stored in bank 3
+       alone. Every read loaded into that bank's port must belong to the
+       oldest trigger that wants the bank, and A's first data block must
+       leave within 14 cycles (interface specification, "Outcomes where
+       requests meet" and "Triggers")
    * - ``run_ring.sh``
      - ``roi_ring_tb``, the ring node and registers with their domain copies,
        then ``roi_hub_ring_tb``, ring access through the whole hub

@@ -361,6 +361,25 @@ module tb_roi_readout;
     trg_valid = 1'b0;
   endtask
 
+  // triggers on consecutive edges, latency checked on the first
+  task automatic send_row(input logic [11:0] bx [4], input logic [31:0] mask [4]);
+    trigger_t t;
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      t.bx = bx[k];
+      t.mask = mask[k];
+      t.number = 8'd0;
+      t.latency_check = (k == 0);
+      t.sample_edge = cycle + 1;
+      trg_valid = 1'b1;
+      trg_bx = bx[k];
+      trg_mask = mask[k];
+      sent.push_back(t);
+      @(negedge clk);
+    end
+    trg_valid = 1'b0;
+  endtask
+
   // Expected content of a frame, from the store and readable state now
   logic [11:0] model_readable;
   logic        model_readable_any;
@@ -586,6 +605,58 @@ module tb_roi_readout;
     end
   end
 
+  // bank 3 reads of the shared bank case, by trigger order
+  // The port loads a read in a cycle in which it is free or granted, from the
+  // slot wants of that cycle. The read must belong to the oldest trigger that
+  // wants the bank, and its tag shows on bank_rd_tag in the next cycle.
+  logic       shared_watch = 1'b0;
+  logic [1:0] shared_first_slot;
+  int         shared_reads [4];
+  int         shared_first_grant [4];
+  int         shared_last_grant [4];
+  int         shared_expected = -1;
+  int         shared_contended = 0;
+  int         shared_wrong = 0;
+  string      shared_name [4] = '{"A", "B", "C", "D"};
+
+  always @(posedge clk) begin
+    if (!rst && shared_watch) begin
+      int k;
+      int wanting;
+      k = int'(2'(bank_rd_tag[7:6] - shared_first_slot));
+
+      if (bank_rd_req[3] && bank_rd_gnt[3]) begin
+        if (shared_reads[k] == 0) begin
+          shared_first_grant[k] = cycle;
+        end
+        shared_last_grant[k] = cycle;
+        shared_reads[k]++;
+      end
+
+      if (shared_expected >= 0 && (!bank_rd_req[3] || k != shared_expected)) begin
+        shared_wrong++;
+        if (shared_wrong == 1) begin
+          fail($sformatf("bank 3 read loaded for trigger %s while %s, the oldest wanting the bank, waits",
+                         bank_rd_req[3] ? shared_name[k] : "none", shared_name[shared_expected]));
+        end
+      end
+
+      shared_expected = -1;
+      wanting = 0;
+      if (!bank_rd_req[3] || bank_rd_gnt[3]) begin
+        for (int t = 3; t >= 0; t--) begin
+          if (dut.g_port[3].want[2'(shared_first_slot + 2'(t))]) begin
+            shared_expected = t;
+            wanting++;
+          end
+        end
+      end
+      if (wanting > 1) begin
+        shared_contended++;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Tests
   // ------------------------------------------------------------------
@@ -621,6 +692,9 @@ module tb_roi_readout;
   int counts [8];
   int a0;
   int r0;
+  int shared_count [4];
+  logic [11:0] shared_bx [4];
+  logic [31:0] shared_mask [4];
   logic [31:0] crc_check;
 
   initial begin
@@ -821,6 +895,75 @@ module tb_roi_readout;
     wait_idle(4000);
     if (quarter_full_cycles == 0) begin
       fail("no quarter filled up");
+    end
+
+    // four slots reading bank 3
+    // Only A's first entry matches its mask. A's other reads then return
+    // without a record, so A wants the bank in nearly every cycle of its walk
+    // while B, C and D want it too. Every read is granted at once, as if no
+    // write were waiting, which keeps A's bound at 14 cycles.
+    $display("test: oldest slot reads a shared bank first");
+    a0 = accepted_total;
+    r0 = refused_total;
+    shared_count = '{24, $urandom_range(40, 60), $urandom_range(40, 60), $urandom_range(40, 60)};
+    for (int k = 0; k < 4; k++) begin
+      shared_bx[k] = 12'd423 + 12'(k);
+      shared_mask[k] = 32'hFFFF_FFFF;
+      counts = '{0, 0, 0, shared_count[k], 0, 0, 0, 0};
+      store_crossing(shared_bx[k], counts, 4'd0, 4'd0);
+    end
+    shared_mask[0] = 32'h0000_0080;
+    for (int k = 0; k < shared_count[0]; k++) begin
+      logic [7:0] address;
+      address = index_start[shared_bx[0]][3] + 8'(k);
+      if (k == 0) begin
+        bank_record[3][address][15:11] = 5'd7;
+      end else if (bank_record[3][address][15:11] == 5'd7) begin
+        bank_record[3][address][15:11] = 5'd8;
+      end
+    end
+    set_readable(1'b1, shared_bx[3]);
+
+    shared_first_slot = next_number[1:0];
+    for (int k = 0; k < 4; k++) begin
+      shared_reads[k] = 0;
+      shared_first_grant[k] = -1;
+      shared_last_grant[k] = -1;
+    end
+    worst_header_latency = 0;
+    worst_data_latency = 0;
+    shared_watch = 1'b1;
+    send_row(shared_bx, shared_mask);
+    wait_idle(1000);
+    shared_watch = 1'b0;
+    expect_stat(a0, r0, 4, 0);
+
+    $display("  bank 3 reads A %0d-%0d, B %0d-%0d, C %0d-%0d, D %0d-%0d",
+             shared_first_grant[0], shared_last_grant[0], shared_first_grant[1], shared_last_grant[1],
+             shared_first_grant[2], shared_last_grant[2], shared_first_grant[3], shared_last_grant[3]);
+    $display("  A header latency %0d, first data latency %0d", worst_header_latency, worst_data_latency);
+    for (int k = 0; k < 4; k++) begin
+      if (shared_reads[k] != shared_count[k]) begin
+        fail($sformatf("trigger %s: %0d bank 3 reads, expected %0d", shared_name[k], shared_reads[k],
+                       shared_count[k]));
+      end
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (shared_first_grant[k] <= shared_first_grant[k - 1]) begin
+        fail($sformatf("first bank 3 read of trigger %s at cycle %0d, not after %s at cycle %0d",
+                       shared_name[k], shared_first_grant[k], shared_name[k - 1], shared_first_grant[k - 1]));
+      end
+    end
+    $display("  %0d bank 3 reads loaded with two or more slots waiting", shared_contended);
+    if (shared_contended < 20) begin
+      fail("too few contended bank 3 reads");
+    end
+    if (shared_wrong > 0) begin
+      fail($sformatf("%0d bank 3 reads loaded for a younger trigger", shared_wrong));
+    end
+    if (worst_data_latency == 0 || worst_header_latency > 14 || worst_data_latency > 14) begin
+      fail($sformatf("trigger A: header after %0d cycles, first data after %0d, limit 14",
+                     worst_header_latency, worst_data_latency));
     end
 
     // random traffic with store contention
