@@ -457,8 +457,10 @@ reading. Finding 28 above is the case that the new drop rule mends.
        crossing (tried) kept lane 3 in, but in ``drop_uneven +bank=5`` the
        hot lane was already above its drop level when it finished, and
        seeds 1, 2 and 8 of 20 cut a frame of a lane in step.
-     - ``overload_tolerated`` (lanes 0 to 2 lose no frame, bank 0's losses
-       counted and flagged, lane 3 may be dropped)
+     - ``overload_tolerated`` (lanes 0 to 2 lose no frame; bank 0, and
+       bank 4 when lane 3's records reach it from a backlog, drop records
+       beyond their first 21, counted and flagged; lane 3 was not dropped
+       at seeds 1 to 10)
    * - 35
      - A lane in step delivers its whole frame of N, end item included,
        and is reset between frames while N is still held open by the other

@@ -25,7 +25,7 @@ The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
 ``BENCH PASS``. The sign-off takes only the first list, because it takes at
 most twelve runs. With two build jobs the build takes about 3.5 minutes, and
-all 79 runs about a minute and a half.
+all 85 runs about a minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ all 79 runs about a minute and a half.
      - taken by
    * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
-   * - ``sync_order``, the 28 runs of stopped and late lanes, the 21 runs
+   * - ``sync_order``, the 30 runs of stopped and late lanes, the 25 runs
        of joining, low ``merge_wait`` and re-seeds, and the seventeen hot-bank
        runs
      - ``tb/run.sh`` only (``make bench-runs``, in CI)
@@ -546,6 +546,26 @@ to new crossing numbers.
      - the hub follows the lanes from the 8th crossing after the enable and
        stores their records ("Start window and seeding", "Joining and
        dropping")
+   * - ``jump_back +silent=1 +seed=3``, ``+silent=3 +seed=4``
+     - ``jump_back`` with lane K (``+silent``) sending only idle blocks from
+       the crossing of the disable on, so that after the enable it takes part
+       locked and enabled without ever showing a start
+     - as ``jump_back`` for the other three lanes, lane K absent in every
+       answer from the 8th crossing after the enable, and ``STS_LANES``
+       showing lane K taking part at the end ("Start window and seeding",
+       "Joining and dropping")
+   * - ``reset_after_end +seed=1``, ``+seed=2``
+     - on every fourth crossing lanes 0 to 2 send 40 records each into bank
+       0 and lane 3, in step, sends 6 into the other banks, with 2 to 4
+       records a lane between and crossings 25 lane cycles apart. Four
+       times, 14 ns after the end block of lane 3's frame of such a crossing,
+       ``lane3_rst_n`` is held low for 40 ns while bank 0 keeps the crossing
+       open.
+     - lane 3 is flagged neither absent nor error in that crossing and a
+       full-mask answer returns its 6 records, lane 3 is absent or flagged
+       in every crossing whose frame starts in its reset or in the 120 ns
+       after it, and lanes 0 to 2 keep every frame, are never dropped and
+       count no cut frame ("Lane participation and release", "Bank load")
 
 ``join_behind`` runs each case with two lanes (``+lane``), 0 and 3, 1 and 2,
 2 and 0, 3 and 1, and 1 and 3 in the order above. The lanes in step send at
@@ -578,6 +598,36 @@ past the bound modulo 4096. Crossings before the pause are asked for before it, 
 once the hub follows the lanes a request for them would wait for crossing
 numbers that do not come back.
 
+With a silent lane the re-seed still comes at the other lanes' second start
+after the enable, but the seeding that follows waits for every lane that
+takes part to show a start or be dropped. The silent lane is dropped once the
+other lanes have filled their deskew buffers, about eight crossings later in
+both runs, and the frames sent meanwhile wait in the buffers and are stored
+after the seed. The silent lane then takes part again as a joining lane that
+shows no start, which the merge does not wait for. Both runs fail when only
+the silent lane's exception is taken out of the re-seed rule, while the plain
+``jump_back`` runs still pass, and they fail on the RTL before the release
+merge change as the plain runs do.
+
+In ``reset_after_end`` lane 3 stops taking part during the crossing after it
+has delivered its end item, which must leave its data and flags as they are.
+The crossings are 25 lane cycles apart rather than the 17 of ``hot_burst``.
+At 17 the hub stays a few crossings behind the tiles, so lane 3's frame would
+still wait in its buffers when the reset comes and the run would test a lane
+that stops before it delivers anything. At 25 the merge takes lane 3's end
+item about 10 ns before the reset takes the lane out, and the crossing closes
+about 100 ns later. Lanes 0 to 2 hold the crossing open with bank 0, which
+loses no record at either seed. The run asks for every light crossing with a
+sparse mask and for one hot crossing in four with the full mask, among them
+every crossing with a reset. Other hot crossings are not asked for, because a
+request reads every entry of its crossing and, while a lane is at its drop
+level, a read of the loaded bank waits up to sixteen cycles. A full-mask answer
+whose bank 0 entries were overwritten still counts for lane 3 when none of
+lane 3's banks can have wrapped by its end block. The RTL before the release
+merge change set no error flag for a lane that leaves, so the run passes on
+it. It fails on a copy of the present merge that also flags a lane leaving
+after its end item, on which ``leave_rejoin +seed=1`` passes.
+
 The model leaves lane 3 of ``leave_rejoin`` uncertain, so the run adds a check
 of its own to every answer without an overwritten entry or status bit 2. For
 each lane it counts the records of the mask that the lane sent for the
@@ -595,7 +645,7 @@ Stopped and late lanes
 
 These runs check that the lanes in step keep every frame when another lane
 stops, falls 80 ns behind or trails them by 55 to 65 ns (review findings 19,
-20 and 28).
+20 and 28), and when it trails them by 30 ns while they overload a bank.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +670,12 @@ stops, falls 80 ns behind or trails them by 55 to 65 ns (review findings 19,
        ``LANE_STS`` of lanes 0 to 2
    * - ``drop_uneven +bank=5``, seeds 1 to 20
      - the same with every record of the long frames in bank 5
+   * - ``overload_tolerated``, seeds 1 and 2
+     - after 24 light crossings, on every fourth crossing lanes 0 to 2 send
+       40 records each into bank 0 and lane 3, 30 ns behind them, sends 32
+       into bank 4, with 2 to 8 records a lane over all banks between, 12.5
+       lane cycles apart. Every such crossing is asked for with the full
+       mask, and recent crossings with random masks every 150 to 250 cycles.
    * - ``late_hot``, four settings (below)
      - lane k at 14 records a crossing, 55 to 65 ns behind the others, lane h
        at 21 and 20 records on alternate crossings, all into bank b, and the
@@ -680,6 +736,26 @@ about four cycles a crossing for the reads of the triggers, and lane k lies
 between the tolerated offset and the 80 ns at which a lane is surely dropped.
 Besides the model, the record check of ``leave_rejoin`` judges the lanes in
 step.
+
+In ``overload_tolerated`` the hub cannot write 120 records into bank 0 every
+fourth crossing at the crossing rate, so lanes 0 to 2 reach their drop level
+and bank 0 is overloaded ("Bank load"). Lane 3 is within the tolerated offset,
+but "Joining and dropping" lets it be dropped while a bank is overloaded.
+Lanes 0 to 2 must never be dropped, flagged or count a cut frame, and must
+return every record outside bank 0 and at least 21 of bank 0's in each hot
+crossing. A lane 3 flagged neither absent nor error must return all of its
+records, and an absent one none. The run reads ``STS_LOST`` at the end, and
+because every hot crossing is seen whole in a full-mask answer, the losses
+that the answers show must add up to it exactly. A bank loss without status
+bit 2 fails the run, and so does bit 2 in a crossing where no bank can have
+dropped a record.
+
+Lane 3 reaches bank 4 from a backlog at up to two records a cycle, so bank 4
+meets the overload conditions as well, and at both seeds it drops 4 to 11 of
+lane 3's 32 records in each hot crossing while lane 3 carries no flag. "Bank load" allows
+this for any bank, so the run counts those losses with bank 0's. At seeds 1
+and 2 ``STS_LOST`` is 827 and 850, of which bank 4 lost 87 and 89, and lane 3
+is never dropped.
 
 Hot banks
 ---------

@@ -856,6 +856,8 @@ module roi_hub_tb;
       "leave_rejoin": customize_leave_rejoin(k, plans, slot);
       "late_hot": customize_late_hot(k, plans, slot);
       "jump_back": customize_jump_back(k, plans, slot);
+      "reset_after_end": customize_reset_after_end(k, plans, slot);
+      "overload_tolerated": customize_overload_tolerated(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
@@ -3892,12 +3894,17 @@ module roi_hub_tb;
 
   // The lanes are disabled, their crossing numbers go back by 300 to 1,300 (+jump) while no lane
   // takes part, and four crossings after the jump they are enabled again with merge_wait 4. The
-  // hub must follow them by the 8th crossing after the enable, as after a jump ahead.
+  // hub must follow them by the 8th crossing after the enable, as after a jump ahead. With
+  // +silent=K lane K sends idles only from the crossing of the disable on, so after the enable
+  // it takes part without ever showing a start.
   int jump_back_sequence;
   int jump_back_size;
+  int silent_lane;
+  int silent_sequence;
 
   function automatic void customize_jump_back(int k, inout lane_plan_t plans[4], inout real slot);
     if (k + custom_base == jump_back_sequence) next_bx = (next_bx + 4096 - jump_back_size) % 4096;
+    if (silent_lane >= 0 && k + custom_base >= silent_sequence) plans[silent_lane].send = 1'b0;
   endfunction
 
   function automatic longint ring_start_for(realtime action_ns);
@@ -3938,6 +3945,8 @@ module roi_hub_tb;
     follow_sequence = enable_sequence + JUMP_BOUND;
     last_sequence = first_sequence + 159;
     if (!$value$plusargs("jump=%d", jump_back_size)) jump_back_size = random_range(300, 1300);
+    if (!$value$plusargs("silent=%d", silent_lane)) silent_lane = -1;
+    silent_sequence = disable_sequence;
 
     // Both writes are acted on half a crossing before their crossing starts. Two ring frames
     // are at least 56 ring cycles apart, so the lanes stay disabled for 24 crossings.
@@ -3962,6 +3971,7 @@ module roi_hub_tb;
         $display("lanes disabled at %0.0f ns, crossing numbers %0d back at %0.0f ns (%0d to %0d), enabled at %0.0f ns",
                  disable_ns, jump_back_size, sequence_ns[jump_back_sequence],
                  sequence_bx[jump_back_sequence - 1], sequence_bx[jump_back_sequence], enable_ns);
+        if (silent_lane >= 0) $display("lane %0d silent from %0.0f ns", silent_lane, sequence_ns[silent_sequence]);
         u_ring.wait_done(enable_id);
         if (u_ring.read_status(disable_id) != RING_DONE || u_ring.read_status(enable_id) != RING_DONE) begin
           fail("CORE_CTRL writes around the jump not done");
@@ -4003,6 +4013,375 @@ module roi_hub_tb;
     if (values[1] < low || values[1] > high) begin
       fail($sformatf("STS_RECORDS %0d, the lanes sent %0d of which %0d must be stored", values[1], high, low));
     end
+
+    // The silent lane takes part, and is absent from the 8th crossing after the enable on
+    if (silent_lane >= 0) begin
+      int absent;
+      absent = 0;
+      if (!values[0][silent_lane]) begin
+        fail($sformatf("STS_LANES %08h after the traffic: silent lane %0d not taking part", values[0], silent_lane));
+      end
+      foreach (answered_frames[i]) begin
+        if (board.sequence_of(answered_requests[i].bx) < follow_sequence) continue;
+        if (answered_frames[i].absent_flags[silent_lane]) begin
+          absent++;
+        end else begin
+          fail($sformatf("crossing %0d: silent lane %0d not flagged absent", answered_requests[i].bx, silent_lane));
+        end
+      end
+      $display("silent lane %0d absent in %0d answers from the 8th crossing after the enable", silent_lane, absent);
+      if (absent == 0) fail("no answer from the 8th crossing after the enable shows the silent lane");
+    end
+  endtask
+
+  // Reset after the end item: on every fourth crossing lanes 0 to 2 each send 40 records into
+  // bank 0, which keeps the crossing open long after lane 3, in step, has sent its 6 records of
+  // it into the other banks. Between, every lane sends 2 to 4 records. Four times lane 3 is reset
+  // for 40 ns right after the end block of such a frame, and must keep the frame whole.
+  // Crossings are 25 lane cycles apart, so that bank 0 has written one hot crossing before the
+  // next opens. At 17, as in hot_burst, the hub runs a few crossings behind the tiles and lane
+  // 3's frame would still wait in its buffers when the reset comes.
+  int      after_end_sequences[$];
+  realtime after_end_fall_ns[$];
+  realtime after_end_rise_ns[$];
+  bit      full_mask_of[int];
+
+  function automatic void customize_reset_after_end(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane] = default_plan(random_range(2, 4));
+    customize_hot(k, plans, slot);
+    if (hot_banks_of.exists(k + custom_base)) begin
+      plans[3] = default_plan(6);
+      plans[3].avoid_bank = 0;
+    end
+  endfunction
+
+  // The reset input falls 14 ns after the end block leaves the tile. At these clock phases the
+  // merge has then taken the end item about 10 ns before the reset takes the lane out. The
+  // frames that start while the lane is in reset or relocking must show it absent.
+  task automatic reset_after_end_item(int sequence_number, real hold_ns);
+    lane_frame frame;
+    foreach (board.frames[i]) begin
+      if (board.frames[i].lane == 3 && board.frames[i].index == sequence_number) frame = board.frames[i];
+    end
+    if (frame == null) begin
+      fail($sformatf("lane 3 sent no frame for crossing %0d", sequence_bx[sequence_number]));
+      return;
+    end
+    while (!frame.ended) #1.0;
+    wait_until(frame.end_ns + 14.0);
+    board.disturb(4'h8, $realtime, $realtime + 4.0, $realtime + hold_ns + 120.0, $realtime + hold_ns + 800.0, 1'b1);
+    after_end_sequences.push_back(sequence_number);
+    after_end_fall_ns.push_back($realtime);
+    lane_reset(3, hold_ns);
+    after_end_rise_ns.push_back($realtime);
+    $display("crossing %0d: lane 3 frame %0.1f to %0.1f ns, reset from %0.1f to %0.1f ns", frame.bx, frame.start_ns,
+             frame.end_ns, after_end_fall_ns[$], after_end_rise_ns[$]);
+  endtask
+
+  // Light crossings are asked for with a sparse mask as soon as they are done, and hot ones only
+  // if they are in full_mask_of, with the full mask. A request reads every entry of its crossing,
+  // and while a lane is at its drop level a read of the loaded bank 0 waits up to sixteen cycles,
+  // so requests for every hot crossing would hold up the answers behind them by microseconds.
+  task automatic ask_marked(int first_sequence, int count);
+    for (int s = first_sequence; s < first_sequence + count; s++) begin
+      while (newest_done_sequence() < s) #10.0;
+      if (full_mask_of.exists(s)) begin
+        trigger(sequence_bx[s], 32'hFFFF_FFFF);
+      end else if (!hot_banks_of.exists(s)) begin
+        trigger(sequence_bx[s], sparse_mask());
+      end
+    end
+  endtask
+
+  // Whether 256 records can have gone into a bank from a crossing on, up to a time
+  function automatic bit bank_may_wrap(int sequence_number, int bank, realtime by_ns);
+    int written;
+    written = 0;
+    foreach (board.frames[f]) begin
+      lane_frame frame;
+      frame = board.frames[f];
+      if (!frame.started || frame.index < sequence_number || frame.start_ns >= by_ns) continue;
+      foreach (frame.records[r]) written += (record_bank(frame.records[r]) == bank);
+    end
+    return written > BANK_DEPTH;
+  endfunction
+
+  task automatic test_reset_after_end();
+    int first_sequence;
+    int crossings;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.0;
+    lane_delay_ns[3] = 0.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    crossings = 128;
+    hot_slot = 25.0;
+    counted_lanes = 4'hF;
+    uncertain(4'hF, 0.0, 1000.0);
+    for (int lane = 0; lane < 3; lane++) hot_share(lane, 40, 40, 0, 4, -1, 1100.0, 1.0e9);
+    start_traffic(random_below(4096), 700.0);
+    fork
+      run_traffic(crossings, 2);
+      ask_marked(first_sequence + 1, crossings - 1);
+
+      // The second of every eight hot crossings has a lane 3 reset, and one more hot crossing
+      // in between is asked for with the full mask
+      begin
+        int hot_seen;
+        hot_seen = 0;
+        for (int s = first_sequence; s < first_sequence + crossings; s++) begin
+          while (next_sequence <= s) #5.0;
+          if (!hot_banks_of.exists(s)) continue;
+          if (hot_seen % 4 == 1) full_mask_of[s] = 1'b1;
+          if (hot_seen % 8 == 1) reset_after_end_item(s, 40.0);
+          hot_seen++;
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // Lane 3 keeps every frame that it ended before its reset, and is absent while it is out.
+    // An answer whose entries of bank 0 were overwritten still shows all of lane 3's records,
+    // as long as none of its banks can have wrapped.
+    foreach (after_end_sequences[e]) begin
+      lane_frame source;
+      int kept;
+      int out;
+      foreach (board.frames[f]) begin
+        if (board.frames[f].lane == 3 && board.frames[f].index == after_end_sequences[e]) source = board.frames[f];
+      end
+      kept = 0;
+      out = 0;
+      foreach (answered_frames[i]) begin
+        readout_frame frame;
+        int s;
+        frame = answered_frames[i];
+        s = board.sequence_of(answered_requests[i].bx);
+        if (frame.status[STATUS_EXPIRED] || frame.status[STATUS_NOT_RECORDED]) continue;
+        if (s == after_end_sequences[e] && answered_requests[i].mask == 32'hFFFF_FFFF) begin
+          bit whole;
+          int returned;
+          whole = 1'b1;
+          foreach (source.records[r]) begin
+            if (bank_may_wrap(s, record_bank(source.records[r]), frame.end_ns)) whole = 1'b0;
+          end
+          returned = 0;
+          foreach (frame.lanes[r]) returned += (frame.lanes[r] == 3);
+          if (whole) kept++;
+          if (frame.absent_flags[3] || frame.error_flags[3] || whole && returned != source.records.size()) begin
+            fail($sformatf("crossing %0d: lane 3 absent %0b, error %0b and %0d of its %0d records, reset after its end",
+                           frame.bx, frame.absent_flags[3], frame.error_flags[3], returned, source.records.size()));
+          end
+        end
+        foreach (board.frames[f]) begin
+          realtime into_ns;
+          into_ns = board.frames[f].start_ns - after_end_fall_ns[e];
+          if (board.frames[f].lane == 3 && board.frames[f].index == s && board.frames[f].started && into_ns > 0.0 &&
+              board.frames[f].start_ns < after_end_rise_ns[e] + 120.0) begin
+            out++;
+            if (!frame.absent_flags[3] && !frame.error_flags[3]) begin
+              fail($sformatf("crossing %0d: lane 3 neither absent nor error, its frame started %0.1f ns into its reset",
+                             frame.bx, into_ns));
+            end
+          end
+        end
+      end
+      $display("crossing %0d: %0d full-mask answers with lane 3's banks whole, %0d answers while lane 3 was out",
+               source.bx, kept, out);
+      if (kept == 0) fail($sformatf("no full-mask answer for crossing %0d with lane 3's banks whole", source.bx));
+      if (out == 0) begin
+        fail($sformatf("no answer for a crossing while lane 3 was out from %0.1f ns", after_end_fall_ns[e]));
+      end
+    end
+    if (after_end_sequences.size() != 4) fail($sformatf("%0d lane 3 resets, expected 4", after_end_sequences.size()));
+
+    #700.0;
+    check_hot_run(4'h7, 4'h0, LOSS_ALLOWED);
+  endtask
+
+  // Tolerated offset beside an overloaded bank: on every fourth crossing lanes 0 to 2 each send
+  // 40 records into bank 0, and lane 3, 30 ns behind them, sends 32 into bank 4. Between, every
+  // lane sends 2 to 8 records over all banks. Lanes 0 to 2 reach their drop level behind bank
+  // 0, which drops records, and lane 3 may be dropped.
+  function automatic void customize_overload_tolerated(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) plans[lane] = default_plan(random_range(2, 8));
+    customize_hot(k, plans, slot);
+  endfunction
+
+  // Every hot crossing is seen whole in a full-mask answer, so the losses that the answers show
+  // must add up to STS_LOST. Lane 3 reaches bank 4 from a backlog at up to two records a cycle,
+  // so bank 4 can be overloaded as well and drop lane 3's records after its first 21 without a
+  // lane flag. A shortfall of lane 3 while it is flagged may be its drop or the bank's, and
+  // widens the range.
+  task automatic check_overload_run(int first_sequence, int last_sequence);
+    int lost_low;
+    int lost_high;
+    int bank_zero_lost;
+    int lane_three_flagged;
+    int lane_three_lost;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lost_low = 0;
+    lost_high = 0;
+    bank_zero_lost = 0;
+    lane_three_flagged = 0;
+    lane_three_lost = 0;
+    for (int s = first_sequence; s <= last_sequence; s++) begin
+      int sent[4][8];
+      int seen;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 8; bank++) sent[lane][bank] = 0;
+      end
+      foreach (board.frames[f]) begin
+        if (board.frames[f].index == s && board.frames[f].started) begin
+          foreach (board.frames[f].records[r]) sent[board.frames[f].lane][record_bank(board.frames[f].records[r])]++;
+        end
+      end
+
+      // A light crossing loses nothing unless a bank took more than 21 records of it
+      if (!hot_banks_of.exists(s)) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          int total;
+          total = sent[0][bank] + sent[1][bank] + sent[2][bank] + sent[3][bank];
+          if (total > BANK_KEEP) lost_high += total - BANK_KEEP;
+        end
+        continue;
+      end
+
+      seen = 0;
+      foreach (answered_frames[i]) begin
+        readout_frame frame;
+        int returned[4][8];
+        int in_step;
+        int kept;
+        int loss;
+        int lane_loss_high;
+        frame = answered_frames[i];
+        if (answered_requests[i].bx != sequence_bx[s] || answered_requests[i].mask != 32'hFFFF_FFFF) continue;
+        if (frame.status[STATUS_EXPIRED] || frame.status[STATUS_NOT_RECORDED] || frame.overwritten != 0) continue;
+        if (seen > 0) continue;
+        seen++;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int bank = 0; bank < 8; bank++) returned[lane][bank] = 0;
+        end
+        foreach (frame.records[r]) returned[frame.lanes[r]][record_bank(frame.records[r])]++;
+
+        // Lanes 0 to 2: no flag, every record outside bank 0, and bank 0's first 21
+        in_step = 0;
+        for (int lane = 0; lane < 3; lane++) begin
+          if (frame.absent_flags[lane] || frame.error_flags[lane]) begin
+            fail($sformatf("crossing %0d: lane %0d in step flagged absent %0b, error %0b", frame.bx, lane,
+                           frame.absent_flags[lane], frame.error_flags[lane]));
+          end
+          for (int bank = 1; bank < 8; bank++) begin
+            if (returned[lane][bank] != sent[lane][bank]) begin
+              fail($sformatf("crossing %0d: lane %0d returned %0d of its %0d records in bank %0d", frame.bx, lane,
+                             returned[lane][bank], sent[lane][bank], bank));
+            end
+          end
+          in_step += sent[lane][0];
+        end
+        kept = returned[0][0] + returned[1][0] + returned[2][0];
+        loss = in_step - kept;
+        if (kept < ((in_step < BANK_KEEP) ? in_step : BANK_KEEP)) begin
+          fail($sformatf("crossing %0d: bank 0 kept %0d of %0d records, fewer than its first %0d", frame.bx, kept,
+                         in_step, BANK_KEEP));
+        end
+        if (loss > 0 && !frame.status[STATUS_LOST]) begin
+          fail($sformatf("crossing %0d: bank 0 lost %0d records, status bit 2 clear", frame.bx, loss));
+        end
+        bank_zero_lost += loss;
+
+        // Lane 3: all of its records with neither flag, none when absent. A bank that kept 21
+        // or more of them may have dropped the rest; otherwise it dropped none.
+        lane_loss_high = 0;
+        for (int bank = 0; bank < 8; bank++) begin
+          int missing;
+          missing = sent[3][bank] - returned[3][bank];
+          if (frame.absent_flags[3] && returned[3][bank] != 0) begin
+            fail($sformatf("crossing %0d: lane 3 absent, with %0d records in bank %0d", frame.bx, returned[3][bank],
+                           bank));
+          end else if (missing > 0 && returned[3][bank] >= BANK_KEEP && frame.status[STATUS_LOST]) begin
+            lane_loss_high += missing;
+            if (!frame.error_flags[3] && !frame.absent_flags[3]) begin
+              lost_low += missing;
+              lane_three_lost += missing;
+              $display("crossing %0d: bank %0d lost %0d of lane 3's %0d records, lane 3 not flagged", frame.bx, bank,
+                       missing, sent[3][bank]);
+            end
+          end else if (missing != 0 && !frame.error_flags[3] && !frame.absent_flags[3]) begin
+            fail($sformatf("crossing %0d: lane 3 returned %0d of its %0d records in bank %0d, with neither flag",
+                           frame.bx, returned[3][bank], sent[3][bank], bank));
+          end
+        end
+        if (frame.error_flags[3] || frame.absent_flags[3]) lane_three_flagged++;
+        if (frame.status[STATUS_LOST] && loss == 0 && lane_loss_high == 0) begin
+          fail($sformatf("crossing %0d: status bit 2 set, and no bank can have dropped a record", frame.bx));
+        end
+        lost_low += loss;
+        lost_high += loss + lane_loss_high;
+      end
+      if (seen == 0) begin
+        fail($sformatf("crossing %0d with bank 0 loaded was not seen whole in a full-mask answer", sequence_bx[s]));
+      end
+    end
+
+    addresses = '{REG_STS_LOST, REG_STS_DROPS, REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2,
+                  REG_LANE_STS0 + 8'd3};
+    ring_read_many(addresses, values);
+    $display("STS_LOST %0d, answers show %0d to %0d lost (bank 0 %0d, lane 3 unflagged %0d)", values[0], lost_low,
+             lost_high, bank_zero_lost, lane_three_lost);
+    $display("lane 3 flagged in %0d hot crossings", lane_three_flagged);
+    $display("STS_DROPS %08h, LANE_STS %08h %08h %08h %08h", values[1], values[2], values[3], values[4], values[5]);
+    if (values[0] < lost_low || values[0] > lost_high) begin
+      fail($sformatf("STS_LOST %0d, the answers show %0d to %0d lost", values[0], lost_low, lost_high));
+    end
+    if (bank_zero_lost == 0) fail("bank 0 lost no record, the run never overloaded it");
+    if (values[1][23:0] != 0) fail($sformatf("STS_DROPS %08h: a lane in step was dropped", values[1]));
+    for (int lane = 0; lane < 3; lane++) begin
+      if (values[2 + lane][23:16] != 0) begin
+        fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[2 + lane]));
+      end
+    end
+  endtask
+
+  task automatic test_overload_tolerated();
+    int first_sequence;
+    int crossings;
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 1.0;
+    lane_delay_ns[2] = 0.5;
+    lane_delay_ns[3] = 30.0;
+    bring_up();
+    wait_until(620.0);
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    crossings = 64;
+    counted_lanes = 4'hF;
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    uncertain(4'h8, 0.0, 1.0e9);
+    for (int lane = 0; lane < 3; lane++) hot_share(lane, 40, 40, 0, 4, -1, $realtime + 700.0, 1.0e9);
+    hot_share(3, 32, 32, 4, 4, -1, $realtime + 700.0, 1.0e9);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(crossings, 2);
+      begin
+        for (int s = first_sequence; s < first_sequence + crossings; s++) begin
+          while (newest_done_sequence() < s) #10.0;
+          if (hot_banks_of.exists(s)) trigger(sequence_bx[s], 32'hFFFF_FFFF);
+        end
+      end
+      background_triggers(first_sequence + 4, 150, 250, 3, 0, 0, 1'b0);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_overload_run(first_sequence, first_sequence + crossings - 1);
   endtask
 
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
@@ -4096,6 +4475,7 @@ module roi_hub_tb;
              either_answered);
     if (either_expired == 0 || either_answered == 0) fail("the requests at the age edge all went one way");
   endtask
+
 
   // Run selection
   initial begin
@@ -4216,6 +4596,8 @@ module roi_hub_tb;
       "leave_rejoin": test_leave_rejoin();
       "late_hot": test_late_hot();
       "jump_back": test_jump_back();
+      "reset_after_end": test_reset_after_end();
+      "overload_tolerated": test_overload_tolerated();
       "age": test_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

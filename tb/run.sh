@@ -57,6 +57,12 @@ runs="$runs test=leave_rejoin,seed=1 test=leave_rejoin,seed=2 test=leave_rejoin,
       test=late_hot,lane=0,hot=3,bank=1,lag=64,wait=7,seed=15 test=late_hot,lane=3,hot=1,bank=2,lag=55,wait=8,seed=4
       test=jump_back,seed=1 test=jump_back,seed=2"
 
+# A lane reset just after the lane's end item of a crossing that bank 0 holds open, the jump back
+# with one lane silent, and a lane 30 ns behind while the others overload bank 0
+runs="$runs test=reset_after_end,seed=1 test=reset_after_end,seed=2
+      test=jump_back,silent=1,seed=3 test=jump_back,silent=3,seed=4
+      test=overload_tolerated,seed=1 test=overload_tolerated,seed=2"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 misses=""
