@@ -303,19 +303,19 @@ were rejected, whatever their crossings. For a lane that is joining, a start
 at or before the last closed crossing, which it discards, counts as rejected
 here. So the hub also re-seeds when every lane comes back behind the last
 closed crossing, as after the tiles' crossing numbers went back while no lane
-took part. A joining lane that the merge does not wait for (one that has
-shown no start yet, for example a silent lane) does not hold the re-seed
-back, provided one participating lane had its last two starts rejected.
-Rejections are counted again from zero for a lane that has a start accepted,
-joins or stops taking part, and for every lane at the re-seed. The re-seed keeps the last closed crossing for the index
-and the trigger age checks, so crossings stored before it stay readable and
-waiting requests wait on. The first close after the re-seed skips the
-crossings between the last closed crossing and its own, as a close in the
-window does. If its crossing is not 1 to 127 after the last closed one, every
-other index entry reads as not recorded. For example, with 1000 the last
-closed crossing, a first close of 1040 leaves 913 to 1000 readable and makes
-1001 to 1039 read as not recorded, while a first close of 1300 or of 700
-leaves no older crossing readable.
+took part. A joining lane that the merge does not wait for (one that has shown
+no start yet, for example a silent lane) does not hold the re-seed back,
+provided one participating lane had its last two starts rejected. Rejections
+are counted again from zero for a lane that has a start accepted, joins or
+stops taking part, and for every lane at the re-seed. The re-seed keeps the
+last closed crossing for the index and the trigger age checks, so crossings
+stored before it stay readable and waiting requests wait on. The first close
+after the re-seed skips the crossings between the last closed crossing and its
+own, as a close in the window does. If its crossing is not 1 to 127 after the
+last closed one, every other index entry reads as not recorded. For example,
+with 1000 the last closed crossing, a first close of 1040 leaves 913 to 1000
+readable and makes 1001 to 1039 read as not recorded, while a first close of
+1300 or of 700 leaves no older crossing readable.
 
 Joining and dropping
 --------------------
@@ -350,28 +350,28 @@ A frame that the lane cuts is closed by an end item with the cut flag when
 the lane's next start block arrives. Until then its crossing stays open,
 unless the lane stops taking part or is dropped.
 
-Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design.
-It counts as full once it holds 32 items, its drop level, which keeps 16 in
+Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design. It
+counts as full once it holds 32 items, its drop level, which keeps 16 in
 reserve. A lane is dropped, flagged and counted when another participating
 lane's deskew buffer has been full for ``merge_wait`` core cycles
 (``CORE_CTRL``, default 4) while the merge waits for this lane, in a cycle in
 which this lane is joining, or holds at most one item in its release FIFO and
 had none of its records refused by the crossbar in the cycle before. A lane
-that is behind the others holds only what has just arrived, while a lane
-whose records wait for a bank holds a backlog behind them or has one refused,
-and is not dropped. For the drop, a ``merge_wait`` above 8 counts as 8. The reserve
+that is behind the others holds only what has just arrived, while a lane whose
+records wait for a bank holds a backlog behind them or has one refused, and is
+not dropped. For the drop, a ``merge_wait`` above 8 counts as 8. The reserve
 takes what the other lanes receive until the drop takes effect, so a lane in
-step loses no frame when another lane is dropped. A dropped lane rejoins by the joining rule once it
-has been empty (no item at the head of its release FIFO and none arriving)
-for ``merge_wait`` cycles, with no limit of 8 on this count. The hub
-tolerates a lane-to-lane offset of at least 32 ns, the items below the drop
-level at one item per ns, and a lane 80 ns behind the others is dropped. The
-tolerance holds while no bank is overloaded (see "Bank load"). When the lanes
-in step reach their drop level because a bank takes more than it sustains, a
-lane that streams its frame into other banks can be dropped within the
-tolerated offset. The
-release FIFO's 16 items come on top of the drop level, so at lower item rates
-a lane further behind is kept (at 18 records a crossing, 40 ns in the bench).
+step loses no frame when another lane is dropped. A dropped lane rejoins by
+the joining rule once it has been empty (no item at the head of its release
+FIFO and none arriving) for ``merge_wait`` cycles, with no limit of 8 on this
+count. The hub tolerates a lane-to-lane offset of at least 32 ns, the items
+below the drop level at one item per ns, and a lane 80 ns behind the others is
+dropped. The tolerance holds while no bank is overloaded (see "Bank load").
+When the lanes in step reach their drop level because a bank takes more than
+it sustains, a lane that streams its frame into other banks can be dropped
+within the tolerated offset. The release FIFO's 16 items come on top of the
+drop level, so at lower item rates a lane further behind is kept (at 18
+records a crossing, 40 ns in the bench).
 
 Storage
 =======

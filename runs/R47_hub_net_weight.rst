@@ -91,7 +91,12 @@ What was not checked
 
 Nothing past the tree stage finished: the full global route was stopped
 unfinished (above), and no repair on global routes, detailed route, ECO or
-sign-off ran. The flow change alters the
+sign-off ran. A later run of the same flow on R45's netlist (commit
+``c93fb02``, the partition rebuilt because the settings changed) placed the
+top exactly as here (-7.8 ps, one endpoint, -86.2 ps and 4,170 hold buffers
+after the tree), and its global route had not finished after 58 minutes
+when it was stopped, because R48's top, on the release RTL, had already
+finished its own in 32 minutes. The flow change alters the
 content of ``settings.tcl`` and ``place.tcl``, so the next release run
 rebuilds the partition's physical stages too, with the same commands as
 before for the partition.
