@@ -442,6 +442,15 @@ is the standard-cell area (taps included, fill left out).
      - 8,382 after the tree in a five-iteration probe (R45's database: 268)
      - not routed
      - top 35,296.5 um2 placed, 52,006 synthesized cells
+   * - R48
+     - ``c810d70``
+     - both
+     - release run of the release 1.4 RTL with the weighted placement: partition SIGNOFF PASS; top routed clean, ECO, SIGNOFF FAIL on setup, a one-endpoint hold miss and a reset synchronizer at a scan chain end; a scratch placement with the merge and crossbar moved to the centre, to its first global route
+     - partition +22.2 ps; top -31.4 / -3,357.0 ps placed, -188.5 ps after the tree (estimate), -35.7 ps at global route, -52.2 / -878.6 ps after repair, -46.2 / -407.9 ps at sign-off (20 endpoints); centre trial -2.0 ps placed, -59.1 ps after the tree, -14.3 / -52.5 ps at global route
+     - partition +6.8 ps; top -0.025 ps (FF, one endpoint)
+     - not in the stage logs
+     - 0 (router and sign-off deck)
+     - top 67,072 um2 die, 9,116 um2 of cells, 52,236 synthesized cells, 768 changed in the ECO
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -559,3 +568,7 @@ with the SDC's derates and a 10 ps margin.
      - 4,170
      - not run
      - not run
+   * - R48
+     - 4,095
+     - 963 and 114, then 163 in shift mode
+     - 117

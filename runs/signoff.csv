@@ -3,19 +3,19 @@ roi_hub,bench_cycles,3007
 roi_hub,bench_data_latency_cycles,13
 roi_hub,bench_header_latency_cycles,7
 roi_hub,bench_records_per_kcycle,3357
-roi_hub,cell_area_um2,8948.23
-roi_hub,core_area_um2,65578
-roi_hub,die_area_um2,67096.3
-roi_hub,excepted_endpoints,1572
+roi_hub,cell_area_um2,9116.03
+roi_hub,core_area_um2,65554
+roi_hub,die_area_um2,67071.8
+roi_hub,excepted_endpoints,1620
 roi_hub,exceptions,22
-roi_hub,hold_slack_ns,0.00569
+roi_hub,hold_slack_ns,-2.5e-05
 roi_hub,max_delays_ns,14.99
 roi_hub,period_ns,0.998
-roi_hub,power_mw,107.158
-roi_hub,setup_slack_ns,0.004623
-roi_hub,synth_cells,51654
-roi_hub,timed_endpoints,40100
-roi_hub,wire_length_um,688881
+roi_hub,power_mw,107.675
+roi_hub,setup_slack_ns,-0.046194
+roi_hub,synth_cells,52236
+roi_hub,timed_endpoints,41038
+roi_hub,wire_length_um,707211
 roi_lane,bench_cycles,3007
 roi_lane,bench_data_latency_cycles,13
 roi_lane,bench_header_latency_cycles,7

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 proc first_stage {name} {
-  regexp {(^|/)(stage1|chain\[0\])(\[|\$|$)} [string map {\\ {}} $name]
+  regexp {(^|[/.])(stage1|chain\[0\])(\[|\$|$)} [string map {\\ {}} $name]
 }
 
 proc sinks {net} {

@@ -17,38 +17,49 @@ and neither routed it.
 
 ## Status
 
-**Release 1.4, not signed off.** Six faults of the signed-off RTL were
-mended in the specification, the reference model, the Murphi model of the
-release merge and the RTL, each with bench runs that failed before the
-change and pass after it: a late lane with `merge_wait` 0 or 1 held the
-first release and cut frames of the lanes in step; a lane that trailed the
-others by more than their frame length never took part again; a re-seed
-cleared the index and never happened with sparse frames; a hot bank cut
-frames of lanes in step (now an overloaded bank drops records, counted in
-`STS_LOST` and flagged in status bit 2); the elastic buffer's write pointer
-could be cleared outside the read side's follow level; and the 64b/66b sync
-header was the reverse of IEEE 802.3 clause 49. The changes were reviewed
-(design review, findings 27 to 33). All 70 runs of `tb/run.sh` pass and its
-list of misses is empty. Release run R45 (`make signoff
-SIGNOFF_FLAGS=--record` on commit `9715abd`) signs off the partition
-(SIGNOFF PASS, 27 checks, setup +22.2 ps, hold +6.8 ps), and the top misses
-setup: -105.5 ps after the repair on global routes, where release 1.3 had
-+4.6 ps at sign-off, so the run was stopped before the detailed route. With
-release 1.3's top RTL the same flow places the top at +3.0 ps, and with
-the bank overload rule alone at -167.7 ps (R45's record). In every one of
-these placements the placer had pulled each lane's release FIFO towards its
-own partition and the merge towards lane 3, so the release loop spans up
-to 330 um of the band (R46's record). Holding the loop's registers in a box
-at the centre took the placed top to -32.2 ps, but its global route after
-the clock tree overflowed (8,382 against R45's 268 in the same probe), as
-in R18, and the release run R46 was stopped there. Weighing the worst nets
-up to eight times in the timing-driven placement instead keeps the FIFO
-heads with the merge: the placed top read -7.8 ps with one failing
-endpoint, -86.2 ps after the tree on the placement estimate, and its global
-route probe after the tree overflowed about as much as R45's (311 against
-268), though its full global route had not finished after 41 minutes when
-it was stopped (R47). That weight is now in the top's flow, and no release
-run has used it yet. `signoff/pending` lists the top's misses.
+**Release 1.4, not signed off.** Nine faults of the signed-off RTL were
+mended in the specification, the Murphi model of the release merge and the
+RTL, each with bench runs that failed before the change and pass after it:
+a late lane with `merge_wait` 0 or 1 held the first release and cut frames
+of the lanes in step; a lane that trailed the others by more than their
+frame length never took part again; a re-seed cleared the index and never
+happened with sparse frames or after the crossing numbers went back; a hot
+bank cut frames of lanes in step (an overloaded bank now drops records,
+counted in `STS_LOST` and flagged in status bit 2, and while a lane is at
+its drop level a read takes a bank's port only with its write queue empty
+or after sixteen cycles); the elastic buffer's write pointer could be
+cleared outside the read side's follow level; the 64b/66b sync header was
+the reverse of IEEE 802.3 clause 49; a lane that left inside a crossing and
+rejoined before its close was shown whole; and a lane 55 to 65 ns behind
+the others was kept while a bank held the lanes in step at their drop
+level, so that they lost frames (a joined lane is now dropped while it
+holds at most one item and had no record refused by the crossbar). The
+changes were reviewed (design review, findings 27 to 39). All 85 runs of
+`tb/run.sh` pass and its list of misses is empty; both Murphi models pass.
+
+Release run R48 (`make signoff SIGNOFF_FLAGS=--record` on commit
+`c810d70`; later commits change the benches and documents only) signs off
+the partition (SIGNOFF PASS, 27 checks with the lock compared, setup
++22.2 ps, hold +6.8 ps) and routes the top of release 1.4 for the first
+time: a clean detailed route, then the ECO. The top misses sign-off
+(SIGNOFF FAIL): setup at SS -46.2 ps on 20 endpoints, hold at FF -0.025 ps
+on one, and the core reset synchronizer's first stage at the end of a scan
+chain, which the scan stitch's name pattern let through (mended in the
+flow since). The run's pending list still held the rows for a top without
+a routed database, so nineteen checks also failed on "nothing fails under
+the pending row"; every other item of theirs passed. Of the project's
+checks, the clock report misses core_clk's skew across the levels
+(127.3 ps against 100 ps) and flat timing misses setup; scan shift through
+all chains, the shift-enable trace, the four-state check, the Vt mix,
+utilization and the boundary check pass. The top's
+timing-driven placement weighs the worst nets up to eight times (R47),
+which keeps the release FIFO heads with the merge and the crossbar but
+placed both at x = 440 to 470 um, to the right of bank 7, so that the
+crossbar's grant reaches bank 0's queue across about 290 um; those paths
+are the ones left (R48's record). A scratch placement with the merge and
+the crossbar moved to the centre of the die before the second placement
+pass read -2.0 ps with one failing endpoint (R48's record), and is the
+next change to try. `signoff/pending` lists the top's misses.
 
 Release 1.3 (tag `v1.3` on commit `7a7ab35`) is release run R44, `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `9c90192` with
@@ -107,21 +118,25 @@ Closed:
   alone in traffic and an access just after it, and status captures swept
   across a sender's reset (every read is the whole old word or the reset
   word, and never sooner than the synchronizers allow). `tb/run.sh` runs
-  58 more, all passing: the sync header order typed from the standard,
+  73 more, all passing: the sync header order typed from the standard,
   stopped, late and uneven lanes, `drop_uneven` with a hot bank over seeds
-  1 to 20, sixteen runs of a late lane with `merge_wait` 0 or 1, lanes that
-  come back behind the others and re-seeds, and seventeen hot-bank runs at
-  and above the sustained bank load. The unit benches (partition, elastic
-  buffer, store, readout, ring) pass. The workload stores 3,357 records per
-  1,000 cycles. Mutants at the top 26 of 30 and 16 of 20 (bar 26 and 14),
-  in the partition 30 of 30 and 19 of 20 with its own bench (R45). CI runs the
+  1 to 20, runs of a late lane with `merge_wait` 0 or 1, lanes that come
+  back behind the others, leave inside a crossing or trail by 55 to 65 ns
+  beside a hot bank, re-seeds after jumps forward and back (also with a
+  silent lane), and hot-bank runs at and above the sustained bank load. The
+  unit benches (partition, elastic buffer, store, readout with the oldest
+  slot first on a shared bank, ring) pass. The workload stores 3,357
+  records per 1,000 cycles. Mutants at the top 26 of 30 and 16 of 20 (bar
+  26 and 14, R48), in the partition 30 of 30 and 19 of 20 with its own
+  bench (R45). CI runs the
   sign-off's bench, coverage and mutants of both levels, `tb/run.sh` and
   the unit benches; it passed 20 of 20 steps in 12 min 3 s on a fresh
   clone of commit `c4969a7` with an empty HOME, beside a global route of
   the top.
-* The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45
-  and again on the same databases in R46 (setup +22.2 ps, hold +6.8 ps over
-  both modes and corners).
+* The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45,
+  R46 and R48 (setup +22.2 ps, hold +6.8 ps over both modes and corners).
+* The top of release 1.4 placed, routed with no violation and through the
+  ECO, with GDS and hand-off views, in R48 (not signed off, see above).
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
@@ -190,23 +205,17 @@ Closed:
 
 Open:
 
-* The top of release 1.4 misses setup (R45, R46, the row in
-  `signoff/pending`). With the bank overload rule the placed top went from
-  +3.0 ps to -167.7 ps (R45's record), but the paths that fail start at a
-  lane FIFO's `head_valid` placed far from the merge, in the overload
-  rule's placement as in R45's, and the overload flag's own paths start
-  there too (R46's record). The registered open that R45 proposed was
-  therefore not made. A box for the loop's registers mends the placement
-  and overflows the global route (R18, R46). A larger net weight in the
-  timing-driven placement (R47, now in the flow) placed the top at -7.8 ps
-  with a global route probe close to R45's, but it rests on one placement
-  (weight 4 gave -126.1 ps), and its full global route was stopped
-  unfinished after 41 minutes (R45's took 27).
-  If the release run with it misses, the next change is in the RTL of the
-  loop (a registered merge decision), judged on a global route after the
-  tree.
-  The re-seed and merge changes cost 21.6 and 11.1 ps in their own
-  placements.
+* The top of release 1.4 misses setup (R48, the row in `signoff/pending`).
+  With the bank overload rule the placed top went from +3.0 ps to
+  -167.7 ps (R45's record), because the placer pulled the lane FIFOs
+  towards their partitions and the release loop spanned up to 330 um. A box
+  for the loop's registers mended the placement and overflowed the global
+  route (R18, R46). The net weight of R47 keeps the loop together, and R48
+  routed the top with it, but the merge and the crossbar sit to the right
+  of bank 7 and the crossbar's paths to banks 0 and 1 are now the worst.
+  Moving the merge and the crossbar to the die's centre between the two
+  placement passes placed the top at -2.0 ps (R48's record); its tree,
+  global route and the rest have not run.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 and R46 kept the loop's registers in one box of the band; the
@@ -214,13 +223,6 @@ Open:
   global route after the tree.
   With resistance-aware global routes and the ECO the loop closed in
   release 1.3 (R31, R41), with 2.1 ps of skew margin.
-* Design review finding 28: a lane about 60 ns behind the others, beyond
-  the tolerated offset but short of the 80 ns that the specification says
-  is dropped, is held again at every crossing and dropped again, so the
-  lanes in step stay near their drop level and a bank that takes more than
-  21 records of a crossing drops the rest. A rule that bars the trailing
-  mark after a drop while trailing brings a lane 80 ns behind with gaps
-  down to two drops, but does not help at 60 ns; it is not in this RTL.
 * The bank load rule: one bank writes one record a cycle, and the crossbar
   takes at most two records a cycle for one bank, so a sustained load above
   about 25 to 29 records a crossing in one bank (two lanes at line rate
@@ -228,11 +230,18 @@ Open:
   `banks` run's crossing of 140 records from two lanes now loses records at
   the overloaded bank, so the check that the first 127 records are returned
   (review finding 17) is no longer made by any run. The Murphi model of the
-  bank pipeline leaves out dropping and the sixteen-cycle read wait.
-* The re-seed follows forward jumps of the crossing numbers. After a jump
-  back, lanes that are joining discard their starts as before the last
-  closed crossing, which never counts as a rejection, so no re-seed happens
-  until the numbers come round again.
+  bank pipeline leaves out dropping and the read rule at the drop level.
+  Below the drop level a bank's last queued record waits as long as other
+  slots keep reading that bank, so its crossing becomes readable late
+  (review finding 38, no run).
+* Merge rules the Murphi model leaves out: the lane flags (so the error
+  flag of a lane that leaves inside a crossing is checked by the bench
+  alone) and the crossbar's refusals in the drop rule. The tolerated offset
+  holds only while no bank is overloaded; a lane within it that streams
+  into free banks can be dropped while an overloaded bank holds the others
+  at their drop level (review finding 34). Counting only the lanes that
+  have finished the open crossing kept it in, but let `drop_uneven` with a
+  hot bank cut frames on three of twenty seeds.
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
@@ -240,13 +249,13 @@ Open:
   than they are. It is not changed, because every layout after the tree
   stage would change with it; the ECO and the clock report work from the
   measured arrival.
-* Mutant survivors (the bars are met): eight at the top. Four were there
-  in release 1.3 (two shown unreachable in the test plan, one that only
-  changes timing the specification leaves free, one that clears a register
-  no output can show), and four are new
-  with the release 1.4 RTL: the bank entry's second push held at 1, the
-  read wait's backlog term and its request term, and the frame parser's
-  data-block lock term. The hot-bank and read runs that bear on the bank
+* Mutant survivors (the bars are met): eight at the top in R48. Four were
+  there in release 1.3 (two shown unreachable in the test plan, one that
+  only changes timing the specification leaves free, one that clears a
+  register no output can show), and four are new with the release 1.4 RTL:
+  the bank entry's second push held at 1, the read rule's term for a bank
+  below the drop level held at 0, the read wait's request term, and the
+  frame parser's data-block lock term. The hot-bank and read runs that bear on the bank
   mutants are in `tb/run.sh` but not in the sign-off's list, which takes at
   most twelve runs. They need better tests in the sign-off's runs. The
   second-push mutant overwrites an unread queue entry only when a read is
@@ -274,12 +283,12 @@ Open:
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45 or R48 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top. R48 ran release 1.4 on commit `c810d70` and routed it; `runs/signoff.csv` now holds R48's recorded figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41, R44 |
-| core_clk, release 1.4 | 998 ps at SS with OCV | partition: +22.2 ps setup, +6.8 ps hold (sign-off); top: -105.5 ps setup after the repair stage, not routed (R45); -32.2 ps placed with the loop in a box, whose global route overflowed (R46) | R45, R46 |
+| core_clk, release 1.4 | 998 ps at SS with OCV | partition: +22.2 ps setup, +6.8 ps hold (sign-off); top: setup -46.2 ps at SS on 20 endpoints, hold -0.025 ps at FF on one (sign-off) | R48 |
 | lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41, R44 |
 | ring_clk | 10 ns | top: met in sign-off | R41, R44 |
 | modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41, R44 |
@@ -298,9 +307,9 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | records stored | at least 3,300 per 1,000 cycles | 3,357 (release 1.3 and 1.4) | bench `workload` in R41's and R44's sign-off, and in CI on `da55b69` |
 | trigger latency | header block within 14 cycles | header 7; the first data block took 13, measured with the lanes idle and the full mask (release 1.3 and 1.4) | bench `workload` in R41's and R44's sign-off, and in CI on `da55b69` |
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
-| cells, release 1.4 | the same, with the locked ratio of 1.5 (54,000 at the top) | partition 19,793; top 52,006 in the synthesized netlist | R45 |
+| cells, release 1.4 | the same, with the locked ratio of 1.5 (54,000 at the top) | partition 19,793; top 52,236 in the synthesized netlist | R48 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
-| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks (R45) and 28 (R46, the same databases); top: not run, the top is not routed | R45, R46 |
+| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF FAIL (setup, one hold endpoint, a reset synchronizer at a scan chain end, and stale pending rows); core_clk skew across the levels 127.3 ps against 100 ps in the project clock report | R48 |
 
 ## Using the repository
 
