@@ -130,9 +130,8 @@ Closed:
   26 and 14, R48), in the partition 30 of 30 and 19 of 20 with its own
   bench (R45). CI runs the
   sign-off's bench, coverage and mutants of both levels, `tb/run.sh` and
-  the unit benches; it passed 20 of 20 steps in 12 min 3 s on a fresh
-  clone of commit `c4969a7` with an empty HOME, beside a global route of
-  the top.
+  the unit benches; it passed 20 of 20 steps in 10 min 54 s on a fresh
+  clone of commit `d28a732` with an empty HOME.
 * The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45,
   R46 and R48 (setup +22.2 ps, hold +6.8 ps over both modes and corners).
 * The top of release 1.4 placed, routed with no violation and through the
