@@ -522,7 +522,8 @@ them correct, and it found the three cases below.
        "Outcomes where requests meet". Giving a queued record that has
        waited four cycles the port would add a second wait counter to every
        bank.
-     - No run
+     - ``queued_record`` (crossing 700 asked for while its record waits and
+       crossing 720 right after the reads, both answered whole)
    * - 39
      - The plan said "a lane at its drop level" where the interface
        specification says "a lane taking part". A lane being disabled with

@@ -25,7 +25,7 @@ The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
 ``BENCH PASS``. The sign-off takes only the first list, because it takes at
 most twelve runs. With two build jobs the build takes about 3.5 minutes, and
-all 85 runs about a minute and a half.
+all 86 runs about a minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ all 85 runs about a minute and a half.
    * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
    * - ``sync_order``, the 30 runs of stopped and late lanes, the 25 runs
-       of joining, low ``merge_wait`` and re-seeds, and the seventeen hot-bank
-       runs
+       of joining, low ``merge_wait`` and re-seeds, the seventeen hot-bank
+       runs and ``queued_record``
      - ``tb/run.sh`` only (``make bench-runs``, in CI)
 
 How a frame is judged
@@ -210,8 +210,11 @@ Test plan
        the empty crossing that closes right after it, so that both waiting
        slots ask for the index together; 84 records into bank 2 in one
        crossing and 120 in the next, the first asked for with the full mask
-       while the second keeps bank 2 busy
-     - Storage, Bank load, Outcomes where requests meet
+       while the second keeps bank 2 busy; then, for every bank, a crossing
+       of 24 records in that bank alone, asked for with the full mask 30 ns
+       after lanes 0 and 1 start 22 records each into the bank, and the hot
+       crossings read back whole
+     - Storage, Bank load, Triggers, Outcomes where requests meet
      - 15, 17
      -
    * - ``review``
@@ -263,6 +266,18 @@ A count that wraps (review finding 17) therefore still fails the run. Because
 status bit 2 is set both for a saturated count and for dropped records, and
 the run does not read ``STS_LOST``, the bench asks for only those 21 even when
 the bank dropped nothing. That the first 127 are returned is thus not checked.
+
+The third phase of ``banks`` times reads against a busy write queue. Lanes 0
+and 1 send two records a cycle into one bank, which writes one, so the
+bank's queue holds two records for about 40 cycles. A lane holds at most 24
+items of that crossing, fewer than the drop level, so a read may wait at
+most four cycles behind the queue. The crossing asked for has its 24
+records in the hot bank alone, the request is settled and the frame ahead
+has left, so the first data block must leave within 14 + 4 = 18 cycles of
+the trigger and the header within 14. In the RTL they leave after
+16 and 6 cycles in every bank. A second request with an empty mask keeps
+the bank's port busy, and afterwards every record of each hot crossing must
+come back exactly once.
 
 Resets by domain
 ----------------
@@ -813,6 +828,36 @@ count a cut frame, and lane 3 must be counted in ``STS_DROPS`` (in
 never reset is held to no cut frame, because a lane reset clears the
 counters.
 
+A record held behind reads
+--------------------------
+
+``queued_record`` builds the case of review finding 38 twice, below the drop
+level. Lane 0 sends 120 records of crossing 690 into bank 5, and when
+crossing 700 starts, three triggers ask for 690 with an empty mask. Lane 1
+sends four records of 700 into bank 5 while their 360 reads go on. Each read
+finds fewer than two records queued and goes first, so the last record of 700
+waits in the queue until the reads end, about 350 cycles. The next crossing
+starts 500 ns later, so no newer close passes 700 in the meantime.
+
+The first time, a fourth trigger asks for 700 behind the readers, before it
+is readable, and its answer must hold all ten records of 700. The second time
+(crossings 710 and 720), 720 is asked for as soon as the readers' last end
+block has left. Their reads are over by then and a bank writes in every cycle
+in which its port serves no read, so 720 is readable and the request meets no
+contention. Its header must leave within 14 cycles and its first data block
+within 18, and the answer must again be whole. At the end ``STS_RECORDS`` must
+equal the records sent, and ``STS_LOST`` and ``STS_DROPS`` must read 0. The
+specification gives no figure for the wait itself, only that it lasts while
+the other slots read.
+
+The run fails on two broken copies of the RTL. With
+``tests/cases/bench_queued_record_early.patch`` the index does not wait for
+bank 5's queued records, so 700 is answered while its last record is still
+queued and the answer counts one entry overwritten instead of the record.
+With ``bench_queued_record_lost.patch`` bank 5 counts a record that waited 32
+cycles at the head of its queue as written without writing it, and both
+answers lack that record.
+
 Sync header order
 -----------------
 
@@ -988,9 +1033,10 @@ What is not checked
 
 The index read held up by a close cannot be seen at the ports. The ``age``
 run sweeps the trigger over every cycle of the crossing period instead, so the
-race is met without being identified. Bank reads that wait four cycles against
-a write queue of two or more records occur in the second phase of ``banks``,
-but their timing is not checked.
+race is met without being identified. The bank's read rule is checked through
+the latency bounds of "Triggers" alone. A read that waits longer than the rule
+allows is caught (third phase of ``banks``), but one granted sooner is not,
+because the specification bounds no latency from below.
 
 Simulation without delays changes every bit of a held word at one instant,
 so a capture that takes bits in flight still reads as a whole word. The
@@ -1007,12 +1053,12 @@ overwritten are checked against a range, not record by record.
 Mutants left alive
 ==================
 
-Six of the mutants drawn by the sign-off tool survive the bench: four of the
-30 drawn over all modules (26 caught, the bar is 26) and two of the 20 in
-control logic (18 caught). Four of them cannot change anything in a state
-that the design reaches from reset, one changes only timing that the
-specification leaves free, and one clears a register whose value no output
-can show.
+Seven of the mutants drawn by the sign-off tool survive the bench: four of
+the 30 drawn over all modules (26 caught, the bar is 26) and three of the 20
+in control logic (17 caught, the bar is 14). Four of them cannot change
+anything in a state that the design reaches from reset, two change only
+timing that the specification leaves free, and one clears a register whose
+value no output can show.
 
 .. list-table::
    :header-rows: 1
@@ -1030,8 +1076,17 @@ can show.
      - The same enumeration shows that the queue never holds four records,
        and holds three with the write pointer at 1 only in a cycle in which
        the SRAM writes entry 2, so the entry is never overwritten before it
-       is written. The ``banks`` run makes reads to bank 2 wait four cycles
-       while a crossing keeps its queue busy, and finds no difference.
+       is written. The ``banks`` run makes reads of every bank wait four
+       cycles while two lanes keep its queue busy, and finds no difference.
+   * - ``roi_bank`` ``~rd_req`` stuck at 0 in the clear of ``read_wait``
+       (bank 6)
+     - The wait counter then also counts cycles with no read requested, up
+       to 16, so after a quiet spell a read takes the port at once instead
+       of waiting behind the write queue. Reads only come sooner, and the
+       write that a read passes is done one cycle later. The specification
+       bounds latencies from above only, so no run can tell. In the third
+       phase of ``banks`` bank 6's first data block leaves after 12 cycles
+       instead of 16.
    * - ``roi_frame_parser`` ``payload_locked`` stuck at 1 for data blocks
      - A frame opens only on a start block seen with ``payload_locked``, and
        any block seen without it inside a frame cuts the frame.
@@ -1061,6 +1116,11 @@ can show.
        it the sender's first load, of the snapshot in both cases, comes
        before the first toggle that the ring can see, so no capture ever
        takes the cleared word.
+
+The mutant that takes the term for reads below the drop level out of bank
+1's read rule is caught by the third phase of ``banks``. The read then waits
+for an empty queue or for sixteen cycles, and the first data block leaves 28
+cycles after the trigger, where 18 are allowed.
 
 The mutant that inverts the capture condition of ``LANE_STS0``'s ring-side
 copy is caught. With it the copy follows the held word outside the handshake,

@@ -859,6 +859,7 @@ module roi_hub_tb;
       "reset_after_end": customize_reset_after_end(k, plans, slot);
       "overload_tolerated": customize_overload_tolerated(k, plans, slot);
       "age": customize_age(k, plans, slot);
+      "queued_record": customize_queued_record(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
       default: ;
     endcase
@@ -2550,6 +2551,14 @@ module roi_hub_tb;
     end
   endtask
 
+  // Third phase of banks: a crossing for each bank whose records all lie in that bank, then
+  // quiet crossings until they are readable, then a crossing for each bank in which lanes 0 and
+  // 1 send 22 records each into it, two records a cycle against the one that the bank writes.
+  localparam int BUSY_FIRST = 56;
+  localparam int BUSY_QUIET = 20;
+  localparam int BUSY_HOT_FIRST = 8 + BUSY_QUIET;
+  localparam int BUSY_COUNT = BUSY_HOT_FIRST + 3 * 8;
+
   // Banks: a hot bank, saturated counts from one lane and from two
   function automatic void customize_banks(int k, inout lane_plan_t plans[4], inout real slot);
     case (k)
@@ -2610,9 +2619,72 @@ module roi_hub_tb;
       52, 53, 54, 55: begin
         for (int lane = 0; lane < 4; lane++) plans[lane].count = 4;
       end
-      default: ;
+      default: if (k >= BUSY_FIRST) customize_busy_bank(k - BUSY_FIRST, plans, slot);
     endcase
   endfunction
+
+  // Plans of the third phase
+  function automatic void customize_busy_bank(int j, inout lane_plan_t plans[4], inout real slot);
+    int bank;
+    if (j >= BUSY_COUNT) return;
+    for (int lane = 0; lane < 4; lane++) plans[lane].count = 2;
+    if (j < 8) begin
+      bank = j;
+      for (int lane = 0; lane < 3; lane++) plans[lane].count = 0;
+      plans[3].count = 24;
+      plans[3].bank = bank;
+      slot = 16.0;
+    end else if (j >= BUSY_HOT_FIRST && (j - BUSY_HOT_FIRST) % 3 == 0) begin
+      bank = (j - BUSY_HOT_FIRST) / 3;
+      for (int lane = 0; lane < 2; lane++) begin
+        plans[lane].count = 22;
+        plans[lane].bank = bank;
+      end
+      for (int lane = 2; lane < 4; lane++) plans[lane].avoid_bank = bank;
+      slot = 40.0;
+    end
+  endfunction
+
+  // Every record of a crossing in its full-mask answers, once
+  function automatic void check_every_record(int sequence_number);
+    int answers;
+    answers = 0;
+    foreach (answered_frames[i]) begin
+      readout_frame frame;
+      int wanted;
+      frame = answered_frames[i];
+      if (answered_requests[i].bx != sequence_bx[sequence_number] || answered_requests[i].mask != 32'hFFFF_FFFF) begin
+        continue;
+      end
+      answers++;
+      wanted = 0;
+      foreach (board.frames[f]) begin
+        lane_frame source;
+        source = board.frames[f];
+        if (source.index != sequence_number || source.epoch != board.epoch) continue;
+        foreach (source.records[r]) begin
+          int copies;
+          copies = 0;
+          wanted++;
+          foreach (frame.records[k]) begin
+            if (frame.records[k] == source.records[r] && frame.lanes[k] == source.lane) copies++;
+          end
+          if (copies != 1) begin
+            fail($sformatf("crossing %0d: record %08h of lane %0d returned %0d times", frame.bx, source.records[r],
+                           source.lane, copies));
+          end
+        end
+      end
+      if (frame.status != 0 || frame.overwritten != 0 || frame.records.size() != wanted) begin
+        fail($sformatf("crossing %0d: status %02h, %0d records and %0d overwritten, %0d sent", frame.bx,
+                       frame.status, frame.records.size(), frame.overwritten, wanted));
+      end
+    end
+    if (answers == 0) fail($sformatf("crossing %0d has no full-mask answer", sequence_bx[sequence_number]));
+  endfunction
+
+  int             busy_base;
+  trigger_request busy_timed[$];
 
   task automatic test_banks();
     int first_sequence;
@@ -2676,6 +2748,61 @@ module roi_hub_tb;
       trigger(sequence_bx[s], (s % 3 == 0) ? 32'hFFFF_FFFF : sparse_mask());
     end
     wait_triggers_done();
+
+    // Third phase: while lanes 0 and 1 fill a bank, one trigger reads that bank's own crossing
+    // with the full mask and a second one reads it again with an empty mask. No lane reaches
+    // its drop level, because a lane holds at most 24 items of the hot crossing and the quiet
+    // ones before it have left, so a read waits at most four cycles behind the write queue.
+    busy_base = first_sequence + BUSY_FIRST;
+    busy_timed.delete();
+    schedule_ns = $realtime + 100.0;
+    fork
+      run_traffic(BUSY_COUNT + 2, 1);
+      for (int bank = 0; bank < 8; bank++) begin
+        int hot;
+        hot = busy_base + BUSY_HOT_FIRST + 3 * bank;
+        while (!sequence_ns.exists(hot)) #10.0;
+        wait_triggers_done();
+        wait_until(sequence_ns[hot] + 30.0);
+        trigger(sequence_bx[busy_base + bank], 32'hFFFF_FFFF);
+        busy_timed.push_back(trigger_queue[trigger_queue.size() - 1]);
+        trigger(sequence_bx[busy_base + bank], 32'h0);
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    for (int bank = 0; bank < 8; bank++) begin
+      trigger(sequence_bx[busy_base + BUSY_HOT_FIRST + 3 * bank], 32'hFFFF_FFFF);
+    end
+    wait_triggers_done();
+
+    // Latency of the timed reads and the hot crossings read back whole
+    foreach (busy_timed[i]) begin
+      bit found;
+      found = 1'b0;
+      foreach (answered_requests[k]) begin
+        if (answered_requests[k] == busy_timed[i]) begin
+          readout_frame frame;
+          int header_latency;
+          int data_latency;
+          found = 1'b1;
+          frame = answered_frames[k];
+          header_latency = int'(frame.header_cycle - busy_timed[i].cycle);
+          data_latency = (frame.first_data_cycle < 0) ? -1 : int'(frame.first_data_cycle - busy_timed[i].cycle);
+          $display("bank %0d read while written: header after %0d cycles, first data block after %0d", i,
+                   header_latency, data_latency);
+          if (!busy_timed[i].settled || frame.previous_end_cycle >= busy_timed[i].cycle) begin
+            fail($sformatf("bank %0d: the timed trigger met a crossing not yet readable or a frame ahead", i));
+          end else if (header_latency > 14 || data_latency < 0 || data_latency > 14 + 4) begin
+            fail($sformatf("bank %0d: header after %0d cycles, first data block after %0d, at most 14 and 18",
+                           i, header_latency, data_latency));
+          end
+        end
+      end
+      if (!found) fail($sformatf("bank %0d: the timed trigger was not answered", i));
+    end
+    for (int bank = 0; bank < 8; bank++) check_every_record(busy_base + BUSY_HOT_FIRST + 3 * bank);
   endtask
 
   // Hot-bank lane plans. A share gives one lane a count of records in one bank on every n-th
@@ -4477,6 +4604,121 @@ module roi_hub_tb;
   endtask
 
 
+  // A record of crossing N held in bank 5's write queue while three slots read 120 entries each
+  // of an older crossing there, which keeps the port busy on a queue of one record. N is asked
+  // for once while the record waits and once right after the readers' frames have left.
+  localparam int QUEUED_BANK = 5;
+  localparam int QUEUED_CROSSINGS = 50;
+
+  int queued_older[2];
+  int queued_waiting[2];
+
+  function automatic void customize_queued_record(int k, inout lane_plan_t plans[4], inout real slot);
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane].count = 2;
+      plans[lane].avoid_bank = QUEUED_BANK;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (k == queued_older[i]) begin
+        plans[0].count = 120;
+        plans[0].bank = QUEUED_BANK;
+        slot = 66.0;
+      end
+
+      // The next crossing starts after the reads, so no later close passes N meanwhile
+      if (k == queued_waiting[i]) begin
+        plans[1].count = 4;
+        plans[1].bank = QUEUED_BANK;
+        slot = 250.0;
+      end
+    end
+  endfunction
+
+  task automatic test_queued_record();
+    int first_sequence;
+    longint sent;
+    trigger_request early_request;
+    trigger_request late_request;
+    logic [7:0]  addresses[$];
+    logic [31:0] values[$];
+    lane_delay_ns[0] = 0.0;
+    lane_delay_ns[1] = 0.5;
+    lane_delay_ns[2] = 1.0;
+    lane_delay_ns[3] = 1.5;
+    bring_up();
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    queued_older = '{10, 30};
+    queued_waiting = '{20, 40};
+    uncertain(4'hF, 0.0, 1000.0);
+    start_traffic(680, 700.0);
+    fork
+      run_traffic(QUEUED_CROSSINGS, 2);
+      for (int i = 0; i < 2; i++) begin
+        int older;
+        int waiting;
+        older = first_sequence + queued_older[i];
+        waiting = first_sequence + queued_waiting[i];
+        while (!sequence_ns.exists(waiting)) #10.0;
+        wait_until(sequence_ns[waiting]);
+        for (int reader = 0; reader < 3; reader++) trigger(sequence_bx[older], 32'h0);
+
+        // The first time N is asked for behind the readers, before it is readable
+        if (i == 0) begin
+          trigger(sequence_bx[waiting], 32'hFFFF_FFFF);
+          early_request = trigger_queue[trigger_queue.size() - 1];
+          wait_triggers_done();
+        end
+
+        // The second time as soon as the readers' end blocks have left. Their reads are over
+        // then, so the bank has written the record and N is readable.
+        if (i == 1) begin
+          wait_triggers_done();
+          trigger(sequence_bx[waiting], 32'hFFFF_FFFF);
+          late_request = trigger_queue[trigger_queue.size() - 1];
+          wait_triggers_done();
+        end
+      end
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+
+    // Every record of N in both answers, the late one without contention
+    check_every_record(first_sequence + queued_waiting[0]);
+    check_every_record(first_sequence + queued_waiting[1]);
+    foreach (answered_requests[k]) begin
+      readout_frame frame;
+      int header_latency;
+      int data_latency;
+      if (answered_requests[k] != late_request) continue;
+      frame = answered_frames[k];
+      header_latency = int'(frame.header_cycle - late_request.cycle);
+      data_latency = (frame.first_data_cycle < 0) ? -1 : int'(frame.first_data_cycle - late_request.cycle);
+      $display("crossing %0d asked for after the reads: header after %0d cycles, first data block after %0d",
+               frame.bx, header_latency, data_latency);
+      if (frame.previous_end_cycle >= late_request.cycle) fail("the late request had a frame ahead of it");
+      if (header_latency > 14 || data_latency < 0 || data_latency > 14 + 4) begin
+        fail($sformatf("crossing %0d after the reads: header after %0d cycles, first data block after %0d, %s",
+                       frame.bx, header_latency, data_latency, "at most 14 and 18"));
+      end
+    end
+    if (early_request == null || late_request == null) fail("a request for the waiting crossing was not sent");
+
+    // No record lost or dropped
+    sent = 0;
+    foreach (board.frames[i]) begin
+      if (board.frames[i].index >= first_sequence) sent += board.frames[i].records.size();
+    end
+    #1100.0;
+    addresses = '{REG_STS_RECORDS, REG_STS_LOST, REG_STS_DROPS};
+    ring_read_many(addresses, values);
+    if (values[0] != sent || values[1] != 0 || values[2] != 0) begin
+      fail($sformatf("STS_RECORDS %0d, STS_LOST %0d and STS_DROPS %08h, the lanes sent %0d records", values[0],
+                     values[1], values[2], sent));
+    end
+  endtask
+
   // Run selection
   initial begin
     real period;
@@ -4599,6 +4841,7 @@ module roi_hub_tb;
       "reset_after_end": test_reset_after_end();
       "overload_tolerated": test_overload_tolerated();
       "age": test_age();
+      "queued_record": test_queued_record();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -63,6 +63,9 @@ runs="$runs test=reset_after_end,seed=1 test=reset_after_end,seed=2
       test=jump_back,silent=1,seed=3 test=jump_back,silent=3,seed=4
       test=overload_tolerated,seed=1 test=overload_tolerated,seed=2"
 
+# A record held in bank 5's write queue while three slots read an older crossing there
+runs="$runs test=queued_record"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 misses=""

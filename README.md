@@ -34,7 +34,7 @@ rejoined before its close was shown whole; and a lane 55 to 65 ns behind
 the others was kept while a bank held the lanes in step at their drop
 level, so that they lost frames (a joined lane is now dropped while it
 holds at most one item and had no record refused by the crossbar). The
-changes were reviewed (design review, findings 27 to 39). All 85 runs of
+changes were reviewed (design review, findings 27 to 39). All 86 runs of
 `tb/run.sh` pass and its list of misses is empty; both Murphi models pass.
 
 Release run R48 (`make signoff SIGNOFF_FLAGS=--record` on commit
