@@ -28,35 +28,6 @@ if {[info exists ${level}_place_net_weight]} {
   set weight_options [list -timing_driven_net_weight_max [set ${level}_place_net_weight]]
 }
 global_placement -timing_driven -routability_driven -density $density {*}$weight_options
-
-# The weighted placement keeps the release loop together but may put it
-# beside one end of the macro row, far from the other end's banks (R48). The
-# units named here are moved as a whole so that their mean x is the die's
-# centre, held while the placer runs again, and then released.
-if {[info exists ${level}_place_centre_units]} {
-  set block [ord::get_db_block]
-  set pattern "^([join [set ${level}_place_centre_units] |])\\."
-  set moved {}
-  set sum 0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend moved $inst
-      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
-    }
-  }
-  set core [$block getCoreArea]
-  set shift [expr {int(([$core xMin] + [$core xMax]) / 2 - $sum / [llength $moved])}]
-  foreach inst $moved {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus FIRM
-  }
-  puts [format "centre: %d instances moved by %.1f um" [llength $moved] [ord::dbu_to_microns $shift]]
-  global_placement -timing_driven -routability_driven -density $density {*}$weight_options
-  foreach inst $moved {
-    $inst setPlacementStatus PLACED
-  }
-}
 save_stage 3_1_global_place
 
 source flow/scripts/scan_stitch.tcl

@@ -60,11 +60,11 @@ set hub_cell_padding 1
 # FIFOs' read buses overflowed the global route (R18, R46). On R45's netlist
 # the placed top went from -116.8 to -7.8 ps (R47).
 set hub_place_net_weight 8
-# The merge and the crossbar are moved to the die's centre between the two
-# timing-driven passes, because the crossbar feeds both ends of the macro row:
-# left beside bank 7 they missed by 46 ps into bank 0 (R48), moved they
-# placed at -2.0 ps and read -14.3 ps on the first global routes.
-set hub_place_centre_units {u_store.u_merge u_store.u_crossbar}
+# The merge and the crossbar are left where the weighted placement puts
+# them. Moved to the die's centre between the two timing-driven passes, they
+# placed at -2.0 ps, but the second pass pulled lane 0's FIFO to x = 166 um
+# and lane 3's to 511 um, and the routed top missed by 83.6 ps against R48's
+# 46.2 (R49).
 # Placement repairs with a margin for the skew that the tree adds, and the
 # placement estimate's signal wires are scaled to match extraction: on
 # R17's route, paths failing on both read 72 ps more wire delay extracted
