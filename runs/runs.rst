@@ -451,6 +451,24 @@ is the standard-cell area (taps included, fill left out).
      - not in the stage logs
      - 0 (router and sign-off deck)
      - top 67,072 um2 die, 9,116 um2 of cells, 52,236 synthesized cells, 768 changed in the ECO
+   * - R49
+     - ``15e186b``
+     - both
+     - release run with the merge and the crossbar moved to the die's centre between the placement passes: partition SIGNOFF PASS; top routed clean, ECO, SIGNOFF FAIL on setup, slew on five pins and two stale pending rows
+     - partition +22.2 ps; top -2.0 / -2.0 ps placed, -59.1 ps after the tree (estimate), -14.3 ps at global route, -84.2 / -2,156.2 ps after repair, -87.8 ps before the ECO, -83.6 / -11,004.0 ps at sign-off (713 endpoints)
+     - partition +6.8 ps; top +6.7 ps (FF, finish stage), met in sign-off
+     - not in the stage logs
+     - 0 (router and sign-off deck)
+     - top 52,236 synthesized cells, 773,244 um of wire, 1,382 cells changed in the ECO
+   * - R50
+     - scratch, on R48's route and a route of R49's placement
+     - top
+     - ECO and finish trials: R48's route finished without the ECO, R48's ECO without its clock work, the centre move's ECO with and without long fanout nets split first
+     - R48 unchanged -32.5 / -649.1 ps (61); ECO without clock work -69.2 / -5,014.5 ps (257); centre move -83.6 / -11,004.0 ps (713), with the split -71.7 / -9,427.8 ps (604)
+     - -2.2 ps at FF (R48 unchanged), else met
+     - not in the stage logs
+     - not run
+     - 11 split buffers
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -572,3 +590,7 @@ with the SDC's derates and a 10 ps margin.
      - 4,095
      - 963 and 114, then 163 in shift mode
      - 117
+   * - R49
+     - 3,730
+     - 1,305 and 185, then 22 in shift mode
+     - 223

@@ -3,19 +3,19 @@ roi_hub,bench_cycles,3007
 roi_hub,bench_data_latency_cycles,13
 roi_hub,bench_header_latency_cycles,7
 roi_hub,bench_records_per_kcycle,3357
-roi_hub,cell_area_um2,9116.03
+roi_hub,cell_area_um2,9367.93
 roi_hub,core_area_um2,65554
 roi_hub,die_area_um2,67071.8
 roi_hub,excepted_endpoints,1620
 roi_hub,exceptions,22
-roi_hub,hold_slack_ns,-2.5e-05
+roi_hub,hold_slack_ns,0.00556
 roi_hub,max_delays_ns,14.99
 roi_hub,period_ns,0.998
-roi_hub,power_mw,107.675
-roi_hub,setup_slack_ns,-0.046194
+roi_hub,power_mw,109.782
+roi_hub,setup_slack_ns,-0.083606
 roi_hub,synth_cells,52236
-roi_hub,timed_endpoints,41038
-roi_hub,wire_length_um,707211
+roi_hub,timed_endpoints,41208
+roi_hub,wire_length_um,773245
 roi_lane,bench_cycles,3007
 roi_lane,bench_data_latency_cycles,13
 roi_lane,bench_header_latency_cycles,7

@@ -10,8 +10,7 @@ bit-serial register ring. Release 1.3 (run R44) signs off both levels:
 SIGNOFF PASS for the partition and the top, and in the same run every
 project check and the boundary check pass on the same layouts. The RTL on
 `main` has since changed for release 1.4 (six faults mended, listed below)
-and is **not signed off**: its layouts R45 and R46 miss setup at the top,
-and neither routed it.
+and is **not signed off**: its routed tops R48 and R49 miss setup.
 
 ![top, run R44](runs/pictures/roi_hub_final_R44.png)
 
@@ -37,29 +36,37 @@ holds at most one item and had no record refused by the crossbar). The
 changes were reviewed (design review, findings 27 to 39). All 86 runs of
 `tb/run.sh` pass and its list of misses is empty; both Murphi models pass.
 
-Release run R48 (`make signoff SIGNOFF_FLAGS=--record` on commit
-`c810d70`; later commits change the benches and documents only) signs off
-the partition (SIGNOFF PASS, 27 checks with the lock compared, setup
-+22.2 ps, hold +6.8 ps) and routes the top of release 1.4 for the first
-time: a clean detailed route, then the ECO. The top misses sign-off
-(SIGNOFF FAIL): setup at SS -46.2 ps on 20 endpoints, hold at FF -0.025 ps
-on one, and the core reset synchronizer's first stage at the end of a scan
-chain, which the scan stitch's name pattern let through (mended in the
-flow since). The run's pending list still held the rows for a top without
-a routed database, so nineteen checks also failed on "nothing fails under
-the pending row"; every other item of theirs passed. Of the project's
-checks, the clock report misses core_clk's skew across the levels
-(127.3 ps against 100 ps) and flat timing misses setup; scan shift through
-all chains, the shift-enable trace, the four-state check, the Vt mix,
-utilization and the boundary check pass. The top's
-timing-driven placement weighs the worst nets up to eight times (R47),
-which keeps the release FIFO heads with the merge and the crossbar but
-placed both at x = 440 to 470 um, to the right of bank 7, so that the
-crossbar's grant reaches bank 0's queue across about 290 um; those paths
-are the ones left (R48's record). A scratch placement with the merge and
-the crossbar moved to the centre of the die before the second placement
-pass read -2.0 ps with one failing endpoint (R48's record), and is the
-next change to try. `signoff/pending` lists the top's misses.
+Release run R49 (`make signoff SIGNOFF_FLAGS=--record` on commit
+`15e186b`; later commits take the placement move out of the flow and
+change the benches, the bank model and the documents) laid out the top
+with the merge and the crossbar moved to the die's centre between the two
+placement passes. It placed at -2.0 ps, but the second pass let lane 0's
+and lane 3's release FIFOs follow their partitions, 340 um apart, and the
+routed top ended at -83.6 ps on 713 endpoints, from the crossbar's rotate
+register to lane 0's FIFO. The top misses sign-off (SIGNOFF FAIL): setup
+under its pending row, slew over 320 ps on five pins at SS, and two
+pending rows of R48 that no longer hold because their checks now pass
+(hold is met, and the mended scan stitch keeps the core reset
+synchronizer's first stage inside its chain). The partition signs off
+again (SIGNOFF PASS, 27 checks, setup +22.2 ps, hold +6.8 ps). Of the
+project's checks on R49's layouts, scan shift through all chains, the
+shift-enable trace, the four-state check, the Vt mix (SLVT 11.6% at the
+top), utilization and channels, flat timing in shift mode and the boundary
+check in both modes at SS and FF pass; the clock report misses core_clk's
+skew across the levels (101.1 ps against 100 ps, insertion 400.9 ps), and
+flat timing misses setup in func mode. The move is taken out of the flow
+again, so the flow on `main` is R48's with the mended scan stitch; that
+flow has not been laid out since.
+
+The best routed top of release 1.4 is still R48's (release run on commit
+`c810d70`): -46.2 ps on 20 endpoints after the ECO, hold -0.025 ps on one
+endpoint at FF. Trials on its route (R50) show that the ECO's own repair
+makes setup worse on these layouts. Finished straight from the detailed
+route, R48's top reads -32.5 ps on 61 endpoints with hold -2.2 ps at FF;
+the ECO without its clock work reads -69.2 ps, and with it -46.2 ps. The
+release loop (FIFO heads, merge and crossbar, one cycle) and the
+crossbar's grant to the far banks are the paths left. `signoff/pending`
+lists the misses.
 
 Release 1.3 (tag `v1.3` on commit `7a7ab35`) is release run R44, `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `9c90192` with
@@ -118,24 +125,29 @@ Closed:
   alone in traffic and an access just after it, and status captures swept
   across a sender's reset (every read is the whole old word or the reset
   word, and never sooner than the synchronizers allow). `tb/run.sh` runs
-  73 more, all passing: the sync header order typed from the standard,
+  74 more, all passing: the sync header order typed from the standard,
   stopped, late and uneven lanes, `drop_uneven` with a hot bank over seeds
   1 to 20, runs of a late lane with `merge_wait` 0 or 1, lanes that come
   back behind the others, leave inside a crossing or trail by 55 to 65 ns
   beside a hot bank, re-seeds after jumps forward and back (also with a
-  silent lane), and hot-bank runs at and above the sustained bank load. The
+  silent lane), hot-bank runs at and above the sustained bank load, and a
+  record held in a bank's write queue behind another crossing's reads
+  (`queued_record`, review finding 38). The
   unit benches (partition, elastic buffer, store, readout with the oldest
   slot first on a shared bank, ring) pass. The workload stores 3,357
-  records per 1,000 cycles. Mutants at the top 26 of 30 and 16 of 20 (bar
-  26 and 14, R48), in the partition 30 of 30 and 19 of 20 with its own
+  records per 1,000 cycles. Mutants at the top 26 of 30 and 17 of 20 (bar
+  26 and 14, with the bench of this commit through `make bench-mutants`;
+  16 of 20 in R48), in the partition 30 of 30 and 19 of 20 with its own
   bench (R45). CI runs the
   sign-off's bench, coverage and mutants of both levels, `tb/run.sh` and
-  the unit benches; it passed 20 of 20 steps in 10 min 54 s on a fresh
-  clone of commit `d28a732` with an empty HOME.
+  the unit benches; it passed 20 of 20 steps in 11 min 5 s on a fresh
+  clone of commit `84dc64e` with an empty HOME.
 * The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45,
-  R46 and R48 (setup +22.2 ps, hold +6.8 ps over both modes and corners).
+  R46, R48 and R49 (setup +22.2 ps, hold +6.8 ps over both modes and
+  corners).
 * The top of release 1.4 placed, routed with no violation and through the
-  ECO, with GDS and hand-off views, in R48 (not signed off, see above).
+  ECO, with GDS and hand-off views, in R48 and R49 (not signed off, see
+  above).
 * The partition from synthesis to GDS and its views, with the slew ECO:
   SIGNOFF PASS on the frozen RTL (R09, R12) and on the present RTL (R20,
   R31, R32, R41, setup +16.0 ps and hold +5.3 ps over both modes and
@@ -204,7 +216,7 @@ Closed:
 
 Open:
 
-* The top of release 1.4 misses setup (R48, the row in `signoff/pending`).
+* The top of release 1.4 misses setup (R48, R49, the row in `signoff/pending`).
   With the bank overload rule the placed top went from +3.0 ps to
   -167.7 ps (R45's record), because the placer pulled the lane FIFOs
   towards their partitions and the release loop spanned up to 330 um. A box
@@ -213,8 +225,13 @@ Open:
   routed the top with it, but the merge and the crossbar sit to the right
   of bank 7 and the crossbar's paths to banks 0 and 1 are now the worst.
   Moving the merge and the crossbar to the die's centre between the two
-  placement passes placed the top at -2.0 ps (R48's record); its tree,
-  global route and the rest have not run.
+  placement passes placed the top at -2.0 ps, but the FIFOs then followed
+  their partitions and the routed top missed by 83.6 ps (R49); the move is
+  out of the flow again. On R48's route the ECO costs 13.7 ps of setup
+  while it mends hold, and its repair alone costs 36.7 ps (R50), so an
+  ECO that keeps the route's setup and repairs hold is the next step to
+  try, beside a placement that keeps all four FIFO heads with the loop at
+  the centre.
 * The release loop: lane 0's FIFO heads, the merge and the crossbar close
   one cycle across 200 to 300 um of the band, with about 700 ps of logic.
   R18 and R46 kept the loop's registers in one box of the band; the
@@ -228,11 +245,14 @@ Open:
   into one bank) still overflows an elastic buffer and cuts a frame. The
   `banks` run's crossing of 140 records from two lanes now loses records at
   the overloaded bank, so the check that the first 127 records are returned
-  (review finding 17) is no longer made by any run. The Murphi model of the
-  bank pipeline leaves out dropping and the read rule at the drop level.
-  Below the drop level a bank's last queued record waits as long as other
-  slots keep reading that bank, so its crossing becomes readable late
-  (review finding 38, no run).
+  (review finding 17) is no longer made by any run. Below the drop level a
+  bank's last queued record waits as long as other slots keep reading that
+  bank, so its crossing becomes readable late (review finding 38, run
+  `queued_record`, which checks that nothing is lost and bounds no wait,
+  because the specification gives none). The bank model in Murphi now has
+  the drop level, its read rule and dropping, at a reduced size (an index
+  of 3 crossings, waits of 2 and 8 cycles for 4 and 16), with one request
+  slot.
 * Merge rules the Murphi model leaves out: the lane flags (so the error
   flag of a lane that leaves inside a crossing is checked by the bench
   alone) and the crossbar's refusals in the drop rule. The tolerated offset
@@ -248,25 +268,17 @@ Open:
   than they are. It is not changed, because every layout after the tree
   stage would change with it; the ECO and the clock report work from the
   measured arrival.
-* Mutant survivors (the bars are met): eight at the top in R48. Four were
-  there in release 1.3 (two shown unreachable in the test plan, one that
-  only changes timing the specification leaves free, one that clears a
-  register no output can show), and four are new with the release 1.4 RTL:
-  the bank entry's second push held at 1, the read rule's term for a bank
-  below the drop level held at 0, the read wait's request term, and the
-  frame parser's data-block lock term. The hot-bank and read runs that bear on the bank
-  mutants are in `tb/run.sh` but not in the sign-off's list, which takes at
-  most twelve runs. They need better tests in the sign-off's runs. The
-  second-push mutant overwrites an unread queue entry only when a read is
-  granted while the bank's queue holds three or four records. A probe in
-  the RTL counted no such grant in the `banks` run, `hot_read` seed 3,
-  `hot_burst` seeds 1, 3 and 7 or `drop_uneven` seed 1 with bank 5, and
-  the mutant (applied to entry 2 of every bank) passed `banks`, three
-  `hot_read` seeds, `hot_sustained` and `workload`, and also `banks` with
-  full-mask triggers added for its hot crossing and the one before it. A
-  run that kills it needs two lanes writing one bank at two records a
-  cycle without backlog while a read waits its four cycles there. One
-  survivor in the partition (`stretch_count[0]`), as before.
+* Mutant survivors (the bars are met): seven at the top with the bench of
+  this commit (`make bench-mutants`, the same draw as R48's), listed with
+  their reasons in the verification notes. The read rule's term below the
+  drop level is now caught by `banks`, which times a read against a busy
+  write queue in every bank. The bank entry's second push held at 1 and
+  the frame parser's data-block lock term cannot change anything in a
+  state the design reaches; a k-induction proof of each (the bank with
+  the crossbar's grant rule, and block sync, descrambler and parser) was
+  run outside the repository and is not kept in it. The read wait's
+  request term only lets a read come sooner, which the specification does
+  not bound. One survivor in the partition (`stretch_count[0]`), as before.
 * CI's partition mutant step failed once on this machine, while a
   release run shared it, with the sign-off command's own error `prlimit:
   failed to execute .../bench1/test=core_reset.sh: Text file busy`. The
@@ -282,12 +294,12 @@ Open:
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45 or R48 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top. R48 ran release 1.4 on commit `c810d70` and routed it; `runs/signoff.csv` now holds R48's recorded figures.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45, R48 or R49 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top. R48 ran release 1.4 on commit `c810d70` and routed it, and R49 on commit `15e186b` with the merge and crossbar centred; `runs/signoff.csv` now holds R49's recorded figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | core_clk | 998 ps at SS with OCV | partition: +16.0 ps setup, +5.3 ps hold over every mode and corner; top: setup +4.6 ps at SS, hold +5.7 ps at FF (sign-off) | R41, R44 |
-| core_clk, release 1.4 | 998 ps at SS with OCV | partition: +22.2 ps setup, +6.8 ps hold (sign-off); top: setup -46.2 ps at SS on 20 endpoints, hold -0.025 ps at FF on one (sign-off) | R48 |
+| core_clk, release 1.4 | 998 ps at SS with OCV | partition: +22.2 ps setup, +6.8 ps hold (sign-off); top: setup -46.2 ps at SS on 20 endpoints, hold -0.025 ps at FF on one (sign-off, R48); setup -83.6 ps on 713 endpoints, hold met (sign-off, R49, merge and crossbar centred) | R48, R49 |
 | lane clocks | 1,996 ps | partition: met in every mode and corner; top: met in sign-off | R41, R44 |
 | ring_clk | 10 ns | top: met in sign-off | R41, R44 |
 | modes `func`, `shift` | both signed off | partition: both signed off; top: both signed off | R41, R44 |
@@ -308,7 +320,7 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
 | cells, release 1.4 | the same, with the locked ratio of 1.5 (54,000 at the top) | partition 19,793; top 52,236 in the synthesized netlist | R48 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
-| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF FAIL (setup, one hold endpoint, a reset synchronizer at a scan chain end, and stale pending rows); core_clk skew across the levels 127.3 ps against 100 ps in the project clock report | R48 |
+| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF FAIL (R48: setup, one hold endpoint, a reset synchronizer at a scan chain end, and stale pending rows; R49: setup, slew on five pins, and two stale pending rows); core_clk skew across the levels 127.3 ps (R48) and 101.1 ps (R49) against 100 ps in the project clock report | R48, R49 |
 
 ## Using the repository
 
