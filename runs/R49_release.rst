@@ -7,7 +7,9 @@ worktree of its own with an empty build folder, started at 23:20. At 02:31
 the make stopped at the flow's guard against two detailed routes of the top,
 because a scratch ECO route (R50) was running, and it was started again at
 02:43 on the same build folder; the content stamps kept every finished
-stage, and the partition's sign-off ran a second time. The lines are in
+stage, and the partition's sign-off ran a second time. The make ended at
+04:38 with ``sign-off failed: roi_hub`` after every check, the boundary
+check and the hand-off views had run. The lines are in
 ``excerpts/R49_release.txt``.
 
 The RTL and the benches are R48's. The flow differs from R48's in two
