@@ -265,9 +265,11 @@ in either order, and a core or lane reset alone in mid-traffic.
        rises, so a lane 40 ns late is not dropped. At 48 entries, 1 ns per
        entry gives 48 ns.
      - minor
-     - The specification states at least 32 ns and the plan states the
-       measured figure (46 ns kept, 48 ns dropped at 18 records a crossing),
-       short of 48 ns because 16 entries are the reserve.
+     - The specification states at least 32 ns. The plan adds that at 18
+       records a crossing a lane about 40 ns late is kept, less where a
+       crossing's records crowd one bank or reads take the banks, and one
+       48 ns late is not, short of 48 ns because 16 entries are the
+       reserve.
      - ``deskew`` (lane 2 40 ns late, not dropped)
    * - 22
      - Two cell counts for the partition at depth 48 in the plan.

@@ -352,26 +352,36 @@ unless the lane stops taking part or is dropped.
 
 Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design. It
 counts as full once it holds 32 items, its drop level, which keeps 16 in
-reserve. A lane is dropped, flagged and counted when another participating
-lane's deskew buffer has been full for ``merge_wait`` core cycles
-(``CORE_CTRL``, default 4) while the merge waits for this lane, in a cycle in
-which this lane is joining, or holds at most one item in its release FIFO and
-had none of its records refused by the crossbar in the cycle before. A lane
-that is behind the others holds only what has just arrived, while a lane whose
-records wait for a bank holds a backlog behind them or has one refused, and is
-not dropped. For the drop, a ``merge_wait`` above 8 counts as 8. The reserve
-takes what the other lanes receive until the drop takes effect, so a lane in
-step loses no frame when another lane is dropped. A dropped lane rejoins by
-the joining rule once it has been empty (no item at the head of its release
-FIFO and none arriving) for ``merge_wait`` cycles, with no limit of 8 on this
-count. The hub tolerates a lane-to-lane offset of at least 32 ns, the items
-below the drop level at one item per ns, and a lane 80 ns behind the others is
-dropped. The tolerance holds while no bank is overloaded (see "Bank load").
-When the lanes in step reach their drop level because a bank takes more than
-it sustains, a lane that streams its frame into other banks can be dropped
-within the tolerated offset. The release FIFO's 16 items come on top of the
-drop level, so at lower item rates a lane further behind is kept (at 18
-records a crossing, 40 ns in the bench).
+reserve. For each lane the merge counts the cycles in which it waits for the
+lane while another participating lane's deskew buffer is full. The count
+runs on from one crossing to the next, so short waits add up while the
+other lanes stay at their drop level. It restarts at a drop, and in a cycle
+in which the merge does not wait for the lane and no other participating
+lane is full. A lane is dropped, flagged and counted when the count reaches
+``merge_wait`` (``CORE_CTRL``, default 4), in a cycle in which the merge
+waits for it, another participating lane is full, and this lane is joining,
+or holds at most one item in its release FIFO and had none of its records
+refused by the crossbar in the cycle before. A lane that is behind the
+others holds only what has just arrived, while a lane whose records wait for
+a bank holds a backlog behind them or has one refused, and is not dropped.
+For the drop, a ``merge_wait`` above 8 counts as 8. The reserve takes what
+the other lanes receive until the drop takes effect, so a lane in step loses
+no frame when another lane is dropped.
+
+A dropped lane rejoins by the joining rule once it has been empty (no item at
+the head of its release FIFO and none arriving) for ``merge_wait`` cycles,
+with no limit of 8 on this count, in a cycle in which no other participating
+lane's deskew buffer is full. Each wait for a rejoined lane draws on the
+other lanes' reserve, so a lane is not let back in while that reserve is
+spent. For example, a lane 80 ns behind is dropped, rejoins in the gap after
+its frame once the others are below their drop level, and is dropped again
+at its next frame, while the lanes in step work off their backlog.
+
+The hub tolerates a lane-to-lane offset of at least 32 ns, the items below
+the drop level at one item per ns, and a lane 80 ns behind the others is
+dropped. The release FIFO's 16 items come on top of the drop level, so at
+lower item rates a lane further behind is kept (at 18 records a crossing,
+40 ns in the bench).
 
 Storage
 =======
@@ -398,27 +408,43 @@ crossing is released no faster than its busiest bank writes its records and
 serves the reads granted to it meanwhile, and a bank that falls behind holds
 back every lane.
 
-A bank becomes overloaded when all of the following held in the cycle before:
+A crossing holds back the lanes in a cycle in which a lane taking part has
+finished it and shows the start of a later crossing at its head, while every
+other lane taking part that has not finished it had a record refused by the
+crossbar in the cycle before. The crossing is then kept open by records that
+wait for the crossbar, not by records still to arrive from a late lane. A
+bank becomes overloaded when all of the following held in the cycle before:
 
-* a lane taking part had its deskew buffer at the drop level,
+* a lane taking part had its deskew buffer at the drop level, or the open
+  crossing had held back the lanes for 8 cycles in a row,
 * the bank's write queue had at most one free entry,
 * the bank had taken at least 21 records of the open crossing.
 
-It stays overloaded until the next crossing opens or no lane taking part is at
-its drop level. The records that the crossbar takes for an overloaded bank are
-dropped instead of written, up to two a cycle. They leave the release FIFOs as
-written records do, they are counted in ``STS_LOST``, the bank's count in the
-index covers only the records written, and every frame of the crossing carries
-status bit 2. Dropping touches no other bank and no lane flag. It follows
-that:
+It stays overloaded until the next crossing opens. The records that the crossbar takes
+for an overloaded bank are dropped instead of written, up to two a cycle.
+They leave the release FIFOs as written records do, they are counted in
+``STS_LOST``, the bank's count in the index covers only the records written,
+and every frame of the crossing carries status bit 2. Dropping touches no
+other bank and no lane flag. It follows that:
 
-* no record is dropped while no lane taking part is at its drop level,
+* no bank starts to drop records of a crossing before it has held back the
+  lanes for 8 cycles in a row or a lane taking part is at its drop level, so
+  a crossing that the hub takes before the next one arrives, or that waits
+  for a late lane, loses nothing,
 * a bank never drops any of the first 21 records that it takes of a crossing,
   so a crossing with at most 21 records in every bank, one lane's line rate,
   loses none with any backlog and any reads.
 
-With the lanes at their drop level, a crossing whose busiest bank takes K
-records (K above 21) is released in about 21 + (K - 21) / 2 cycles, plus one
+Shedding starts once a lane has waited with its next crossing behind records
+that the crossbar refuses, not only when a lane's buffer reaches the drop
+level. A lane whose records avoid the loaded bank finishes the crossing early
+and then waits, and its buffer would fill first if the bank went on writing
+one record a cycle. The 8 cycles leave the short waits of ordinary traffic,
+in which lanes out of step finish a crossing a few cycles apart, to the
+buffers.
+
+With the next crossing waiting, a crossing whose busiest bank takes K records
+(K above 21) is released in about 21 + (K - 21) / 2 cycles, plus one
 cycle for each read of that bank granted meanwhile. Reads of a bank that is
 writing wait up to sixteen cycles while a lane is at its drop level (see
 "Outcomes where requests meet"), so they add at most two cycles here. The

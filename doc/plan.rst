@@ -133,9 +133,10 @@ nearest its estimate of 22,000 cells. The first synthesis gave 11,747 cells
 at 16 entries, 15,593 at 32 and 19,880 at 48, so we chose 48 entries. The
 drop level lies 16 entries below the depth, so the hub tolerates at least
 32 ns. The release FIFO's 16 items add to that at lower item rates. At 18
-records a crossing a lane 46 ns late is kept and one 48 ns late is not,
-which still falls short of the 48 ns that 1 ns per entry would give at this
-depth, because 16 entries are the reserve.
+records a crossing a lane about 40 ns late is kept, less where a
+crossing's records crowd one bank or reads take the banks, and one 48 ns
+late is not. This falls short of the 48 ns that 1 ns per entry would give
+at this depth, because 16 entries are the reserve.
 
 Drop level
 ----------
@@ -183,6 +184,18 @@ and it has room for six more, 12 items. The reserve and the cap go together:
 a wait of 8 cycles is the most that 16 items cover, so a larger
 ``merge_wait`` cannot overrun the reserve. The count before a dropped lane
 rejoins has no such cap and waits for the whole ``merge_wait``.
+
+The reserve is spent across crossings as well as within one wait. A lane
+that trails by a little more than the others can hold waits for it in every
+crossing that are each shorter than ``merge_wait``, and a lane that is
+dropped and rejoins starts a new wait each time. Both kept the lanes in step
+at their drop level for thousands of cycles until an elastic buffer
+overflowed. The merge therefore counts the full cycles of its waits for a
+lane over all of the lane's crossings, and restarts the count only in a
+cycle in which it does not wait for the lane and no other lane is full. A
+dropped lane that has been empty for ``merge_wait`` cycles rejoins only in a
+cycle in which no other lane is full, so each wait for it begins with the
+others below their drop level.
 
 Cut frames
 ----------
@@ -346,10 +359,25 @@ one lane's line rate holds fewer than two records in most cycles, and reads
 granted that way took about one port cycle in six from it. They are not held
 off further, because the records that an overloaded bank drops leave its port
 free for them. Each bank registers an overloaded flag from the three
-conditions of the interface specification, section "Bank load". The deskew
-buffers' full flags tell that the lanes are out of their reserve, and a write
-queue with at most one free entry tells that this bank is the one holding them
-back. The 21 records let a bank fed by one lane at line rate write its whole
+conditions of the interface specification, section "Bank load". A lane that
+has finished the open crossing and shows the start of the next, while every
+unfinished lane had a record refused by the crossbar, for 8 cycles in a row,
+tells that the crossing is holding the lanes back, and the deskew buffers'
+full flags tell that the lanes are out of their reserve. The refusals keep a
+crossing that waits for a late lane's records from counting, and the 8
+cycles keep the short waits of ordinary traffic from counting: in the
+workload the lanes are out of step, an early lane waits at its next start in
+most crossings, and a bank with 22 or more records of a crossing dropped one
+now and then when a single such cycle started the shedding. A write queue with at most one
+free entry tells that this bank is the one holding them back. Shedding
+waited for the full flags alone before, and a lane whose records avoid the
+loaded bank then filled its buffer first: with three lanes putting 20 to 30
+records each into one bank every fourth crossing, the fourth lane reached
+its drop level only after 41 to 66 of the crossing's records were written,
+and its elastic buffer overflowed within a few microseconds. The held-back
+term is decoded from the merge's registers and registered beside the
+drop-level term before the banks use it, so it adds nothing to the release
+loop. The 21 records let a bank fed by one lane at line rate write its whole
 crossing, whatever the reads and the crossbar's rotation cost it, and keep a
 bank that only saw a short burst from dropping anything. While its flag is
 set, the bank reports free entries to the crossbar and discards what is
@@ -362,7 +390,7 @@ written records stay contiguous. The bank sets a lost flag for the crossing,
 the index keeps it in its lost vector, and the readout reports it in status
 bit 2.
 
-The flag holds until the next open or until the backlog clears. A flag that
+The flag holds until the next open. A flag that
 followed the queue from cycle to cycle would let the bank write a record or
 two between drops, and the bank would take the rest of a hot crossing at
 about 1.5 records a cycle instead of two. The held flag takes a crossing of
@@ -372,8 +400,8 @@ light crossings after it, at the price of more records lost from the
 crossings that overload a bank.
 
 The crossbar takes at most two records a cycle for one bank, so a crossing
-with K records in its busiest bank takes about 21 + (K - 21) / 2 cycles under
-backlog, plus its reads of that bank, 25 cycles at K = 29 without reads.
+with K records in its busiest bank takes about 21 + (K - 21) / 2 cycles once
+the next crossing waits, plus its reads of that bank, 25 cycles at K = 29 without reads.
 With three lanes sending 21 records each into a bank of its own, the
 crossbar's rotation alone stretches the 21 grants of a bank over up to 24
 cycles, so the threshold counts records and not cycles. Heavier crossings are absorbed by the deskew

@@ -880,10 +880,10 @@ The bench takes these readings where the interface specification leaves room.
 * The hub must tolerate a lane offset of at least 32 ns, and the bench runs
   a lane 40 ns late at 18 records a crossing. The release FIFO's 16 items
   come on top of the deskew buffer's drop level, so whether a lane 33 to
-  70 ns late is dropped depends on the item rate. With the deskew run's
-  traffic a lane 46 ns late was kept and one 48 ns late was not (trial
-  builds of the bench with that offset), and the bench asks for a drop at
-  80 ns.
+  70 ns late is dropped depends on the item rate. At 18 records a crossing
+  a lane about 40 ns late is kept, less where a crossing's records crowd
+  one bank or reads take the banks, and one 48 ns late is not. The bench
+  asks for a drop at 80 ns.
 * When a lane stops or trails the others (by 55 to 65 ns or by 80 ns in the
   runs), the lanes in step keep every frame, with any ``merge_wait``. The
   specification lists an elastic buffer overflow among the causes of a cut,

@@ -22,7 +22,7 @@ const
   LONG_WAIT_ESCAPE: true;
 
   -- true: an open ends the overload. false: it holds into the next crossing
-  -- while a lane stays at its drop level.
+  -- while shedding lasts.
   OPEN_CLEARS_OVERLOAD: true;
 
   -- false: a dropped record takes no write address. true: it takes one, as
@@ -166,7 +166,6 @@ procedure take(b: Bank);
 begin
   if bank[b].overloaded then
     assert taken[b] >= OVERLOAD_AFTER "dropped one of the first records of a crossing";
-    assert backlog "dropped with no lane at its drop level";
     cover true "record dropped";
     dropped[b] := dropped[b] + 1;
     lost[b] := true;
@@ -246,14 +245,16 @@ end;
 
 -- One core cycle. The release stage offers one record (to bank 0 or 1), two
 -- records to bank 0, a close with the next crossing 1 or 2 later, or nothing.
--- A trigger for the watched crossing can arrive at the same time, and the
--- drop level is free in every cycle. Two closes are at least two cycles
+-- A trigger for the watched crossing can arrive at the same time. The drop
+-- level is free in every cycle, and so is shedding (a lane held back by the
+-- open crossing, or at its drop level), which the drop level implies. Two closes are at least two cycles
 -- apart, so an index read waits at most one cycle. In the hub a crossing
 -- lasts 25 cycles on average.
 
-ruleset action: 0..5; trigger: boolean; level: boolean do
+ruleset action: 0..5; trigger: boolean; level: boolean; held: boolean do
   rule "core cycle"
-    ((action = 0 | action = 1) -> (bank[action].overloaded | bank[action].queued < QUEUE)
+    (level -> held)
+    & ((action = 0 | action = 1) -> (bank[action].overloaded | bank[action].queued < QUEUE)
                                   & taken[action] < PER_BANK)
     & (action = 5 -> (bank[0].overloaded | bank[0].queued < QUEUE - 1) & taken[0] < PER_BANK - 1)
     & (trigger -> request.phase = FREE)
@@ -407,8 +408,9 @@ ruleset action: 0..5; trigger: boolean; level: boolean do
 
     -- Overload for the next cycle
     for b: Bank do
-      bank[b].overloaded := level & (!closing | !OPEN_CLEARS_OVERLOAD)
-                            & (bank[b].overloaded | space_low[b] & enough[b]);
+      bank[b].overloaded := (!closing | !OPEN_CLEARS_OVERLOAD)
+                            & (bank[b].overloaded & (OPEN_CLEARS_OVERLOAD | held)
+                               | held & space_low[b] & enough[b]);
     end;
     backlog := level;
 

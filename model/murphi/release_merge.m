@@ -350,8 +350,11 @@ ruleset l: Lane do
     leave(l);
   end;
 
+  -- A dropped lane rejoins only while no other lane is full. Once it has been
+  -- empty for a while it may rejoin with new items at its head, which the
+  -- model allows at any FIFO level.
   rule "dropped lane rejoins"
-    dropped[l] & fifo[l].count = 0
+    dropped[l] & !others_full(l)
   ==>
   begin
     dropped[l] := false;
