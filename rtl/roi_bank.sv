@@ -22,6 +22,7 @@ module roi_bank (
   output logic        sram_write,
   // overload
   input  logic        backlog,
+  input  logic        shed,
   output logic        overloaded,
   output logic [1:0]  dropped,
   output logic        crossing_lost,
@@ -73,16 +74,18 @@ module roi_bank (
   assign space_two = (space > 3'd1) | overloaded;
   assign outstanding = 3'd4 - space;
 
-  // Overload is decided a cycle ahead from registers only. It holds for the rest of the
-  // crossing while the backlog lasts, because a bank that alternates between writing and
-  // dropping sheds too slowly to keep the lanes' buffers from overflowing. An open clears it,
-  // because the flag of the previous crossing must not drop the records of the new one.
+  // Overload is decided a cycle ahead from registers only. The bank starts to shed while a
+  // lane is at its drop level or held back by the crossing, and not only at the drop level,
+  // because a lane whose records avoid this bank would otherwise fill its buffer first. The
+  // flag holds for the rest of the crossing, because a bank that alternates between writing
+  // and dropping sheds too slowly to keep the lanes' buffers from overflowing. An open clears
+  // it, because the flag of the previous crossing must not drop the records of the new one.
   always_ff @(posedge clk) begin
     if (rst) begin
       overloaded <= 1'b0;
     end else begin
-      overloaded <= backlog & ~crossing_open
-                    & (overloaded | (space < 3'd2) & (crossing_count >= 7'd21));
+      overloaded <= ~crossing_open
+                    & (overloaded | shed & (space < 3'd2) & (crossing_count >= 7'd21));
     end
   end
 

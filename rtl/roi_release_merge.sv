@@ -44,7 +44,8 @@ module roi_release_merge (
   output logic [3:0]   drop,
   output logic [3:0]   discard,
   output logic [3:0]   taking_part,
-  output logic [3:0]   dropped
+  output logic [3:0]   dropped,
+  output logic         held_back     // a lane shows a later start while a crossing is open
 );
 
   typedef enum logic [1:0] {
@@ -228,6 +229,23 @@ module roi_release_merge (
       end
     end
   end
+
+  // A lane that has finished the open crossing and shows the start of a later one waits for
+  // the others. The crossing holds it back when every other unfinished lane had a record
+  // refused by the crossbar, so that records already here and not a late arrival keep the
+  // crossing open. The banks use this to shed an overloaded crossing before any lane's buffer
+  // reaches its drop level.
+  logic [3:0] waiting_later;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      waiting_later[lane] = part[lane] & open
+                            & ((state[lane] == LANE_FRAME) & ~active[lane] & (frame_offset[lane] > current_offset)
+                               | (state[lane] == LANE_IDLE) & head_start[2*lane] & first_near[lane]
+                                 & (first_offset[lane] > 5'(current_offset)));
+    end
+  end
+
 
   // Close and open. Every test against the base after a close is made both ways, and the
   // late close only selects.
@@ -559,6 +577,10 @@ module roi_release_merge (
   assign seq_error = reject;
 
   // drop and rejoin
+  // A dropped lane rejoins only while no other lane is full, because its next wait would draw
+  // again on a reserve that may not have been refilled since its drop. Once it has been quiet
+  // for merge_wait cycles it is ready, and it rejoins at the first cycle in which no other
+  // lane is full.
   // A drop waits for at most WAIT_LIMIT full cycles, whatever merge_wait says, because the
   // reserve of the deskew buffers above their drop level only covers a wait that long. A lane
   // that is behind holds only what has just arrived, so it is dropped while it holds at most
@@ -582,6 +604,8 @@ module roi_release_merge (
     end
   end
 
+  assign held_back = (|waiting_later) & (&(~part | finished | refused));
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic satisfied;
@@ -602,12 +626,15 @@ module roi_release_merge (
   end
 
   logic [3:0] quiet;
+  logic [3:0] quiet_done;
+  logic [3:0] rejoin_ready;
   logic [3:0] rejoin;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       quiet[lane] = ~head_valid[2*lane] & ~arriving[lane];
-      rejoin[lane] = dropped[lane] & quiet[lane] & ({1'b0, rejoin_count[lane]} + 9'd1 >= {1'b0, merge_wait});
+      quiet_done[lane] = dropped[lane] & quiet[lane] & ({1'b0, rejoin_count[lane]} + 9'd1 >= {1'b0, merge_wait});
+      rejoin[lane] = (quiet_done[lane] | rejoin_ready[lane]) & ~others_full[lane];
     end
     dropped_next = (dropped | drop) & ~rejoin;
   end
@@ -630,11 +657,13 @@ module roi_release_merge (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        // The full cycles are counted over the whole wait, because a backlogged lane's full
-        // flag flickers while its elastic buffer keeps filling.
-        if (~waited[lane] | drop[lane]) begin
+        // The waited full cycles add up over the lane's crossings, because a lane that trails
+        // by a little more than the others hold keeps them at their drop level with short
+        // waits. The count restarts only once the others are below their drop level between
+        // waits, since a backlogged lane's full flag flickers while its elastic buffer fills.
+        if (drop[lane] | ~waited[lane] & ~others_full[lane]) begin
           wait_count[lane] <= '0;
-        end else if (others_full[lane] & (wait_count[lane] != 8'hFF)) begin
+        end else if (waited[lane] & others_full[lane] & (wait_count[lane] != 8'hFF)) begin
           wait_count[lane] <= wait_count[lane] + 8'd1;
         end
 
@@ -644,6 +673,16 @@ module roi_release_merge (
           rejoin_count[lane] <= rejoin_count[lane] + 8'd1;
         end
       end
+    end
+  end
+
+  // A lane that has been quiet long enough while another lane was full rejoins once none is,
+  // even if it streams again by then, since a lane at line rate may show no gap for long.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rejoin_ready <= '0;
+    end else begin
+      rejoin_ready <= dropped & ~rejoin & (rejoin_ready | quiet_done);
     end
   end
 

@@ -152,6 +152,7 @@ module roi_store #(
   logic [3:0]  drop;
   logic [3:0]  discard;
   logic [3:0]  taking_part;
+  logic        held_back;
 
   roi_release_merge u_merge (
     .clk          (clk),
@@ -190,18 +191,32 @@ module roi_store #(
     .drop         (drop),
     .discard      (discard),
     .taking_part  (taking_part),
-    .dropped      (sts_dropped)
+    .dropped      (sts_dropped),
+    .held_back    (held_back)
   );
 
-  // A lane taking part at its drop level, registered again so that the banks decide from
-  // registers only
-  logic backlog;
+  // A lane taking part at its drop level, or held back by the open crossing for HELD_CYCLES
+  // cycles in a row, registered again so that the banks decide from registers only. A short
+  // hold is left to the buffers, because lanes out of step meet it in ordinary traffic.
+  localparam logic [4:0] HELD_CYCLES = 5'd8;
+
+  logic       backlog;
+  logic       shed;
+  logic [4:0] held_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       backlog <= 1'b0;
+      shed <= 1'b0;
+      held_count <= '0;
     end else begin
       backlog <= |(in_full & taking_part);
+      shed <= |(in_full & taking_part) | held_back & (held_count >= HELD_CYCLES - 5'd1);
+      if (~held_back) begin
+        held_count <= '0;
+      end else if (held_count != 5'h1F) begin
+        held_count <= held_count + 5'd1;
+      end
     end
   end
 
@@ -253,6 +268,7 @@ module roi_store #(
       .outstanding    (bank_outstanding[3*b +: 3]),
       .sram_write     (bank_write[b]),
       .backlog        (backlog),
+      .shed           (shed),
       .overloaded     (overloaded[b]),
       .dropped        (bank_dropped[2*b +: 2]),
       .crossing_lost  (bank_lost[b]),
