@@ -858,6 +858,7 @@ module roi_hub_tb;
       "jump_back": customize_jump_back(k, plans, slot);
       "reset_after_end": customize_reset_after_end(k, plans, slot);
       "overload_tolerated": customize_overload_tolerated(k, plans, slot);
+      "in_step_hot": customize_in_step_hot(k, plans, slot);
       "age": customize_age(k, plans, slot);
       "queued_record": customize_queued_record(k, plans, slot);
       "drop_uneven": customize_drop_uneven(k, plans, slot);
@@ -4332,8 +4333,8 @@ module roi_hub_tb;
 
   // Tolerated offset beside an overloaded bank: on every fourth crossing lanes 0 to 2 each send
   // 40 records into bank 0, and lane 3, 30 ns behind them, sends 32 into bank 4. Between, every
-  // lane sends 2 to 8 records over all banks. Lanes 0 to 2 reach their drop level behind bank
-  // 0, which drops records, and lane 3 may be dropped.
+  // lane sends 2 to 8 records over all banks. Bank 0 drops records, and lane 3, within the
+  // tolerated offset, is kept whole like the others.
   function automatic void customize_overload_tolerated(int k, inout lane_plan_t plans[4], inout real slot);
     for (int lane = 0; lane < 4; lane++) plans[lane] = default_plan(random_range(2, 8));
     customize_hot(k, plans, slot);
@@ -4468,8 +4469,8 @@ module roi_hub_tb;
       fail($sformatf("STS_LOST %0d, the answers show %0d to %0d lost", values[0], lost_low, lost_high));
     end
     if (bank_zero_lost == 0) fail("bank 0 lost no record, the run never overloaded it");
-    if (values[1][23:0] != 0) fail($sformatf("STS_DROPS %08h: a lane in step was dropped", values[1]));
-    for (int lane = 0; lane < 3; lane++) begin
+    if (values[1] != 0) fail($sformatf("STS_DROPS %08h: a lane within the tolerated offset was dropped", values[1]));
+    for (int lane = 0; lane < 4; lane++) begin
       if (values[2 + lane][23:16] != 0) begin
         fail($sformatf("LANE_STS%0d %08h: a lane in step cut a frame", lane, values[2 + lane]));
       end
@@ -4490,7 +4491,6 @@ module roi_hub_tb;
     crossings = 64;
     counted_lanes = 4'hF;
     uncertain(4'hF, 0.0, $realtime + 600.0);
-    uncertain(4'h8, 0.0, 1.0e9);
     for (int lane = 0; lane < 3; lane++) hot_share(lane, 40, 40, 0, 4, -1, $realtime + 700.0, 1.0e9);
     hot_share(3, 32, 32, 4, 4, -1, $realtime + 700.0, 1.0e9);
     start_traffic(random_below(4096), $realtime + 100.0);
@@ -4509,6 +4509,69 @@ module roi_hub_tb;
     wait_triggers_done();
     #700.0;
     check_overload_run(first_sequence, first_sequence + crossings - 1);
+  endtask
+
+  // Lanes in step beside one overloaded bank: on every fourth crossing three lanes send 20 to
+  // 30 records each into one bank (+load=2: 28 to 38), and 2 records over the other banks on
+  // the crossings between. The fourth lane sends 20 records every crossing (+load=2: 14), none
+  // into that bank, in step or 16 or 30 ns behind. The bank drops records, and no lane may be
+  // dropped or lose a frame.
+  int in_step_load;
+  int in_step_phase;
+
+  function automatic void customize_in_step_hot(int k, inout lane_plan_t plans[4], inout real slot);
+    int slot_number;
+    bit hot;
+    slot_number = k + custom_base;
+    hot = ((k % 4) + 4) % 4 == in_step_phase;
+    for (int lane = 0; lane < 4; lane++) begin
+      plans[lane] = default_plan(2);
+      plans[lane].avoid_bank = single_bank;
+      if (lane == trailing_lane) begin
+        plans[lane].count = (in_step_load == 2) ? 14 : 20;
+      end else if (hot) begin
+        plans[lane].count = (in_step_load == 2) ? random_range(28, 38) : random_range(20, 30);
+        plans[lane].avoid_bank = -1;
+        plans[lane].bank = single_bank;
+      end
+    end
+    if (hot) hot_banks_of[slot_number] = 1 << single_bank;
+  endfunction
+
+  task automatic test_in_step_hot();
+    int merge_wait;
+    int first_sequence;
+    int crossings;
+    real lag;
+    real lags[3] = '{0.0, 16.0, 30.0};
+    if (!$value$plusargs("load=%d", in_step_load)) in_step_load = 1;
+    if (!$value$plusargs("wait=%d", merge_wait)) merge_wait = random_range(0, 9);
+    if (!$value$plusargs("lane=%d", trailing_lane)) trailing_lane = random_below(4);
+    if (!$value$plusargs("bank=%d", single_bank)) single_bank = random_below(8);
+    if (!$value$plusargs("lag=%f", lag)) lag = lags[random_below(3)];
+    in_step_phase = random_below(4);
+    for (int lane = 0; lane < 4; lane++) lane_delay_ns[lane] = 0.5 * lane;
+    lane_delay_ns[trailing_lane] = lag;
+    $display("load %0d, lane %0d %0.1f ns behind, bank %0d loaded, merge_wait %0d", in_step_load, trailing_lane,
+             lag, single_bank, merge_wait);
+    bring_up();
+    wait_until(620.0);
+    ring_write(REG_CORE_CTRL, {20'd0, 8'(merge_wait), 4'hF});
+    first_sequence = next_sequence;
+    custom_base = first_sequence;
+    crossings = 160;
+    counted_lanes = 4'hF;
+    uncertain(4'hF, 0.0, $realtime + 600.0);
+    start_traffic(random_below(4096), $realtime + 100.0);
+    fork
+      run_traffic(crossings, 2);
+      ask_hot(first_sequence + 1, crossings - 1);
+    join
+    wait_lanes_idle();
+    #300.0;
+    wait_triggers_done();
+    #700.0;
+    check_hot_run(4'hF, 4'h0, LOSS_SEEN);
   endtask
 
   // Age: requests at the edge of the 128-crossing index while crossings keep closing
@@ -4840,6 +4903,7 @@ module roi_hub_tb;
       "jump_back": test_jump_back();
       "reset_after_end": test_reset_after_end();
       "overload_tolerated": test_overload_tolerated();
+      "in_step_hot": test_in_step_hot();
       "age": test_age();
       "queued_record": test_queued_record();
       default: fail($sformatf("unknown test %s", test_name));

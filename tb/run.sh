@@ -66,6 +66,15 @@ runs="$runs test=reset_after_end,seed=1 test=reset_after_end,seed=2
 # A record held in bank 5's write queue while three slots read an older crossing there
 runs="$runs test=queued_record"
 
+# A lane 65 ns behind with merge_wait 8 and one 80 ns behind with merge_wait 7, each beside one
+# lane's line rate in one bank, three lanes in step overloading one bank beside a fourth lane
+# that avoids it, in step or 16 or 30 ns behind, and the 30 ns lane beside bank 0's overload
+runs="$runs test=late_hot,lag=65,wait=8,seed=203 test=late_hot,lag=65,wait=8,seed=259
+      test=late_hot,lag=65,wait=8,seed=304 test=late_hot,lag=80,wait=7,seed=93
+      test=in_step_hot,load=1,seed=1 test=in_step_hot,load=1,seed=4 test=in_step_hot,load=1,seed=6
+      test=in_step_hot,load=1,seed=11 test=in_step_hot,load=2,seed=5 test=in_step_hot,load=2,seed=14
+      test=overload_tolerated,seed=11 test=overload_tolerated,seed=36"
+
 # Runs that show a fault of the present RTL, each reported as MISS while it fails only with
 # its symptom. Any other failure, or a pass, fails the script, so the list cannot go stale.
 misses=""
