@@ -396,10 +396,10 @@ that the plan left out and the RTL already had. The plan now states it.
        written them before lane 3 finished.
      - minor
      - No change. Above one lane's line rate in one bank (21 records) the
-       interface specification keeps records only while no lane is at its
-       drop level. Telling which bank holds the close would bring the
-       merge's finished state into the bank's decision, on the release
-       loop's path.
+       interface specification keeps records only until a lane is at its
+       drop level or the crossing has held back the lanes for 8 cycles.
+       Telling which bank holds the close would bring the merge's finished
+       state into each bank's decision on the queue.
      - ``hot_overload``, ``hot_two_banks`` (loss only in the hot bank,
        flagged and counted)
    * - 32
@@ -453,16 +453,14 @@ reading. Finding 28 above is the case that the new drop rule mends.
        dropped before its end item arrives, although dropping it lets
        nothing close sooner.
      - serious
-     - No change in the RTL. The interface specification now says that
-       the tolerated offset holds while no bank is overloaded. Counting
-       toward a drop only the full lanes that have finished the open
-       crossing (tried) kept lane 3 in, but in ``drop_uneven +bank=5`` the
-       hot lane was already above its drop level when it finished, and
-       seeds 1, 2 and 8 of 20 cut a frame of a lane in step.
-     - ``overload_tolerated`` (lanes 0 to 2 lose no frame; bank 0, and
-       bank 4 when lane 3's records reach it from a backlog, drop records
-       beyond their first 21, counted and flagged; lane 3 was not dropped
-       at seeds 1 to 10)
+     - Bank 0 sheds once the crossing has held back the lanes for 8
+       cycles (finding 41), before lanes 0 to 2 reach their drop level, so
+       the wait for lane 3 no longer meets a full lane. The tolerated
+       offset holds with no exception for an overloaded bank.
+     - ``overload_tolerated`` (no lane dropped, flagged or cut, lane 3
+       included; bank 0, and bank 4 when lane 3's records reach it from a
+       backlog, drop records beyond their first 21, counted and flagged;
+       seeds 1, 2, 11 and 36, and 256 seeds outside ``tb/run.sh``)
    * - 35
      - A lane in step delivers its whole frame of N, end item included,
        and is reset between frames while N is still held open by the other
@@ -534,3 +532,56 @@ them correct, and it found the three cases below.
      - minor
      - The plan now says "a lane taking part", as the RTL has it.
      - No run (text only)
+
+Bench findings of release 1.4
+=============================
+
+Two faults of the release 1.4 RTL cut frames of lanes in step in ordinary
+traffic. Both fixes change rules of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 40
+     - Lane k at 14 records a crossing trails by 65 ns with ``merge_wait``
+       8, beside one lane's line rate in one bank. The release keeps pace
+       with lane k, the merge waits 0 to 4 cycles for it after each close,
+       and the drop count restarted with every wait, so lane k is never
+       dropped while the lanes in step sit at their drop level for
+       thousands of cycles, until an elastic buffer overflows. At 80 ns
+       with ``merge_wait`` 7, lane k is dropped, rejoins in the gap after
+       its frame while the others are full, and costs them another wait
+       in every second crossing.
+     - serious
+     - The count of full cycles of the waits for a lane runs over all of
+       its crossings and restarts only when the lane is not waited for and
+       no other lane is full. A dropped lane that has been empty for
+       ``merge_wait`` cycles rejoins only in a cycle in which no other lane
+       is full.
+     - ``late_hot`` (65 ns with ``merge_wait`` 8 at seeds 203, 259 and
+       304, 80 ns with ``merge_wait`` 7 at seed 93), ``drop_uneven
+       +bank=5`` (seed 38: a stopped lane at line rate must still rejoin)
+   * - 41
+     - On every fourth crossing lanes a to c send 20 to 30 records each
+       into bank B, and lane d sends 20 records a crossing that avoid it.
+       Each hot crossing opens with no lane at its drop level, so bank B
+       writes one record a cycle until lane d, whose later crossings pile
+       up behind the crossing, reaches its drop level after 41 to 66 of
+       the crossing's records. The hot crossings take 58 to 75 cycles,
+       four crossings take more than their 100 cycles, and lane d's
+       elastic buffer overflows within a few microseconds.
+     - serious
+     - A bank also sheds once the crossing has held back the lanes for 8
+       cycles in a row (a lane has finished it and shows a later start,
+       while every unfinished lane had a record refused), and the flag
+       holds until the next open. The 8 cycles and the refusals keep the
+       workload's lanes, which are out of step, from losing records.
+     - ``in_step_hot`` (six runs), ``overload_tolerated``, ``workload``
+       (1,024 seeds outside ``tb/run.sh``, no record lost)
+

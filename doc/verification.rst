@@ -25,7 +25,7 @@ The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
 ``BENCH PASS``. The sign-off takes only the first list, because it takes at
 most twelve runs. With two build jobs the build takes about 3.5 minutes, and
-all 86 runs about a minute and a half.
+all 99 runs about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +34,9 @@ all 86 runs about a minute and a half.
      - taken by
    * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
-   * - ``sync_order``, the 30 runs of stopped and late lanes, the 25 runs
-       of joining, low ``merge_wait`` and re-seeds, the seventeen hot-bank
-       runs and ``queued_record``
+   * - ``sync_order``, the 37 runs of stopped and late lanes, the 25 runs
+       of joining, low ``merge_wait`` and re-seeds, the 23 hot-bank runs and
+       ``queued_record``
      - ``tb/run.sh`` only (``make bench-runs``, in CI)
 
 How a frame is judged
@@ -660,7 +660,8 @@ Stopped and late lanes
 
 These runs check that the lanes in step keep every frame when another lane
 stops, falls 80 ns behind or trails them by 55 to 65 ns (review findings 19,
-20 and 28), and when it trails them by 30 ns while they overload a bank.
+20, 28 and 40), and that a lane 30 ns behind is kept whole while the others
+overload a bank (finding 34).
 
 .. list-table::
    :header-rows: 1
@@ -683,15 +684,17 @@ stops, falls 80 ns behind or trails them by 55 to 65 ns (review findings 19,
        to 2 records a crossing and another 21 to 25, every crossing asked
        for, only lane 3 counted in ``STS_DROPS``, and no cut frame in
        ``LANE_STS`` of lanes 0 to 2
-   * - ``drop_uneven +bank=5``, seeds 1 to 20
-     - the same with every record of the long frames in bank 5
-   * - ``overload_tolerated``, seeds 1 and 2
+   * - ``drop_uneven +bank=5``, seeds 1 to 20 and 38
+     - the same with every record of the long frames in bank 5; at seed 38
+       the lanes in step stay full through lane 3's stop, so lane 3 rejoins
+       while it streams again
+   * - ``overload_tolerated``, seeds 1, 2, 11 and 36
      - after 24 light crossings, on every fourth crossing lanes 0 to 2 send
        40 records each into bank 0 and lane 3, 30 ns behind them, sends 32
        into bank 4, with 2 to 8 records a lane over all banks between, 12.5
        lane cycles apart. Every such crossing is asked for with the full
        mask, and recent crossings with random masks every 150 to 250 cycles.
-   * - ``late_hot``, four settings (below)
+   * - ``late_hot``, eight settings (below)
      - lane k at 14 records a crossing, 55 to 65 ns behind the others, lane h
        at 21 and 20 records on alternate crossings, all into bank b, and the
        two other lanes at 20 and 22 records. Lane k and the two other lanes
@@ -709,8 +712,10 @@ with the reads of the triggers the bank can fall behind. It may then drop
 records after its first 21, as "How a frame is judged" allows, while the lane
 flags of the lanes in step are judged in full.
 
-The four settings of ``late_hot`` are these, and a setting left out is drawn
-from the seed.
+The settings of ``late_hot`` are these, and a setting left out is drawn from
+the seed. The last four cut a frame of a lane in step on the RTL whose drop
+count restarted at every wait and whose dropped lanes rejoined while others
+were full (finding 40).
 
 .. list-table::
    :header-rows: 1
@@ -745,6 +750,18 @@ from the seed.
      - 55
      - 8
      - 4
+   * - drawn
+     - drawn
+     - drawn
+     - 65
+     - 8
+     - 203, 259 and 304
+   * - drawn
+     - drawn
+     - drawn
+     - 80
+     - 7
+     - 93
 
 Lane h alone fills bank b at one lane's line rate, which leaves the bank
 about four cycles a crossing for the reads of the triggers, and lane k lies
@@ -753,24 +770,24 @@ Besides the model, the record check of ``leave_rejoin`` judges the lanes in
 step.
 
 In ``overload_tolerated`` the hub cannot write 120 records into bank 0 every
-fourth crossing at the crossing rate, so lanes 0 to 2 reach their drop level
-and bank 0 is overloaded ("Bank load"). Lane 3 is within the tolerated offset,
-but "Joining and dropping" lets it be dropped while a bank is overloaded.
-Lanes 0 to 2 must never be dropped, flagged or count a cut frame, and must
-return every record outside bank 0 and at least 21 of bank 0's in each hot
-crossing. A lane 3 flagged neither absent nor error must return all of its
-records, and an absent one none. The run reads ``STS_LOST`` at the end, and
+fourth crossing at the crossing rate, so bank 0 is overloaded ("Bank load").
+Lane 3 is within the tolerated offset and is judged like the others. No lane
+may be dropped, flagged or count a cut frame, and lanes 0 to 2 must return
+every record outside bank 0 and at least 21 of bank 0's in each hot
+crossing. The run reads ``STS_LOST`` at the end, and
 because every hot crossing is seen whole in a full-mask answer, the losses
 that the answers show must add up to it exactly. A bank loss without status
 bit 2 fails the run, and so does bit 2 in a crossing where no bank can have
 dropped a record.
 
 Lane 3 reaches bank 4 from a backlog at up to two records a cycle, so bank 4
-meets the overload conditions as well, and at both seeds it drops 4 to 11 of
-lane 3's 32 records in each hot crossing while lane 3 carries no flag. "Bank load" allows
-this for any bank, so the run counts those losses with bank 0's. At seeds 1
-and 2 ``STS_LOST`` is 827 and 850, of which bank 4 lost 87 and 89, and lane 3
-is never dropped.
+meets the overload conditions as well and drops some of lane 3's 32 records
+in each hot crossing while lane 3 carries no flag. "Bank load" allows this for
+any bank, so the run counts those losses with bank 0's. At seeds 1, 2, 11 and
+36 ``STS_LOST`` is 979, 1,023, 1,037 and 1,002, of which bank 4 lost 68, 84,
+84 and 78 (bench at the commit that added seeds 11 and 36). Seeds 11 and 36
+failed on the RTL before the shedding change, which left hot crossings of
+bank 0 open so long that their full-mask answers found entries overwritten.
 
 Hot banks
 ---------
@@ -778,7 +795,10 @@ Hot banks
 These runs load one or two banks at and above what a bank writes in a
 crossing, mostly right after lane 3 is stopped and dropped, so that lanes 0
 to 2 sit at their drop level (interface specification, "Bank load", and
-review findings 15 and 20). Except in ``hot_sustained`` every crossing is asked
+review findings 15, 20 and 41). In ``in_step_hot`` no lane stops, and the
+lane that avoids the loaded bank is the one whose buffer fills. It cut
+frames of that lane in 24 of 32 seeds of load 1 and 7 of 32 of load 2 on
+the RTL that shed only at the drop level. Except in ``hot_sustained`` every crossing is asked
 for, a crossing with a hot bank with the full mask.
 
 .. list-table::
@@ -815,6 +835,14 @@ for, a crossing with a hot bank with the full mask.
        stops, while requests with an empty mask keep all four slots reading
        that bank
      - required
+   * - ``in_step_hot``, load 1 at seeds 1, 4, 6 and 11, load 2 at seeds 5
+       and 14
+     - on every fourth crossing three lanes send 20 to 30 records each (load
+       2: 28 to 38) into one bank and 2 records over the other banks
+       between, and the fourth lane sends 20 records a crossing (load 2: 14)
+       that avoid the bank, in step or 16 or 30 ns behind, with
+       ``merge_wait`` 0 to 9 and no lane stopped
+     - required
 
 At the end each run reads ``STS_LOST``, ``STS_RECORDS``, ``STS_DROPS`` and
 ``LANE_STS``. The full-mask answers that saw every record of their crossing
@@ -824,7 +852,7 @@ crossings could drop. ``STS_RECORDS`` plus ``STS_LOST`` must lie within the
 range of records that the banks can have taken. A bank that took at most 21
 records of a crossing must return them all. No lane in step may be dropped or
 count a cut frame, and lane 3 must be counted in ``STS_DROPS`` (in
-``hot_burst`` no lane is dropped). In ``hot_lane_reset`` only the lane that is
+``hot_burst`` and ``in_step_hot`` no lane is dropped). In ``hot_lane_reset`` only the lane that is
 never reset is held to no cut frame, because a lane reset clears the
 counters.
 

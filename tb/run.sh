@@ -23,8 +23,9 @@ runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors t
       test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
       test=drop_uneven,seed=1,bank=5"
 
-# The hot-bank case of drop_uneven over twenty seeds
-for seed in $(seq 2 20); do
+# The hot-bank case of drop_uneven over twenty seeds, and seed 38, at which the stopped lane
+# can rejoin only once it streams again
+for seed in $(seq 2 20) 38; do
   runs="$runs test=drop_uneven,seed=$seed,bank=5"
 done
 
