@@ -585,3 +585,107 @@ traffic. Both fixes change rules of the interface specification.
      - ``in_step_hot`` (six runs), ``overload_tolerated``, ``workload``
        (1,024 seeds outside ``tb/run.sh``, no record lost)
 
+Review of the drop count, rejoin and shedding changes
+=====================================================
+
+A reviewer with no part in findings 40 and 41 read only the requirements,
+the plan and the interface specification, and worked cases through the two
+changed rules by hand and with a small cycle model of the rules as written
+(one buffer per lane for the release FIFO and deskew buffer, one bank, no
+reads, drops or credit latency). The reviewer recomputed the reserve of 16
+items over the drop level and found it holds for one late lane, and found
+the 65 ns and 80 ns cases, the 32 ns offset at line rate and the bound of 25
+cycles at K = 29 correct. The cases below came out of that reading. The
+layout of the RTL had started when they were found, so the three that need
+an RTL change are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - A dropped lane that sends 19 records a crossing or more leaves gaps
+       of at most 3 empty cycles between its frames, so with ``merge_wait``
+       4 it never becomes ready to rejoin while that rate lasts (15 records
+       with ``merge_wait`` 8). The rule was the same before finding 40.
+     - serious
+     - Open. Proposed: count ``merge_wait`` cycles from the drop, or add up
+       empty cycles, since the rule that a lane rejoins only while no other
+       lane is full already protects the reserve. The specification now
+       states the limit.
+     - No bench run (a stopped lane's clock gives the gap in every drop
+       run)
+   * - 43
+     - A crossing closes with exactly 21 records in bank 0 while a lane is
+       at its drop level, and the next opens in the same cycle. Read
+       literally, the conditions of the cycle before would raise the flag
+       at the open and drop every bank-0 record of the next crossing.
+     - serious on the specification's text
+     - None needed in the RTL: the open clears the flag and the bank's
+       count in its own cycle, and the flag cannot rise in that cycle. The
+       specification now says so.
+     - The RTL was read; ``in_step_hot`` and ``hot_burst`` check that no
+       bank loses one of its first 21 records
+   * - 44
+     - A lane at line rate sends 20 and 22 records on alternate crossings.
+       Lanes 0 and 1 lead lanes 2 and 3 by 30 ns, lane 0 sends 22 records
+       into bank 0 with its frame already buffered, and the others finish
+       early. Lane 0 is refused from the third cycle, the crossing holds
+       the lanes back for 8 cycles, and bank 0 drops lane 0's 22nd record
+       while no lane is near its drop level.
+     - serious
+     - Open. Proposed: a threshold of 22 records, with line rate stated as
+       20 and 22 records a crossing. Until then the plan's "the 21 records
+       let a bank fed by one lane at line rate write its whole crossing"
+       holds for frames of 21 records only.
+     - No bench run (``hot_sustained`` sends 21 records a crossing)
+   * - 45
+     - Three lanes put 22 records each into bank 0 and 22 into other banks
+       every fourth crossing, and lane 3 sends 20 a crossing into other
+       banks. When a busy lane's bank-0 records alternate with other
+       banks, the lane that gets bank 0's free entry is not refused in
+       that cycle, the held-back count restarts, and shedding waits for the
+       drop level as before finding 41 (lane 3 peaked at 57 items in the
+       model, with no frame lost).
+     - serious
+     - Open. Proposed: count only the lanes that the merge waits for, and
+       let such a lane hold the crossing back when it holds more than one
+       item or had a refusal, the opposite of the drop rule's test.
+     - No bench run (``in_step_hot`` puts every record of a hot frame into
+       the loaded bank)
+   * - 46
+     - "Waits for a lane" was not defined, and under the joining text's use
+       a lane 65 ns behind is waited for in almost every cycle.
+     - minor
+     - The specification now defines it: the lane takes part and has not
+       finished the open crossing, or has not shown the start that the next
+       open needs.
+     - No run (text only)
+   * - 47
+     - The rejoin text read as if the empty cycles and the cycle without a
+       full lane must meet, and the 80 ns example rejoined in a gap that a
+       lane at line rate does not have.
+     - minor
+     - The specification now says that a lane stays ready once it has been
+       empty for ``merge_wait`` cycles, that "restarts at a drop" is the
+       lane's own drop, and gives the example at 14 records a crossing.
+     - ``drop_uneven +bank=5`` (seed 38 rejoins while lane 3 streams)
+   * - 48
+     - The 135-record example of "Bank load" has all four lanes feeding the
+       bank, so none finishes early and shedding waits for the drop level.
+       Reads win after four cycles when shedding starts before the drop
+       level, and a crossing that waits for a lane beyond the tolerated
+       offset can bring the others to their drop level. The reserve is kept
+       per lane, so three late lanes whose waits do not overlap could spend
+       22 cycles before a drop.
+     - minor
+     - The specification's example, read wait and no-loss statement now
+       say this, and the plan states the per-lane limit of the reserve
+       argument. No traffic reaching the three-lane case was found.
+     - ``hot_burst`` (the 135-record case with no frame cut)
+

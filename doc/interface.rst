@@ -352,12 +352,15 @@ unless the lane stops taking part or is dropped.
 
 Each lane's deskew buffer holds ``DESKEW_DEPTH`` items, 48 in this design. It
 counts as full once it holds 32 items, its drop level, which keeps 16 in
-reserve. For each lane the merge counts the cycles in which it waits for the
-lane while another participating lane's deskew buffer is full. The count
+reserve. The merge waits for a lane that takes part while the lane has not
+finished the open crossing, or, between crossings, has not shown the start
+that the next open needs. For each lane the merge counts the cycles in which
+it waits for the lane while another participating lane's deskew buffer is
+full. The count
 runs on from one crossing to the next, so short waits add up while the
-other lanes stay at their drop level. It restarts at a drop, and in a cycle
-in which the merge does not wait for the lane and no other participating
-lane is full. A lane is dropped, flagged and counted when the count reaches
+other lanes stay at their drop level. It restarts at the lane's drop, and in
+a cycle in which the merge does not wait for the lane and no other
+participating lane is full. A lane is dropped, flagged and counted when the count reaches
 ``merge_wait`` (``CORE_CTRL``, default 4), in a cycle in which the merge
 waits for it, another participating lane is full, and this lane is joining,
 or holds at most one item in its release FIFO and had none of its records
@@ -368,14 +371,19 @@ For the drop, a ``merge_wait`` above 8 counts as 8. The reserve takes what
 the other lanes receive until the drop takes effect, so a lane in step loses
 no frame when another lane is dropped.
 
-A dropped lane rejoins by the joining rule once it has been empty (no item at
-the head of its release FIFO and none arriving) for ``merge_wait`` cycles,
-with no limit of 8 on this count, in a cycle in which no other participating
-lane's deskew buffer is full. Each wait for a rejoined lane draws on the
-other lanes' reserve, so a lane is not let back in while that reserve is
-spent. For example, a lane 80 ns behind is dropped, rejoins in the gap after
-its frame once the others are below their drop level, and is dropped again
-at its next frame, while the lanes in step work off their backlog.
+A dropped lane is ready to rejoin once it has been empty (no item at the
+head of its release FIFO and none arriving) for ``merge_wait`` cycles in a
+row, with no limit of 8 on this count. It stays ready, and rejoins by the
+joining rule in the first cycle in which no other participating lane's
+deskew buffer is full, whether or not it is empty then. Each wait for a
+rejoined lane draws on the other lanes' reserve, so a lane is not let back
+in while that reserve is spent. For example, a lane 80 ns behind at 14
+records a crossing is dropped, becomes ready in the gap after its frame,
+rejoins once the others are below their drop level, and is dropped again at
+a later frame, while the lanes in step work off their backlog. A dropped
+lane that sends so much that its frames leave no gap of ``merge_wait``
+cycles (about 19 records a crossing or more with the default of 4) does not
+become ready until its traffic thins or stops.
 
 The hub tolerates a lane-to-lane offset of at least 32 ns, the items below
 the drop level at one item per ns, and a lane 80 ns behind the others is
@@ -420,7 +428,10 @@ bank becomes overloaded when all of the following held in the cycle before:
 * the bank's write queue had at most one free entry,
 * the bank had taken at least 21 records of the open crossing.
 
-It stays overloaded until the next crossing opens. The records that the crossbar takes
+It stays overloaded until the next crossing opens. An open clears the flag
+and the bank's count for the crossing in its own cycle, and no bank becomes
+overloaded in that cycle, so the flag of one crossing never drops a record
+of the next. The records that the crossbar takes
 for an overloaded bank are dropped instead of written, up to two a cycle.
 They leave the release FIFOs as written records do, they are counted in
 ``STS_LOST``, the bank's count in the index covers only the records written,
@@ -430,7 +441,7 @@ other bank and no lane flag. It follows that:
 * no bank starts to drop records of a crossing before it has held back the
   lanes for 8 cycles in a row or a lane taking part is at its drop level, so
   a crossing that the hub takes before the next one arrives, or that waits
-  for a late lane, loses nothing,
+  for a lane within the tolerated offset, loses nothing,
 * a bank never drops any of the first 21 records that it takes of a crossing,
   so a crossing with at most 21 records in every bank, one lane's line rate,
   loses none with any backlog and any reads.
@@ -447,14 +458,18 @@ With the next crossing waiting, a crossing whose busiest bank takes K records
 (K above 21) is released in about 21 + (K - 21) / 2 cycles, plus one
 cycle for each read of that bank granted meanwhile. Reads of a bank that is
 writing wait up to sixteen cycles while a lane is at its drop level (see
-"Outcomes where requests meet"), so they add at most two cycles here. The
+"Outcomes where requests meet"), so they then add at most two cycles here.
+While no lane is at its drop level a read waits at most four cycles, and
+each read granted adds its cycle. The
 release thus stays within the 25 cycles of a crossing up to K = 29 without
 reads of the bank and up to K = 25 with two, and the lanes in step keep up
 with crossings of that size. A heavier crossing takes longer, and the lanes
 then catch up on lighter crossings after it. For example, 135 records in one
-bank every fourth crossing, with 8 records spread over the banks in each
-crossing between, take about 78 + 3 x 4 cycles of the 100, so records are lost
-but no frame is cut. A load that lasts longer than the deskew and elastic
+bank every fourth crossing from all four lanes, with 8 records spread over
+the banks in each crossing between, take about 78 + 3 x 4 cycles of the 100
+once the lanes are at their drop level, so records are lost but no frame is
+cut. No lane finishes such a crossing early, so here shedding waits for the
+drop level. A load that lasts longer than the deskew and elastic
 buffers absorb still overflows an elastic buffer and cuts a frame, for
 instance two lanes at line rate into one bank for many crossings.
 

@@ -195,7 +195,13 @@ lane over all of the lane's crossings, and restarts the count only in a
 cycle in which it does not wait for the lane and no other lane is full. A
 dropped lane that has been empty for ``merge_wait`` cycles rejoins only in a
 cycle in which no other lane is full, so each wait for it begins with the
-others below their drop level.
+others below their drop level. The table above holds for one late lane: its
+counted cycles since the others were last below their drop level never
+exceed the cap. The counts are kept per lane, so several late lanes whose
+waits do not overlap could together spend up to 7 cycles each and one more
+before a drop, 22 cycles for three lanes, which the reserve and the elastic
+buffer do not cover. No traffic of the bench or of the review reaches that
+case, and it is listed in the review table.
 
 Cut frames
 ----------
