@@ -561,9 +561,8 @@ traffic. Both fixes change rules of the interface specification.
      - serious
      - The count of full cycles of the waits for a lane runs over all of
        its crossings and restarts only when the lane is not waited for and
-       no other lane is full. A dropped lane that has been empty for
-       ``merge_wait`` cycles rejoins only in a cycle in which no other lane
-       is full.
+       no other lane is full. A dropped lane rejoins only in a cycle in
+       which no other lane is full.
      - ``late_hot`` (65 ns with ``merge_wait`` 8 at seeds 203, 259 and
        304, 80 ns with ``merge_wait`` 7 at seed 93), ``drop_uneven
        +bank=5`` (seed 38: a stopped lane at line rate must still rejoin)
@@ -596,8 +595,8 @@ reads, drops or credit latency). The reviewer recomputed the reserve of 16
 items over the drop level and found it holds for one late lane, and found
 the 65 ns and 80 ns cases, the 32 ns offset at line rate and the bound of 25
 cycles at K = 29 correct. The cases below came out of that reading. The
-layout of the RTL had started when they were found, so the three that need
-an RTL change are open.
+layout of the RTL had started when they were found. Finding 42 is mended
+in the RTL after that layout, and findings 44 and 45 are open.
 
 .. list-table::
    :header-rows: 1
@@ -614,12 +613,14 @@ an RTL change are open.
        4 it never becomes ready to rejoin while that rate lasts (15 records
        with ``merge_wait`` 8). The rule was the same before finding 40.
      - serious
-     - Open. Proposed: count ``merge_wait`` cycles from the drop, or add up
-       empty cycles, since the rule that a lane rejoins only while no other
-       lane is full already protects the reserve. The specification now
-       states the limit.
-     - No bench run (a stopped lane's clock gives the gap in every drop
-       run)
+     - A dropped lane rejoins ``merge_wait`` cycles after its drop, empty
+       or not, in the first cycle in which no other lane is full, since
+       that rule already protects the reserve. At exact line rate a dropped
+       lane's head is never empty, so adding up empty cycles (tried) did
+       not help.
+     - ``late_lane +count=0`` (lane 2 at line rate, 80 ns behind and then
+       back in step, must take part again within 700 ns; on the rule with
+       empty cycles it stayed dropped to the end of the traffic)
    * - 43
      - A crossing closes with exactly 21 records in bank 0 while a lane is
        at its drop level, and the next opens in the same cycle. Read
@@ -653,9 +654,10 @@ an RTL change are open.
        drop level as before finding 41 (lane 3 peaked at 57 items in the
        model, with no frame lost).
      - serious
-     - Open. Proposed: count only the lanes that the merge waits for, and
-       let such a lane hold the crossing back when it holds more than one
-       item or had a refusal, the opposite of the drop rule's test.
+     - Open. The proposed rule, an unfinished lane counting toward the
+       hold when it holds two or more items or had a refusal, was tried: it
+       lost a record in 7 of 256 ``workload`` seeds, where the present rule
+       loses none in 1,024. No frame was lost in the reviewer's model.
      - No bench run (``in_step_hot`` puts every record of a hot frame into
        the loaded bank)
    * - 46
@@ -671,9 +673,8 @@ an RTL change are open.
        full lane must meet, and the 80 ns example rejoined in a gap that a
        lane at line rate does not have.
      - minor
-     - The specification now says that a lane stays ready once it has been
-       empty for ``merge_wait`` cycles, that "restarts at a drop" is the
-       lane's own drop, and gives the example at 14 records a crossing.
+     - The rejoin no longer needs empty cycles (finding 42), and the
+       specification says that "restarts at a drop" is the lane's own drop.
      - ``drop_uneven +bank=5`` (seed 38 rejoins while lane 3 streams)
    * - 48
      - The 135-record example of "Bank load" has all four lanes feeding the

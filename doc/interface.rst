@@ -371,19 +371,16 @@ For the drop, a ``merge_wait`` above 8 counts as 8. The reserve takes what
 the other lanes receive until the drop takes effect, so a lane in step loses
 no frame when another lane is dropped.
 
-A dropped lane is ready to rejoin once it has been empty (no item at the
-head of its release FIFO and none arriving) for ``merge_wait`` cycles in a
-row, with no limit of 8 on this count. It stays ready, and rejoins by the
-joining rule in the first cycle in which no other participating lane's
-deskew buffer is full, whether or not it is empty then. Each wait for a
-rejoined lane draws on the other lanes' reserve, so a lane is not let back
-in while that reserve is spent. For example, a lane 80 ns behind at 14
-records a crossing is dropped, becomes ready in the gap after its frame,
-rejoins once the others are below their drop level, and is dropped again at
-a later frame, while the lanes in step work off their backlog. A dropped
-lane that sends so much that its frames leave no gap of ``merge_wait``
-cycles (about 19 records a crossing or more with the default of 4) does not
-become ready until its traffic thins or stops.
+A dropped lane rejoins by the joining rule ``merge_wait`` cycles after its
+drop, with no limit of 8 on this count, in the first cycle from then on in
+which no other participating lane's deskew buffer is full, whether or not it
+is still sending. Each wait for a rejoined lane draws on the other lanes'
+reserve, so a lane is not let back in while that reserve is spent. For
+example, a lane 80 ns behind is dropped, rejoins once the others are below
+their drop level, is waited for again when it shows a start at or before the
+last closed crossing, and is dropped again, while the lanes in step work off
+their backlog. A lane that has stopped rejoins as a silent lane, which the
+merge does not wait for.
 
 The hub tolerates a lane-to-lane offset of at least 32 ns, the items below
 the drop level at one item per ns, and a lane 80 ns behind the others is
@@ -419,8 +416,8 @@ back every lane.
 A crossing holds back the lanes in a cycle in which a lane taking part has
 finished it and shows the start of a later crossing at its head, while every
 other lane taking part that has not finished it had a record refused by the
-crossbar in the cycle before. The crossing is then kept open by records that
-wait for the crossbar, not by records still to arrive from a late lane. A
+crossbar in the cycle before. The crossing is then kept open by records that wait for the
+crossbar, not by records still to arrive from a late lane. A
 bank becomes overloaded when all of the following held in the cycle before:
 
 * a lane taking part had its deskew buffer at the drop level, or the open

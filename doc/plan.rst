@@ -193,9 +193,10 @@ at their drop level for thousands of cycles until an elastic buffer
 overflowed. The merge therefore counts the full cycles of its waits for a
 lane over all of the lane's crossings, and restarts the count only in a
 cycle in which it does not wait for the lane and no other lane is full. A
-dropped lane that has been empty for ``merge_wait`` cycles rejoins only in a
+dropped lane rejoins ``merge_wait`` cycles after its drop, and only in a
 cycle in which no other lane is full, so each wait for it begins with the
-others below their drop level. The table above holds for one late lane: its
+others below their drop level. It need not be empty first, because a lane at
+line rate may never be. The table above holds for one late lane: its
 counted cycles since the others were last below their drop level never
 exceed the cap. The counts are kept per lane, so several late lanes whose
 waits do not overlap could together spend up to 7 cycles each and one more

@@ -167,6 +167,7 @@ begin
   if bank[b].overloaded then
     assert taken[b] >= OVERLOAD_AFTER "dropped one of the first records of a crossing";
     cover true "record dropped";
+    cover !backlog "record dropped with no lane at the drop level";
     dropped[b] := dropped[b] + 1;
     lost[b] := true;
     if current = watched then
