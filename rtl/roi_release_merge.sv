@@ -10,7 +10,6 @@ module roi_release_merge (
   input  logic [7:0]   merge_wait,
   input  logic [3:0]   live,
   input  logic [3:0]   full,
-  input  logic [3:0]   arriving,     // items in the input register of the lane
   // release FIFO heads, [2L+h]
   input  logic [7:0]   head_valid,
   input  logic [7:0]   head_start,
@@ -577,10 +576,9 @@ module roi_release_merge (
   assign seq_error = reject;
 
   // drop and rejoin
-  // A dropped lane rejoins only while no other lane is full, because its next wait would draw
-  // again on a reserve that may not have been refilled since its drop. Once it has been quiet
-  // for merge_wait cycles it is ready, and it rejoins at the first cycle in which no other
-  // lane is full.
+  // A dropped lane rejoins merge_wait cycles after its drop, at the first cycle in which no
+  // other lane is full, because its next wait would draw again on a reserve that may not have
+  // been refilled since its drop.
   // A drop waits for at most WAIT_LIMIT full cycles, whatever merge_wait says, because the
   // reserve of the deskew buffers above their drop level only covers a wait that long. A lane
   // that is behind holds only what has just arrived, so it is dropped while it holds at most
@@ -625,16 +623,11 @@ module roi_release_merge (
     end
   end
 
-  logic [3:0] quiet;
-  logic [3:0] quiet_done;
-  logic [3:0] rejoin_ready;
   logic [3:0] rejoin;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      quiet[lane] = ~head_valid[2*lane] & ~arriving[lane];
-      quiet_done[lane] = dropped[lane] & quiet[lane] & ({1'b0, rejoin_count[lane]} + 9'd1 >= {1'b0, merge_wait});
-      rejoin[lane] = (quiet_done[lane] | rejoin_ready[lane]) & ~others_full[lane];
+      rejoin[lane] = dropped[lane] & ~others_full[lane] & ({1'b0, rejoin_count[lane]} + 9'd1 >= {1'b0, merge_wait});
     end
     dropped_next = (dropped | drop) & ~rejoin;
   end
@@ -667,22 +660,13 @@ module roi_release_merge (
           wait_count[lane] <= wait_count[lane] + 8'd1;
         end
 
-        if (rejoin[lane] | ~(dropped[lane] & quiet[lane])) begin
+        // Cycles from the drop, empty or not, because a lane at line rate may never be empty
+        if (rejoin[lane] | ~dropped[lane]) begin
           rejoin_count[lane] <= '0;
         end else if (rejoin_count[lane] != 8'hFF) begin
           rejoin_count[lane] <= rejoin_count[lane] + 8'd1;
         end
       end
-    end
-  end
-
-  // A lane that has been quiet long enough while another lane was full rejoins once none is,
-  // even if it streams again by then, since a lane at line rate may show no gap for long.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rejoin_ready <= '0;
-    end else begin
-      rejoin_ready <= dropped & ~rejoin & (rejoin_ready | quiet_done);
     end
   end
 

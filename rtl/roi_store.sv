@@ -89,7 +89,6 @@ module roi_store #(
   logic [63:0]  head_bank;
   logic [7:0]   head_near;
   logic [39:0]  head_offset;
-  logic [3:0]   arriving;
   logic [11:0]  base;
   logic [7:0]   base_after;
   logic [11:0]  new_base;
@@ -121,8 +120,6 @@ module roi_store #(
       .head_near  (head_near[2*lane +: 2]),
       .head_offset(head_offset[10*lane +: 10])
     );
-
-    assign arriving[lane] = |in_valid[2*lane +: 2];
   end
 
   // one credit per item taken
@@ -161,7 +158,6 @@ module roi_store #(
     .merge_wait   (merge_wait),
     .live         (in_live),
     .full         (in_full),
-    .arriving     (arriving),
     .head_valid   (head_valid),
     .head_start   (head_start),
     .head_record  (head_record),
