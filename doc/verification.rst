@@ -25,7 +25,7 @@ The bench is built and run by ``tb/run.sh`` exactly as the sign-off tool does
 it. The script runs every run below and fails unless each ends with
 ``BENCH PASS``. The sign-off takes only the first list, because it takes at
 most twelve runs. With two build jobs the build takes about 3.5 minutes, and
-all 99 runs about two minutes.
+all 100 runs about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ all 99 runs about two minutes.
      - taken by
    * - the twelve runs of the test plan, at the default seed
      - the sign-off, with coverage and mutants, and ``tb/run.sh``
-   * - ``sync_order``, the 37 runs of stopped and late lanes, the 25 runs
+   * - ``sync_order``, the 38 runs of stopped and late lanes, the 25 runs
        of joining, low ``merge_wait`` and re-seeds, the 23 hot-bank runs and
        ``queued_record``
      - ``tb/run.sh`` only (``make bench-runs``, in CI)
@@ -185,10 +185,9 @@ Test plan
        then ``merge_wait`` 255 with lane 2 90 ns late, the other lanes
        judged and their cut counts in ``LANE_STS`` unchanged, then lane 3
        stopped for 300 ns with ``merge_wait`` still 255 so that it restarts
-       within 255 cycles of its drop but more than 255 after it fell silent,
-       ``STS_LANES`` read while it sends (lane 3 still dropped) and after
-       the traffic (lane 3 back), and again no cut counted by the other
-       lanes
+       within 255 cycles of its drop, ``STS_LANES`` read 1 us after the
+       restart while it sends (lane 3 back, 255 cycles after its drop) and
+       after the traffic, and again no cut counted by the other lanes
      - Joining and dropping, Errors
      - 1, 16, 19
      -
@@ -674,7 +673,11 @@ overload a bank (finding 34).
        stopped lane counted in ``STS_DROPS``
    * - ``late_lane +seed=54``
      - lane 2 80 ns behind the others for 1.5 us, every crossing asked for,
-       and only lane 2 counted in ``STS_DROPS``
+       only lane 2 counted in ``STS_DROPS``, and lane 2 taking part again
+       700 ns after it is back in step
+   * - ``late_lane +count=0 +seed=54``
+     - the same at line rate (20 and 22 records a crossing), whose frames
+       leave no empty cycle at a dropped lane's head (review finding 42)
    * - ``deskew +seed=93``
      - the ``deskew`` run with another seed
    * - ``drop_uneven +seed=1``
@@ -936,10 +939,11 @@ The bench takes these readings where the interface specification leaves room.
   ``STS_DISCARDS`` while it is disabled.
 * A lane that is held in reset takes no part in the merge, so it is never
   dropped and ``STS_LANES`` shows it out of the merge.
-* A dropped lane is empty when it has no item at the head of its release
-  FIFO and none arriving. Its own traffic keeps it from being empty for 255
-  cycles, so with ``merge_wait`` at 255 it stays dropped until its lane falls
-  silent, and ``STS_LANES`` shows it in ``[7:4]``.
+* A dropped lane rejoins ``merge_wait`` cycles after its drop once no other
+  lane is full, whether or not it sends. With ``merge_wait`` at 255 a lane
+  whose clock stopped and restarted within 255 cycles of its drop takes part
+  again about 255 cycles after the drop, and ``STS_LANES`` shows it in
+  ``[3:0]``.
 * The 14-cycle latency applies to a request for a readable crossing once the
   frames of earlier triggers have left. Frames whose triggers arrived early
   enough follow each other with no idle block between them.

@@ -2329,9 +2329,9 @@ module roi_hub_tb;
     end
 
     // Lane 3 stops long enough to be dropped, with merge_wait still 255, and restarts
-    // within 255 cycles of the drop but more than 255 after it fell silent, so the count
-    // for its rejoin must start at the drop. Its traffic keeps it from being empty that
-    // long, so it must stay out until the lanes fall silent. The other lanes cut no frame.
+    // within 255 cycles of the drop. It rejoins 255 cycles after the drop once no other lane
+    // is full, while it sends, and must take part 1,000 ns after its restart. The other lanes
+    // cut no frame.
     addresses = '{REG_LANE_STS0, REG_LANE_STS0 + 8'd1, REG_LANE_STS0 + 8'd2};
     ring_read_many(addresses, cuts_before);
     lane_delay_ns[2] = 0.0;
@@ -2348,8 +2348,8 @@ module roi_hub_tb;
         #1000.0;
         addresses = '{REG_STS_LANES};
         ring_read_many(addresses, values);
-        if (values[0][3] != 1'b0 || values[0][7] != 1'b1) begin
-          fail($sformatf("STS_LANES %08h, lane 3 should still be dropped while it sends", values[0]));
+        if (values[0][3] != 1'b1 || values[0][7] != 1'b0) begin
+          fail($sformatf("STS_LANES %08h, lane 3 should take part again while it sends", values[0]));
         end
       end
     join
@@ -2422,12 +2422,19 @@ module roi_hub_tb;
     if (values[1][7:0] != 8'h0F) fail($sformatf("STS_LANES %08h, every lane should take part again", values[1]));
   endtask
 
-  // Lane 2 80 ns behind the others: it is dropped, and the three others keep every frame
+  // Lane 2 80 ns behind the others: it is dropped, and the three others keep every frame. Lane
+  // 2 comes back in step at 3,000 ns and must take part again within 700 ns. The lanes send 18
+  // records a crossing, or with +count=0 line rate (20 and 22), which leaves no gap between
+  // frames.
   task automatic test_late_lane();
     int first_sequence;
+    int count_mode;
     realtime marks[$];
     logic [7:0]  addresses[$];
     logic [31:0] values[$];
+    logic [7:0]  lanes_address[$];
+    logic [31:0] lanes_value[$];
+    if (!$value$plusargs("count=%d", count_mode)) count_mode = 18;
     lane_delay_ns[0] = 0.0;
     lane_delay_ns[1] = 1.0;
     lane_delay_ns[2] = 0.0;
@@ -2440,7 +2447,7 @@ module roi_hub_tb;
     marks.push_back(2900.0);
     start_traffic(300, 700.0);
     fork
-      run_traffic(140, 18);
+      run_traffic(140, count_mode);
       ask_every_crossing(first_sequence + 4, 130, marks);
       begin
         wait_until(1500.0 - lead_ns);
@@ -2448,6 +2455,12 @@ module roi_hub_tb;
         lane_delay_ns[2] = 80.0;
         wait_until(3000.0 - lead_ns);
         lane_delay_ns[2] = 0.0;
+        wait_until(3700.0);
+        lanes_address = '{REG_STS_LANES};
+        ring_read_many(lanes_address, lanes_value);
+        if (!lanes_value[0][2]) begin
+          fail($sformatf("STS_LANES %08h 700 ns after lane 2 came back in step, lane 2 still dropped", lanes_value[0]));
+        end
       end
     join
     wait_lanes_idle();

@@ -20,7 +20,8 @@ verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps \
 # in step
 runs="test=workload test=ring test=lane_reset test=core_reset test=lane_errors test=deskew test=triggers
       test=banks test=review test=gap test=merge test=age test=sync_order
-      test=stopped_lane,seed=13 test=late_lane,seed=54 test=deskew,seed=93 test=drop_uneven,seed=1
+      test=stopped_lane,seed=13 test=late_lane,seed=54 test=late_lane,count=0,seed=54 test=deskew,seed=93
+      test=drop_uneven,seed=1
       test=drop_uneven,seed=1,bank=5"
 
 # The hot-bank case of drop_uneven over twenty seeds, and seed 38, at which the stopped lane
