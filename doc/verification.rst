@@ -227,8 +227,9 @@ Test plan
      - every lane disabled for 40 crossings, two requests for crossings in
        the gap waiting through it and answered not recorded, a crossing sent
        while the lanes were disabled asked for afterwards and answered not
-       recorded, a sequence error counted, and ``STS_LANES`` at the lanes'
-       last crossing
+       recorded, a crossing sent whole before the disable asked for after the
+       re-seed and answered with its records, a sequence error counted, and
+       ``STS_LANES`` at the lanes' last crossing
      - Start window and seeding
      - 14
      -

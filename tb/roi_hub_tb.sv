@@ -3326,8 +3326,10 @@ module roi_hub_tb;
   task automatic test_gap();
     int first_sequence;
     int last_before;
+    int kept_sequence;
     int enable_id;
     realtime now;
+    realtime disabled_ns;
     logic [7:0]  addresses[$];
     logic [31:0] values[$];
     lane_delay_ns[0] = 0.0;
@@ -3346,6 +3348,7 @@ module roi_hub_tb;
       begin
         wait_until(1300.0);
         now = $realtime;
+        disabled_ns = now;
         board.disturb(4'hF, now + 520.0, now + 650.0, 1.0e5, 1.0e5, 1'b0);
         ring_write(REG_CORE_CTRL, 32'h0000_0040);
         background_pause = 1;
@@ -3355,19 +3358,24 @@ module roi_hub_tb;
         trigger(bx_after(last_before, 6), 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
         trigger(bx_after(last_before, 20), 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
         wait_until(now + 1000.0);
-        // Crossings from the re-enable on start a new epoch of the model
+
+        // Re-enable. The model keeps its epoch, because the re-seed leaves the crossings closed
+        // before the disable readable and no crossing number repeats.
         now = $realtime;
         board.disturbances[board.disturbances.size() - 1].none_to = now + 540.0;
         board.disturbances[board.disturbances.size() - 1].may_to = now + 900.0;
         enable_id = u_ring.post_frame(0, 1'b1, REG_CORE_CTRL, 32'h0000_004F, 8'h00);
-        wait_until(now + 545.0);
-        board.new_epoch();
         u_ring.wait_done(enable_id);
         if (u_ring.read_status(enable_id) != RING_DONE) fail("CORE_CTRL write not done");
         wait_triggers_done();
 
         // A crossing sent while the lanes were disabled reads not recorded
         trigger(sequence_bx[last_before - 2], 32'hFFFF_FFFF, ANSWER_NOT_RECORDED);
+
+        // A crossing sent whole before the disable stays readable through the re-seed
+        kept_sequence = last_before;
+        while (sequence_end_ns[kept_sequence] >= disabled_ns + 520.0) kept_sequence--;
+        trigger(sequence_bx[kept_sequence], 32'hFFFF_FFFF);
         background_pause = 0;
       end
     join
