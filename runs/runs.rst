@@ -469,6 +469,15 @@ is the standard-cell area (taps included, fill left out).
      - not in the stage logs
      - not run
      - 11 split buffers
+   * - R51
+     - ``06cb10c``
+     - both
+     - release run of the drop, rejoin and shedding mends (RTL of ``ad2c920``): partition SIGNOFF PASS; top placed and through the tree stage, global route unfinished when the session ended
+     - partition +22.2 ps; top -38.1 / -1,248.2 ps placed (123), -147.8 / -25,710.2 ps after the tree (estimate, 497)
+     - partition +6.8 ps; top not reached
+     - not reached
+     - not routed
+     - top 52,130 synthesized cells, 64,230 placed with taps (53.88%)
    * - R38
      - scratch, ``074ddcd`` and a change not in the flow
      - top
@@ -594,3 +603,7 @@ with the SDC's derates and a 10 ps margin.
      - 3,730
      - 1,305 and 185, then 22 in shift mode
      - 223
+   * - R51
+     - 3,748
+     - not reached
+     - not run

@@ -9,64 +9,62 @@ four request slots, and frames them in 64b/66b. Configuration is a
 bit-serial register ring. Release 1.3 (run R44) signs off both levels:
 SIGNOFF PASS for the partition and the top, and in the same run every
 project check and the boundary check pass on the same layouts. The RTL on
-`main` has since changed for release 1.4 (six faults mended, listed below)
-and is **not signed off**: its routed tops R48 and R49 miss setup.
+`main` has since changed for release 1.4 (eleven faults mended, listed
+below) and is **not signed off**: its routed tops R48 and R49 miss setup,
+and the release run of the present mends (R51) stopped in the top's global
+route.
 
 ![top, run R44](runs/pictures/roi_hub_final_R44.png)
 
 ## Status
 
-**Release 1.4, not signed off.** Nine faults of the signed-off RTL were
-mended in the specification, the Murphi model of the release merge and the
-RTL, each with bench runs that failed before the change and pass after it:
-a late lane with `merge_wait` 0 or 1 held the first release and cut frames
-of the lanes in step; a lane that trailed the others by more than their
-frame length never took part again; a re-seed cleared the index and never
+**Release 1.4, not signed off.** Eleven faults of the signed-off RTL were
+mended in the specification, the Murphi models and the RTL, each with
+bench runs that failed before the change and pass after it: a late lane
+with `merge_wait` 0 or 1 held the first release and cut frames of the
+lanes in step; a lane that trailed the others by more than their frame
+length never took part again; a re-seed cleared the index and never
 happened with sparse frames or after the crossing numbers went back; a hot
-bank cut frames of lanes in step (an overloaded bank now drops records,
-counted in `STS_LOST` and flagged in status bit 2, and while a lane is at
-its drop level a read takes a bank's port only with its write queue empty
-or after sixteen cycles); the elastic buffer's write pointer could be
-cleared outside the read side's follow level; the 64b/66b sync header was
-the reverse of IEEE 802.3 clause 49; a lane that left inside a crossing and
-rejoined before its close was shown whole; and a lane 55 to 65 ns behind
-the others was kept while a bank held the lanes in step at their drop
-level, so that they lost frames (a joined lane is now dropped while it
-holds at most one item and had no record refused by the crossbar). The
-changes were reviewed (design review, findings 27 to 39). All 86 runs of
-`tb/run.sh` pass and its list of misses is empty; both Murphi models pass.
+bank cut frames of lanes in step (an overloaded bank drops records,
+counted in `STS_LOST` and flagged in status bit 2); the elastic buffer's
+write pointer could be cleared outside the read side's follow level; the
+64b/66b sync header was the reverse of IEEE 802.3 clause 49; a lane that
+left inside a crossing and rejoined before its close was shown whole; a
+lane 55 to 65 ns behind was kept while a bank held the lanes in step at
+their drop level; a lane trailing by 65 ns, or 80 ns with rejoins in every
+gap, kept the lanes in step at their drop level until an elastic buffer
+overflowed (the drop count now runs over the lane's crossings, and a
+dropped lane rejoins only while no other lane is full, review finding 40);
+and three lanes loading one bank cut frames of a fourth lane that never
+wrote it (a bank now also sheds once the crossing has held the lanes back
+for 8 cycles, finding 41). A review of the last two changes found seven
+more cases (findings 42 to 48): the specification's text is mended for
+four, the RTL for one (a dropped lane at line rate never rejoined, finding
+42, mended after R51's layout started), and two are open (findings 44 and
+45, below). All 100 runs of `tb/run.sh` pass and its list of misses is
+empty; both Murphi models pass.
 
-Release run R49 (`make signoff SIGNOFF_FLAGS=--record` on commit
-`15e186b`; later commits take the placement move out of the flow and
-change the benches, the bank model and the documents) laid out the top
-with the merge and the crossbar moved to the die's centre between the two
-placement passes. It placed at -2.0 ps, but the second pass let lane 0's
-and lane 3's release FIFOs follow their partitions, 340 um apart, and the
-routed top ended at -83.6 ps on 713 endpoints, from the crossbar's rotate
-register to lane 0's FIFO. The top misses sign-off (SIGNOFF FAIL): setup
-under its pending row, slew over 320 ps on five pins at SS, and two
-pending rows of R48 that no longer hold because their checks now pass
-(hold is met, and the mended scan stitch keeps the core reset
-synchronizer's first stage inside its chain). The partition signs off
-again (SIGNOFF PASS, 27 checks, setup +22.2 ps, hold +6.8 ps). Of the
-project's checks on R49's layouts, scan shift through all chains, the
-shift-enable trace, the four-state check, the Vt mix (SLVT 11.6% at the
-top), utilization and channels, flat timing in shift mode and the boundary
-check in both modes at SS and FF pass; the clock report misses core_clk's
-skew across the levels (101.1 ps against 100 ps, insertion 400.9 ps), and
-flat timing misses setup in func mode. The move is taken out of the flow
-again, so the flow on `main` is R48's with the mended scan stitch; that
-flow has not been laid out since.
+Release run R51 (`make signoff SIGNOFF_FLAGS=--record` on commit
+`06cb10c`, whose RTL is that of `ad2c920` with findings 40 and 41
+mended) signed off the partition again (SIGNOFF PASS, 27 checks, setup
++22.2 ps, hold +6.8 ps) and placed the top at -38.1 ps on 123 endpoints
+(-147.8 ps after the tree on the estimate). Its first global route was still
+removing overflow after two and a half hours, against about 36 minutes in
+R48 and R49: a probe of the same placement ended with 208 overflow, all
+horizontal, in the logic band's middle (R51 record). The top of this RTL
+was therefore not routed, given its ECO or signed off, and the project's
+checks did not run on it. **The layout of release 1.4 is not
+finished.** The last finished layouts are R48's (release run on commit
+`c810d70`: -46.2 ps on 20 endpoints after the ECO, hold -0.025 ps on one
+endpoint at FF; finished straight from its route -32.5 ps on 61) and
+R49's (commit `15e186b`, merge and crossbar centred: -83.6 ps on 713
+endpoints, slew on five pins, core_clk skew 101.1 ps), both of the RTL
+before findings 40 and 41. `signoff/pending` still lists R49's misses, the
+last top sign-off of release 1.4.
 
-The best routed top of release 1.4 is still R48's (release run on commit
-`c810d70`): -46.2 ps on 20 endpoints after the ECO, hold -0.025 ps on one
-endpoint at FF. Trials on its route (R50) show that the ECO's own repair
-makes setup worse on these layouts. Finished straight from the detailed
-route, R48's top reads -32.5 ps on 61 endpoints with hold -2.2 ps at FF;
-the ECO without its clock work reads -69.2 ps, and with it -46.2 ps. The
-release loop (FIFO heads, merge and crossbar, one cycle) and the
-crossbar's grant to the far banks are the paths left. `signoff/pending`
-lists the misses.
+The RTL on `main` (commit `9f03088` onwards) differs from R51's layout by
+the rejoin change of finding 42 in `roi_release_merge` and `roi_store`,
+which no layout has seen. The last signed-off layout is release 1.3.
 
 Release 1.3 (tag `v1.3` on commit `7a7ab35`) is release run R44, `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `9c90192` with
@@ -125,25 +123,30 @@ Closed:
   alone in traffic and an access just after it, and status captures swept
   across a sender's reset (every read is the whole old word or the reset
   word, and never sooner than the synchronizers allow). `tb/run.sh` runs
-  74 more, all passing: the sync header order typed from the standard,
-  stopped, late and uneven lanes, `drop_uneven` with a hot bank over seeds
-  1 to 20, runs of a late lane with `merge_wait` 0 or 1, lanes that come
-  back behind the others, leave inside a crossing or trail by 55 to 65 ns
-  beside a hot bank, re-seeds after jumps forward and back (also with a
-  silent lane), hot-bank runs at and above the sustained bank load, and a
-  record held in a bank's write queue behind another crossing's reads
-  (`queued_record`, review finding 38). The
+  88 more, all passing: the sync header order typed from the standard,
+  stopped, late and uneven lanes (a late lane at line rate too),
+  `drop_uneven` with a hot bank over 21 seeds, runs of a late lane with
+  `merge_wait` 0 or 1, lanes that come back behind the others, leave
+  inside a crossing or trail by 55 to 80 ns beside a hot bank, re-seeds
+  after jumps forward and back (also with a silent lane), hot-bank runs at
+  and above the sustained bank load, three lanes in step loading one bank
+  beside a fourth that avoids it (`in_step_hot`), and a record held in a
+  bank's write queue behind another crossing's reads (`queued_record`,
+  review finding 38). Probes outside the list: the workload over 1,024
+  seeds, `in_step_hot` and `overload_tolerated` over 256 and most other
+  runs over 96 pass, `gap` over 192 since its stale model call was
+  removed. The
   unit benches (partition, elastic buffer, store, readout with the oldest
   slot first on a shared bank, ring) pass. The workload stores 3,357
   records per 1,000 cycles. Mutants at the top 26 of 30 and 17 of 20 (bar
-  26 and 14, with the bench of this commit through `make bench-mutants`;
-  16 of 20 in R48), in the partition 30 of 30 and 19 of 20 with its own
-  bench (R45). CI runs the
-  sign-off's bench, coverage and mutants of both levels, `tb/run.sh` and
-  the unit benches; it passed 20 of 20 steps in 11 min 5 s on a fresh
-  clone of commit `84dc64e` with an empty HOME.
+  26 and 14, CI's `bench-mutants` step on commit `1edde0f`, the same draw
+  and survivors as R48's), in the partition 30 of 30 and 19 of 20 with its
+  own bench (R45). CI runs the sign-off's bench, coverage and mutants of
+  both levels, `tb/run.sh` and the unit benches; it passed 20 of 20 steps
+  in 16 min 37 s on a fresh clone of commit `1edde0f` with an empty HOME,
+  beside a release run.
 * The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45,
-  R46, R48 and R49 (setup +22.2 ps, hold +6.8 ps over both modes and
+  R46, R48, R49 and R51 (setup +22.2 ps, hold +6.8 ps over both modes and
   corners).
 * The top of release 1.4 placed, routed with no violation and through the
   ECO, with GDS and hand-off views, in R48 and R49 (not signed off, see
@@ -216,7 +219,12 @@ Closed:
 
 Open:
 
-* The top of release 1.4 misses setup (R48, R49, the row in `signoff/pending`).
+* The top of release 1.4 misses setup (R48, R49, the row in `signoff/pending`),
+  and the RTL with findings 40 to 42 mended has no routed top: R51 placed
+  it at -38.1 ps, and its first global route could not remove the
+  horizontal overflow in the logic band's middle (208 in a probe) within
+  the session. The placement of that band must change before the next
+  route.
   With the bank overload rule the placed top went from +3.0 ps to
   -167.7 ps (R45's record), because the placer pulled the lane FIFOs
   towards their partitions and the release loop spanned up to 330 um. A box
@@ -255,12 +263,20 @@ Open:
   slot.
 * Merge rules the Murphi model leaves out: the lane flags (so the error
   flag of a lane that leaves inside a crossing is checked by the bench
-  alone) and the crossbar's refusals in the drop rule. The tolerated offset
-  holds only while no bank is overloaded; a lane within it that streams
-  into free banks can be dropped while an overloaded bank holds the others
-  at their drop level (review finding 34). Counting only the lanes that
-  have finished the open crossing kept it in, but let `drop_uneven` with a
-  hot bank cut frames on three of twenty seeds.
+  alone), the crossbar's refusals in the drop rule, and the merge's
+  held-back term, which the bank model takes as a free input.
+* Review findings 44 and 45 are open. A lane at line rate sends 20 and 22
+  records a crossing, and a bank that takes all 22 of one lane's records
+  while the crossing holds the lanes back can drop the 22nd, because a bank
+  keeps only its first 21 for certain (finding 44; a threshold of 22 is
+  proposed). A busy lane that gets the loaded bank's one free entry and
+  sends its next record elsewhere is not refused in that cycle, which
+  restarts the held-back count, so such a load sheds only at the drop
+  level, as before finding 41 (finding 45; the reviewer's model lost no
+  frame, and the proposed rule lost records in 7 of 256 workload seeds).
+  Neither has a bench run yet.
+* The bank model runs 273 s of the five-minute limit (measured beside a
+  layout), most of it in rumur's single-threaded liveness pass.
 * The balance on the global routes adds a partition's own core_clk
   insertion as its SS view's clock tree path gives it (114.3 ps), while the
   ECO's clock trim uses the 146.8 ps of the partition's latest register
@@ -294,7 +310,7 @@ Open:
 
 ## Targets
 
-Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45, R48 or R49 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top. R48 ran release 1.4 on commit `c810d70` and routed it, and R49 on commit `15e186b` with the merge and crossbar centred; `runs/signoff.csv` now holds R49's recorded figures.
+Each figure names the run that made it, and each run's record in `runs/` gives its commit. The figures are release 1.3's unless R45, R48 or R49 is named: R41 is the release run on commits `04a9daf` to `3ffa214`, R44 the release run on commits `9c90192` to `7a7ab35`, which rebuilt R41's databases byte for byte and measured the same figures. R45 ran the release 1.4 RTL on commit `9715abd` and R46 on commit `702ea5b`; neither routed the top. R48 ran release 1.4 on commit `c810d70` and routed it, and R49 on commit `15e186b` with the merge and crossbar centred; `runs/signoff.csv` holds R49's recorded figures, whose partition figures R51 (commit `06cb10c`) recorded again unchanged. R51 did not reach the top's route.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -320,7 +336,7 @@ Each figure names the run that made it, and each run's record in `runs/` gives i
 | cells | partition 22,000 estimated, 44,000 planned; top 18,000 estimated, 36,000 planned, corrected to about 51,000 in the plan | partition 19,835; top 51,654 in the synthesized netlist | R41, R44 |
 | cells, release 1.4 | the same, with the locked ratio of 1.5 (54,000 at the top) | partition 19,793; top 52,236 in the synthesized netlist | R48 |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF PASS with 29 checks; every project check passes on the same layouts | R41, R44 |
-| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks; top: SIGNOFF FAIL (R48: setup, one hold endpoint, a reset synchronizer at a scan chain end, and stale pending rows; R49: setup, slew on five pins, and two stale pending rows); core_clk skew across the levels 127.3 ps (R48) and 101.1 ps (R49) against 100 ps in the project clock report | R48, R49 |
+| sign-off, release 1.4 | SIGNOFF PASS at every level | partition: SIGNOFF PASS with 27 checks (R48, R49, R51); top: SIGNOFF FAIL (R48: setup, one hold endpoint, a reset synchronizer at a scan chain end, and stale pending rows; R49: setup, slew on five pins, and two stale pending rows); core_clk skew across the levels 127.3 ps (R48) and 101.1 ps (R49) against 100 ps in the project clock report | R48, R49 |
 
 ## Using the repository
 
