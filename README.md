@@ -62,7 +62,7 @@ endpoints, slew on five pins, core_clk skew 101.1 ps), both of the RTL
 before findings 40 and 41. `signoff/pending` still lists R49's misses, the
 last top sign-off of release 1.4.
 
-The RTL on `main` (commit `9f03088` onwards) differs from R51's layout by
+The RTL on `main` (commit `46e8c21` onwards) differs from R51's layout by
 the rejoin change of finding 42 in `roi_release_merge` and `roi_store`,
 which no layout has seen. The last signed-off layout is release 1.3.
 
