@@ -143,8 +143,8 @@ Closed:
   and survivors as R48's), in the partition 30 of 30 and 19 of 20 with its
   own bench (R45). CI runs the sign-off's bench, coverage and mutants of
   both levels, `tb/run.sh` and the unit benches; it passed 20 of 20 steps
-  in 16 min 37 s on a fresh clone of commit `1edde0f` with an empty HOME,
-  beside a release run.
+  in 18 min 4 s on a fresh clone of commit `da809a2` with an empty HOME,
+  beside a release run (later commits change records and documents only).
 * The partition of release 1.4 from synthesis to GDS: SIGNOFF PASS in R45,
   R46, R48, R49 and R51 (setup +22.2 ps, hold +6.8 ps over both modes and
   corners).
